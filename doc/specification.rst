@@ -1,0 +1,265 @@
+dcr_bank specification
+======================
+
+The bank recovers the service clocks of 512 E1 and teleprotection channels. The packet
+classifier hands us one record per packet (channel, RTP sequence number, 32-bit
+differential timestamp, flags). We put each channel's records back in sequence order, run
+one step of that channel's two-state Kalman filter (phase and frequency), write the new
+state back to SRAM and send the channel's clock synthesizer a 32-bit frequency word. The
+block is one flat level, ``dcr_bank``, on IHP SG13G2 at 118 MHz, with seven 512x32
+two-port SRAMs and about 30,000 standard cells.
+
+This document is the plan that the RTL, the testbench and the flow are built from. The
+ports and registers are specified in the interface document, the intake rules in the
+intake and issue document, and the filter arithmetic in the datapath document. Figures
+marked as estimates come from the plan or from models, not from a run.
+
+Units
+-----
+
+=================  ===============================  ==============================================
+Unit               Module                           Job
+=================  ===============================  ==============================================
+intake             ``intake``                       port register, context read-modify-write,
+                                                    sequence check, reorder window, loss counting,
+                                                    context sweep, per-channel register commands
+issue              ``issue``                        pending pool, oldest eligible record, same-channel
+                                                    scoreboard, state and covariance read addresses,
+                                                    profile sampling
+innovation         ``innovation``                   predicted phase, phase error
+prediction         ``prediction``, ``reciprocal``   covariance over the gap, process noise,
+                                                    renormalization, innovation variance and its
+                                                    reciprocal
+update             ``update``                       gains, state and covariance update, write-back,
+                                                    write-back history for the forward
+output             ``freq_output``                  frequency word port register
+registers          ``axi_regs``                     AXI4-Lite slave, eight noise profiles,
+                                                    per-channel access handshake to the intake
+=================  ===============================  ==============================================
+
+``filter`` groups innovation, prediction and update. Every kit cell that the RTL names sits
+behind a wrapper: ``sram_2p_512x32`` (macro, read-capture register, tie-offs),
+``clock_gate`` (sg13g2_slgcp_1) and ``reset_sync``. The 18x18 products go through
+``mult18``, which has two pipeline stages.
+
+Issue interval
+--------------
+
+The parameter ``ISSUE_INTERVAL`` (1 to 3, default 2) is the number of cycles between two
+issued records. It sets how many of the nine 18x18 products of one record share a
+multiplier (9, 5 or 3 multipliers) and the record port's peak rate, 118 MHz divided by the
+interval. At 2 the block takes 59.0 million records per second, against the classifier's
+39.3 million (one record every three cycles). The spare slots drain reorder releases and
+register commands. The interval was chosen by trial synthesis, recorded in runs/.
+
+Pipeline and cycle budget
+-------------------------
+
+Cycle 0 is the record port register. The latency limit is 24 cycles to the frequency port
+register.
+
+======  ================================================================
+Cycle   Work
+======  ================================================================
+1, 2    context and window addresses to the SRAMs, access, capture
+3       context forward, sequence check, decision, context write-back
+4       issue from the pending pool, state and covariance read addresses
+5       SRAM access and capture
+6       forward select from the write-back history, gap products
+7 to 19 prediction, reciprocal, gains and update (datapath document)
+20      write-back register and output register
+21      frequency port register
+======  ================================================================
+
+A record that issues at once therefore leaves the block 21 cycles after it entered,
+3 cycles inside the limit. The datapath document gives the exact stage of each product.
+
+Each stage has a budget derived from the slow corner (1.08 V, 125 C):
+
+=======================================  ========
+Item                                     ns
+=======================================  ========
+clock period                             8.474
+setup uncertainty                        -0.25
+clock-to-output of sg13g2_dfrbp_1        -0.40
+setup of the capturing flop              -0.15
+=======================================  ========
+
+That leaves 7.67 ns, which the 5% late derate shrinks to 7.3 ns of logic and wire. We aim
+at 6.5 ns at synthesis, because placement and scan muxes (about 0.18 ns) take the rest.
+
+The SRAM read path is the exception. Read data appears 6.6 to 6.9 ns after the macro's
+clock edge, which is 7.25 ns with the late derate. The capture register sits at the pins,
+and the SRAM clock pins are taken from the tree about 0.7 ns ahead of the registers, so the
+path has about 1.5 ns of slack (estimate, from the macro's Liberty). The early clock also
+covers most of the macro's input hold requirement (0.3 to 1.4 ns at the slow corner).
+
+Hazards, stalls and forwards
+----------------------------
+
+A channel's state and covariance are read at cycle R = 4, used at U = 6 and written at
+W = 20 (``STATE_READ``, ``STATE_USE`` and ``STATE_WRITE`` in ``dcr_pkg``). For a record
+whose predecessor on the same channel issued d cycles earlier:
+
+==================  =====================================================================
+Spacing d           Action
+==================  =====================================================================
+d < W - U           The record waits in the pending pool. A channel's burst rate is
+                    therefore one record per 14 cycles.
+W - U <= d <= W - R The record takes state and covariance from the write-back history
+                    (the last three write-backs with their channels, newest first). Its
+                    SRAM reads are not performed.
+d > W - R           The SRAM read is current.
+==================  =====================================================================
+
+At d = W - R the read and the predecessor's write would meet on one address in one cycle,
+which the macros do not resolve. The forward covers that case, so no port ever reads an
+address that the other port writes in the same cycle. The context read-modify-write follows
+the same rule with R = 1, U = 3 and W = 4 and never waits. Per-channel register commands
+use the context pipeline too, so they are ordered with records. The RTL derives all three
+cases from the constants, never from literal cycle numbers.
+
+Memories
+--------
+
+All seven macros are RM_IHPSG13_2P_512x32_c2_bm_bist, one word per channel, with both
+ports on ``clk``. Port A reads and port B writes. ``A_DLY`` and ``B_DLY`` are tied to 1
+as the macro's datasheet asks, and the BIST inputs to 0.
+
+=====================  ================================================  ================  =================
+Instance               Contents                                          Port A            Port B
+=====================  ================================================  ================  =================
+``u_ctx_ram``          channel context (intake and issue document)       read per record   write-back
+``u_win_ram0``, ``1``  four 16-bit early timestamps, slots 0 and 1 in 0  read per record   masked store
+``u_phase_ram``        phase, 20.12                                      read at issue     write-back
+``u_freq_ram``         frequency deviation, 4.28                         read at issue     write-back
+``u_cov_ram0``, ``1``  p00, p01, p11, exponent and scale (64 bits)       read at issue     write-back
+=====================  ================================================  ================  =================
+
+After a core reset the intake writes every context word (512 cycles) before ``rec_ready``
+rises, so the power-up contents of the context never reach control logic. State and
+covariance words are read only for channels whose context says they were initialized.
+
+Clocks
+------
+
+=============  ============  ===========  ============================================
+Clock          Source        Period       Loads
+=============  ============  ===========  ============================================
+``clk``        port, west    8.474 ns     intake, issue, filter, SRAMs, output
+``axi_clk``    port, south   16.948 ns    ``axi_regs``
+=============  ============  ===========  ============================================
+
+``axi_clk`` is divided by two from ``clk`` outside the block, with its rising edges aligned
+to every other rising edge of ``clk``. Both clocks are created on their ports and timed
+together, with no clock groups, so paths between them are ordinary timed paths and need
+no synchronizer. Because a one-cycle pulse of ``clk`` can fall between two ``axi_clk``
+edges, everything the core sends to ``axi_regs`` is a level held until acknowledged
+(four-phase request and acknowledge, interface document).
+
+In scan shift both clocks run at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1, and
+the clock gates are open through their test enable (``scan_en``). The block is full scan
+with eight chains, each within one clock domain and at most about 700 flops, so no chain
+needs a lockup latch. Six chains serve ``clk`` and two serve ``axi_clk``.
+
+Clock gates (``clock_gate``) sit on the pipeline stage registers, enabled by the stage's
+valid bit, and on the profile registers, enabled by their write strobe. Every gate is also
+enabled while its domain's reset is asserted, so that synchronous reset reaches the
+registers behind it.
+
+Resets
+------
+
+Each domain has its own reset, ``rst_n`` for the core and ``axi_aresetn`` for the AXI
+domain. Both edges of each reset pass through two flops of ``reset_sync`` in their own
+domain, and every flop of the domain is reset synchronously from the result. We
+synchronize the assertion too, because an asynchronous assertion reaches the crossing
+flops through their data inputs and can change them inside their setup window, where the
+other domain samples them without a synchronizer. The domain's clock must therefore run
+during reset, and a reset takes effect at the second clock edge after its pin falls.
+``test_mode`` bypasses both synchronizers for scan.
+
+What a reset of one domain alone does is specified in the interface document. In short, a
+core reset drops the records in flight, clears every context word by the sweep and holds
+``rec_ready`` low until the sweep ends, while the profile registers stay usable. An AXI
+reset returns the profiles to their reset values and ends any access in flight, and the
+core completes a command that already reached it.
+
+Floorplan
+---------
+
+The outline follows from the cell area at 53% utilization of cells plus macros, a die of
+1.6:1 with the long side east-west, and a core 40 um inside the die. The seven macros take
+7 x 685.49 x 219.77 um = 1.0546 mm2. With the plan's estimate of 0.55 mm2 of cells the core
+needs (1.0546 + 0.55) / 0.53 = 3.027 mm2, which is 2225 x 1361 um in a die of 2305 x 1441
+um. The outline is fixed at RTL freeze from the frozen netlist, and the derivation with the
+measured area then replaces this estimate.
+
+::
+
+   north  [ u_ctx_ram  R0 ]  [ u_phase_ram R0 ]  [ u_freq_ram R0 ]
+           upper-west channel:                      pins face south
+   west    records in, context logic         central band:
+   ports  [ u_win_ram0 R0 ]  issue, innovation, prediction,     east
+           lower-west channel: window logic  reciprocal, update  ports
+   south  [ u_win_ram1 MX ]  [ u_cov_ram0 MX ]  [ u_cov_ram1 MX ]
+                AXI corridor ^        scan corridor ^   pins face north
+
+Each macro is a 685.49 x 219.77 um strip with every pin on one long edge, and it blocks
+Metal1 to Metal4. We lay the strips east-west so that data runs along them. The north row
+is flush with the top core edge and the south row with the bottom edge. Between the strips
+of a row are two corridors of (core width - 3 x 685.49) / 2, which is 84 um for the planned
+core. A corridor must never be narrower than 60 um, so the floorplan script derives it from
+the outline and the floorplan check holds it. With less than about 0.48 mm2 of cells the
+corridor would fall under 60 um, which bounds how far the logic may shrink.
+
+The west column holds the intake's three memories. The record ports sit in the upper-west
+channel beside the context pins, and the two window macros face each other across the
+lower-west channel. The datapath macros line the central band, so each read-capture
+register can be placed within 50 um of its pins and the band carries the pipeline from west
+to east. The AXI pins (114 with clock and reset) come in through the corridor between
+``u_win_ram1`` and ``u_cov_ram0`` on Metal2 and Metal4, and ``axi_regs`` sits just inside
+it. The scan pins use the other south corridor. Signals route on Metal1 to Metal5, and
+above a strip only on Metal5, which runs east-west.
+
+Power grid
+----------
+
+The grid has Metal1 rails, TopMetal1 straps running north-south at about 75 um pitch, which
+are the block's supply pins, and Metal5 straps over each strip that cross its Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 is left to the chip. The block is
+flat, so the whole 3% static drop of each rail belongs to this level. The drop analysis
+feeds the grid where the chip's TopMetal2 straps would cross the TopMetal1 straps.
+
+Sizes
+-----
+
+All figures in this table are estimates from the plan. Measured figures are in runs/.
+
+=======================================  ==============
+Part                                     Cells
+=======================================  ==============
+intake, issue                            3,000
+innovation, prediction, reciprocal       7,000
+update at interval 2 (5 multipliers)     7,000
+pipeline and capture registers           4,000
+axi_regs with profiles                   2,000
+ties, clock tree, buffers                7,000
+total as placed                          30,000
+=======================================  ==============
+
+One 18x18 multiplier is about 1,300 cells, so an interval of 1 adds about 5,000 cells and
+an interval of 3 removes about 2,500.
+
+Verification
+------------
+
+The bit-exact reference of the filter is model/filter.py, and the reference of the bank at
+its ports is model/bank.py, which calls it. The top-level testbench is self-checking,
+compares each channel's frequency words with the model's, and has the runs listed in the
+design review table. Its workload run drives the record port as fast as ``rec_ready``
+allows, in order over many channels, and prints ``FIGURE throughput_mrps`` and
+``FIGURE latency_cycles``. The reorder protocol and the two read-modify-write pipelines are
+model-checked in Murphi (``make model``). Project scripts cover scan shift through every
+chain, a four-state reset simulation, the floorplan and scan targets, and the ECO's own
+targets.

@@ -12,6 +12,6 @@ package dcr_pkg;
     localparam int CONTEXT_WRITE = 4;
     localparam int STATE_READ    = 4;
     localparam int STATE_USE     = 6;
-    localparam int STATE_WRITE   = 20;
+    localparam int STATE_WRITE   = 22;
 
 endpackage

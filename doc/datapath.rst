@@ -1,0 +1,373 @@
+Filter datapath
+===============
+
+Each issued record runs one step of its channel's two-state Kalman filter. The state is the
+phase of the channel's service clock in timestamp ticks and the deviation of its packet
+interval from the profile's nominal interval. The step predicts both over the gap since the
+channel's last record, compares the predicted phase with the record's timestamp, and
+corrects phase, deviation and the 2x2 covariance with the Kalman gains. All arithmetic is
+integer and bit-exact. The reference is ``model/filter.py`` (function ``step``), and this
+document describes the same arithmetic.
+
+Every quantity is an integer. Where a value is shifted by a data-dependent amount we write
+``align(x, s, w, m)``: x times 2^s rounded down (an arithmetic shift), saturated to a
+w-bit two's-complement word, where any s above m saturates every non-zero x. The limit m
+keeps the shifters small. It only matters for profile mantissas far below full scale.
+
+Number formats
+--------------
+
+=====================  ==========  ===================================================
+Quantity               Bits        Format
+=====================  ==========  ===================================================
+phase (state word)     32          20.12 unsigned, ticks modulo 2^20
+frequency deviation    32          4.28 two's complement, ticks per packet interval
+nominal interval       32          16.16 unsigned, from the profile
+frequency word         32          16.16, nominal + deviation rounded to 2^-16
+predicted phase        40          20.20 unsigned, inside the pipeline only
+phase error y          18          two's-complement integer ticks
+covariance word        64          three mantissas, exponent and scale (below)
+profile variance       24          18-bit mantissa and 6-bit exponent (below)
+=====================  ==========  ===================================================
+
+Profile fields
+--------------
+
+The four variance fields of a profile (``q_phase``, ``q_freq``, ``meas_noise`` and
+``init_var``) share one layout. The mantissa is unsigned.
+
+=========  ==========  ============================================
+Bits       Name        Meaning
+=========  ==========  ============================================
+[17:0]     mantissa    unsigned integer M
+[23:18]    exponent    unsigned integer X, bias 56
+=========  ==========  ============================================
+
+The value is M x 2^(X - 56). ``q_phase`` is in ticks^2 per packet interval, ``q_freq`` in
+ticks^2 per interval^2 per interval, ``meas_noise`` and ``init_var`` in ticks^2. The
+exponent range covers 2^-56 to 2^25 for a full-scale mantissa. Mantissas should have
+bit 16 or bit 17 set, so that the shift limits never cut a value. A field of zero
+switches that term off. Examples:
+
+=================  ===========  ===============  ========
+Value              Field        Mantissa         Exponent
+=================  ===========  ===============  ========
+1.0 ticks^2        0xA10000     65536            40
+1e-12              0x01197A     72058            0
+1e-6               0x510C6F     68719            20
+=================  ===========  ===============  ========
+
+The nominal interval is 16.16 unsigned ticks per packet interval (25,000 ticks is
+0x61A8_0000).
+
+Covariance word
+---------------
+
+The covariance P = [[p00, p01], [p01, p11]] is kept as one block exponent E and a scale k,
+so that p11, which is many orders of magnitude below p00 in a settled filter, keeps its
+precision. Bits 31:0 are in ``u_cov_ram0`` and bits 63:32 in ``u_cov_ram1``.
+
+=========  =====  ==========================================================
+Bits       Name   Meaning
+=========  =====  ==========================================================
+[17:0]     m00    two's complement, p00 = m00 x 2^(E - 56) ticks^2
+[35:18]    m01    two's complement, p01 = m01 x 2^(E - 56 - k)
+[53:36]    m11    two's complement, p11 = m11 x 2^(E - 56 - 2k)
+[59:54]    E      unsigned block exponent, bias 56
+[63:60]    k      unsigned scale, 0 to 15
+=========  =====  ==========================================================
+
+The write-back keeps the larger of m00 and m11 normalized with its leading one at bit 16,
+and k follows the ratio p11/p00 (see Renormalization). A settled filter with a
+measurement noise of 1 tick^2 and a frequency noise of 1e-12 has k = 9.
+
+Prediction
+----------
+
+The gap g is ``issue_gap`` (1 to 63). With F = [[1, g], [0, 1]] the prediction is
+phase' = phase + g (nominal + deviation), p00' = p00 + 2g p01 + g^2 p11 + g q_phase,
+p01' = p01 + g p11 and p11' = p11 + g q_freq.
+
+The phase is computed in 20.20 so that the update can round once::
+
+    phase_pred = (phase * 2^8 + g * nominal * 2^4 + floor(g * deviation / 2^8)) mod 2^40
+
+The covariance terms are formed with G = 6 guard bits, in units of 2^(E - 56 - G) for p00,
+2^(E - 56 - k - G) for p01 and 2^(E - 56 - 2k - G) for p11::
+
+    Qp    = align(g * Mqp, Xqp - E + 6, 38, 21)
+    Qf    = align(g * Mqf, Xqf - E + 2k + 6, 31, 14)
+    Ra    = align(Mr, Xr - E + 6, 42, 25)
+    A     = max(0, m00 * 2^6 + floor(2g m01 * 2^6 / 2^k) + floor(g^2 m11 * 2^6 / 2^2k) + Qp)
+    B     = m01 * 2^6 + floor(g m11 * 2^6 / 2^k)
+    C     = max(0, m11 * 2^6 + Qf)
+
+A is at most 38 bits, B 31 bits signed and C 31 bits. The innovation variance is
+S = A + Ra (42 bits), in the units of A.
+
+The predicted block is renormalized so that the larger of A and C has its leading one at
+bit 22. With L the position of the leading one of (A | C)::
+
+    a00 = align(A, 22 - L, 24, 22)
+    a01 = align(B, 22 - L, 24, 22)
+    a11 = align(C, 22 - L, 24, 22)
+    Ep  = E + L - 22
+
+The 24-bit words a00, a01 and a11 keep six guard bits. The products use their upper 18 bits
+p00 = floor(a00 / 64) and p01 = floor(a01 / 64).
+
+Innovation
+----------
+
+The phase error is taken against the predicted phase rounded to whole ticks::
+
+    pi = floor((phase_pred + 2^19) / 2^20) mod 2^20
+    y  = (ts - pi) mod 2^20 as a signed 20-bit value, saturated to 18 bits
+    y  = (ts - pi) mod 2^16 as a signed 16-bit value      (released record)
+
+Only timestamp bits 19:0 (15:0 for a released record) take part.
+
+Reciprocal and gains
+--------------------
+
+S is normalized to s in [2^16, 2^17) with Ls the position of its leading one,
+s = align(S, 16 - Ls, 18, 16) with bit 16 forced to one (S = 0 gives s = 2^16). Bits 15:9
+of s select a seed r0 from a 128-entry table, r0 = 256 x floor((2^18 + m) / 2m) with
+m = 257 + 2 x index, which is 2^17/s at the middle of the interval with nine significant
+bits. One Newton step refines it::
+
+    P1 = s * r0                              (18x18 product)
+    e  = bits 26:9 of the one's complement of P1, as a signed 18-bit value
+    P2 = r0 * e                              (18x18 product)
+    r  = r0 + floor((P2 + 2^23) / 2^24)
+
+r is 2^33/s to within a relative 2.5e-5 and stays below 2^17, so it fits the signed
+18-bit operand. Every s in [2^16, 2^17) was checked for both.
+
+The gain mantissas and their common shift are::
+
+    g0 = floor(p00 * r / 2^17)               (18x18 product)
+    g1 = floor(p01 * r / 2^17)               (18x18 product)
+    T  = Ls - L + 16
+
+so that k0 = p00'/S = g0 x 2^-T and k1 = p01'/S = g1 x 2^(-T - k) per interval. T is 16
+or a little more for a settled filter.
+
+Update
+------
+
+The five update products and the new state are::
+
+    phase_step = align(g0 * y, 20 - T, 40, 20)              (k0 y, units 2^-20 ticks)
+    freq_step  = floor((align(g1 * y, 29 - T - k, 35, 29) + 1) / 2)   (k1 y, units 2^-28)
+    drop00     = align(g0 * p00, 6 - T, 26, 6)              (k0 p00')
+    drop01     = align(g0 * p01, 6 - T, 26, 6)              (k0 p01')
+    drop11     = align(g1 * p01, 6 - T, 26, 6)              (k1 p01')
+
+    phase_new  = floor((phase_pred + phase_step + ts[7:0]) / 2^8) mod 2^32
+    dev_new    = deviation + freq_step, saturated to 32 bits
+    v00        = max(0, a00 - drop00)
+    v01        = a01 - drop01, saturated to 26 bits
+    v11        = max(0, a11 - drop11)
+
+The low byte of the timestamp dithers the rounding of the phase to 20.12. Without it, the
+fraction of g x (nominal + deviation) below 2^-12 ticks is lost in the same direction on
+every record, and the filter settles with a deviation that is off by up to 2^-13 ticks per
+interval (8 LSB of the frequency word). The measurement noise makes the low byte spread
+evenly.
+
+Renormalization
+---------------
+
+With l00 and l11 the leading-one positions of v00 and v11 (0 for zero) and
+lu = max(l00, l11), the block is shifted up by u = 22 - lu. The scale moves by one step
+at most:
+
+- k + 1 when l11 + 2 < lu and k < 15 (p11 is more than four times below the block)
+- k - 1 when l00 + 2 < lu and k > 0 (p00 is the small term)
+- unchanged otherwise
+
+The step is applied after the shift, with saturation of p01 to 26 bits at each step::
+
+    n00  = v00 * 2^u
+    n01  = v01 * 2^u, saturated
+    n11  = v11 * 2^u
+    n01  = 2 n01 (saturated) and n11 = 4 n11      for k + 1
+    n01  = floor(n01 / 2) and n11 = floor(n11 / 4)  for k - 1
+    m00  = min(floor((n00 + 32) / 64), 2^17 - 1)
+    m01  = floor((n01 + 32) / 64), saturated to 18 bits
+    m11  = min(floor((n11 + 32) / 64), 2^17 - 1)
+    E'   = Ep - u, limited to 0 to 63
+
+An exponent below 0 or above 63 is held at the limit, which scales the stored covariance
+(by at least 2 up or down). That needs p00 below about 2^-40 or above 2^23 ticks^2, far
+outside any usable profile.
+
+Frequency word
+--------------
+
+::
+
+    word = (nominal + floor((dev_new + 2^11) / 2^12)) mod 2^32
+
+Restart and gap reset
+---------------------
+
+A restart (``issue_restart``) and a gap reset (``issue_gap_reset``) skip the update. The
+record passes the pipeline with g = 0 and all five update products forced to zero, so the
+write-back is the initial state after renormalization.
+
+=================  =====================================  =====================================
+Field              Restart                                Gap reset
+=================  =====================================  =====================================
+phase              ts[19:0] x 2^12                        the same, or for a released record
+                                                          phase[31:28], ts[15:0], 12 zero bits
+deviation          0                                      kept (from the SRAM or the history)
+covariance         m00 = m11 = floor(Mi / 2), m01 = 0,    the same
+                   E = min(Xi + 1, 63), k = 0
+frequency word     nominal                                nominal + deviation
+=================  =====================================  =====================================
+
+So p00 = init_var ticks^2 and p11 = init_var ticks^2 per interval^2 at scale k = 0, and
+p01 = 0. A released record carries only 16 timestamp bits, so after its gap reset the
+phase bits 19:16 are those of the old phase, and the next in-order record can see a
+saturated error if they are wrong.
+
+Pipeline
+--------
+
+The filter takes the issue fields in cycle ``STATE_READ`` = 4 and the SRAM data in cycle
+``STATE_USE`` = 6, and its write-back and output registers are valid in cycle
+``STATE_WRITE`` = 22. The frequency word port register follows in cycle 23, one cycle
+inside the limit of 24. Every stage register is behind a clock gate that opens for a valid
+record.
+
+======  ==================================================================================
+Cycle   Work
+======  ==================================================================================
+4       issue fields registered, g = 0 for a restart or gap reset
+5       g x nominal, g^2, g x Mqp, g x Mqf, history match against the history of cycle 6
+6       state from SRAM, history or initial values, g x deviation, g x m01, g x m11,
+        g^2 x m11, noise shift amounts
+7       predicted phase, noise alignment, the state terms of A, B
+8       phase error y, A, C and S with the noise, leading ones of S and of A or C
+9       normalization of s and the block, seed table
+10, 11  P1 = s r0
+12, 13  P2 = r0 e
+14, 15  r, g0 = p00 r (14, 15), g1 = p01 r (15, 16)
+16, 17  g0 y, g0 p00, g0 p01 (16, 17), g1 y, g1 p01 (17, 18)
+18      phase_new, v00, v01
+19      dev_new, v11, leading one of v00
+20      leading one of v11, shift, scale step
+21      rounding and packing into the write-back and output registers
+======  ==================================================================================
+
+Products that share a ``mult18`` sit in distinct cycles within a window of
+``ISSUE_INTERVAL`` cycles. Since records are at least that far apart, two records never
+meet on one multiplier, and the schedule above is the same at every interval.
+
+==============  ===========  ==================================================================
+Interval        Multipliers  Sharing
+==============  ===========  ==================================================================
+1               9            none
+2               6            {g0, g1}, {g0 y, g1 y}, {g0 p00, g1 p01}, {g0 p01}, {P1}, {P2}
+3               4            {P1, P2}, {g0, g1, g0 y}, {g0 p00, g1 y}, {g0 p01, g1 p01}
+==============  ===========  ==================================================================
+
+The counts are higher than nine divided by the interval because each gain waits two cycles
+for the product before it, and nothing else of the same record is ready while the two
+Newton products run. At interval 2, P1 and P2 are two cycles apart, and a record two cycles
+behind would meet the first on the shared multiplier.
+
+Fields that wait many cycles for their use (channel, nominal interval, deviation, predicted
+phase, p11 and several shift amounts) are held in small register files of
+ceil(distance / ``ISSUE_INTERVAL``) entries instead of a register per stage.
+
+Write-back history
+------------------
+
+The write-back register and two older write-backs, each with its channel, form the history.
+A record with ``issue_forward`` takes the newest entry of its channel in cycle 6. The match
+is done in cycle 5 against the history as it will be in cycle 6, so cycle 6 sees only a
+registered select. A record issued 16 to 18 cycles after its channel's previous record
+finds that record in the history (at interval 1 as the oldest of the three entries after
+two others), and one issued 19 or more cycles later reads the SRAM, which was written at
+the end of cycle 22 of the previous record.
+
+Word widths
+-----------
+
+The widths follow from the normalized inputs. Stored mantissas are below 2^17, so with
+g < 2^6 and g^2 < 2^12 the terms of A are below 2^23, 2^30 and 2^35, and Qp saturates at
+2^37, which bounds A below 2^38. B is below 2^23 + 2^29 and C below 2^23 + 2^30. The
+leading one of A or C is at most at bit 37, so the block shift is between -22 and 15, and
+T lies between -21 and 57. The gains are at most 2^17 because p00 and r are. Since
+k0 = g0 2^-T is at most 1 (up to the rounding of S and r), g0 is zero whenever T is negative,
+which is why the left shifts of the update products can be limited as above.
+
+Worked example
+--------------
+
+Profile 0 of the testbench: q_phase = 0, q_freq = 1e-12 (0x01197A), meas_noise =
+init_var = 1.0 (0xA10000), nominal 25,000 ticks. A restart with timestamp 1,000 writes
+phase 0x003E_8000 (1000.0), deviation 0, covariance 0x0A10_0000_0001_0000 (m00 = m11 =
+65,536, m01 = 0, E = 40, k = 0, so p00 = p11 = 1.0) and the word 0x61A8_0000.
+
+The next record has gap 1 and timestamp 26,001.
+
+==============================  ===============================  =========================
+Step                            Integers                         Meaning
+==============================  ===============================  =========================
+predicted phase                 27,262,976,000                   26,000.0 ticks in 20.20
+phase error y                   26,001 - 26,000 = 1              1 tick
+A, B, C                         8,388,608, 4,194,304, 4,194,304  p00' = 2, p01' = p11' = 1
+Ra, S                           4,194,304, 12,582,912            R = 1, S = 3
+L, Ls, T, Ep                    23, 23, 16, 41
+a00, a01, a11                   4,194,304, 2,097,152, 2,097,152
+s, r                            98,304, 87,380                   1.5, 2^17/1.5 = 87,381.3
+g0, g1                          43,690, 21,845                   k0 = 0.66666, k1 = 0.33333
+phase_step                      699,040                          0.66666 ticks
+freq_step                       89,477,120                       0.33333 ticks/interval
+drop00, drop01, drop11          2,796,160, 1,398,080, 699,040
+v00, v01, v11                   1,398,144, 699,072, 1,398,112
+u, scale step, E'               2, 0, 39
+m00, m01, m11                   87,384, 43,692, 87,382           2/3, 1/3, 2/3
+==============================  ===============================  =========================
+
+The write-back is phase 0x0659_0AAB (26,000.667), deviation 0x0555_5000 (0.33333) and
+covariance 0x09D5_5562_AAB1_5558, and the word is 0x61A8_5555 (25,000.33333). The exact
+filter gives k0 = 2/3, k1 = 1/3 and p00 = 2/3, p01 = 1/3, p11 = 2/3.
+
+Accuracy
+--------
+
+``model/convergence.py`` runs the fixed-point filter beside a double-precision Kalman
+filter on the same integer timestamps, with the phase error rounded to whole ticks in
+both. The true interval is 25,000.005 ticks with a random walk of the given frequency
+noise, and the measurement noise is 1 tick^2. It fails when the frequency word's error
+against the true interval in the second half of the run is more than 10% (plus one LSB)
+above the double-precision filter's, or when p11 departs by more than 10% from the
+double-precision p11 after the first 16 records, or reaches zero.
+
+==============================  ================  ================  ==================
+Run                             Word error (rms)  Double (rms)      p11 ratio (worst)
+==============================  ================  ================  ==================
+q_freq 1e-12, 200,000 records   2.60 LSB          2.58 LSB          1.006
+q_freq 1e-6, 50,000 records     447.8 LSB         447.3 LSB         1.000
+==============================  ================  ================  ==================
+
+The final words were 25,000.005035 (true 25,000.005032) and p11 settled at 1.42e-9 with
+k = 9 in the slow run. With ``--self-test`` the frequency state is rounded to 16.16 after
+every record, the old format. The slow run then fails with 9.9 LSB against 2.6 LSB, because
+its gain k1 of about 1e-6 moves the deviation by less than half an LSB of 2^-16.
+
+Verification
+------------
+
+``tests/filter/run_tests.py`` builds the filter with Verilator at intervals 1, 2 and 3 and
+runs 4,000 records each from ``tests/filter/gen_vectors.py``, which computes the expected
+write-backs and words with the model. The stream covers restarts, gap resets, released
+records, gaps of 1 to 63, phase and timestamp wraps at 2^16, 2^20, 2^24 and 2^32 ticks,
+saturated phase errors, forwards from each history depth that the interval allows and
+records at exactly ``ISSUE_INTERVAL`` spacing, with profiles that include random and
+unnormalized fields. A second run at interval 2 with one wrong expected word must fail.

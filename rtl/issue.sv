@@ -1,0 +1,348 @@
+// Record issue: pending pool, same-channel scoreboard and state read addresses
+//
+// Decided records that can't issue at once wait in a pool kept in decision
+// order. Each cycle the oldest eligible entry issues: it is the oldest pending
+// entry of its channel, its window data has arrived, and its channel's last
+// issue is far enough back for the state write-back. Otherwise the new record
+// from the intake issues directly. Every entry counts the cycles since its
+// channel last issued, which also tells whether the state comes from the SRAM or
+// from the write-back history.
+module issue
+    import dcr_pkg::*;
+#(
+    parameter int ISSUE_INTERVAL = 2,
+    parameter int POOL_ENTRIES   = 6
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
+
+    // Decision from the intake, valid in CONTEXT_USE
+    input  logic                    decide_valid,
+    input  logic [CHANNEL_BITS-1:0] decide_channel,
+    input  logic [PROFILE_BITS-1:0] decide_profile,
+    input  logic [31:0]             decide_timestamp,
+    input  logic                    decide_restart,
+    input  logic [2:0]              decide_lanes,
+    input  logic [4:0]              decide_lane_window,
+    input  logic [9:0]              decide_lane_slot,
+    input  logic [29:0]             decide_lane_gap,
+    input  logic [4:0]              decide_lane_gap_reset,
+    output logic [3:0]              pool_free,
+
+    // Window read data, three cycles after the decision
+    input  logic [63:0]             window_read_data,
+
+    // Profiles from axi_regs
+    input  logic [PROFILES*128-1:0] profile_table,
+
+    // Issue to the filter, valid in STATE_READ
+    output logic                    issue_valid,
+    output logic [CHANNEL_BITS-1:0] issue_channel,
+    output logic [31:0]             issue_timestamp,
+    output logic                    issue_released,
+    output logic                    issue_restart,
+    output logic [5:0]              issue_gap,
+    output logic                    issue_gap_reset,
+    output logic                    issue_forward,
+    output logic [23:0]             issue_q_phase,
+    output logic [23:0]             issue_q_freq,
+    output logic [23:0]             issue_meas_noise,
+    output logic [23:0]             issue_init_var,
+    output logic [31:0]             issue_nominal,
+
+    // Read port of the phase, frequency and covariance SRAMs
+    output logic                    state_read_enable,
+    output logic [CHANNEL_BITS-1:0] state_read_address
+);
+
+    // A record waits while its channel issued fewer than WAIT_LIMIT cycles
+    // before it, and takes the write-back history up to FORWARD_LIMIT
+    localparam int WAIT_LIMIT    = STATE_WRITE - STATE_USE;
+    localparam int FORWARD_LIMIT = STATE_WRITE - STATE_READ;
+    localparam int AGE_MAX       = FORWARD_LIMIT + 1;
+    localparam int AGE_BITS      = $clog2(AGE_MAX + 1);
+    localparam int INDEX_BITS    = $clog2(POOL_ENTRIES);
+    localparam int COUNT_BITS    = $clog2(POOL_ENTRIES + 1);
+    localparam int LANES         = 5;
+
+    typedef struct packed {
+        logic [CHANNEL_BITS-1:0] channel;
+        logic [PROFILE_BITS-1:0] profile;
+        logic [31:0]             timestamp;
+        logic                    released;
+        logic                    restart;
+        logic [5:0]              gap;
+        logic                    gap_reset;
+        logic [1:0]              slot;
+        logic [1:0]              pending;
+        logic [AGE_BITS-1:0]     age;
+    } entry_t;
+
+    logic   entry_valid [0:POOL_ENTRIES-1];
+    entry_t entry       [0:POOL_ENTRIES-1];
+
+    // Issue history: channel of the issue 1 to FORWARD_LIMIT cycles before the next one
+    logic                    history_valid   [1:FORWARD_LIMIT];
+    logic [CHANNEL_BITS-1:0] history_channel [1:FORWARD_LIMIT];
+
+    assign history_valid[1]   = issue_valid;
+    assign history_channel[1] = issue_channel;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int k = 2; k <= FORWARD_LIMIT; k++) begin
+                history_valid[k] <= 1'b0;
+            end
+        end else begin
+            for (int k = 2; k <= FORWARD_LIMIT; k++) begin
+                history_valid[k] <= history_valid[k-1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 2; k <= FORWARD_LIMIT; k++) begin
+            history_channel[k] <= history_channel[k-1];
+        end
+    end
+
+    // Cycles since the new record's channel issued
+    logic [AGE_BITS-1:0] decide_age;
+
+    always_comb begin
+        decide_age = AGE_BITS'(AGE_MAX);
+        for (int k = FORWARD_LIMIT; k >= 1; k--) begin
+            if (history_valid[k] && history_channel[k] == decide_channel) begin
+                decide_age = AGE_BITS'(k);
+            end
+        end
+    end
+
+    // Eligible entries and the oldest of them
+    logic [COUNT_BITS-1:0] count;
+    logic                  eligible [0:POOL_ENTRIES-1];
+    logic                  just_issued [0:POOL_ENTRIES-1];
+    logic                  same_channel_pending;
+    logic                  pick_entry;
+    logic [INDEX_BITS-1:0] pick_index;
+    logic                  slot_open;
+    logic [1:0]            slot_wait;
+
+    assign slot_open = slot_wait == 2'd0;
+
+    always_comb begin
+        logic head;
+
+        count                = '0;
+        same_channel_pending = 1'b0;
+        for (int i = 0; i < POOL_ENTRIES; i++) begin
+            head = 1'b1;
+            for (int j = 0; j < i; j++) begin
+                if (entry_valid[j] && entry[j].channel == entry[i].channel) begin
+                    head = 1'b0;
+                end
+            end
+            just_issued[i] = issue_valid && issue_channel == entry[i].channel;
+            eligible[i]    = entry_valid[i] && head && entry[i].pending == 2'd0
+                             && entry[i].age >= AGE_BITS'(WAIT_LIMIT) && !just_issued[i];
+            if (entry_valid[i]) begin
+                count = count + 1'b1;
+            end
+            if (entry_valid[i] && entry[i].channel == decide_channel) begin
+                same_channel_pending = 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        pick_entry = 1'b0;
+        pick_index = '0;
+        for (int i = POOL_ENTRIES - 1; i >= 0; i--) begin
+            if (eligible[i]) begin
+                pick_entry = slot_open;
+                pick_index = INDEX_BITS'(i);
+            end
+        end
+    end
+
+    assign pool_free = 4'(POOL_ENTRIES) - 4'(count);
+
+    // The new record issues directly when nothing older is eligible
+    logic take_new;
+
+    assign take_new = slot_open && !pick_entry && decide_valid && !decide_lane_window[0]
+                      && !same_channel_pending && decide_age >= AGE_BITS'(WAIT_LIMIT);
+
+    // Lanes of the decision as pool entries
+    entry_t lane_entry [0:LANES-1];
+    logic   lane_used  [0:LANES-1];
+
+    always_comb begin
+        logic [AGE_BITS-1:0] age;
+
+        age = (decide_age < AGE_BITS'(AGE_MAX)) ? decide_age + 1'b1 : decide_age;
+        for (int l = 0; l < LANES; l++) begin
+            lane_used[l]            = decide_valid && 3'(l) < decide_lanes && !(l == 0 && take_new);
+            lane_entry[l].channel   = decide_channel;
+            lane_entry[l].profile   = decide_profile;
+            lane_entry[l].timestamp = decide_timestamp;
+            lane_entry[l].released  = decide_lane_window[l];
+            lane_entry[l].restart   = decide_restart && !decide_lane_window[l];
+            lane_entry[l].gap       = decide_lane_gap[6*l +: 6];
+            lane_entry[l].gap_reset = decide_lane_gap_reset[l];
+            lane_entry[l].slot      = decide_lane_slot[2*l +: 2];
+            lane_entry[l].pending   = decide_lane_window[l] ? 2'd3 : 2'd0;
+            lane_entry[l].age       = age;
+        end
+    end
+
+    // Pool update: close the gap of the pick, age, load window data, append the lanes
+    logic   next_valid [0:POOL_ENTRIES-1];
+    entry_t next_entry [0:POOL_ENTRIES-1];
+
+    always_comb begin
+        logic                  from_above;
+        entry_t                kept;
+        logic                  kept_valid;
+        logic                  kept_issued;
+        logic [COUNT_BITS-1:0] base;
+        logic [COUNT_BITS:0]   position;
+        logic [15:0]           window_word;
+
+        for (int i = 0; i < POOL_ENTRIES; i++) begin
+            from_above = pick_entry && INDEX_BITS'(i) >= pick_index;
+            if (from_above && i + 1 < POOL_ENTRIES) begin
+                kept        = entry[i+1];
+                kept_valid  = entry_valid[i+1];
+                kept_issued = just_issued[i+1];
+            end else if (from_above) begin
+                kept        = entry[i];
+                kept_valid  = 1'b0;
+                kept_issued = 1'b0;
+            end else begin
+                kept        = entry[i];
+                kept_valid  = entry_valid[i];
+                kept_issued = just_issued[i];
+            end
+
+            if (kept_issued) begin
+                kept.age = AGE_BITS'(2);
+            end else if (kept.age < AGE_BITS'(AGE_MAX)) begin
+                kept.age = kept.age + 1'b1;
+            end
+
+            // Window data arrive in the cycle in which pending is 1
+            case (kept.slot)
+                2'd0:    window_word = window_read_data[15:0];
+                2'd1:    window_word = window_read_data[31:16];
+                2'd2:    window_word = window_read_data[47:32];
+                default: window_word = window_read_data[63:48];
+            endcase
+            if (kept.pending == 2'd1) begin
+                kept.timestamp = {16'd0, window_word};
+            end
+            if (kept.pending != 2'd0) begin
+                kept.pending = kept.pending - 1'b1;
+            end
+
+            next_valid[i] = kept_valid;
+            next_entry[i] = kept;
+        end
+
+        base = count - COUNT_BITS'(pick_entry);
+        for (int l = 0; l < LANES; l++) begin
+            position = (COUNT_BITS + 1)'(base) + (COUNT_BITS + 1)'(l) - (COUNT_BITS + 1)'(take_new);
+            for (int i = 0; i < POOL_ENTRIES; i++) begin
+                if (lane_used[l] && position == (COUNT_BITS + 1)'(i)) begin
+                    next_valid[i] = 1'b1;
+                    next_entry[i] = lane_entry[l];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < POOL_ENTRIES; i++) begin
+                entry_valid[i] <= 1'b0;
+            end
+        end else begin
+            for (int i = 0; i < POOL_ENTRIES; i++) begin
+                entry_valid[i] <= next_valid[i];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < POOL_ENTRIES; i++) begin
+            entry[i] <= next_entry[i];
+        end
+    end
+
+    // Issue registers
+    entry_t                  chosen;
+    logic [AGE_BITS-1:0]     chosen_age;
+    logic                    chosen_forward;
+    logic                    issue_now;
+    logic [PROFILE_BITS-1:0] issue_profile;
+    logic [127:0]            issue_fields;
+    logic                    issue_clock;
+
+    assign issue_now = pick_entry | take_new;
+
+    always_comb begin
+        if (pick_entry) begin
+            chosen = entry[pick_index];
+        end else begin
+            chosen = lane_entry[0];
+        end
+        chosen_age     = pick_entry ? entry[pick_index].age : decide_age;
+        chosen_forward = chosen_age <= AGE_BITS'(FORWARD_LIMIT);
+    end
+
+    clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue_now | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clock)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            issue_valid       <= 1'b0;
+            state_read_enable <= 1'b0;
+            slot_wait         <= 2'd0;
+        end else begin
+            issue_valid       <= issue_now;
+            state_read_enable <= issue_now & !chosen_forward & !chosen.restart;
+            if (issue_now) begin
+                slot_wait <= 2'(ISSUE_INTERVAL - 1);
+            end else if (slot_wait != 2'd0) begin
+                slot_wait <= slot_wait - 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge issue_clock) begin
+        issue_channel    <= chosen.channel;
+        issue_timestamp  <= chosen.timestamp;
+        issue_released   <= chosen.released;
+        issue_restart    <= chosen.restart;
+        issue_gap        <= chosen.gap;
+        issue_gap_reset  <= chosen.gap_reset;
+        issue_forward    <= chosen_forward;
+        issue_profile    <= chosen.profile;
+    end
+
+    // Profile fields by the registered profile number, sampled by the filter at the end of STATE_READ
+    assign issue_fields     = profile_table[128*issue_profile +: 128];
+    assign issue_q_phase    = issue_fields[23:0];
+    assign issue_q_freq     = issue_fields[47:24];
+    assign issue_meas_noise = issue_fields[71:48];
+    assign issue_init_var   = issue_fields[95:72];
+    assign issue_nominal    = issue_fields[127:96];
+
+    assign state_read_address = issue_channel;
+
+endmodule

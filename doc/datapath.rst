@@ -136,9 +136,9 @@ of s select a seed r0 from a 128-entry table, r0 = 256 x floor((2^18 + m) / 2m) 
 m = 257 + 2 x index, which is 2^17/s at the middle of the interval with nine significant
 bits. One Newton step refines it::
 
-    P1 = s * r0                              (18x18 product)
+    P1 = s * r0                              (r0 has nine significant bits)
     e  = bits 26:9 of the one's complement of P1, as a signed 18-bit value
-    P2 = r0 * e                              (18x18 product)
+    P2 = r0 * e
     r  = r0 + floor((P2 + 2^23) / 2^24)
 
 r is 2^33/s to within a relative 2.5e-5 and stays below 2^17, so it fits the signed
@@ -240,59 +240,67 @@ The filter takes the issue fields in cycle ``STATE_READ`` = 4 and the SRAM data 
 ``STATE_USE`` = 6, and its write-back and output registers are valid in cycle
 ``STATE_WRITE`` = 22. The frequency word port register follows in cycle 23, one cycle
 inside the limit of 24. Every stage register is behind a clock gate that opens for a valid
-record.
+record. Each cycle is planned for about 6.5 ns of logic at the slow corner.
 
 ======  ==================================================================================
 Cycle   Work
 ======  ==================================================================================
 4       issue fields registered, g = 0 for a restart or gap reset
-5       g x nominal, g^2, g x Mqp, g x Mqf, history match against the history of cycle 6
-6       state from SRAM, history or initial values, g x deviation, g x m01, g x m11,
-        g^2 x m11, noise shift amounts
-7       predicted phase, noise alignment, the state terms of A, B
-8       phase error y, A, C and S with the noise, leading ones of S and of A or C
-9       normalization of s and the block, seed table
-10, 11  P1 = s r0
-12, 13  P2 = r0 e
-14, 15  r, g0 = p00 r (14, 15), g1 = p01 r (15, 16)
-16, 17  g0 y, g0 p00, g0 p01 (16, 17), g1 y, g1 p01 (17, 18)
-18      phase_new, v00, v01
+5       g x nominal, g x Mqp, g x Mqf, history match against the history of cycle 6
+6       state from SRAM, history or initial values, g x m01, g x m11, phase + g x nominal,
+        noise shift amounts
+7       g x deviation, g^2 m11 as g x (g m11), noise alignment, terms scaled by k, B
+8       predicted phase, A, C and S with the noise (one carry-save tree for A and S)
+9       phase error y and the dither, clamps at zero, leading ones of S and of A or C
+10      normalization of s and the block, seed table
+11      s x seed (first Newton product)
+12      seed x e with r0 and the rounding added, giving r
+13, 14  g0 = p00 r (13, 14), g1 = p01 r (14, 15)
+15, 16  g0 y, g0 p00, g0 p01 (15, 16), g1 y, g1 p01 (16, 17)
+17      alignment of the k0 products
+18      phase_new, v00, v01, alignment of the k1 products
 19      dev_new, v11, leading one of v00
-20      leading one of v11, shift, scale step
-21      rounding and packing into the write-back and output registers
+20      leading one of v11, shift amount and scale step
+21      shift with the scale step, rounding, frequency word and packing into the
+        write-back and output registers
 ======  ==================================================================================
 
-Products that share a ``mult18`` sit in distinct cycles within a window of
-``ISSUE_INTERVAL`` cycles. Since records are at least that far apart, two records never
-meet on one multiplier, and the schedule above is the same at every interval.
+The seed is a 9-bit number times 2^8, so both Newton products are 9 x 18 bits and take one
+cycle each. The second adds r0 and the rounding constant in its carry-save tree, since
+r = floor((seed x e + seed x 2^24 + 2^15) / 2^16). The gains and the five update products use
+two-stage 18 x 18 multipliers (``mult18``). Products that share a ``mult18`` sit in distinct
+cycles within a window of ``ISSUE_INTERVAL`` cycles. Since records are at least that far
+apart, two records never meet on one multiplier, and the schedule above is the same at
+every interval.
 
 ==============  ===========  ==================================================================
 Interval        Multipliers  Sharing
 ==============  ===========  ==================================================================
-1               9            none
-2               6            {g0, g1}, {g0 y, g1 y}, {g0 p00, g1 p01}, {g0 p01}, {P1}, {P2}
-3               4            {P1, P2}, {g0, g1, g0 y}, {g0 p00, g1 y}, {g0 p01, g1 p01}
+1               7            none
+2               4            {g0, g1}, {g0 y, g1 y}, {g0 p00, g1 p01}, {g0 p01}
+3               3            {g0, g1, g0 y}, {g0 p00, g1 y}, {g0 p01, g1 p01}
 ==============  ===========  ==================================================================
 
-The counts are higher than nine divided by the interval because each gain waits two cycles
-for the product before it, and nothing else of the same record is ready while the two
-Newton products run. At interval 2, P1 and P2 are two cycles apart, and a record two cycles
-behind would meet the first on the shared multiplier.
+The seven products fall in cycles 13 to 16, three of them in cycle 15, so seven divided by
+the interval, rounded up, is also the least number that the rule allows. The two Newton
+products have their own small multipliers at every interval.
 
-Fields that wait many cycles for their use (channel, nominal interval, deviation, predicted
-phase, p11 and several shift amounts) are held in small register files of
-ceil(distance / ``ISSUE_INTERVAL``) entries instead of a register per stage.
+Fields that wait two or more cycles for their use (channel, nominal interval, deviation,
+predicted phase, innovation, p00, p01, p11, shift amounts and several prediction terms) are
+held in small register files of ceil(distance / ``ISSUE_INTERVAL``) entries instead of a
+register per stage. A field with several uses has one read pointer per use.
 
 Write-back history
 ------------------
 
-The write-back register and two older write-backs, each with its channel, form the history.
-A record with ``issue_forward`` takes the newest entry of its channel in cycle 6. The match
-is done in cycle 5 against the history as it will be in cycle 6, so cycle 6 sees only a
-registered select. A record issued 16 to 18 cycles after its channel's previous record
-finds that record in the history (at interval 1 as the oldest of the three entries after
-two others), and one issued 19 or more cycles later reads the SRAM, which was written at
-the end of cycle 22 of the previous record.
+The write-back register and the older write-backs that a forward can still need, each with
+its channel, form the history. That is (``STATE_USE`` - ``STATE_READ``) / ``ISSUE_INTERVAL``
+older entries, rounded down: two at interval 1, one at 2 and none at 3. A record with
+``issue_forward`` takes the newest entry of its channel in cycle 6. The match is done in
+cycle 5 against the history as it will be in cycle 6, so cycle 6 sees only a registered
+select. A record issued 16 to 18 cycles after its channel's previous record finds that
+record in the history, and one issued 19 or more cycles later reads the SRAM, which was
+written at the end of cycle 22 of the previous record.
 
 Word widths
 -----------

@@ -116,6 +116,7 @@ module dcr_bank
     logic [PROFILE_BITS-1:0] decide_profile;
     logic [31:0]             decide_timestamp;
     logic                    decide_restart;
+    logic                    decide_direct;
     logic [2:0]              decide_lanes;
     logic [4:0]              decide_lane_window;
     logic [9:0]              decide_lane_slot;
@@ -160,6 +161,7 @@ module dcr_bank
         .decide_profile        (decide_profile),
         .decide_timestamp      (decide_timestamp),
         .decide_restart        (decide_restart),
+        .decide_direct         (decide_direct),
         .decide_lanes          (decide_lanes),
         .decide_lane_window    (decide_lane_window),
         .decide_lane_slot      (decide_lane_slot),
@@ -227,6 +229,7 @@ module dcr_bank
         .decide_profile        (decide_profile),
         .decide_timestamp      (decide_timestamp),
         .decide_restart        (decide_restart),
+        .decide_direct         (decide_direct),
         .decide_lanes          (decide_lanes),
         .decide_lane_window    (decide_lane_window),
         .decide_lane_slot      (decide_lane_slot),

@@ -78,7 +78,6 @@ module filter
     logic [5:0]  gap_s5;
     logic [23:0] q_phase_s5;
     logic [23:0] q_freq_s5;
-    logic [23:0] noise_s5;
     logic [31:0] nominal_s5;
     logic        init;
 
@@ -94,30 +93,80 @@ module filter
         gap_s5 <= init ? 6'd0 : issue_gap;
         q_phase_s5 <= issue_q_phase;
         q_freq_s5 <= issue_q_freq;
-        noise_s5 <= init ? issue_init_var : issue_meas_noise;
         nominal_s5 <= issue_nominal;
     end
 
-    logic [8:0]  channel_s6;
     logic [19:0] timestamp_s6;
     logic        released_s6;
     logic        restart_s6;
     logic        init_s6;
     logic        forward_s6;
     logic [5:0]  gap_s6;
+    logic [23:0] noise_tap [1];
     logic [23:0] noise_s6;
-    logic [31:0] nominal_s6;
 
     always_ff @(posedge stage_clock[STATE_READ + 1]) begin
-        channel_s6 <= channel_s5;
-        timestamp_s6 <= timestamp_s5;
-        released_s6 <= released_s5;
         restart_s6 <= restart_s5;
         init_s6 <= init_s5;
         forward_s6 <= forward_s5;
         gap_s6 <= gap_s5;
-        noise_s6 <= noise_s5;
-        nominal_s6 <= nominal_s5;
+    end
+
+    // Fields held to their uses
+    record_store #(.WIDTH(24), .FIRST(STATE_READ), .TAPS(1), .TAP0(STATE_USE),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_noise (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     (init ? issue_init_var : issue_meas_noise),
+        .data_out    (noise_tap)
+    );
+
+    assign noise_s6 = noise_tap[0];
+
+    logic [20:0] timestamp_tap [2];
+    logic [40:0] record_tap [1];
+    logic [19:0] timestamp_s9;
+    logic        released_s9;
+    logic [8:0]  channel_s21;
+    logic [31:0] nominal_s21;
+    logic        init_s17;
+    logic        init_s18;
+
+    record_store #(.WIDTH(21), .FIRST(STATE_READ + 1), .TAPS(2), .TAP0(STATE_USE), .TAP1(STATE_USE + 3),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_timestamp (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     ({released_s5, timestamp_s5}),
+        .data_out    (timestamp_tap)
+    );
+
+    assign {released_s6, timestamp_s6} = timestamp_tap[0];
+    assign {released_s9, timestamp_s9} = timestamp_tap[1];
+
+    record_store #(.WIDTH(41), .FIRST(STATE_READ + 1), .TAPS(1), .TAP0(STATE_WRITE - 1),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_record (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     ({channel_s5, nominal_s5}),
+        .data_out    (record_tap)
+    );
+
+    assign {channel_s21, nominal_s21} = record_tap[0];
+
+    stage_delay #(.WIDTH(1), .FIRST(STATE_USE), .LAST(STATE_USE + 11)) u_init_align (
+        .stage_clock (stage_clock),
+        .data_in     (init_s6),
+        .data_out    (init_s17)
+    );
+
+    always_ff @(posedge stage_clock[STATE_USE + 11]) begin
+        init_s18 <= init_s17;
     end
 
     // State source: SRAM, write-back history or initial values
@@ -132,9 +181,10 @@ module filter
     logic [63:0]        cov_s6;
     logic [5:0]         init_exponent;
 
-    assign source_phase = forward_s6 ? forward_phase : phase_read_data;
-    assign source_freq = forward_s6 ? forward_freq : freq_read_data;
-    assign source_cov = forward_s6 ? forward_cov : cov_read_data;
+    // The forward is zero unless the record takes it, so one AND-OR level selects
+    assign source_phase = forward_phase | (phase_read_data & {32{!forward_s6}});
+    assign source_freq = forward_freq | (freq_read_data & {32{!forward_s6}});
+    assign source_cov = forward_cov | (cov_read_data & {64{!forward_s6}});
     assign init_exponent = (noise_s6[23:18] == 6'd63) ? 6'd63 : noise_s6[23:18] + 6'd1;
 
     always_comb begin
@@ -154,95 +204,117 @@ module filter
         end
     end
 
+    // Deviation held for the phase prediction and the update
+    logic signed [31:0] deviation_s7;
+    logic [31:0]        deviation_tap [1];
+
+    always_ff @(posedge stage_clock[STATE_USE]) begin
+        deviation_s7 <= deviation_s6;
+    end
+
+    record_store #(.WIDTH(32), .FIRST(STATE_USE + 1), .TAPS(1), .TAP0(STATE_USE + 13),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_deviation (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     (deviation_s7),
+        .data_out    (deviation_tap)
+    );
+
     // Datapath units
-    logic [39:0]        phase_pred_s8;
-    logic [7:0]         dither_s8;
-    logic signed [17:0] innovation_s9;
-    logic [41:0]        variance_s9;
-    logic [5:0]         variance_lead_s9;
-    logic [23:0]        p00_s10;
-    logic signed [23:0] p01_s10;
-    logic [23:0]        p11_s10;
-    logic signed [7:0]  exponent_s10;
-    logic signed [7:0]  gain_shift_s10;
-    logic [3:0]         scale_s10;
-    logic signed [17:0] reciprocal_s14;
+    logic [39:0]        phase_dithered_s9;
+    logic signed [17:0] innovation_s10;
+    logic [41:0]        variance_s10;
+    logic [5:0]         variance_lead_s10;
+    logic [22:0]        p00_s11;
+    logic signed [23:0] p01_s11;
+    logic [22:0]        p11_s11;
+    logic signed [7:0]  exponent_s11;
+    logic signed [7:0]  gain_shift_s11;
+    logic [3:0]         scale_s11;
+    logic signed [17:0] reciprocal_s13;
 
-    innovation u_innovation (
-        .stage_clock   (stage_clock),
-        .gap_s5        (gap_s5),
-        .nominal_s5    (nominal_s5),
-        .gap_s6        (gap_s6),
-        .phase_s6      (phase_s6),
-        .deviation_s6  (deviation_s6),
-        .timestamp_s6  (timestamp_s6),
-        .released_s6   (released_s6),
-        .phase_pred_s8 (phase_pred_s8),
-        .dither_s8     (dither_s8),
-        .innovation_s9 (innovation_s9)
+    innovation #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_innovation (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .stage_clock       (stage_clock),
+        .stage_valid       (stage_valid),
+        .gap_s5            (gap_s5),
+        .nominal_s5        (nominal_s5),
+        .gap_s6            (gap_s6),
+        .phase_s6          (phase_s6),
+        .deviation_s7      (deviation_s7),
+        .timestamp_s9      (timestamp_s9),
+        .released_s9       (released_s9),
+        .phase_dithered_s9 (phase_dithered_s9),
+        .innovation_s10    (innovation_s10)
     );
 
-    prediction u_prediction (
-        .stage_clock      (stage_clock),
-        .gap_s5           (gap_s5),
-        .q_phase_s5       (q_phase_s5),
-        .q_freq_s5        (q_freq_s5),
-        .gap_s6           (gap_s6),
-        .meas_noise_s6    (noise_s6),
-        .cov_s6           (cov_s6),
-        .variance_s9      (variance_s9),
-        .variance_lead_s9 (variance_lead_s9),
-        .p00_s10          (p00_s10),
-        .p01_s10          (p01_s10),
-        .p11_s10          (p11_s10),
-        .exponent_s10     (exponent_s10),
-        .gain_shift_s10   (gain_shift_s10),
-        .scale_s10        (scale_s10)
+    prediction #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_prediction (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .stage_clock       (stage_clock),
+        .stage_valid       (stage_valid),
+        .gap_s5            (gap_s5),
+        .q_phase_s5        (q_phase_s5),
+        .q_freq_s5         (q_freq_s5),
+        .gap_s6            (gap_s6),
+        .meas_noise_s6     (noise_s6),
+        .cov_s6            (cov_s6),
+        .source_cov_s6     (source_cov),
+        .variance_s10      (variance_s10),
+        .variance_lead_s10 (variance_lead_s10),
+        .p00_s11           (p00_s11),
+        .p01_s11           (p01_s11),
+        .p11_s11           (p11_s11),
+        .exponent_s11      (exponent_s11),
+        .gain_shift_s11    (gain_shift_s11),
+        .scale_s11         (scale_s11)
     );
 
-    reciprocal #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_reciprocal (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .scan_en          (scan_en),
-        .stage_clock      (stage_clock),
-        .stage_valid      (stage_valid),
-        .variance_s9      (variance_s9),
-        .variance_lead_s9 (variance_lead_s9),
-        .reciprocal_s14   (reciprocal_s14)
+    reciprocal u_reciprocal (
+        .stage_clock       (stage_clock),
+        .variance_s10      (variance_s10),
+        .variance_lead_s10 (variance_lead_s10),
+        .reciprocal_s13    (reciprocal_s13)
     );
 
     update #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_update (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .stage_clock    (stage_clock),
-        .stage_valid    (stage_valid),
-        .channel_s5     (channel_s5),
-        .channel_s6     (channel_s6),
-        .init_s6        (init_s6),
-        .deviation_s6   (deviation_s6),
-        .nominal_s6     (nominal_s6),
-        .forward_phase  (forward_phase),
-        .forward_freq   (forward_freq),
-        .forward_cov    (forward_cov),
-        .phase_pred_s8  (phase_pred_s8),
-        .dither_s8      (dither_s8),
-        .innovation_s9  (innovation_s9),
-        .p00_s10        (p00_s10),
-        .p01_s10        (p01_s10),
-        .p11_s10        (p11_s10),
-        .exponent_s10   (exponent_s10),
-        .gain_shift_s10 (gain_shift_s10),
-        .scale_s10      (scale_s10),
-        .reciprocal_s14 (reciprocal_s14),
-        .wb_valid       (wb_valid),
-        .wb_channel     (wb_channel),
-        .wb_phase       (wb_phase),
-        .wb_freq        (wb_freq),
-        .wb_cov         (wb_cov),
-        .out_valid      (out_valid),
-        .out_channel    (out_channel),
-        .out_word       (out_word)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .stage_clock       (stage_clock),
+        .stage_valid       (stage_valid),
+        .channel_s5        (channel_s5),
+        .forward_s5        (forward_s5),
+        .forward_phase     (forward_phase),
+        .forward_freq      (forward_freq),
+        .forward_cov       (forward_cov),
+        .phase_dithered_s9 (phase_dithered_s9),
+        .innovation_s10    (innovation_s10),
+        .p00_s11           (p00_s11),
+        .p01_s11           (p01_s11),
+        .p11_s11           (p11_s11),
+        .exponent_s11      (exponent_s11),
+        .gain_shift_s11    (gain_shift_s11),
+        .scale_s11         (scale_s11),
+        .reciprocal_s13    (reciprocal_s13),
+        .init_s17          (init_s17),
+        .init_s18          (init_s18),
+        .deviation_s19     (deviation_tap[0]),
+        .channel_s21       (channel_s21),
+        .nominal_s21       (nominal_s21),
+        .wb_valid          (wb_valid),
+        .wb_channel        (wb_channel),
+        .wb_phase          (wb_phase),
+        .wb_freq           (wb_freq),
+        .wb_cov            (wb_cov),
+        .out_valid         (out_valid),
+        .out_channel       (out_channel),
+        .out_word          (out_word)
     );
 
 endmodule

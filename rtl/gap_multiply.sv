@@ -1,14 +1,17 @@
 // Short unsigned multiplier (the gap or its square) times a wide operand
 // The partial products are reduced with carry-save adders to two rows and
 // added once: three levels for a 6-bit multiplier, five for a 12-bit one.
+// With a 7- to 11-bit multiplier, the twelfth row can carry an addend.
 module gap_multiply #(
     parameter int GAP_WIDTH     = 6,
     parameter int VALUE_WIDTH   = 18,
     parameter int PRODUCT_WIDTH = 24,
-    parameter bit SIGNED_VALUE  = 1'b1
+    parameter bit SIGNED_VALUE  = 1'b1,
+    parameter bit WITH_ADDEND   = 1'b0
 ) (
     input  logic [GAP_WIDTH-1:0]     gap,
     input  logic [VALUE_WIDTH-1:0]   value,
+    input  logic [PRODUCT_WIDTH-1:0] addend,
     output logic [PRODUCT_WIDTH-1:0] product
 );
 
@@ -34,6 +37,8 @@ module gap_multiply #(
         for (int row = 0; row < ROWS; row++) begin
             if (row < GAP_WIDTH && gap[row % GAP_WIDTH]) begin
                 rows[row] = extended << row;
+            end else if (WITH_ADDEND && row == ROWS - 1) begin
+                rows[row] = addend;
             end else begin
                 rows[row] = '0;
             end

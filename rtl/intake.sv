@@ -2,7 +2,7 @@
 //
 // Records and per-channel register commands share one context read-modify-write.
 // The word is read in CONTEXT_READ, used in CONTEXT_USE and written in
-// CONTEXT_WRITE; an op whose channel is still being written takes the newest
+// CONTEXT_WRITE. An op whose channel is still being written takes the newest
 // word from the write history instead, and its SRAM read is not performed. The
 // decision goes to issue in CONTEXT_USE, and the window is written (early
 // record) or read (release) in CONTEXT_WRITE. After a reset the intake clears
@@ -56,6 +56,7 @@ module intake
     output logic [PROFILE_BITS-1:0] decide_profile,
     output logic [31:0]             decide_timestamp,
     output logic                    decide_restart,
+    output logic                    decide_direct,
     output logic [2:0]              decide_lanes,
     output logic [4:0]              decide_lane_window,
     output logic [9:0]              decide_lane_slot,
@@ -71,7 +72,7 @@ module intake
     localparam int LAST    = CONTEXT_WRITE + HISTORY - 1;
     localparam int SLOTS   = 4;
 
-    // Payload of an op; a command carries the written channel word as its timestamp
+    // Payload of an op (a command carries the written channel word as its timestamp)
     typedef struct packed {
         logic                    command;
         logic                    write;
@@ -83,10 +84,13 @@ module intake
     } op_t;
 
     // Port register
-    logic        port_valid;
-    op_t         port_op;
-    logic        accept;
-    logic        port_clock;
+    logic                    port_valid;
+    logic [CHANNEL_BITS-1:0] port_channel;
+    logic [15:0]             port_number;
+    logic [31:0]             port_timestamp;
+    logic                    port_restart;
+    logic                    accept;
+    logic                    port_clock;
 
     assign accept = rec_valid & rec_ready;
 
@@ -106,13 +110,10 @@ module intake
     end
 
     always_ff @(posedge port_clock) begin
-        port_op.command   <= 1'b0;
-        port_op.write     <= 1'b0;
-        port_op.subtract  <= 1'b0;
-        port_op.channel   <= rec_data[56:48];
-        port_op.number    <= rec_data[47:32];
-        port_op.timestamp <= rec_data[31:0];
-        port_op.restart   <= rec_data[57];
+        port_channel   <= rec_data[56:48];
+        port_number    <= rec_data[47:32];
+        port_timestamp <= rec_data[31:0];
+        port_restart   <= rec_data[57];
     end
 
     // Command handshake
@@ -137,8 +138,15 @@ module intake
     assign entry_valid = port_valid | take_command;
 
     always_comb begin
-        entry_op = port_op;
-        if (!port_valid) begin
+        if (port_valid) begin
+            entry_op.command   = 1'b0;
+            entry_op.write     = 1'b0;
+            entry_op.subtract  = 1'b0;
+            entry_op.channel   = port_channel;
+            entry_op.number    = port_number;
+            entry_op.timestamp = port_timestamp;
+            entry_op.restart   = port_restart;
+        end else begin
             entry_op.command   = 1'b1;
             entry_op.write     = chan_write;
             entry_op.subtract  = chan_subtract;
@@ -163,7 +171,7 @@ module intake
     logic [CHANNEL_BITS-1:0] history_channel [WRITE:LAST];
     logic [31:0]             history_word    [WRITE:LAST];
 
-    // Stages from read to use; forward matches are found one cycle ahead
+    // Stages from read to use, with forward matches found one cycle ahead
     logic op_moving;
     logic op_clock;
 
@@ -258,12 +266,12 @@ module intake
     assign distance    = use_op.number - expected;
 
     assign is_restart  = use_record & enable & (use_op.restart | !initialized);
-    assign is_in_order = use_record & enable & !is_restart & distance == 16'd0;
+    assign is_in_order = use_record & enable & !is_restart & use_op.number == expected;
     assign is_early    = use_record & enable & !is_restart & distance != 16'd0 & distance <= 16'd4;
     assign is_overflow = use_record & enable & !is_restart & distance > 16'd4 & !distance[15];
     assign is_store    = is_early & !slot_valid[use_op.number[1:0]];
 
-    // Slots in number order: bit i holds number expected + 1 + i
+    // Slots in sequence order, bit i holding sequence number expected + 1 + i
     always_comb begin
         for (int i = 0; i < SLOTS; i++) begin
             following[i] = slot_valid[expected[1:0] + 2'(i + 1)];
@@ -295,7 +303,6 @@ module intake
     logic [5:0]  lane_gap       [0:4];
     logic [4:0]  lane_gap_reset;
     logic [3:0]  released_slots;
-    logic [15:0] record_gap;
 
     always_comb begin
         logic [2:0]  lane;
@@ -306,7 +313,6 @@ module intake
         lane_window    = 5'd0;
         lane_gap_reset = 5'd0;
         released_slots = 4'd0;
-        record_gap     = 16'd0;
         for (int l = 0; l < 5; l++) begin
             lane_slot[l] = 2'd0;
             lane_gap[l]  = 6'd0;
@@ -334,7 +340,7 @@ module intake
             end
         end
 
-        // Stored records in order, then the record; offsets count from expected - 1
+        // Stored records in order, then the record, with offsets from expected - 1
         if (is_overflow) begin
             for (int i = 0; i < SLOTS; i++) begin
                 slot = expected[1:0] + 2'(i + 1);
@@ -347,11 +353,11 @@ module intake
                     lane                 = lane + 3'd1;
                 end
             end
-            record_gap = distance + 16'd1 - previous;
-            if (record_gap > 16'd63) begin
+            // The gap is above 63 when distance + 1 - previous is, with previous at most 5
+            if (distance[15:7] != 9'd0 || distance[6:0] > 7'd62 + 7'(previous)) begin
                 lane_gap_reset[lane] = 1'b1;
             end else begin
-                lane_gap[lane] = record_gap[5:0];
+                lane_gap[lane] = distance[5:0] + 6'd1 - 6'(previous);
             end
             lanes = lane + 3'd1;
         end
@@ -362,6 +368,7 @@ module intake
     assign decide_profile   = profile;
     assign decide_timestamp = use_op.timestamp;
     assign decide_restart   = is_restart;
+    assign decide_direct    = is_restart | is_in_order;
     assign decide_lanes     = lanes;
     assign decide_lane_window    = lane_window;
     assign decide_lane_gap_reset = lane_gap_reset;
@@ -372,28 +379,32 @@ module intake
     end
 
     // Loss count: additions saturate at 127, then a subtract stops at 0
-    logic        command_disable;
-    logic [15:0] loss_added;
-    logic [15:0] loss_sum;
-    logic [6:0]  loss_saturated;
-    logic [6:0]  subtract_count;
-    logic [6:0]  loss_new;
+    logic       command_disable;
+    logic       loss_large;
+    logic [7:0] loss_added;
+    logic [8:0] loss_sum;
+    logic [6:0] loss_saturated;
+    logic [6:0] subtract_count;
+    logic [6:0] loss_new;
 
     assign command_disable = use_command & use_op.write & !use_op.timestamp[0];
     assign subtract_count  = use_op.timestamp[22:16];
 
+    // An overflow of 256 or more saturates whatever the window held
     always_comb begin
-        loss_added = 16'd0;
+        loss_added = 8'd0;
+        loss_large = 1'b0;
         if (is_restart | command_disable) begin
-            loss_added = 16'(stored_count);
+            loss_added = 8'(stored_count);
         end
         if (is_overflow) begin
-            loss_added = distance - 16'(stored_count);
+            loss_added = distance[7:0] - 8'(stored_count);
+            loss_large = distance[15:8] != 8'd0;
         end
     end
 
-    assign loss_sum       = 16'(loss) + loss_added;
-    assign loss_saturated = (loss_sum > 16'd127) ? 7'd127 : loss_sum[6:0];
+    assign loss_sum       = 9'(loss) + 9'(loss_added);
+    assign loss_saturated = (loss_large || loss_sum > 9'd127) ? 7'd127 : loss_sum[6:0];
 
     always_comb begin
         loss_new = loss_saturated;

@@ -1,12 +1,13 @@
 // Record issue: pending pool, same-channel scoreboard and state read addresses
 //
 // Decided records that can't issue at once wait in a pool kept in decision
-// order. Each cycle the oldest eligible entry issues: it is the oldest pending
-// entry of its channel, its window data has arrived, and its channel's last
-// issue is far enough back for the state write-back. Otherwise the new record
-// from the intake issues directly. Every entry counts the cycles since its
-// channel last issued, which also tells whether the state comes from the SRAM or
-// from the write-back history.
+// order. A decision's group is held in a register for one cycle and then joins
+// the pool. Each cycle the oldest eligible entry issues: it is the oldest
+// pending entry of its channel, its window data has arrived, and its channel's
+// last issue is far enough back for the state write-back. Otherwise an in-order
+// or restart record from the intake issues directly. Every entry counts the
+// cycles since its channel last issued, which also tells whether the state comes
+// from the SRAM or from the write-back history.
 module issue
     import dcr_pkg::*;
 #(
@@ -23,6 +24,7 @@ module issue
     input  logic [PROFILE_BITS-1:0] decide_profile,
     input  logic [31:0]             decide_timestamp,
     input  logic                    decide_restart,
+    input  logic                    decide_direct,
     input  logic [2:0]              decide_lanes,
     input  logic [4:0]              decide_lane_window,
     input  logic [9:0]              decide_lane_slot,
@@ -107,14 +109,32 @@ module issue
         end
     end
 
-    // Cycles since the new record's channel issued
+    // Held group: the decision of the cycle before, joining the pool now
+    logic                    held_valid;
+    logic                    held_skip;
+    logic [CHANNEL_BITS-1:0] held_channel;
+    logic [PROFILE_BITS-1:0] held_profile;
+    logic [31:0]             held_timestamp;
+    logic                    held_restart;
+    logic [2:0]              held_lanes;
+    logic [4:0]              held_lane_window;
+    logic [9:0]              held_lane_slot;
+    logic [29:0]             held_lane_gap;
+    logic [4:0]              held_lane_gap_reset;
+
+    // Cycles since a channel issued, seen from an issue in the next cycle
     logic [AGE_BITS-1:0] decide_age;
+    logic [AGE_BITS-1:0] held_age;
 
     always_comb begin
         decide_age = AGE_BITS'(AGE_MAX);
+        held_age   = AGE_BITS'(AGE_MAX);
         for (int k = FORWARD_LIMIT; k >= 1; k--) begin
             if (history_valid[k] && history_channel[k] == decide_channel) begin
                 decide_age = AGE_BITS'(k);
+            end
+            if (history_valid[k] && history_channel[k] == held_channel) begin
+                held_age = AGE_BITS'(k);
             end
         end
     end
@@ -153,6 +173,9 @@ module issue
                 same_channel_pending = 1'b1;
             end
         end
+        if (held_valid && held_channel == decide_channel) begin
+            same_channel_pending = 1'b1;
+        end
     end
 
     always_comb begin
@@ -166,33 +189,72 @@ module issue
         end
     end
 
-    assign pool_free = 4'(POOL_ENTRIES) - 4'(count);
+    // Free entries, with the held group counted as taken
+    logic [2:0] held_count;
 
-    // The new record issues directly when nothing older is eligible
-    logic take_new;
+    assign held_count = held_valid ? held_lanes - 3'(held_skip) : 3'd0;
+    assign pool_free  = 4'(POOL_ENTRIES) - 4'(count) - 4'(held_count);
 
-    assign take_new = slot_open && !pick_entry && decide_valid && !decide_lane_window[0]
+    // An in-order or restart record issues directly when nothing older is eligible
+    logic   take_new;
+    entry_t direct_entry;
+
+    assign take_new = slot_open && !pick_entry && decide_direct
                       && !same_channel_pending && decide_age >= AGE_BITS'(WAIT_LIMIT);
 
-    // Lanes of the decision as pool entries
+    always_comb begin
+        direct_entry.channel   = decide_channel;
+        direct_entry.profile   = decide_profile;
+        direct_entry.timestamp = decide_timestamp;
+        direct_entry.released  = 1'b0;
+        direct_entry.restart   = decide_restart;
+        direct_entry.gap       = decide_restart ? 6'd0 : 6'd1;
+        direct_entry.gap_reset = 1'b0;
+        direct_entry.slot      = 2'd0;
+        direct_entry.pending   = 2'd0;
+        direct_entry.age       = decide_age;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held_valid <= 1'b0;
+        end else begin
+            held_valid <= decide_valid && !(take_new && decide_lanes == 3'd1);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        held_skip           <= take_new;
+        held_channel        <= decide_channel;
+        held_profile        <= decide_profile;
+        held_timestamp      <= decide_timestamp;
+        held_restart        <= decide_restart;
+        held_lanes          <= decide_lanes;
+        held_lane_window    <= decide_lane_window;
+        held_lane_slot      <= decide_lane_slot;
+        held_lane_gap       <= decide_lane_gap;
+        held_lane_gap_reset <= decide_lane_gap_reset;
+    end
+
+    // Lanes of the held group as pool entries, window data two cycles on
     entry_t lane_entry [0:LANES-1];
     logic   lane_used  [0:LANES-1];
 
     always_comb begin
         logic [AGE_BITS-1:0] age;
 
-        age = (decide_age < AGE_BITS'(AGE_MAX)) ? decide_age + 1'b1 : decide_age;
+        age = (held_age < AGE_BITS'(AGE_MAX)) ? held_age + 1'b1 : held_age;
         for (int l = 0; l < LANES; l++) begin
-            lane_used[l]            = decide_valid && 3'(l) < decide_lanes && !(l == 0 && take_new);
-            lane_entry[l].channel   = decide_channel;
-            lane_entry[l].profile   = decide_profile;
-            lane_entry[l].timestamp = decide_timestamp;
-            lane_entry[l].released  = decide_lane_window[l];
-            lane_entry[l].restart   = decide_restart && !decide_lane_window[l];
-            lane_entry[l].gap       = decide_lane_gap[6*l +: 6];
-            lane_entry[l].gap_reset = decide_lane_gap_reset[l];
-            lane_entry[l].slot      = decide_lane_slot[2*l +: 2];
-            lane_entry[l].pending   = decide_lane_window[l] ? 2'd3 : 2'd0;
+            lane_used[l]            = held_valid && 3'(l) < held_lanes && !(l == 0 && held_skip);
+            lane_entry[l].channel   = held_channel;
+            lane_entry[l].profile   = held_profile;
+            lane_entry[l].timestamp = held_timestamp;
+            lane_entry[l].released  = held_lane_window[l];
+            lane_entry[l].restart   = held_restart && !held_lane_window[l];
+            lane_entry[l].gap       = held_lane_gap[6*l +: 6];
+            lane_entry[l].gap_reset = held_lane_gap_reset[l];
+            lane_entry[l].slot      = held_lane_slot[2*l +: 2];
+            lane_entry[l].pending   = held_lane_window[l] ? 2'd2 : 2'd0;
             lane_entry[l].age       = age;
         end
     end
@@ -252,7 +314,7 @@ module issue
 
         base = count - COUNT_BITS'(pick_entry);
         for (int l = 0; l < LANES; l++) begin
-            position = (COUNT_BITS + 1)'(base) + (COUNT_BITS + 1)'(l) - (COUNT_BITS + 1)'(take_new);
+            position = (COUNT_BITS + 1)'(base) + (COUNT_BITS + 1)'(l) - (COUNT_BITS + 1)'(held_skip);
             for (int i = 0; i < POOL_ENTRIES; i++) begin
                 if (lane_used[l] && position == (COUNT_BITS + 1)'(i)) begin
                     next_valid[i] = 1'b1;
@@ -295,9 +357,9 @@ module issue
         if (pick_entry) begin
             chosen = entry[pick_index];
         end else begin
-            chosen = lane_entry[0];
+            chosen = direct_entry;
         end
-        chosen_age     = pick_entry ? entry[pick_index].age : decide_age;
+        chosen_age     = chosen.age;
         chosen_forward = chosen_age <= AGE_BITS'(FORWARD_LIMIT);
     end
 

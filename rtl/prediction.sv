@@ -6,44 +6,51 @@
 // has its leading one at bit 22 of a 24-bit mantissa.
 module prediction
     import dcr_pkg::*;
-(
+#(
+    parameter int ISSUE_INTERVAL = 2
+) (
+    input  logic                            clk,
+    input  logic                            rst_n,
+    input  logic                            scan_en,
     input  logic [STATE_WRITE-1:STATE_READ] stage_clock,
+    input  logic [STATE_WRITE-1:STATE_READ] stage_valid,
 
     // Cycle 5
     input  logic [5:0]         gap_s5,
     input  logic [23:0]        q_phase_s5,
     input  logic [23:0]        q_freq_s5,
 
-    // Cycle 6
+    // Cycle 6. The gap products take the state before the initial values
+    // are applied, since the gap of an initialized record is zero.
     input  logic [5:0]         gap_s6,
     input  logic [23:0]        meas_noise_s6,
     input  logic [63:0]        cov_s6,
+    input  logic [63:0]        source_cov_s6,
 
-    // Cycle 9: variance for the reciprocal
-    output logic [41:0]        variance_s9,
-    output logic [5:0]         variance_lead_s9,
+    // Cycle 10: variance for the reciprocal
+    output logic [41:0]        variance_s10,
+    output logic [5:0]         variance_lead_s10,
 
-    // Cycle 10: predicted block
-    output logic [23:0]        p00_s10,
-    output logic signed [23:0] p01_s10,
-    output logic [23:0]        p11_s10,
-    output logic signed [7:0]  exponent_s10,
-    output logic signed [7:0]  gain_shift_s10,
-    output logic [3:0]         scale_s10
+    // Cycle 11: predicted block
+    output logic [22:0]        p00_s11,
+    output logic signed [23:0] p01_s11,
+    output logic [22:0]        p11_s11,
+    output logic signed [7:0]  exponent_s11,
+    output logic signed [7:0]  gain_shift_s11,
+    output logic [3:0]         scale_s11
 );
 
     localparam int NOISE     = STATE_READ + 1;
     localparam int GAP       = STATE_USE;
-    localparam int SUMS      = STATE_USE + 1;
-    localparam int LEADS     = STATE_USE + 2;
-    localparam int NORMALIZE = STATE_USE + 3;
+    localparam int TERMS     = STATE_USE + 1;
+    localparam int SUMS      = STATE_USE + 2;
+    localparam int LEADS     = STATE_USE + 3;
+    localparam int NORMALIZE = STATE_USE + 4;
 
     // Gap products of the profile
-    logic [11:0] gap_square_s6;
-    logic [23:0] gap_q_phase_s6;
     logic [5:0]  q_phase_exponent_s6;
-    logic [23:0] gap_q_freq_s6;
     logic [5:0]  q_freq_exponent_s6;
+    logic [47:0] gap_noise_tap [1];
 
     logic [23:0] gap_q_phase;
     logic [23:0] gap_q_freq;
@@ -51,22 +58,31 @@ module prediction
     gap_multiply #(.GAP_WIDTH(6), .VALUE_WIDTH(18), .PRODUCT_WIDTH(24), .SIGNED_VALUE(1'b0)) u_gap_q_phase (
         .gap     (gap_s5),
         .value   (q_phase_s5[17:0]),
+        .addend  ('0),
         .product (gap_q_phase)
     );
 
     gap_multiply #(.GAP_WIDTH(6), .VALUE_WIDTH(18), .PRODUCT_WIDTH(24), .SIGNED_VALUE(1'b0)) u_gap_q_freq (
         .gap     (gap_s5),
         .value   (q_freq_s5[17:0]),
+        .addend  ('0),
         .product (gap_q_freq)
     );
 
     always_ff @(posedge stage_clock[NOISE]) begin
-        gap_square_s6 <= gap_s5 * gap_s5;
-        gap_q_phase_s6 <= gap_q_phase;
         q_phase_exponent_s6 <= q_phase_s5[23:18];
-        gap_q_freq_s6 <= gap_q_freq;
         q_freq_exponent_s6 <= q_freq_s5[23:18];
     end
+
+    record_store #(.WIDTH(48), .FIRST(NOISE), .TAPS(1), .TAP0(TERMS),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_gap_noise (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     ({gap_q_freq, gap_q_phase}),
+        .data_out    (gap_noise_tap)
+    );
 
     // Unpack and gap products of the state
     logic signed [17:0] m00;
@@ -76,8 +92,11 @@ module prediction
     logic [3:0]         scale;
     logic [23:0]        gap_m01;
     logic [23:0]        gap_m11;
-    logic [29:0]        gap_square_m11;
+    logic signed [17:0] source_m01;
+    logic signed [17:0] source_m11;
 
+    assign source_m01 = source_cov_s6[35:18];
+    assign source_m11 = source_cov_s6[53:36];
     assign m00 = cov_s6[17:0];
     assign m01 = cov_s6[35:18];
     assign m11 = cov_s6[53:36];
@@ -86,49 +105,62 @@ module prediction
 
     gap_multiply #(.GAP_WIDTH(6), .VALUE_WIDTH(18), .PRODUCT_WIDTH(24), .SIGNED_VALUE(1'b1)) u_gap_m01 (
         .gap     (gap_s6),
-        .value   (m01),
+        .value   (source_m01),
+        .addend  ('0),
         .product (gap_m01)
     );
 
     gap_multiply #(.GAP_WIDTH(6), .VALUE_WIDTH(18), .PRODUCT_WIDTH(24), .SIGNED_VALUE(1'b1)) u_gap_m11 (
         .gap     (gap_s6),
-        .value   (m11),
+        .value   (source_m11),
+        .addend  ('0),
         .product (gap_m11)
     );
 
-    gap_multiply #(.GAP_WIDTH(12), .VALUE_WIDTH(18), .PRODUCT_WIDTH(30), .SIGNED_VALUE(1'b1)) u_gap_square_m11 (
-        .gap     (gap_square_s6),
-        .value   (m11),
-        .product (gap_square_m11)
-    );
-
-    logic signed [17:0] m00_s7;
     logic signed [17:0] m01_s7;
-    logic signed [17:0] m11_s7;
-    logic [5:0]         exponent_s7;
-    logic [3:0]         scale_s7;
+    logic [5:0]         gap_s7;
     logic signed [24:0] gap_m01_s7;
     logic signed [23:0] gap_m11_s7;
-    logic signed [29:0] gap_square_m11_s7;
     logic [23:0]        gap_q_phase_s7;
     logic signed [7:0]  q_phase_amount_s7;
     logic [23:0]        gap_q_freq_s7;
     logic signed [7:0]  q_freq_amount_s7;
     logic [17:0]        meas_mantissa_s7;
     logic signed [7:0]  meas_amount_s7;
+    logic [35:0]        diagonal_tap [1];
+    logic [9:0]         exponent_tap [2];
+    logic [5:0]         exponent_s7;
+    logic [3:0]         scale_s7;
+
+    assign {gap_q_freq_s7, gap_q_phase_s7} = gap_noise_tap[0];
+    assign {exponent_s7, scale_s7} = exponent_tap[0];
+
+    record_store #(.WIDTH(36), .FIRST(GAP), .TAPS(1), .TAP0(SUMS),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_diagonal (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     ({m11, m00}),
+        .data_out    (diagonal_tap)
+    );
+
+    record_store #(.WIDTH(10), .FIRST(GAP), .TAPS(2), .TAP0(TERMS), .TAP1(NORMALIZE),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_exponent (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     ({exponent, scale}),
+        .data_out    (exponent_tap)
+    );
 
     always_ff @(posedge stage_clock[GAP]) begin
-        m00_s7 <= m00;
         m01_s7 <= m01;
-        m11_s7 <= m11;
-        exponent_s7 <= exponent;
-        scale_s7 <= scale;
+        gap_s7 <= gap_s6;
         gap_m01_s7 <= {gap_m01, 1'b0};
         gap_m11_s7 <= gap_m11;
-        gap_square_m11_s7 <= gap_square_m11;
-        gap_q_phase_s7 <= gap_q_phase_s6;
         q_phase_amount_s7 <= 8'sd15 - $signed({2'b0, q_phase_exponent_s6}) + $signed({2'b0, exponent});
-        gap_q_freq_s7 <= gap_q_freq_s6;
         q_freq_amount_s7 <= 8'sd8 - $signed({2'b0, q_freq_exponent_s6}) + $signed({2'b0, exponent}) - $signed({3'b0, scale, 1'b0});
         meas_mantissa_s7 <= meas_noise_s6[17:0];
         meas_amount_s7 <= 8'sd19 - $signed({2'b0, meas_noise_s6[23:18]}) + $signed({2'b0, exponent});
@@ -157,86 +189,128 @@ module prediction
         .result (noise_meas)
     );
 
-    // Predicted terms; the noise is added in the next cycle
+    // Predicted terms, scaled to the units of each sum. The square of the
+    // gap is applied as a second gap product, since g^2 m11 = g (g m11).
+    logic signed [29:0] gap_square_m11;
     logic signed [30:0] term01;
     logic signed [35:0] term11;
     logic signed [29:0] term01_cross;
-    logic signed [37:0] base00;
     logic signed [30:0] sum01;
 
+    gap_multiply #(.GAP_WIDTH(6), .VALUE_WIDTH(24), .PRODUCT_WIDTH(30), .SIGNED_VALUE(1'b1)) u_gap_square_m11 (
+        .gap     (gap_s7),
+        .value   (gap_m11_s7),
+        .addend  ('0),
+        .product (gap_square_m11)
+    );
+
     assign term01 = $signed({gap_m01_s7, 6'd0}) >>> scale_s7;
-    assign term11 = $signed({gap_square_m11_s7, 6'd0}) >>> {scale_s7, 1'b0};
+    assign term11 = $signed({gap_square_m11, 6'd0}) >>> {scale_s7, 1'b0};
     assign term01_cross = $signed({gap_m11_s7, 6'd0}) >>> scale_s7;
-    assign base00 = 38'($signed({m00_s7, 6'd0})) + 38'(term01) + 38'(term11);
     assign sum01 = 31'($signed({m01_s7, 6'd0})) + 31'(term01_cross);
 
-    logic signed [37:0] base00_s8;
-    logic [36:0]        noise_phase_s8;
+    logic signed [17:0] m00_s8;
     logic signed [17:0] m11_s8;
+    logic signed [30:0] term01_s8;
+    logic signed [35:0] term11_s8;
+    logic [36:0]        noise_phase_s8;
     logic [29:0]        noise_freq_s8;
-    logic signed [30:0] sum01_s8;
     logic [40:0]        noise_meas_s8;
-    logic [5:0]         exponent_s8;
-    logic [3:0]         scale_s8;
+    logic [30:0]        sum01_tap [1];
 
-    always_ff @(posedge stage_clock[SUMS]) begin
-        base00_s8 <= base00;
+    assign {m11_s8, m00_s8} = diagonal_tap[0];
+
+    always_ff @(posedge stage_clock[TERMS]) begin
+        term01_s8 <= term01;
+        term11_s8 <= term11;
         noise_phase_s8 <= noise_phase[36:0];
-        m11_s8 <= m11_s7;
         noise_freq_s8 <= noise_freq[29:0];
-        sum01_s8 <= sum01;
         noise_meas_s8 <= noise_meas[40:0];
-        exponent_s8 <= exponent_s7;
-        scale_s8 <= scale_s7;
     end
 
-    // Noise added, clamped at zero
+    record_store #(.WIDTH(31), .FIRST(TERMS), .TAPS(1), .TAP0(NORMALIZE),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_sum01 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     (sum01),
+        .data_out    (sum01_tap)
+    );
+
+    // Sums with the noise and the innovation variance. A and S share a
+    // carry-save tree, and the clamps at zero are applied in the next cycle,
+    // which keeps the sign of A off the adders.
+    function automatic logic [83:0] compress(logic [41:0] x, logic [41:0] y, logic [41:0] z);
+        logic [41:0] sum;
+        logic [41:0] carry;
+        sum = x ^ y ^ z;
+        carry = ((x & y) | (x & z) | (y & z)) << 1;
+        return {carry, sum};
+    endfunction
+
+    logic [41:0]        row [6];
     logic signed [38:0] sum00;
     logic signed [31:0] sum11;
-    logic [37:0]        sum00_s8;
-    logic [30:0]        sum11_s8;
+    logic signed [41:0] variance_sum;
 
-    assign sum00 = 39'(base00_s8) + 39'(noise_phase_s8);
+    assign {row[0], row[1]} = compress(42'($signed({m00_s8, 6'd0})), 42'(term01_s8), 42'(term11_s8));
+    assign {row[2], row[3]} = compress(row[0], row[1], 42'(noise_phase_s8));
+    assign {row[4], row[5]} = compress(row[2], row[3], 42'(noise_meas_s8));
+    assign sum00 = 39'(row[2]) + 39'(row[3]);
     assign sum11 = 32'($signed({m11_s8, 6'd0})) + 32'(noise_freq_s8);
-    assign sum00_s8 = sum00[38] ? '0 : sum00[37:0];
-    assign sum11_s8 = sum11[31] ? '0 : sum11[30:0];
+    assign variance_sum = row[4] + row[5];
 
-    // Innovation variance and leading ones
-    logic [41:0] variance;
-    logic [5:0]  variance_lead;
-    logic [5:0]  block_lead;
+    logic signed [38:0] sum00_raw_s9;
+    logic signed [31:0] sum11_raw_s9;
+    logic [41:0]        variance_raw_s9;
+    logic [40:0]        noise_meas_s9;
 
-    logic [41:0] variance_sum;
+    always_ff @(posedge stage_clock[SUMS]) begin
+        sum00_raw_s9 <= sum00;
+        sum11_raw_s9 <= sum11;
+        variance_raw_s9 <= variance_sum;
+        noise_meas_s9 <= noise_meas_s8;
+    end
 
-    assign variance_sum = 42'(base00_s8) + 42'(noise_phase_s8) + 42'(noise_meas_s8);
-    assign variance = sum00[38] ? 42'(noise_meas_s8) : variance_sum;
+    logic [37:0] sum00_s9;
+    logic [30:0] sum11_s9;
+    logic [41:0] variance_s9;
+
+    assign sum00_s9 = sum00_raw_s9[38] ? '0 : sum00_raw_s9[37:0];
+    assign sum11_s9 = sum11_raw_s9[31] ? '0 : sum11_raw_s9[30:0];
+    assign variance_s9 = sum00_raw_s9[38] ? 42'(noise_meas_s9) : variance_raw_s9;
+
+    // Leading ones
+    logic [5:0] variance_lead;
+    logic [5:0] block_lead;
 
     leading_one #(.WIDTH(42), .POSITION_WIDTH(6)) u_variance_lead (
-        .value    (variance),
+        .value    (variance_s9),
         .position (variance_lead)
     );
 
     leading_one #(.WIDTH(38), .POSITION_WIDTH(6)) u_block_lead (
-        .value    (sum00_s8 | 38'(sum11_s8)),
+        .value    (sum00_s9 | 38'(sum11_s9)),
         .position (block_lead)
     );
 
-    logic [37:0]        sum00_s9;
-    logic signed [30:0] sum01_s9;
-    logic [30:0]        sum11_s9;
-    logic [5:0]         block_lead_s9;
-    logic [5:0]         exponent_s9;
-    logic [3:0]         scale_s9;
+    logic [37:0]        sum00_s10;
+    logic signed [30:0] sum01_s10;
+    logic [30:0]        sum11_s10;
+    logic [5:0]         block_lead_s10;
+    logic [5:0]         exponent_s10;
+    logic [3:0]         scale_s10;
+
+    assign sum01_s10 = sum01_tap[0];
+    assign {exponent_s10, scale_s10} = exponent_tap[1];
 
     always_ff @(posedge stage_clock[LEADS]) begin
-        variance_s9 <= variance;
-        variance_lead_s9 <= variance_lead;
-        sum00_s9 <= sum00_s8;
-        sum01_s9 <= sum01_s8;
-        sum11_s9 <= sum11_s8;
-        block_lead_s9 <= block_lead;
-        exponent_s9 <= exponent_s8;
-        scale_s9 <= scale_s8;
+        variance_s10 <= variance_s9;
+        variance_lead_s10 <= variance_lead;
+        sum00_s10 <= sum00_s9;
+        sum11_s10 <= sum11_s9;
+        block_lead_s10 <= block_lead;
     end
 
     // Block renormalization
@@ -245,9 +319,9 @@ module prediction
     logic [52:0]        wide11;
     logic signed [23:0] saturated01;
 
-    assign wide00 = {sum00_s9, 22'd0} >> block_lead_s9;
-    assign wide01 = $signed({sum01_s9, 22'd0}) >>> block_lead_s9;
-    assign wide11 = {sum11_s9, 22'd0} >> block_lead_s9;
+    assign wide00 = {sum00_s10, 22'd0} >> block_lead_s10;
+    assign wide01 = $signed({sum01_s10, 22'd0}) >>> block_lead_s10;
+    assign wide11 = {sum11_s10, 22'd0} >> block_lead_s10;
 
     always_comb begin
         if (wide01[52:23] == '0 || wide01[52:23] == '1) begin
@@ -260,12 +334,12 @@ module prediction
     end
 
     always_ff @(posedge stage_clock[NORMALIZE]) begin
-        p00_s10 <= wide00[23:0];
-        p01_s10 <= saturated01;
-        p11_s10 <= wide11[23:0];
-        exponent_s10 <= $signed({2'b0, exponent_s9}) + $signed({2'b0, block_lead_s9}) - 8'sd22;
-        gain_shift_s10 <= $signed({2'b0, variance_lead_s9}) - $signed({2'b0, block_lead_s9}) + 8'sd16;
-        scale_s10 <= scale_s9;
+        p00_s11 <= wide00[22:0];
+        p01_s11 <= saturated01;
+        p11_s11 <= wide11[22:0];
+        exponent_s11 <= $signed({2'b0, exponent_s10}) + $signed({2'b0, block_lead_s10}) - 8'sd22;
+        gain_shift_s11 <= $signed({2'b0, variance_lead_s10}) - $signed({2'b0, block_lead_s10}) + 8'sd16;
+        scale_s11 <= scale_s10;
     end
 
 endmodule

@@ -1,14 +1,18 @@
-// Record fields held from cycle FIRST to cycle LAST in a small register file
-// Records are at least ISSUE_INTERVAL cycles apart, so ceil((LAST - FIRST) /
-// ISSUE_INTERVAL) entries hold every record in flight; an entry is written
-// again only in the cycle its record is read. This takes fewer flops than a
-// stage-by-stage delay when the distance is long.
+// Record fields held from cycle FIRST to their uses (up to four taps, in order)
+// Records are at least ISSUE_INTERVAL cycles apart, so ceil((last tap -
+// FIRST) / ISSUE_INTERVAL) entries hold every record in flight. An entry is
+// written again only in the cycle its record leaves the last tap. Each tap
+// has its own read pointer and gives the field of the record in its cycle.
 module record_store
     import dcr_pkg::*;
 #(
     parameter int WIDTH          = 1,
     parameter int FIRST          = STATE_USE,
-    parameter int LAST           = STATE_USE + 1,
+    parameter int TAPS           = 1,
+    parameter int TAP0           = STATE_USE + 1,
+    parameter int TAP1           = 0,
+    parameter int TAP2           = 0,
+    parameter int TAP3           = 0,
     parameter int ISSUE_INTERVAL = 2
 ) (
     input  logic                            clk,
@@ -16,27 +20,22 @@ module record_store
     input  logic                            scan_en,
     input  logic [STATE_WRITE-1:STATE_READ] stage_valid,
     input  logic [WIDTH-1:0]                data_in,
-    output logic [WIDTH-1:0]                data_out
+    output logic [WIDTH-1:0]                data_out [TAPS]
 );
 
+    localparam int TAP [4] = '{TAP0, TAP1, TAP2, TAP3};
+    localparam int LAST = TAP[TAPS - 1];
     localparam int DEPTH = (LAST - FIRST + ISSUE_INTERVAL - 1) / ISSUE_INTERVAL;
     localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-    // Write and read pointers advance with the records
+    // Write pointer
     logic [POINTER_WIDTH-1:0] write_pointer;
-    logic [POINTER_WIDTH-1:0] read_pointer;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= '0;
-            read_pointer <= '0;
-        end else begin
-            if (stage_valid[FIRST]) begin
-                write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-            end
-            if (stage_valid[LAST]) begin
-                read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-            end
+        end else if (stage_valid[FIRST]) begin
+            write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
         end
     end
 
@@ -61,6 +60,23 @@ module record_store
         assign entry_data[entry] = held;
     end
 
-    assign data_out = entry_data[read_pointer];
+    // Read taps
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+        logic [POINTER_WIDTH-1:0] read_pointer;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                read_pointer <= '0;
+            end else if (stage_valid[TAP[tap]]) begin
+                read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+            end
+        end
+
+        if (DEPTH == 1) begin : g_single
+            assign data_out[tap] = entry_data[0];
+        end else begin : g_select
+            assign data_out[tap] = entry_data[read_pointer];
+        end
+    end
 
 endmodule

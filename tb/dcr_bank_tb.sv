@@ -24,7 +24,6 @@ module dcr_bank_tb;
     localparam logic [7:0] WAIT_CORE_RELEASED  = 8'h05;
     localparam logic [7:0] WAIT_AXI_ASSERTED   = 8'h06;
     localparam logic [7:0] WAIT_AXI_RELEASED   = 8'h07;
-    localparam logic [7:0] WAIT_REC_READY      = 8'h08;
 
     // Markers
     localparam int MARK_RATE_START    = 1;
@@ -39,11 +38,14 @@ module dcr_bank_tb;
     localparam int RECORD_SIZE   = 16384;
     localparam int CHANNELS      = 512;
     localparam int HISTORY       = 1 << 16;
-    localparam int SWEEP_CYCLES  = 512;
+    // rec_ready rises at edge 514 after the release, edge 1 being the first
+    // that samples rst_n high
+    localparam int SWEEP_EDGE    = 514;
     localparam int AXI_TIMEOUT   = 4000;
     localparam int DRAIN_TIMEOUT = 4000;
     localparam int QUIET_CYCLES  = 200;
     localparam int REPORT_LIMIT  = 20;
+    localparam int LATENCY_LIMIT = 24;
 
     // Clocks and resets
     real period_ns;
@@ -268,7 +270,6 @@ module dcr_bank_tb;
             WAIT_CORE_RELEASED: return core_resets_released >= value;
             WAIT_AXI_ASSERTED:  return axi_resets_asserted >= value;
             WAIT_AXI_RELEASED:  return axi_resets_released >= value;
-            WAIT_REC_READY:     return rec_ready;
             default:            return 1'b0;
         endcase
     endfunction
@@ -378,8 +379,6 @@ module dcr_bank_tb;
         wait_reset_time(reference, offset_ps);
         rst_n = 1'b1;
         core_resets_released++;
-        @(negedge clk);
-        core_release_edge = cycle;
     endtask
 
     task automatic axi_reset(input logic [255:0] entry);
@@ -490,8 +489,8 @@ module dcr_bank_tb;
     // Frequency words
     // Words are compared per channel, because only the order within a
     // channel is defined. A core reset starts the next epoch of the
-    // expected lists, in which words of records taken shortly before the
-    // reset may be missing.
+    // expected lists. Words of records taken within the reset's window
+    // before it may be missing, since the reset drops records in flight.
     task automatic switch_epoch();
         epoch++;
         outputs_seen = 0;
@@ -545,6 +544,11 @@ module dcr_bank_tb;
                 latency_min = latency;
             end
         end
+        if (word_entry[15:0] != '0 && cycle - accept_edge[record_index] > longint'(word_entry[15:0])) begin
+            fail($sformatf("channel %0d: word %0d came %0d cycles after its record was taken, limit %0d",
+                           channel, position - channel_start[channel], cycle - accept_edge[record_index],
+                           word_entry[15:0]));
+        end
         channel_position[channel] = position + 1;
         outputs_seen++;
     endtask
@@ -589,6 +593,9 @@ module dcr_bank_tb;
 
     task automatic check_core_port();
         longint last_accept;
+        if (cycle >= 2 && rst_n_at_edge[cycle - 1] && !rst_n_at_edge[cycle - 2]) begin
+            core_release_edge = cycle;
+        end
         if (core_in_reset(cycle)) begin
             if (freq_valid || freq_channel != '0 || freq_word != '0) begin
                 fail("freq_valid, freq_channel or freq_word not 0 while the core is in reset");
@@ -607,9 +614,12 @@ module dcr_bank_tb;
                 fail($sformatf("freq_channel or freq_word changed to %0d, %08h while freq_valid is 0",
                                freq_channel, freq_word));
             end
-            if (rec_ready && cycle < core_release_edge + SWEEP_CYCLES) begin
-                fail($sformatf("rec_ready high %0d cycles after the core reset, before the context sweep ended",
-                               cycle - core_release_edge));
+            if (rec_ready && cycle < core_release_edge + SWEEP_EDGE - 1) begin
+                fail($sformatf("rec_ready high at edge %0d after the core reset, before the context sweep ended",
+                               cycle - core_release_edge + 1));
+            end
+            if (!rec_ready && cycle == core_release_edge + SWEEP_EDGE - 1) begin
+                fail($sformatf("rec_ready still 0 at edge %0d after the core reset", SWEEP_EDGE));
             end
             last_accept = records_accepted > 0 && records_accepted <= RECORD_SIZE
                           ? accept_edge[records_accepted - 1] : -1;
@@ -1078,7 +1088,7 @@ module dcr_bank_tb;
         load_case();
         wait (!finished);
 
-        // Both resets from the start; outputs count once the reset has acted
+        // Both resets from the start, with checks once the reset has acted
         repeat (6) @(negedge clk);
         checking = 1'b1;
         repeat (6) @(negedge clk);
@@ -1088,8 +1098,6 @@ module dcr_bank_tb;
         #(half_ns / 2.0);
         rst_n = 1'b1;
         axi_aresetn = 1'b1;
-        @(negedge clk);
-        core_release_edge = cycle;
 
         wait (record_stream_done && axi_stream_done);
         span = cycle + DRAIN_TIMEOUT;
@@ -1118,6 +1126,10 @@ module dcr_bank_tb;
             $display("FIGURE latency_cycles %0d", latency_max);
             if (latency_min != latency_max) begin
                 fail("uncontended records left the block after different latencies");
+            end
+            if (latency_max > LATENCY_LIMIT) begin
+                fail($sformatf("uncontended latency of %0d cycles, above the limit of %0d", latency_max,
+                               LATENCY_LIMIT));
             end
         end
         if (paced_first_index >= 0 && paced_last_index > paced_first_index) begin

@@ -34,7 +34,6 @@ WAIT_CORE_ASSERTED = 4
 WAIT_CORE_RELEASED = 5
 WAIT_AXI_ASSERTED = 6
 WAIT_AXI_RELEASED = 7
-WAIT_REC_READY = 8
 
 MARK_RATE_START = 1
 MARK_RATE_END = 2
@@ -54,6 +53,12 @@ ABORTABLE = 1 << 16
 PAIRED = 1 << 17
 
 STATUS_MASK = bank.STATUS_CORE_READY
+
+# Cycles from the accepting edge to the word, for a record that may wait only
+# for one issue slot of an older record of another channel, and for a record
+# that it releases, which waits one channel spacing (W - U = 16) more. The
+# first is the specification's latency limit of 24 and two slots.
+DEADLINES = (28, 48)
 TICKS = 1 << 32
 
 
@@ -110,7 +115,9 @@ class Case:
     # Records
 
     def record(self, channel, sequence, timestamp, restart=False, spacing=0, wait=(WAIT_NONE, 0), delay=0,
-               flags=0):
+               flags=0, deadlines=()):
+        """One record; with deadlines, its words must come within that many cycles of the edge
+        that takes it, the last deadline standing for every further word"""
         index = self.records
         if self.decoys:
             # Flag bits 58 to 63 are ignored, so they vary too
@@ -118,8 +125,9 @@ class Case:
         data = bank.record_word(channel, sequence, timestamp, restart, flags)
         self.records += 1
         self.record_lines.append(entry(OP_RECORD, wait, delay, arg0=spacing, arg1=self.decoys, data=data))
-        for word_channel, word in self.model.take_record(data):
-            self.words.append((word_channel, self.epoch, word, index))
+        for number, (word_channel, word) in enumerate(self.model.take_record(data)):
+            deadline = deadlines[min(number, len(deadlines) - 1)] if deadlines else 0
+            self.words.append((word_channel, self.epoch, word, index, deadline))
             self.epoch_words += 1
         return index
 
@@ -220,8 +228,8 @@ class Case:
                     handle.write("%0*x\n" % (digits, line))
 
         words = sorted(self.words, key=lambda item: item[0])
-        lines = [(epoch << 112) | (channel << 96) | (word << 64) | (index << 32)
-                 for channel, epoch, word, index in words]
+        lines = [(epoch << 112) | (channel << 96) | (word << 64) | (index << 32) | deadline
+                 for channel, epoch, word, index, deadline in words]
         dump(os.path.join(directory, self.name + "_rec.hex"), self.record_lines + [entry(OP_END)], 64)
         dump(os.path.join(directory, self.name + "_axi.hex"), self.axi_lines + [entry(OP_END)], 64)
         dump(os.path.join(directory, self.name + "_freq.hex"), lines, 32)
@@ -387,12 +395,12 @@ def case_inorder():
     return case
 
 
-def send_order(case, stream, order, spacing=0, wait=(WAIT_NONE, 0)):
+def send_order(case, stream, order, spacing=0, wait=(WAIT_NONE, 0), deadlines=()):
     """Send the stream's next packets in the given order of offsets"""
     packets = [stream.next() for _ in range(max(order) + 1)]
     for offset in order:
         sequence, timestamp = packets[offset]
-        case.record(stream.channel, sequence, timestamp, spacing=spacing, wait=wait)
+        case.record(stream.channel, sequence, timestamp, spacing=spacing, wait=wait, deadlines=deadlines)
         wait = (WAIT_NONE, 0)
 
 
@@ -437,7 +445,6 @@ def case_reorder():
     for stream, lost, early in zip(list(streams.values())[8:20],
                                    [5, 6, 10, 62, 63, 64, 1000, 32767, 5, 7, 100, 20000],
                                    [0, 1, 2, 0, 3, 1, 4, 2, 4, 0, 2, 1]):
-        base = stream.sequence
         stored = sorted(rng.sample(range(1, 5), early))
         packets = {}
         for offset in range(lost + 1):
@@ -449,7 +456,6 @@ def case_reorder():
         case.record(stream.channel, sequence, timestamp)
         send_order(case, stream, [0, 1])
         background.send(case, 4)
-        del base
 
     # Late records: an old number, and one exactly 32768 behind
     for stream in list(streams.values())[20:26]:
@@ -597,6 +603,41 @@ def case_wraps():
             send_order(case, stream, order, wait=wait)
             wait = (WAIT_NONE, 0)
 
+
+    # Profiles at the ends of their ranges, unnormalized mantissas, and
+    # timestamps far off the prediction, so that saturations are reached
+    extremes = [
+        {"q_phase": 0xFFFFFF, "q_freq": 0xFFFFFF, "meas_noise": 0x000001, "init_var": 0xFFFFFF,
+         "nominal": 0xFFFF_FFFF},
+        {"q_phase": 0x000003, "q_freq": 0xA00007, "meas_noise": 0xFFFFFF, "init_var": 0x000001,
+         "nominal": 0x0000_0001},
+        {"q_phase": 0xA10000, "q_freq": 0x000000, "meas_noise": 0x000000, "init_var": 0x000000,
+         "nominal": 0x61A8_0000},
+        {"q_phase": 0x7C0000, "q_freq": 0x5FFFFF, "meas_noise": 0x800001, "init_var": 0xC3FFFF,
+         "nominal": 0x8000_8000},
+    ]
+    for number, fields in enumerate(extremes):
+        write_profile(case, 4 + number, fields, wait=case.after_records(), delay=30)
+    extreme_channels = {channel: 4 + channel % 4 for channel in range(440, 448)}
+    for channel, profile in extreme_channels.items():
+        case.write(channel_address(channel), bank.channel_word(True, profile))
+    wait = case.after_accesses()
+    extreme_streams = [Stream(rng, channel, 25000.0, jitter=(3 if channel % 2 else 150000))
+                       for channel in extreme_channels]
+    for round_number in range(3):
+        for step in range(16):
+            for stream in extreme_streams:
+                order = [0] if step % 3 else [1, 0]
+                stream.skip(rng.choice([0, 0, 0, 4, 9, 30, 61, 62, 63, 70]))
+                send_order(case, stream, order, wait=wait)
+                wait = (WAIT_NONE, 0)
+
+        # Then random fields of every width
+        for number in range(4):
+            fields = {name: rng.randrange(1 << 24) for name in bank.PROFILE_FIELDS}
+            fields["nominal"] = rng.randrange(1 << 32)
+            write_profile(case, 4 + number, fields, wait=case.after_records(), delay=30)
+        wait = case.after_accesses()
     read_channels(case, channels, wait=case.after_records(), delay=30)
     return case
 
@@ -633,6 +674,17 @@ def case_holdpool():
         send_order(case, two, [1, 2, 0])
         send_order(case, one, [0, 1, 2])
         send_order(case, two, [0, 1])
+        case.pause(case.after_words(), delay=20)
+
+    # A channel that waits never blocks another: a swap on a second channel
+    # issues at once and releases its second record one spacing later, while
+    # the release of five on the first channel still waits in the pool
+    for first, second in [(30, 31), (40, 45), (50, 2)]:
+        one = streams[first]
+        two = streams[second]
+        one.skip(1)
+        send_order(case, one, [0, 1, 2, 3, 4])
+        send_order(case, two, [1, 0], deadlines=DEADLINES)
         case.pause(case.after_words(), delay=20)
 
     # Adjacent swaps on many channels at one record per three cycles
@@ -687,12 +739,11 @@ def case_losscount():
             streams[channel].skip(60)
             send_order(case, streams[channel], [0])
         background.send(case, 4)
-        word = case.read(channel_address(channel), wait=case.after_records(), delay=10)
+        case.read(channel_address(channel), wait=case.after_records(), delay=10)
         case.write(channel_address(channel), bank.channel_word(True, channels[channel], True, 100))
         case.read(channel_address(channel))
         case.write(channel_address(channel), bank.channel_word(True, channels[channel], True, 127))
         case.read(channel_address(channel))
-        del word
     for channel in range(76, 80):
         streams[channel].skip(9)
         send_order(case, streams[channel], [0], wait=case.after_accesses())
@@ -759,6 +810,15 @@ def case_profile():
     for profile in range(bank.PROFILES):
         for name in bank.PROFILE_FIELDS:
             case.read(profile_address(profile, name))
+
+    # Every byte lane of every profile register, then the profiles back
+    for profile in range(bank.PROFILES):
+        for name in bank.PROFILE_FIELDS:
+            case.write(profile_address(profile, name), rng.randrange(1 << 32))
+            case.read(profile_address(profile, name))
+            case.write(profile_address(profile, name), rng.randrange(1 << 32), strobe=rng.randrange(16))
+            case.read(profile_address(profile, name))
+        write_profile(case, profile, PROFILE_SET[profile])
 
     # A write and a read of one register offered together, in each order
     for order in range(3):

@@ -1,0 +1,359 @@
+Intake and issue
+================
+
+The intake takes one record at a time from the record port, reads the channel's context
+word, decides what the record means for the channel, and writes the context back four
+cycles after the port register. Records that arrive early wait in the channel's reorder
+window. Records that can go to the filter either issue at once or wait in the pending
+pool, from which ``issue`` picks the oldest record that may go. Per-channel register
+commands from ``axi_regs`` use the same context read-modify-write, so they are ordered
+with the records. This document gives the rules that the testbench checks. The cycle
+numbers count from the record port register (cycle 0), as in the specification.
+
+Memories
+--------
+
+The context word of a channel is held in ``u_ctx_ram`` at the channel's address.
+
+======  ==================  ==============================================================
+Bits    Field               Meaning
+======  ==================  ==============================================================
+31:16   expected sequence   e, the sequence number that would be in order
+15:12   slot valid          bit i: window slot i holds an early record
+11      initialized         the channel has issued a restart since it was enabled
+10      enable              records are accepted
+9:7     profile             noise profile, sampled by each record at its decision
+6:0     loss count          records counted as lost, saturating at 127
+======  ==================  ==============================================================
+
+The sweep after a core reset writes 0 to every word, so every channel starts disabled and
+uninitialized with e = 0. The channel word seen through the registers is a rearrangement
+of the same fields (interface document).
+
+The window of a channel is four 16-bit slots in two macros. The slot of a record is its
+sequence number modulo 4, and it holds bits 15 to 0 of the record's timestamp.
+
+==============  ======  ======
+Macro           31:16   15:0
+==============  ======  ======
+``u_win_ram0``  slot 1  slot 0
+``u_win_ram1``  slot 3  slot 2
+==============  ======  ======
+
+A store writes one slot with a 16-bit write mask. The slot valid bits in the context word
+are the only record of which slots are in use, so the window needs no sweep.
+
+Pipeline
+--------
+
+======  =========================================================================
+Cycle   Work
+======  =========================================================================
+0       record port register (``rec_data`` bits 63 to 58 are not kept)
+1       context read address from the stage register, or the read is suppressed
+2       SRAM access
+3       forward or capture register, sequence check, decision, issue pick
+4       context write, window store or window read, first possible issue
+6       window read data reach the pending pool
+======  =========================================================================
+
+A command from ``axi_regs`` enters at cycle 1 in a cycle in which the port register holds
+no record. The pipeline never stalls: an op that enters at cycle 1 is decided at cycle 3
+whatever else happens.
+
+Context forward
+~~~~~~~~~~~~~~~
+
+With R = ``CONTEXT_READ`` = 1, U = ``CONTEXT_USE`` = 3 and W = ``CONTEXT_WRITE`` = 4, an
+op whose channel had an op d cycles earlier sees that op's write in the SRAM only if
+d > W - R = 3. For 1 <= d <= 3 the earlier op is at stage U + d (4, 5 or 6) when the later
+op uses its word, so the intake keeps the written words of stages 4 to 6 with their
+channels and takes the newest match. The SRAM read of such an op is not performed, which
+also keeps the read of the d = 3 case off the address that is written in that cycle. The
+match is found at cycle 2 and registered. Since W - U = 1, no op ever waits.
+
+Intake rules
+------------
+
+Let s be the record's sequence number and d = (s - e) modulo 2^16. A record is handled
+by the first rule that applies.
+
+=====================  ===================================================================
+Case                   Action
+=====================  ===================================================================
+channel disabled       dropped, nothing counted
+restart                flag 0 (``rec_data`` bit 57) is set, or the channel is not
+                       initialized. The stored records are discarded and counted as lost,
+                       e becomes s + 1, initialized becomes 1, and the record issues with
+                       ``issue_restart``. A restart is never stored.
+d = 0 (in order)       the record issues, followed by the run of stored records
+                       e + 1, e + 2 and so on up to the first empty slot, and e moves past
+                       the last of them
+1 <= d <= 4 (early)    the record is stored in slot s modulo 4. If the slot is already
+                       valid, the record is a second copy and is dropped.
+5 <= d <= 32767        every stored record issues in sequence order, then the record
+                       itself (overflow). The window is cleared, e becomes s + 1, and the
+                       numbers between that were never stored are counted as lost.
+d >= 32768 (late)      dropped without counting (a late record or a duplicate of one that
+                       issued)
+=====================  ===================================================================
+
+The first record after an enable therefore restarts the channel whatever its sequence
+number (review case R1). A restart at any distance, early ones included, is never stored,
+because the window keeps only 16 timestamp bits and the phase is initialized from the full
+timestamp.
+
+The records that one decision issues form its release group, and they reach the filter in
+the order of the table: for an in-order record the record first, for an overflow the
+stored records first (review case R2). The stored records of a group issue with
+``issue_released``, their 16-bit timestamp in ``issue_timestamp[15:0]`` and bits 31 to 16
+at 0.
+
+Gaps
+~~~~
+
+Every record carries its gap, the number of packet intervals since the channel's previous
+issued record. While a channel is initialized, e - 1 is the sequence number of its last
+issued record, so the first record of a group has the gap (its sequence number) - (e - 1),
+and each further record of the group has the difference between its sequence number and
+that of the record before it in the group. A gap above 63 sets ``issue_gap_reset`` and ``issue_gap`` is 0. A restart has
+``issue_gap`` = 0 and no gap reset.
+
+For example, with e = 100 and records 101 and 103 stored, record 110 overflows (d = 10).
+The group is 101 (gap 2), 103 (gap 2) and 110 (gap 7). Eight numbers (100, 102 and 104 to
+109) are counted as lost, which is d minus the two stored records. With 101 to 104 stored,
+record 105 issues 101 to 105 with gaps 2, 1, 1, 1 and 1 and one loss.
+
+Loss count
+~~~~~~~~~~
+
+Losses are counted in the decision's own read-modify-write, before any subtraction by a
+command, and the count stops at 127. An overflow adds d minus the number of stored
+records. A restart adds the number of stored records it discards, and so does a write that
+disables the channel. Dropped records (disabled, second copy, late) add nothing. A number that
+never arrives is counted when an overflow passes it, and not by a restart, which counts
+only the stored records that it discards.
+
+Pending pool and issue
+----------------------
+
+``issue`` keeps a pool of six entries, one record each, in decision order. A decision's
+group is held in a register for one cycle (cycle 4) and then appended to the pool in
+issue order, which keeps the pool's insertion logic out of the decision cycle. In every
+cycle that the issue interval allows, the pick takes the oldest pool entry that is
+eligible, and only if there is none, the new decision's first record:
+
+* An entry is eligible if no older entry has its channel, its window data have arrived,
+  and its channel's last issue is at least W - U cycles back (below).
+* The new record may issue at once if it is in order or a restart, no entry of its
+  channel is pending in the pool or in the held group, and the same spacing rule holds.
+  Its group then joins the pool without it. An overflow record always goes through the
+  pool, one cycle later than an in-order record at best, since it is rare and its
+  classification is the slowest part of the decision.
+
+Within a channel the records therefore issue in decision order, and a channel that waits
+never blocks another. Issue happens at most once every ``ISSUE_INTERVAL`` cycles.
+``issue_valid`` is 1 in cycle 4 for a record that issues at once, which leaves the
+latency of the specification's budget. A held group is not yet eligible in cycle 4, so a
+record that joins the pool can issue at cycle 6 at the earliest.
+
+A released record's timestamp is read from the window at cycle 4 of its decision and
+written into its entry at cycle 6, so a group that begins with a released record issues at
+cycle 8 at the earliest. The window read and any store happen only at cycle 4, so a read
+never meets a write of the same channel, and a slot can be reused by a later record once
+the decision has cleared it.
+
+The profile number that the channel's context had at the decision travels with the
+record. ``issue`` registers it with the other issue signals, and the five profile fields
+are selected from ``profile_table`` by that register, so the filter samples them at the
+end of cycle 4. A host write to a profile that lands in that cycle is seen by the record,
+which is the one record per rewrite that may mix old and new fields.
+
+State scoreboard
+~~~~~~~~~~~~~~~~
+
+With R = ``STATE_READ``, U = ``STATE_USE`` and W = ``STATE_WRITE`` from ``dcr_pkg`` (4, 6
+and 22 at present), a record whose channel issued d cycles before it may issue only if
+d >= W - U (16). For W - U <= d <= W - R (16 to 18) it issues with ``issue_forward`` set
+and takes state and covariance from the write-back history. Above that it reads the SRAMs.
+``state_read_enable`` is ``issue_valid`` and not ``issue_forward`` and not
+``issue_restart``, and ``state_read_address`` is ``issue_channel``. The issue logic keeps
+the channels of the last W - R issues, and every pool entry counts the cycles since its
+channel last issued.
+
+The review case of channel 7 with records 10, 11, 13 and 12 taken at cycles 0, 3, 6 and 9
+(channel expecting 10) runs as follows at the default interval. Record 10 issues at cycle
+4. Record 11 is in order but must wait for d = 16, so it enters the pool and issues at
+cycle 20. Record 13 is stored. Record 12 is in order, its channel has an entry pending, so
+it enters the pool behind 11, followed by 13 from the window. They issue at cycles 36 and
+52. Other channels' records issue in the cycles between.
+
+Record port
+-----------
+
+``rec_ready`` is a register. After an accepted record it is 0 for ``ISSUE_INTERVAL`` - 1
+cycles. It is also 0 while a channel request waits to be taken, so that a command finds a
+free cycle even at an interval of 1, and until the sweep has ended.
+
+Because ``rec_ready`` is registered and decisions come three cycles after the port
+register, up to n records can reach the pool before a low ``rec_ready`` takes effect,
+where n counts the records in cycles 0 to 3, the one being accepted, and one more. Each of
+them adds itself and at most four records from the window, and together they can release
+no more records than the windows of all channels hold (S, kept as a count in the intake).
+``rec_ready`` is therefore 1 in the next cycle only if the free entries of the pool, with
+the held group counted as taken, are at least n + min(S, 4n) (review case R3). In-order
+traffic has S = 0 and needs at most n entries. Adjacent swaps on many channels at one
+record every three cycles keep about two entries in use and are never held back.
+
+Register commands
+-----------------
+
+A command is taken when ``chan_req`` is 1, ``chan_busy`` and ``chan_ack`` are 0, the core
+is ready and the port register is empty. The core then raises ``chan_busy``, the command
+passes the context pipeline like a record, and at cycle 3 of the command ``chan_rdata``
+takes the channel word as read (before the command changes it) and ``chan_ack`` rises.
+``chan_ack`` falls in the cycle after ``chan_req`` is seen at 0, also when the request fell
+before the acknowledge, and ``chan_busy`` falls one cycle after ``chan_ack``.
+
+==================  ==========================================================================
+Command             Effect on the context word
+==================  ==========================================================================
+read                none
+write               enable and profile from the written word. A write with enable 0 also
+                    discards the stored records (counted as lost), clears initialized and
+                    sets e = 0, so the first record after the next enable restarts.
+write with          as a write, then the count field of the written word is subtracted from
+subtract            the loss count, stopping at 0 (review case R5)
+==================  ==========================================================================
+
+Records decided before a command still issue after it, including records of a channel
+that the command disables. A record decided after a profile change uses the new profile.
+
+Reset and sweep
+---------------
+
+A core reset alone empties the pipeline and the pool, so records in flight are dropped
+without counting. ``rec_ready``, ``core_ready``, ``chan_busy`` and ``chan_ack`` are 0 from
+the same edge. After release the intake writes 0 to the 512 context words, one per cycle,
+starting at the first edge at which the synchronized reset is inactive. ``rec_ready`` and
+``core_ready`` rise together 511 cycles after that edge, which is edge 514 when edge 1 is
+the first rising edge that samples ``rst_n`` high, so the first record is taken at edge 515
+at the earliest. No channel request is taken before ``core_ready`` is 1. A request that
+stays raised across a core reset is performed after the sweep. The window, state and
+covariance SRAMs are not cleared.
+
+Interface between intake and issue
+----------------------------------
+
+The decision is valid in cycle 3 and is not registered, because the pick in the same
+cycle may issue its first record at once.
+
+=========================  =====  ============================================================
+Signal                     Width  Meaning
+=========================  =====  ============================================================
+``decide_valid``           1      the decision issues records
+``decide_channel``         9      channel
+``decide_profile``         3      profile number from the context
+``decide_timestamp``       32     the record's own timestamp
+``decide_restart``         1      the record restarts the channel
+``decide_direct``          1      the record is in order or a restart and may issue at once
+``decide_lanes``           3      records in the group, 1 to 5, in issue order
+``decide_lane_window``     5      bit l: record l comes from the window
+``decide_lane_slot``       10     window slot of record l, bits 2l+1 to 2l
+``decide_lane_gap``        30     gap of record l, bits 6l+5 to 6l
+``decide_lane_gap_reset``  5      bit l: record l has a gap above 63
+``pool_free``              4      free pool entries, less the held group (from issue)
+=========================  =====  ============================================================
+
+Model checking
+--------------
+
+Two Murphi models cover the protocol before the RTL, and ``make model`` runs them with
+rumur (``scripts/run_models.sh``, four threads, C compiled with -O2 -mcx16, five minutes
+each at most).
+
+``model/reorder.m`` has one channel at message level. A sender numbers its records, a
+network reorders and duplicates them, and a skipped number stands for a lost record. The
+host may disable and enable the channel at any time, and the sender may restart with
+flag 0. The model checks that a released slot holds its record, that the filter sees the
+channel's records in sequence order with each gap equal to the step in sequence numbers,
+that the losses counted equal the gaps minus one, that no record reaches the filter before
+the channel's restart, and that a slot is never owned by two records.
+
+``model/pipeline.m`` has two channels, one rule per clock cycle. It holds the port
+register, the context stages with their write history, the context, window and state
+SRAMs with their two-cycle reads, the held group, the pool with its age counters, the
+issue history, the state pipeline to W + 2, the ``rec_ready`` rule, and the command
+handshake with a request that may fall early. Data are version numbers, so that a stale read shows. It checks that
+no SRAM address is read and written in one cycle, that every context and state use sees
+the newest write, that window data arrive for the right entry, that a channel's records
+issue in decision order, that every entry's age matches the issue history, that the pool
+never overflows, that an acknowledge belongs to the request that is up, and that every
+run can finish.
+
+======================  ==========================================  =========  =======
+Run                     Sizes                                       States     Seconds
+======================  ==========================================  =========  =======
+``reorder``             sequence modulo 16, network of 3, 2 copies  683,296    8
+``pipeline``            W from ``dcr_pkg``, 3 records, 1 command    3,724,428  73
+``pipeline_short``      W = 10, 4 records, 1 command                7,784,418  149
+``pipeline_pool``       W = 10, 4 records, pool of 3                251,077    4
+``pipeline_interval1``  interval 1, W = 10, 4 records, pool of 3    479,015    7
+======================  ==========================================  =========  =======
+
+What the models had to decide, and what they leave out:
+
+* Sequence numbers are modulo 16, so the early range is 1 to 4, overflow 5 to 7 and late
+  8 to 15, and the gap reset and the loss count limits are scaled down. The sender keeps
+  its records in flight within seven numbers, as the real ranges keep them within 32767.
+* A flag-0 restart is delivered before the sender sends again, and a restart record is
+  never duplicated. A duplicate of a restart would restart the channel again, which the
+  rules allow.
+* The reorder model hands a decision's records to the filter check at once, because the
+  pool is first in, first out within a channel. The pool itself is in the pipeline model.
+* The pipeline model does not compute sequence numbers. Each decision picks its outcome
+  among those that the channel's window allows (drop, store, in order with a release of
+  some stored records, overflow, restart). The window has two slots, so a group has at
+  most three records, and the pool has four entries (three in the overflow run), so that
+  four or five records can fill it.
+* The pipeline model runs at an interval of 2 with commands, which are inserted in the
+  gaps and so give the d = 1 and d = 2 context cases, and at an interval of 1 without
+  commands in a smaller run. An interval of 3 is not modeled.
+* Neither model has timestamps beyond a tag, profiles, resets or the sweep. Those are
+  covered by the unit test and the testbench.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The models were run against the plan's rules before the review fixes and against earlier
+drafts of the pipeline. Each counterexample is a bench case.
+
+=====================================================  ==================================  ===============================================================
+Change                                                 Failure                             Bench case
+=====================================================  ==================================  ===============================================================
+overflow record issued ahead of the stored ones (R2)   gap differs from the sequence step  single loss followed by a full window
+restart only on flag 0 (R1)                            record before the restart           enable, then a first record at any distance
+release of every stored slot, not the run              release of an empty slot            e + 2 and e + 4 stored, then e, e + 1, e + 3
+context read kept for d = 3                            read and write of one address       ops of one channel three cycles apart
+context history of two words                           use without read or forward         ops of one channel three cycles apart
+new record not held by a pending entry of its channel  out of decision order               channel 7 records 10, 11, 13, 12
+``rec_ready`` without the stored count                 pool overflow                       full windows released at the port's rate
+scoreboard limit one cycle short                       forward finds no write-back         same channel at d = W - U - 1 and W - U
+held group not counted as pending (interval 1)         out of decision order               overflow, then the channel's next record in the following cycle
+=====================================================  ==================================  ===============================================================
+
+Unit test
+---------
+
+``tests/intake/run.sh`` builds intake, issue and the three intake SRAMs with Verilator
+(the kit's SRAM model with ``FUNCTIONAL`` and a stand-in for the clock gate cell) and
+checks every issued record against a reference of the rules above. It checks the issue
+interval, the same-channel spacing, ``issue_forward`` and the state read port, the profile
+fields, every SRAM port pair for a read and write of one address, the pool's occupancy,
+``rec_ready`` spacing and the sweep time. The runs are in-order traffic on 64 channels, the channel 7 case, swaps,
+duplicates and late records, holes in the window, R2, an overflow with holes and a gap
+above 63, R1, releases of five on two channels at the port's rate, adjacent swaps on 64
+channels at one record per three cycles (no wait allowed) and at the full rate, R5 in
+mid-traffic, disable and enable with stored records, and commands between records of the
+same channel. ``ISSUE_INTERVAL`` selects the interval, and all three pass.
+``+inject=1`` adds a wrong expectation to the channel 7 case, and the test then fails.

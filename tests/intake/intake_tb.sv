@@ -1,0 +1,708 @@
+// Unit test of intake and issue against a reference of the intake rules
+`timescale 1ns/1ps
+
+module intake_tb;
+    import dcr_pkg::*;
+
+    parameter int ISSUE_INTERVAL = 2;
+    parameter int POOL_ENTRIES   = 6;
+
+    localparam int WAIT_LIMIT    = STATE_WRITE - STATE_USE;
+    localparam int FORWARD_LIMIT = STATE_WRITE - STATE_READ;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #5 clk = !clk;
+
+    // Design under test
+    logic                    rec_valid = 1'b0;
+    logic                    rec_ready;
+    logic [63:0]             rec_data = '0;
+    logic                    chan_req = 1'b0;
+    logic                    chan_write = 1'b0;
+    logic                    chan_subtract = 1'b0;
+    logic [8:0]              chan_channel = '0;
+    logic [31:0]             chan_wdata = '0;
+    logic                    chan_ack;
+    logic                    chan_busy;
+    logic [31:0]             chan_rdata;
+    logic                    core_ready;
+    logic                    ctx_read_enable;
+    logic [8:0]              ctx_read_address;
+    logic [31:0]             ctx_read_data;
+    logic                    ctx_write_enable;
+    logic [8:0]              ctx_write_address;
+    logic [31:0]             ctx_write_data;
+    logic [31:0]             ctx_write_mask;
+    logic                    win_read_enable;
+    logic [8:0]              win_read_address;
+    logic                    win0_write_enable;
+    logic                    win1_write_enable;
+    logic [8:0]              win_write_address;
+    logic [31:0]             win_write_data;
+    logic [31:0]             win_write_mask;
+    logic [31:0]             win0_read_data;
+    logic [31:0]             win1_read_data;
+    logic                    decide_valid;
+    logic [8:0]              decide_channel;
+    logic [2:0]              decide_profile;
+    logic [31:0]             decide_timestamp;
+    logic                    decide_restart;
+    logic                    decide_direct;
+    logic [2:0]              decide_lanes;
+    logic [4:0]              decide_lane_window;
+    logic [9:0]              decide_lane_slot;
+    logic [29:0]             decide_lane_gap;
+    logic [4:0]              decide_lane_gap_reset;
+    logic [3:0]              pool_free;
+    logic [PROFILES*128-1:0] profile_table;
+    logic                    issue_valid;
+    logic [8:0]              issue_channel;
+    logic [31:0]             issue_timestamp;
+    logic                    issue_released;
+    logic                    issue_restart;
+    logic [5:0]              issue_gap;
+    logic                    issue_gap_reset;
+    logic                    issue_forward;
+    logic [23:0]             issue_q_phase;
+    logic [23:0]             issue_q_freq;
+    logic [23:0]             issue_meas_noise;
+    logic [23:0]             issue_init_var;
+    logic [31:0]             issue_nominal;
+    logic                    state_read_enable;
+    logic [8:0]              state_read_address;
+
+    intake #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_intake (
+        .clk, .rst_n, .scan_en(1'b0),
+        .rec_valid, .rec_ready, .rec_data,
+        .chan_req, .chan_write, .chan_subtract, .chan_channel, .chan_wdata,
+        .chan_ack, .chan_busy, .chan_rdata, .core_ready,
+        .ctx_read_enable, .ctx_read_address, .ctx_read_data,
+        .ctx_write_enable, .ctx_write_address, .ctx_write_data, .ctx_write_mask,
+        .win_read_enable, .win_read_address, .win0_write_enable, .win1_write_enable,
+        .win_write_address, .win_write_data, .win_write_mask,
+        .decide_valid, .decide_channel, .decide_profile, .decide_timestamp, .decide_restart, .decide_direct,
+        .decide_lanes, .decide_lane_window, .decide_lane_slot, .decide_lane_gap, .decide_lane_gap_reset,
+        .pool_free
+    );
+
+    issue #(.ISSUE_INTERVAL(ISSUE_INTERVAL), .POOL_ENTRIES(POOL_ENTRIES)) u_issue (
+        .clk, .rst_n, .scan_en(1'b0),
+        .decide_valid, .decide_channel, .decide_profile, .decide_timestamp, .decide_restart, .decide_direct,
+        .decide_lanes, .decide_lane_window, .decide_lane_slot, .decide_lane_gap, .decide_lane_gap_reset,
+        .pool_free,
+        .window_read_data({win1_read_data, win0_read_data}),
+        .profile_table,
+        .issue_valid, .issue_channel, .issue_timestamp, .issue_released, .issue_restart,
+        .issue_gap, .issue_gap_reset, .issue_forward, .issue_q_phase, .issue_q_freq,
+        .issue_meas_noise, .issue_init_var, .issue_nominal,
+        .state_read_enable, .state_read_address
+    );
+
+    sram_2p_512x32 u_ctx_ram (
+        .clk, .read_enable(ctx_read_enable), .read_address(ctx_read_address), .read_data(ctx_read_data),
+        .write_enable(ctx_write_enable), .write_address(ctx_write_address),
+        .write_data(ctx_write_data), .write_mask(ctx_write_mask)
+    );
+
+    sram_2p_512x32 u_win_ram0 (
+        .clk, .read_enable(win_read_enable), .read_address(win_read_address), .read_data(win0_read_data),
+        .write_enable(win0_write_enable), .write_address(win_write_address),
+        .write_data(win_write_data), .write_mask(win_write_mask)
+    );
+
+    sram_2p_512x32 u_win_ram1 (
+        .clk, .read_enable(win_read_enable), .read_address(win_read_address), .read_data(win1_read_data),
+        .write_enable(win1_write_enable), .write_address(win_write_address),
+        .write_data(win_write_data), .write_mask(win_write_mask)
+    );
+
+    // Profiles: every field tells its profile and field number
+    for (genvar p = 0; p < PROFILES; p++) begin : g_profile
+        assign profile_table[128*p +: 128] = {32'h5000_0000 + 32'(p), 24'h40_0000 + 24'(p),
+                                              24'h30_0000 + 24'(p), 24'h20_0000 + 24'(p), 24'h10_0000 + 24'(p)};
+    end
+
+    // Errors and time
+    int errors = 0;
+    int cycle = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 20) begin
+            $display("ERROR cycle %0d: %s", cycle, message);
+        end
+    endfunction
+
+    // Reference of the intake rules
+    typedef struct {
+        int         number;
+        logic [31:0] timestamp;
+        logic       released;
+        logic       restart;
+        int         gap;
+        int         profile;
+    } expected_t;
+
+    expected_t expected_issue [CHANNELS][$];
+
+    bit          ref_enable      [CHANNELS];
+    bit          ref_initialized [CHANNELS];
+    int          ref_expected    [CHANNELS];
+    bit          ref_slot_valid  [CHANNELS][4];
+    int          ref_slot_number [CHANNELS][4];
+    logic [15:0] ref_slot_time   [CHANNELS][4];
+    int          ref_loss        [CHANNELS];
+    int          ref_profile     [CHANNELS];
+    int          pending_total = 0;
+
+    function automatic void add_loss(int ch, int n);
+        ref_loss[ch] = (ref_loss[ch] + n > 127) ? 127 : ref_loss[ch] + n;
+    endfunction
+
+    function automatic int stored(int ch);
+        int n = 0;
+        for (int i = 0; i < 4; i++) begin
+            n += ref_slot_valid[ch][i];
+        end
+        return n;
+    endfunction
+
+    function automatic void clear_window(int ch);
+        for (int i = 0; i < 4; i++) begin
+            ref_slot_valid[ch][i] = 1'b0;
+        end
+    endfunction
+
+    function automatic void expect_issue(int ch, int number, logic [31:0] timestamp, logic released,
+                                         logic restart, int gap);
+        expected_t e;
+        e.number    = number;
+        e.timestamp = timestamp;
+        e.released  = released;
+        e.restart   = restart;
+        e.gap       = gap;
+        e.profile   = ref_profile[ch];
+        expected_issue[ch].push_back(e);
+        pending_total++;
+    endfunction
+
+    function automatic void release_slot(int ch, int number, int gap);
+        int slot = number % 4;
+        if (!ref_slot_valid[ch][slot] || ref_slot_number[ch][slot] != number) begin
+            fail($sformatf("reference: release of %0d on channel %0d finds no record", number, ch));
+        end
+        expect_issue(ch, number, {16'd0, ref_slot_time[ch][slot]}, 1'b1, 1'b0, gap);
+        ref_slot_valid[ch][slot] = 1'b0;
+    endfunction
+
+    function automatic void ref_record(int ch, int number, logic [31:0] timestamp, bit flag);
+        int distance = (number - ref_expected[ch]) & 16'hFFFF;
+        int last;
+        int n;
+        if (!ref_enable[ch]) begin
+            return;
+        end
+        if (flag || !ref_initialized[ch]) begin
+            add_loss(ch, stored(ch));
+            clear_window(ch);
+            expect_issue(ch, number, timestamp, 1'b0, 1'b1, 0);
+            ref_expected[ch]    = (number + 1) & 16'hFFFF;
+            ref_initialized[ch] = 1'b1;
+        end else if (distance == 0) begin
+            expect_issue(ch, number, timestamp, 1'b0, 1'b0, 1);
+            ref_expected[ch] = (number + 1) & 16'hFFFF;
+            while (ref_slot_valid[ch][ref_expected[ch] % 4]) begin
+                release_slot(ch, ref_expected[ch], 1);
+                ref_expected[ch] = (ref_expected[ch] + 1) & 16'hFFFF;
+            end
+        end else if (distance <= 4) begin
+            if (!ref_slot_valid[ch][number % 4]) begin
+                ref_slot_valid[ch][number % 4]  = 1'b1;
+                ref_slot_number[ch][number % 4] = number;
+                ref_slot_time[ch][number % 4]   = timestamp[15:0];
+            end
+        end else if (distance < 32768) begin
+            n = stored(ch);
+            add_loss(ch, distance - n);
+            last = (ref_expected[ch] - 1) & 16'hFFFF;
+            for (int k = 1; k <= 4; k++) begin
+                automatic int q = (ref_expected[ch] + k) & 16'hFFFF;
+                if (ref_slot_valid[ch][q % 4]) begin
+                    release_slot(ch, q, (q - last) & 16'hFFFF);
+                    last = q;
+                end
+            end
+            expect_issue(ch, number, timestamp, 1'b0, 1'b0, (number - last) & 16'hFFFF);
+            ref_expected[ch] = (number + 1) & 16'hFFFF;
+        end
+    endfunction
+
+    function automatic void ref_command(int ch, bit write, bit subtract, logic [31:0] word);
+        if (write) begin
+            if (!word[0]) begin
+                add_loss(ch, stored(ch));
+                clear_window(ch);
+                ref_initialized[ch] = 1'b0;
+                ref_expected[ch]    = 0;
+            end
+            ref_enable[ch]  = word[0];
+            ref_profile[ch] = int'(word[3:1]);
+            if (subtract) begin
+                ref_loss[ch] = (ref_loss[ch] > int'(word[22:16])) ? ref_loss[ch] - int'(word[22:16]) : 0;
+            end
+        end
+    endfunction
+
+    function automatic logic [31:0] ref_word(int ch);
+        logic [31:0] word = '0;
+        word[0]     = ref_enable[ch];
+        word[3:1]   = 3'(ref_profile[ch]);
+        word[4]     = ref_initialized[ch];
+        for (int i = 0; i < 4; i++) begin
+            word[8+i] = ref_slot_valid[ch][i];
+        end
+        word[22:16] = 7'(ref_loss[ch]);
+        return word;
+    endfunction
+
+    // Reference updates in the order the context pipeline sees them: a command
+    // taken at an edge goes ahead of the record accepted at that edge
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (u_intake.take_command) begin
+                ref_command(int'(chan_channel), chan_write, chan_subtract, chan_wdata);
+            end
+            if (rec_valid && rec_ready) begin
+                ref_record(int'(rec_data[56:48]), int'(rec_data[47:32]), rec_data[31:0], rec_data[57]);
+            end
+        end
+    end
+
+    // Issue checks
+    int last_issue_cycle = -100;
+    int channel_issue_cycle [CHANNELS];
+    int issued_total = 0;
+
+    initial begin
+        for (int c = 0; c < CHANNELS; c++) begin
+            channel_issue_cycle[c] = -1000;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && issue_valid) begin
+            automatic int ch = int'(issue_channel);
+            automatic int d = cycle - channel_issue_cycle[ch];
+            logic [127:0] fields;
+            expected_t e;
+            if (cycle - last_issue_cycle < ISSUE_INTERVAL) begin
+                fail($sformatf("issues %0d cycles apart", cycle - last_issue_cycle));
+            end
+            if (d < WAIT_LIMIT) begin
+                fail($sformatf("channel %0d issues %0d cycles after its last issue", ch, d));
+            end
+            if (issue_forward != (d <= FORWARD_LIMIT)) begin
+                fail($sformatf("channel %0d issue_forward %0d at distance %0d", ch, issue_forward, d));
+            end
+            if (state_read_enable != (!issue_forward && !issue_restart) || state_read_address != issue_channel) begin
+                fail($sformatf("channel %0d state read enable %0d address %0d", ch, state_read_enable, state_read_address));
+            end
+            if (expected_issue[ch].size() == 0) begin
+                fail($sformatf("channel %0d issues timestamp %h with nothing expected", ch, issue_timestamp));
+            end else begin
+                e = expected_issue[ch].pop_front();
+                pending_total--;
+                fields = profile_table[128*e.profile +: 128];
+                if (issue_timestamp != e.timestamp || issue_released != e.released || issue_restart != e.restart) begin
+                    fail($sformatf("channel %0d record %0d: timestamp %h released %0d restart %0d, expected %h %0d %0d",
+                                   ch, e.number, issue_timestamp, issue_released, issue_restart,
+                                   e.timestamp, e.released, e.restart));
+                end
+                if (e.gap > 63) begin
+                    if (!issue_gap_reset || issue_gap != 6'd0) begin
+                        fail($sformatf("channel %0d record %0d: gap %0d reset %0d, expected reset for %0d",
+                                       ch, e.number, issue_gap, issue_gap_reset, e.gap));
+                    end
+                end else if (issue_gap_reset || int'(issue_gap) != e.gap) begin
+                    fail($sformatf("channel %0d record %0d: gap %0d reset %0d, expected %0d",
+                                   ch, e.number, issue_gap, issue_gap_reset, e.gap));
+                end
+                if ({issue_nominal, issue_init_var, issue_meas_noise, issue_q_freq, issue_q_phase} != fields) begin
+                    fail($sformatf("channel %0d record %0d: profile fields of another profile", ch, e.number));
+                end
+            end
+            last_issue_cycle         = cycle;
+            channel_issue_cycle[ch]  = cycle;
+            issued_total++;
+        end
+    end
+
+    // The pool never has more entries than it holds
+    always @(posedge clk) begin
+        if (rst_n && int'(u_issue.count) - int'(u_issue.pick_entry) + int'(u_issue.held_count) > POOL_ENTRIES) begin
+            fail("pending pool overflow");
+        end
+    end
+
+    // SRAM ports never read an address that the other port writes in the same cycle
+    always @(posedge clk) begin
+        if (ctx_read_enable && ctx_write_enable && ctx_read_address == ctx_write_address) begin
+            fail($sformatf("context read and write of channel %0d in one cycle", ctx_read_address));
+        end
+        if (win_read_enable && (win0_write_enable || win1_write_enable) && win_read_address == win_write_address) begin
+            fail($sformatf("window read and write of channel %0d in one cycle", win_read_address));
+        end
+    end
+
+    // Record port: registered ready, one accept per ISSUE_INTERVAL cycles
+    int last_accept_cycle = -100;
+
+    always @(posedge clk) begin
+        if (rst_n && rec_ready) begin
+            if (!core_ready) begin
+                fail("rec_ready high before core_ready");
+            end
+            if (cycle - last_accept_cycle < ISSUE_INTERVAL) begin
+                fail($sformatf("rec_ready high %0d cycles after an accept", cycle - last_accept_cycle));
+            end
+        end
+        if (rst_n && rec_valid && rec_ready) begin
+            last_accept_cycle = cycle;
+        end
+    end
+
+    // Drivers change inputs just after a rising edge, and accepted is the port's view of that edge
+    int wait_cycles = 0;
+    bit accepted = 1'b0;
+
+    always @(posedge clk) begin
+        accepted = rec_valid && rec_ready;
+    end
+
+    task automatic tick();
+        @(posedge clk);
+        #1;
+    endtask
+
+    task automatic send(int ch, int number, logic [31:0] timestamp, bit flag = 1'b0);
+        rec_data  <= {6'd0, flag, 9'(ch), 16'(number), timestamp};
+        rec_valid <= 1'b1;
+        tick();
+        while (!accepted) begin
+            wait_cycles++;
+            tick();
+        end
+        rec_valid <= 1'b0;
+    endtask
+
+    task automatic idle(int n);
+        repeat (n) begin
+            tick();
+        end
+    endtask
+
+    // One record every `spacing` cycles at best
+    task automatic send_spaced(int ch, int number, logic [31:0] timestamp, int spacing, bit flag = 1'b0);
+        send(ch, number, timestamp, flag);
+        idle(spacing - 1);
+    endtask
+
+    task automatic command(int ch, bit write, bit subtract, logic [31:0] word, output logic [31:0] reply);
+        while (chan_busy || chan_ack) begin
+            tick();
+        end
+        chan_channel  <= 9'(ch);
+        chan_write    <= write;
+        chan_subtract <= subtract;
+        chan_wdata    <= word;
+        tick();
+        chan_req <= 1'b1;
+        tick();
+        while (!chan_ack) begin
+            tick();
+        end
+        reply = chan_rdata;
+        chan_req <= 1'b0;
+        tick();
+        while (chan_busy || chan_ack) begin
+            tick();
+        end
+    endtask
+
+    task automatic set_channel(int ch, bit enable, int profile);
+        logic [31:0] reply;
+        command(ch, 1'b1, 1'b0, {28'd0, 3'(profile), enable}, reply);
+    endtask
+
+    task automatic check_word(int ch);
+        logic [31:0] reply;
+        command(ch, 1'b0, 1'b0, 32'd0, reply);
+        if (reply != ref_word(ch)) begin
+            fail($sformatf("channel %0d word %h, expected %h", ch, reply, ref_word(ch)));
+        end
+    endtask
+
+    task automatic drain(string name);
+        int n = 0;
+        while (pending_total != 0 && n < 4000) begin
+            tick();
+            n++;
+        end
+        if (pending_total != 0) begin
+            fail($sformatf("%s: %0d records never issued", name, pending_total));
+        end
+        idle(30);
+        $display("%s: done at cycle %0d, %0d issued so far, %0d errors", name, cycle, issued_total, errors);
+    endtask
+
+    function automatic logic [31:0] stamp(int ch, int number);
+        return {7'(ch), 9'd0, 16'(number)} ^ 32'h0123_4567;
+    endfunction
+
+    // Case runs
+    int          next_number [CHANNELS];
+    int          start_cycle;
+    logic [31:0] reply;
+    string       test_name;
+    bit          inject;
+
+    initial begin
+        if (!$value$plusargs("inject=%d", inject)) begin
+            inject = 1'b0;
+        end
+
+        // Reset and sweep
+        idle(4);
+        rst_n <= 1'b1;
+        start_cycle = cycle;
+        while (!core_ready) begin
+            tick();
+        end
+        if (cycle - start_cycle < CHANNELS || cycle - start_cycle > CHANNELS + 4) begin
+            fail($sformatf("sweep took %0d cycles", cycle - start_cycle));
+        end
+        if (!rec_ready) begin
+            fail("rec_ready low after the sweep");
+        end
+
+        // Disabled channels drop every record
+        send(3, 5, stamp(3, 5));
+        idle(40);
+        drain("disabled");
+
+        // Enable channels 0 to 63, profiles cycling
+        for (int c = 0; c < 64; c++) begin
+            set_channel(c, 1'b1, c % 8);
+        end
+
+        // In order on 64 channels at the full rate, first records restart at scattered numbers
+        for (int c = 0; c < 64; c++) begin
+            next_number[c] = (c * 7919 + 40000) & 16'hFFFF;
+        end
+        for (int round = 0; round < 6; round++) begin
+            for (int c = 0; c < 64; c++) begin
+                send(c, next_number[c], stamp(c, next_number[c]));
+                next_number[c] = (next_number[c] + 1) & 16'hFFFF;
+            end
+        end
+        drain("in order");
+
+        // Decision 8 first case: channel 7 records 10, 11, 13, 12 at cycles 0, 3, 6, 9
+        send(7, 9, stamp(7, 9), 1'b1);
+        drain("channel 7 restart");
+        if (inject) begin
+            // A wrong expectation must fail the test
+            expect_issue(7, 12, stamp(7, 12), 1'b0, 1'b0, 1);
+        end
+        send_spaced(7, 10, stamp(7, 10), 3);
+        send_spaced(7, 11, stamp(7, 11), 3);
+        send_spaced(7, 13, stamp(7, 13), 3);
+        send_spaced(7, 12, stamp(7, 12), 3);
+        drain("channel 7 swap");
+        next_number[7] = 14;
+
+        // Reorder: swaps, early records, releases, duplicates and late records on 16 channels
+        for (int c = 16; c < 32; c++) begin
+            automatic int e = next_number[c];
+            send(c, (e + 2) & 16'hFFFF, stamp(c, e + 2));
+            send(c, (e + 1) & 16'hFFFF, stamp(c, e + 1));
+            send(c, (e + 2) & 16'hFFFF, stamp(c, e + 2));
+            send(c, e, stamp(c, e));
+            send(c, (e + 1) & 16'hFFFF, stamp(c, e + 1));
+            send(c, (e - 9) & 16'hFFFF, stamp(c, e - 9));
+            send(c, (e + 4) & 16'hFFFF, stamp(c, e + 4));
+            send(c, (e + 3) & 16'hFFFF, stamp(c, e + 3));
+            next_number[c] = (e + 5) & 16'hFFFF;
+        end
+        drain("reorder");
+
+        // In order with holes in the window: only the run behind the record is released
+        for (int c = 24; c < 32; c++) begin
+            automatic int e = next_number[c];
+            send(c, (e + 2) & 16'hFFFF, stamp(c, e + 2));
+            send(c, (e + 4) & 16'hFFFF, stamp(c, e + 4));
+            send(c, e, stamp(c, e));
+            send(c, (e + 1) & 16'hFFFF, stamp(c, e + 1));
+            send(c, (e + 3) & 16'hFFFF, stamp(c, e + 3));
+            next_number[c] = (e + 5) & 16'hFFFF;
+        end
+        drain("holes in the window");
+
+        // R2: single loss followed by a full window
+        for (int c = 32; c < 36; c++) begin
+            automatic int e = next_number[c];
+            for (int k = 1; k <= 4; k++) begin
+                send(c, (e + k) & 16'hFFFF, stamp(c, e + k));
+            end
+            send(c, (e + 5) & 16'hFFFF, stamp(c, e + 5));
+            next_number[c] = (e + 6) & 16'hFFFF;
+        end
+        drain("R2 single loss then full window");
+
+        // Overflow with holes and a gap beyond 63
+        begin
+            automatic int e = next_number[36];
+            send(36, (e + 1) & 16'hFFFF, stamp(36, e + 1));
+            send(36, (e + 3) & 16'hFFFF, stamp(36, e + 3));
+            send(36, (e + 100) & 16'hFFFF, stamp(36, e + 100));
+            send(36, (e + 101) & 16'hFFFF, stamp(36, e + 101));
+            send(36, (e + 5000) & 16'hFFFF, stamp(36, e + 5000));
+            next_number[36] = (e + 5001) & 16'hFFFF;
+        end
+        drain("overflow with holes");
+
+        // R1: enable with a far first number, flag 0 arriving early with records stored
+        set_channel(100, 1'b1, 5);
+        send(100, 40000, stamp(100, 40000));
+        send(100, 40002, stamp(100, 40002));
+        send(100, 40003, stamp(100, 40003));
+        send(100, 40004, stamp(100, 40004), 1'b1);
+        send(100, 40005, stamp(100, 40005));
+        set_channel(101, 1'b1, 6);
+        send(101, 1000, stamp(101, 1000));
+        send(101, 1001, stamp(101, 1001));
+        next_number[100] = 40006;
+        next_number[101] = 1002;
+        drain("R1 restart");
+
+        // R3: releases of five on two channels, then their records at the full rate
+        for (int c = 40; c < 42; c++) begin
+            automatic int e = next_number[c];
+            for (int k = 1; k <= 4; k++) begin
+                send(c, (e + k) & 16'hFFFF, stamp(c, e + k));
+            end
+        end
+        for (int c = 40; c < 42; c++) begin
+            send(c, next_number[c], stamp(c, next_number[c]));
+        end
+        for (int k = 5; k < 9; k++) begin
+            for (int c = 40; c < 42; c++) begin
+                send(c, (next_number[c] + k) & 16'hFFFF, stamp(c, next_number[c] + k));
+            end
+        end
+        for (int c = 40; c < 42; c++) begin
+            next_number[c] = (next_number[c] + 9) & 16'hFFFF;
+        end
+        drain("R3 releases at full rate");
+
+        // Decision 8 second case: adjacent swaps on 64 channels at one record per three cycles
+        wait_cycles = 0;
+        start_cycle = cycle;
+        for (int pair = 0; pair < 4; pair++) begin
+            for (int c = 0; c < 64; c++) begin
+                automatic int e = next_number[c];
+                send_spaced(c, (e + 1) & 16'hFFFF, stamp(c, e + 1), 3);
+                send_spaced(c, e, stamp(c, e), 3);
+                next_number[c] = (e + 2) & 16'hFFFF;
+            end
+        end
+        if (wait_cycles > 8) begin
+            fail($sformatf("swaps at one record per 3 cycles waited %0d cycles for rec_ready", wait_cycles));
+        end
+        $display("swaps: 512 records in %0d cycles, %0d waiting", cycle - start_cycle, wait_cycles);
+        drain("adjacent swaps");
+
+        // Swaps at the full rate: the pool fills and rec_ready must hold records back
+        for (int pair = 0; pair < 4; pair++) begin
+            for (int c = 0; c < 64; c++) begin
+                automatic int e = next_number[c];
+                send(c, (e + 1) & 16'hFFFF, stamp(c, e + 1));
+                send(c, e, stamp(c, e));
+                next_number[c] = (e + 2) & 16'hFFFF;
+            end
+        end
+        drain("adjacent swaps at full rate");
+
+        // R5: read, a loss, write back with subtract, read, with records in flight
+        check_word(32);
+        begin
+            logic [31:0] word;
+            command(32, 1'b0, 1'b0, 32'd0, word);
+            send(32, (next_number[32] + 1) & 16'hFFFF, stamp(32, next_number[32] + 1));
+            send(32, (next_number[32] + 7) & 16'hFFFF, stamp(32, next_number[32] + 7));
+            send(33, next_number[33], stamp(33, next_number[33]));
+            command(32, 1'b1, 1'b1, word, reply);
+            next_number[32] = (next_number[32] + 8) & 16'hFFFF;
+            next_number[33] = (next_number[33] + 1) & 16'hFFFF;
+        end
+        drain("R5 subtract");
+        check_word(32);
+
+        // Disable with stored records, then enable again: the first record restarts
+        send(34, (next_number[34] + 2) & 16'hFFFF, stamp(34, next_number[34] + 2));
+        send(34, (next_number[34] + 3) & 16'hFFFF, stamp(34, next_number[34] + 3));
+        set_channel(34, 1'b0, 2);
+        check_word(34);
+        send(34, next_number[34], stamp(34, next_number[34]));
+        set_channel(34, 1'b1, 2);
+        send(34, 12345, stamp(34, 12345));
+        drain("disable and enable");
+
+        // Commands between records of the same channel at the full rate
+        fork
+            begin
+                for (int k = 0; k < 24; k++) begin
+                    send(50, next_number[50], stamp(50, next_number[50]));
+                    next_number[50] = (next_number[50] + 1) & 16'hFFFF;
+                end
+            end
+            begin
+                for (int k = 0; k < 6; k++) begin
+                    logic [31:0] word;
+                    command(50, 1'b0, 1'b0, 32'd0, word);
+                    command(50, 1'b1, 1'b1, {9'd0, 7'd0, 12'd0, 3'(k % 8), 1'b1}, word);
+                end
+            end
+        join
+        drain("commands with records");
+
+        // Every channel word as the reference has it
+        for (int c = 0; c < 64; c++) begin
+            check_word(c);
+        end
+        check_word(100);
+        check_word(101);
+        check_word(3);
+
+        if (errors == 0) begin
+            $display("PASS intake unit test: %0d records issued", issued_total);
+        end else begin
+            $display("FAIL intake unit test: %0d errors", errors);
+        end
+        $finish;
+    end
+
+    // Time-out
+    initial begin
+        #2_000_000;
+        $display("FAIL intake unit test: time-out");
+        $finish;
+    end
+
+endmodule

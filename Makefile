@@ -1,0 +1,63 @@
+# dcr_bank build
+# Each stage runs only when the content of its inputs changed (flow/run_stage.sh).
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+export QT_QPA_PLATFORM = offscreen
+
+# Runs repeat exactly only at a fixed thread count
+THREADS = 8
+ISSUE_INTERVAL ?= 2
+
+RUN = flow/run_stage.sh
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+BUILD = build/flow
+STAGE_INPUTS = flow/open.tcl constraints/dcr_bank_flow.sdc
+
+.PHONY: synth floorplan macros pins scan grid place repair report check model
+
+synth:
+	$(RUN) synth $(BUILD)/synth/dcr_bank.odb rtl/*.sv flow/config.mk flow/synth.sh scripts/cell_counts.py \
+	    constraints/dcr_bank_flow.sdc -- flow/synth.sh $(ISSUE_INTERVAL) $(THREADS) $(BUILD)/synth
+
+floorplan: synth
+	$(RUN) floorplan $(BUILD)/floorplan.odb $(BUILD)/synth/dcr_bank.odb flow/floorplan.tcl $(STAGE_INPUTS) \
+	    -- $(OPENROAD) flow/floorplan.tcl
+
+macros: floorplan
+	$(RUN) macros $(BUILD)/macros.odb $(BUILD)/floorplan.odb flow/macros.tcl $(STAGE_INPUTS) \
+	    -- $(OPENROAD) flow/macros.tcl
+
+pins: macros
+	$(RUN) pins $(BUILD)/pins.odb $(BUILD)/macros.odb flow/pins.tcl $(STAGE_INPUTS) \
+	    -- $(OPENROAD) flow/pins.tcl
+
+scan: pins
+	$(RUN) scan $(BUILD)/scan.odb $(BUILD)/pins.odb flow/scan.tcl $(STAGE_INPUTS) \
+	    -- $(OPENROAD) flow/scan.tcl
+
+grid: scan
+	$(RUN) grid $(BUILD)/grid.odb $(BUILD)/scan.odb flow/grid.tcl $(STAGE_INPUTS) \
+	    -- $(OPENROAD) flow/grid.tcl
+
+place: grid
+	$(RUN) place $(BUILD)/placed.odb $(BUILD)/grid.odb flow/place.tcl $(STAGE_INPUTS) \
+	    -- $(OPENROAD) flow/place.tcl
+
+repair: place
+	$(RUN) repair $(BUILD)/repaired.odb $(BUILD)/placed.odb flow/repair.tcl $(STAGE_INPUTS) \
+	    -- $(OPENROAD) flow/repair.tcl
+
+report: repair
+	$(RUN) report $(BUILD)/timing_func_slow.txt $(BUILD)/repaired.odb flow/report.tcl \
+	    constraints/dcr_bank_func.sdc -- $(OPENROAD) flow/report.tcl
+
+# Floorplan, pin, orientation, layer and scan targets on the placed design
+check: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+model:
+	scripts/run_models.sh
+
+include flow/backend.mk

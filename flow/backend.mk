@@ -1,0 +1,36 @@
+# Back-end stages: clock tree, routing, fill and hand-off views
+
+# Four threads, pinned, so that detailed routing repeats exactly
+BACKEND_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: cts route finish clock_report power_sources scan_shift_sim reset_4state_sim
+
+cts: repair
+	$(RUN) cts $(BUILD)/cts.odb $(BUILD)/repaired.odb flow/cts.tcl $(STAGE_INPUTS) \
+	    -- $(BACKEND_OPENROAD) flow/cts.tcl
+
+route: cts
+	$(RUN) route $(BUILD)/route.odb $(BUILD)/cts.odb flow/route.tcl $(STAGE_INPUTS) \
+	    -- $(BACKEND_OPENROAD) flow/route.tcl
+
+finish: route
+	$(RUN) finish $(BUILD)/final/dcr_bank.gds $(BUILD)/route.odb flow/finish.tcl $(STAGE_INPUTS) \
+	    -- $(BACKEND_OPENROAD) flow/finish.tcl
+
+# Clock arrivals and SRAM slacks, one corner a session
+clock_report: route
+	for corner in slow typ fast; do \
+	    $(RUN) clock_$$corner $(BUILD)/clock_$$corner.txt $(BUILD)/route.odb scripts/clock_report.tcl \
+	        constraints/dcr_bank_flow.sdc -- env CORNER=$$corner $(BACKEND_OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+# Feed points for the IR-drop analysis
+power_sources: finish
+	$(RUN) power_sources $(BUILD)/power_sources.toml $(BUILD)/final/dcr_bank.odb scripts/power_sources.tcl \
+	    -- $(BACKEND_OPENROAD) scripts/power_sources.tcl
+
+scan_shift_sim: finish
+	scripts/scan_shift_sim.sh
+
+reset_4state_sim: finish
+	scripts/reset_4state_sim.sh

@@ -1,0 +1,230 @@
+# Clock trees, early SRAM clock and timing repair
+
+set stage_input build/flow/repaired.odb
+source flow/open.tcl
+
+# The kit update bans the two shorter delay gates, so repairs use only the
+# longest one and the frozen design needs no swap for them.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# SRAM clock pins off the tree
+# The SRAMs are clocked from an early tap after the tree is built, so that
+# they are no sinks of the register tree.
+set srams [get_cells -filter "ref_name == $sram_master" *]
+set sram_clock_pins {}
+foreach sram $srams {
+    foreach name {A_CLK B_CLK} {
+        set pin [get_pins -of_objects $sram -filter "lib_pin_name == $name"]
+        lappend sram_clock_pins $pin
+        disconnect_pin [get_nets -of_objects $pin] $pin
+    }
+}
+
+# Register trees
+# The kit's Liberty limits every fanout to 8, the clock nets too. Buffers
+# 400 um apart gave the shallowest tree on this die.
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 400 \
+    -repair_clock_nets \
+    -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival of a pin at the slow corner, in ns
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $arrivals clk slow] * 1e9}]
+}
+
+# AXI clock delayed to the core clock
+# Both clocks come from one source outside the block and cross without
+# synchronizers, so their registers should see the same mean arrival. The
+# smaller axi_clk tree gets buffers between its port and its root. A short
+# chain slows more at the slow corner than the long tree does, so it stops
+# where the two corners are off by about the same amount in opposite
+# directions.
+proc clock_gap {} {
+    expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] \
+        + [mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast]}
+}
+set axi_port [$block findBTerm axi_clk]
+set axi_x [[$axi_port getBBox] xMin]
+set axi_y [expr {[[$block getCoreArea] yMin] + 5 * $dbu}]
+set index 0
+while {[clock_gap] > 0.1} {
+    if {$index == 40} {
+        error "axi_clk is still early after 40 buffers"
+    }
+    set root_net [$axi_port getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] axi_clock_delay_$index]
+    set delayed [odb::dbNet_create $block axi_clock_delayed_$index]
+    $delayed setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $delayed
+    $buffer setLocation $axi_x $axi_y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr index
+}
+
+# Buffered trunk nets of the clk tree
+# Only nets that drive nothing but tree buffers are taps, so that the SRAM
+# branch loads no register cluster and never follows a clock gate.
+set taps {}
+set nets [list [get_nets [[[$block findBTerm clk] getNet] getName]]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set trunk 1
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]] || [[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
+            set trunk 0
+            continue
+        }
+        lappend nets [get_nets -of_objects $output]
+    }
+    if {$trunk && [llength $driver] == 1} {
+        lappend taps [list $net $driver]
+    }
+}
+
+# Tap whose arrival, plus the wire to the SRAM buffer and that buffer, comes
+# nearest to the target, among those that can take one more load
+proc nearest_tap {taps x y target local_delay} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+        lassign $tap net driver
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= 8} continue
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+        set arrival [expr {[slow_arrival $driver] + $local_delay + 0.0002 * $distance}]
+        set error [expr {abs($arrival - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# Early SRAM taps
+# Each SRAM gets one buffer at its clock pins, fed from a trunk net of the
+# tree. The 0.7 ns lead at the slow corner gives the read path its margin and
+# covers most of the SRAM input hold. A second pass corrects the buffer delay
+# that the first one assumed by what was measured.
+set sram_lead 0.7
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $sram_lead}]
+set index 0
+foreach sram $srams {
+    set inst [sta::sta_to_db_inst $sram]
+    set pins [list [get_pins -of_objects $sram -filter "lib_pin_name == A_CLK"] \
+        [get_pins -of_objects $sram -filter "lib_pin_name == B_CLK"]]
+    set pin_box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [[[sta::sta_to_db_pin [lindex $pins 1]] getBBox] xMin]) / 2.0 / $dbu}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] / double($dbu) - 8.0}]
+    } else {
+        set y [expr {[$macro_box yMax] / double($dbu) + 8.0}]
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block sram_clock_$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect [sta::sta_to_db_net [nearest_tap $taps $x $y $target 0.15]]
+    [$buffer findITerm X] connect $clock_net
+    foreach pin $pins {
+        [sta::sta_to_db_pin $pin] connect $clock_net
+    }
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers [list $buffer [lindex $pins 0] $x $y]
+    incr index
+}
+estimate_parasitics -placement
+
+foreach entry $sram_buffers {
+    lassign $entry buffer pin x y
+    if {abs($register_mean - [slow_arrival $pin] - $sram_lead) <= 0.1} continue
+    set input [$buffer findITerm A]
+    set driver [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+    set local_delay [expr {[slow_arrival $pin] - [slow_arrival $driver] - 0.0002 * $distance}]
+    $input disconnect
+    $input connect [sta::sta_to_db_net [nearest_tap $taps $x $y $target $local_delay]]
+    estimate_parasitics -placement
+}
+
+# An SRAM still early by more than 0.1 ns gets buffers ahead of its own
+set index 0
+foreach entry $sram_buffers {
+    lassign $entry buffer pin x y
+    while {$register_mean - [slow_arrival $pin] - $sram_lead > 0.1} {
+        set input [$buffer findITerm A]
+        set tap [$input getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_clock_delay_$index]
+        set delayed [odb::dbNet_create $block sram_clock_delayed_$index]
+        $delayed setSigType CLOCK
+        [$delay findITerm A] connect $tap
+        [$delay findITerm X] connect $delayed
+        $input disconnect
+        $input connect $delayed
+        $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $delay setPlacementStatus PLACED
+        estimate_parasitics -placement
+        incr index
+    }
+}
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/dcr_bank_flow.sdc
+estimate_parasitics -placement
+
+# Setup and hold at both corners
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report
+set register_mean [mean_clock_arrival clk slow]
+set report [open build/flow/cts.txt w]
+foreach clock {clk axi_clk} {
+    foreach corner {slow fast} {
+        puts $report [format "%-8s %-5s mean register clock arrival  %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+foreach pin $sram_clock_pins {
+    puts $report [format "%-40s slow arrival %.3f ns, %.3f ns ahead of the registers" \
+        [get_full_name $pin] [slow_arrival $pin] [expr {$register_mean - [slow_arrival $pin]}]]
+}
+close $report
+report_clock_skew >> build/flow/cts.txt
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -format end >> build/flow/cts.txt
+    report_checks -path_delay min -scenes $corner -format end >> build/flow/cts.txt
+}
+report_tns >> build/flow/cts.txt
+report_worst_slack -max >> build/flow/cts.txt
+report_worst_slack -min >> build/flow/cts.txt
+puts [exec cat build/flow/cts.txt]
+
+write_db build/flow/cts.odb

@@ -69,7 +69,8 @@
       "+test=losscount",
       "+test=profile",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=commands"
     ]
   },
   "spec": "doc/specification.rst",

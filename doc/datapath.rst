@@ -288,7 +288,8 @@ products have their own small multipliers at every interval.
 Fields that wait two or more cycles for their use (channel, nominal interval, deviation,
 predicted phase, innovation, p00, p01, p11, shift amounts and several prediction terms) are
 held in small register files of ceil(distance / ``ISSUE_INTERVAL``) entries instead of a
-register per stage. A field with several uses has one read pointer per use.
+register per stage. A field with several uses has one read pointer per use. At interval 1
+they are plain register chains, which take as many flops and need no read multiplexers.
 
 Write-back history
 ------------------

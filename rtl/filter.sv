@@ -227,12 +227,12 @@ module filter
     logic signed [17:0] innovation_s10;
     logic [41:0]        variance_s10;
     logic [5:0]         variance_lead_s10;
-    logic [22:0]        p00_s11;
-    logic signed [23:0] p01_s11;
-    logic [22:0]        p11_s11;
-    logic signed [7:0]  exponent_s11;
-    logic signed [7:0]  gain_shift_s11;
-    logic [3:0]         scale_s11;
+    logic [22:0]        p00_s10;
+    logic signed [23:0] p01_s10;
+    logic [22:0]        p11_s10;
+    logic signed [7:0]  exponent_s10;
+    logic signed [7:0]  gain_shift_s10;
+    logic [3:0]         scale_s10;
     logic signed [17:0] reciprocal_s13;
 
     innovation #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_innovation (
@@ -267,12 +267,12 @@ module filter
         .source_cov_s6     (source_cov),
         .variance_s10      (variance_s10),
         .variance_lead_s10 (variance_lead_s10),
-        .p00_s11           (p00_s11),
-        .p01_s11           (p01_s11),
-        .p11_s11           (p11_s11),
-        .exponent_s11      (exponent_s11),
-        .gain_shift_s11    (gain_shift_s11),
-        .scale_s11         (scale_s11)
+        .p00_s10           (p00_s10),
+        .p01_s10           (p01_s10),
+        .p11_s10           (p11_s10),
+        .predicted_exponent_s10 (exponent_s10),
+        .gain_shift_s10    (gain_shift_s10),
+        .scale_s10         (scale_s10)
     );
 
     reciprocal u_reciprocal (
@@ -295,12 +295,12 @@ module filter
         .forward_cov       (forward_cov),
         .phase_dithered_s9 (phase_dithered_s9),
         .innovation_s10    (innovation_s10),
-        .p00_s11           (p00_s11),
-        .p01_s11           (p01_s11),
-        .p11_s11           (p11_s11),
-        .exponent_s11      (exponent_s11),
-        .gain_shift_s11    (gain_shift_s11),
-        .scale_s11         (scale_s11),
+        .p00_s10           (p00_s10),
+        .p01_s10           (p01_s10),
+        .p11_s10           (p11_s10),
+        .exponent_s10      (exponent_s10),
+        .gain_shift_s10    (gain_shift_s10),
+        .scale_s10         (scale_s10),
         .reciprocal_s13    (reciprocal_s13),
         .init_s17          (init_s17),
         .init_s18          (init_s18),

@@ -31,13 +31,13 @@ module prediction
     output logic [41:0]        variance_s10,
     output logic [5:0]         variance_lead_s10,
 
-    // Cycle 11: predicted block
-    output logic [22:0]        p00_s11,
-    output logic signed [23:0] p01_s11,
-    output logic [22:0]        p11_s11,
-    output logic signed [7:0]  exponent_s11,
-    output logic signed [7:0]  gain_shift_s11,
-    output logic [3:0]         scale_s11
+    // Cycle 10: predicted block, from the normalization in this cycle
+    output logic [22:0]        p00_s10,
+    output logic signed [23:0] p01_s10,
+    output logic [22:0]        p11_s10,
+    output logic signed [7:0]  predicted_exponent_s10,
+    output logic signed [7:0]  gain_shift_s10,
+    output logic [3:0]         scale_s10
 );
 
     localparam int NOISE     = STATE_READ + 1;
@@ -166,7 +166,7 @@ module prediction
         meas_amount_s7 <= 8'sd19 - $signed({2'b0, meas_noise_s6[23:18]}) + $signed({2'b0, exponent});
     end
 
-    // Noise aligned to each term; the amounts are formed in the cycle before
+    // Noise aligned to each term, with amounts formed in the cycle before
     logic signed [37:0] noise_phase;
     logic signed [30:0] noise_freq;
     logic signed [41:0] noise_meas;
@@ -249,49 +249,61 @@ module prediction
         return {carry, sum};
     endfunction
 
-    logic [41:0]        row [6];
+    logic [41:0]        carry_terms;
+    logic [41:0]        sum_terms;
+    logic [41:0]        carry_a;
+    logic [41:0]        sum_a;
+    logic [41:0]        carry_s;
+    logic [41:0]        sum_s;
     logic signed [38:0] sum00;
     logic signed [31:0] sum11;
     logic signed [41:0] variance_sum;
 
-    assign {row[0], row[1]} = compress(42'($signed({m00_s8, 6'd0})), 42'(term01_s8), 42'(term11_s8));
-    assign {row[2], row[3]} = compress(row[0], row[1], 42'(noise_phase_s8));
-    assign {row[4], row[5]} = compress(row[2], row[3], 42'(noise_meas_s8));
-    assign sum00 = 39'(row[2]) + 39'(row[3]);
+    assign {carry_terms, sum_terms} = compress(42'($signed({m00_s8, 6'd0})), 42'(term01_s8), 42'(term11_s8));
+    assign {carry_a, sum_a} = compress(carry_terms, sum_terms, 42'(noise_phase_s8));
+    assign {carry_s, sum_s} = compress(carry_a, sum_a, 42'(noise_meas_s8));
+    assign sum00 = 39'(carry_a) + 39'(sum_a);
     assign sum11 = 32'($signed({m11_s8, 6'd0})) + 32'(noise_freq_s8);
-    assign variance_sum = row[4] + row[5];
+    assign variance_sum = carry_s + sum_s;
 
-    logic signed [38:0] sum00_raw_s9;
-    logic signed [31:0] sum11_raw_s9;
-    logic [41:0]        variance_raw_s9;
-    logic [40:0]        noise_meas_s9;
+    // Sums held for the leading ones and the normalization
+    logic [153:0]       sums_tap [2];
+    logic signed [38:0] sum00_raw [2];
+    logic signed [31:0] sum11_raw [2];
+    logic [41:0]        variance_raw [2];
+    logic [40:0]        noise_meas_raw [2];
+    logic [37:0]        sum00_clamped [2];
+    logic [30:0]        sum11_clamped [2];
+    logic [41:0]        variance_clamped [2];
 
-    always_ff @(posedge stage_clock[SUMS]) begin
-        sum00_raw_s9 <= sum00;
-        sum11_raw_s9 <= sum11;
-        variance_raw_s9 <= variance_sum;
-        noise_meas_s9 <= noise_meas_s8;
+    record_store #(.WIDTH(154), .FIRST(SUMS), .TAPS(2), .TAP0(LEADS), .TAP1(NORMALIZE),
+                   .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_sums (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .stage_valid (stage_valid),
+        .data_in     ({noise_meas_s8, variance_sum, sum11, sum00}),
+        .data_out    (sums_tap)
+    );
+
+    for (genvar tap = 0; tap < 2; tap++) begin : g_clamp
+        assign {noise_meas_raw[tap], variance_raw[tap], sum11_raw[tap], sum00_raw[tap]} = sums_tap[tap];
+        assign sum00_clamped[tap] = sum00_raw[tap][38] ? '0 : sum00_raw[tap][37:0];
+        assign sum11_clamped[tap] = sum11_raw[tap][31] ? '0 : sum11_raw[tap][30:0];
+        assign variance_clamped[tap] = sum00_raw[tap][38] ? 42'(noise_meas_raw[tap]) : variance_raw[tap];
     end
-
-    logic [37:0] sum00_s9;
-    logic [30:0] sum11_s9;
-    logic [41:0] variance_s9;
-
-    assign sum00_s9 = sum00_raw_s9[38] ? '0 : sum00_raw_s9[37:0];
-    assign sum11_s9 = sum11_raw_s9[31] ? '0 : sum11_raw_s9[30:0];
-    assign variance_s9 = sum00_raw_s9[38] ? 42'(noise_meas_s9) : variance_raw_s9;
 
     // Leading ones
     logic [5:0] variance_lead;
     logic [5:0] block_lead;
 
     leading_one #(.WIDTH(42), .POSITION_WIDTH(6)) u_variance_lead (
-        .value    (variance_s9),
+        .value    (variance_clamped[0]),
         .position (variance_lead)
     );
 
     leading_one #(.WIDTH(38), .POSITION_WIDTH(6)) u_block_lead (
-        .value    (sum00_s9 | 38'(sum11_s9)),
+        .value    (sum00_clamped[0] | 38'(sum11_clamped[0])),
         .position (block_lead)
     );
 
@@ -300,16 +312,15 @@ module prediction
     logic [30:0]        sum11_s10;
     logic [5:0]         block_lead_s10;
     logic [5:0]         exponent_s10;
-    logic [3:0]         scale_s10;
 
+    assign sum00_s10 = sum00_clamped[1];
+    assign sum11_s10 = sum11_clamped[1];
+    assign variance_s10 = variance_clamped[1];
     assign sum01_s10 = sum01_tap[0];
     assign {exponent_s10, scale_s10} = exponent_tap[1];
 
     always_ff @(posedge stage_clock[LEADS]) begin
-        variance_s10 <= variance_s9;
         variance_lead_s10 <= variance_lead;
-        sum00_s10 <= sum00_s9;
-        sum11_s10 <= sum11_s9;
         block_lead_s10 <= block_lead;
     end
 
@@ -333,13 +344,10 @@ module prediction
         end
     end
 
-    always_ff @(posedge stage_clock[NORMALIZE]) begin
-        p00_s11 <= wide00[22:0];
-        p01_s11 <= saturated01;
-        p11_s11 <= wide11[22:0];
-        exponent_s11 <= $signed({2'b0, exponent_s10}) + $signed({2'b0, block_lead_s10}) - 8'sd22;
-        gain_shift_s11 <= $signed({2'b0, variance_lead_s10}) - $signed({2'b0, block_lead_s10}) + 8'sd16;
-        scale_s11 <= scale_s10;
-    end
+    assign p00_s10 = wide00[22:0];
+    assign p01_s10 = saturated01;
+    assign p11_s10 = wide11[22:0];
+    assign predicted_exponent_s10 = $signed({2'b0, exponent_s10}) + $signed({2'b0, block_lead_s10}) - 8'sd22;
+    assign gain_shift_s10 = $signed({2'b0, variance_lead_s10}) - $signed({2'b0, block_lead_s10}) + 8'sd16;
 
 endmodule

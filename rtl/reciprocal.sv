@@ -74,7 +74,8 @@ module reciprocal
     // r1 = r0 + round(r0 * e / 2^24) = (seed * e + seed * 2^24 + 2^15) / 2^16
     logic [33:0] second_sum;
 
-    gap_multiply #(.GAP_WIDTH(9), .VALUE_WIDTH(18), .PRODUCT_WIDTH(34), .SIGNED_VALUE(1'b1), .WITH_ADDEND(1'b1)) u_second (
+    gap_multiply #(.GAP_WIDTH(9), .VALUE_WIDTH(18), .PRODUCT_WIDTH(34), .SIGNED_VALUE(1'b1),
+                   .WITH_ADDEND(1'b1)) u_second (
         .gap     (seed_s12),
         .value   (error_s12),
         .addend  ({1'b0, seed_s12, 24'h008000}),

@@ -23,15 +23,15 @@ module update
     output logic [31:0]                     forward_freq,
     output logic [63:0]                     forward_cov,
 
-    // Cycles 9 to 13
+    // Cycles 9 to 13, the predicted block from the logic of cycle 10
     input  logic [39:0]                     phase_dithered_s9,
     input  logic signed [17:0]              innovation_s10,
-    input  logic [22:0]                     p00_s11,
-    input  logic signed [23:0]              p01_s11,
-    input  logic [22:0]                     p11_s11,
-    input  logic signed [7:0]               exponent_s11,
-    input  logic signed [7:0]               gain_shift_s11,
-    input  logic [3:0]                      scale_s11,
+    input  logic [22:0]                     p00_s10,
+    input  logic signed [23:0]              p01_s10,
+    input  logic [22:0]                     p11_s10,
+    input  logic signed [7:0]               exponent_s10,
+    input  logic signed [7:0]               gain_shift_s10,
+    input  logic [3:0]                      scale_s10,
     input  logic signed [17:0]              reciprocal_s13,
 
     // Record fields at their use
@@ -71,9 +71,9 @@ module update
     logic [7:0]         gain_shift_tap [2];
     logic [11:0]        exponent_tap [2];
     logic [39:0]        phase_tap [1];
-    logic signed [7:0]  freq_amount_s11;
+    logic signed [7:0]  freq_amount_s10;
 
-    assign freq_amount_s11 = gain_shift_s11 + $signed({4'b0, scale_s11});
+    assign freq_amount_s10 = gain_shift_s10 + $signed({4'b0, scale_s10});
 
     record_store #(.WIDTH(40), .FIRST(STATE_USE + 3), .TAPS(1), .TAP0(STATE0),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_phase (
@@ -97,53 +97,54 @@ module update
         .data_out    (innovation_tap)
     );
 
-    record_store #(.WIDTH(23), .FIRST(STATE_USE + 5), .TAPS(3), .TAP0(GAIN0), .TAP1(UPDATE0), .TAP2(STATE0),
+    record_store #(.WIDTH(23), .FIRST(STATE_USE + 4), .TAPS(3), .TAP0(GAIN0), .TAP1(UPDATE0), .TAP2(STATE0),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_p00 (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .stage_valid (stage_valid),
-        .data_in     (p00_s11),
+        .data_in     (p00_s10),
         .data_out    (p00_tap)
     );
 
-    record_store #(.WIDTH(24), .FIRST(STATE_USE + 5), .TAPS(4), .TAP0(GAIN1), .TAP1(UPDATE0), .TAP2(UPDATE1), .TAP3(STATE0),
+    record_store #(.WIDTH(24), .FIRST(STATE_USE + 4), .TAPS(4),
+                   .TAP0(GAIN1), .TAP1(UPDATE0), .TAP2(UPDATE1), .TAP3(STATE0),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_p01 (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .stage_valid (stage_valid),
-        .data_in     (p01_s11),
+        .data_in     (p01_s10),
         .data_out    (p01_tap)
     );
 
-    record_store #(.WIDTH(31), .FIRST(STATE_USE + 5), .TAPS(2), .TAP0(STATE0), .TAP1(STATE1),
+    record_store #(.WIDTH(31), .FIRST(STATE_USE + 4), .TAPS(2), .TAP0(STATE0), .TAP1(STATE1),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_p11 (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .stage_valid (stage_valid),
-        .data_in     ({freq_amount_s11, p11_s11}),
+        .data_in     ({freq_amount_s10, p11_s10}),
         .data_out    (p11_tap)
     );
 
-    record_store #(.WIDTH(8), .FIRST(STATE_USE + 5), .TAPS(2), .TAP0(ALIGN), .TAP1(STATE0),
+    record_store #(.WIDTH(8), .FIRST(STATE_USE + 4), .TAPS(2), .TAP0(ALIGN), .TAP1(STATE0),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_gain_shift (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .stage_valid (stage_valid),
-        .data_in     (gain_shift_s11),
+        .data_in     (gain_shift_s10),
         .data_out    (gain_shift_tap)
     );
 
-    record_store #(.WIDTH(12), .FIRST(STATE_USE + 5), .TAPS(2), .TAP0(LEADS), .TAP1(ROUND),
+    record_store #(.WIDTH(12), .FIRST(STATE_USE + 4), .TAPS(2), .TAP0(LEADS), .TAP1(ROUND),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_exponent (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .stage_valid (stage_valid),
-        .data_in     ({exponent_s11, scale_s11}),
+        .data_in     ({exponent_s10, scale_s10}),
         .data_out    (exponent_tap)
     );
 
@@ -258,7 +259,7 @@ module update
         assign result[product] = unit_product[unit_of(product)];
     end
 
-    // Aligned k0 products; an initialized record takes none
+    // Aligned k0 products, zero for an initialized record
     logic signed [39:0] phase_step;
     logic signed [25:0] drop00;
     logic signed [25:0] drop01;
@@ -325,7 +326,7 @@ module update
         .data_out    (phase_tail)
     );
 
-    record_store #(.WIDTH(49), .FIRST(STATE0), .TAPS(2), .TAP0(STATE1), .TAP1(ROUND),
+    record_store #(.WIDTH(49), .FIRST(STATE0), .TAPS(2), .TAP0(STATE1), .TAP1(LEADS),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_value0 (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -455,8 +456,10 @@ module update
     logic [22:0]        norm11;
     logic signed [7:0]  exponent_s21;
 
-    assign value00_s21 = value0_tap[1][22:0];
-    assign value01_s21 = value0_tap[1][48:23];
+    always_ff @(posedge stage_clock[LEADS]) begin
+        {value01_s21, value00_s21} <= value0_tap[1];
+    end
+
     assign exponent_s21 = exponent_tap[1][11:4];
     assign norm00 = value00_s21 << update_shift_s21;
     assign shifted01 = (50'(value01_s21) <<< shift01_s21) >>> 1;

@@ -39,16 +39,17 @@ registers          ``axi_regs``                     AXI4-Lite slave, eight noise
 
 ``filter`` groups innovation, prediction and update. Every kit cell that the RTL names sits
 behind a wrapper: ``sram_2p_512x32`` (macro, read-capture register, tie-offs),
-``clock_gate`` (sg13g2_slgcp_1) and ``reset_sync``. The 18x18 products go through
-``mult18``, which has two pipeline stages.
+``clock_gate`` (sg13g2_slgcp_1) and ``reset_sync``. The gain and update products go through
+``mult18``, which has two pipeline stages, and the two Newton products of the reciprocal
+are 9 x 18 bits with one stage each.
 
 Issue interval
 --------------
 
-The parameter ``ISSUE_INTERVAL`` (1 to 3, default 2) is the number of cycles between two
-issued records. It sets how many of the nine 18x18 products of one record share a
-multiplier (9, 5 or 3 multipliers) and the record port's peak rate, 118 MHz divided by the
-interval. At 2 the block takes 59.0 million records per second, against the classifier's
+The parameter ``ISSUE_INTERVAL`` (1 to 3, default 2) is the least number of cycles between
+two issued records. It sets how many of the seven gain and update products of one record
+share a ``mult18`` (7, 4 or 3 units, derived in the datapath document) and the record
+port's peak rate, 118 MHz divided by the interval. At 2 the block takes 59.0 million records per second, against the classifier's
 39.3 million (one record every three cycles). The spare slots drain reorder releases and
 register commands. The interval was chosen by trial synthesis, recorded in runs/.
 
@@ -58,21 +59,22 @@ Pipeline and cycle budget
 Cycle 0 is the record port register. The latency limit is 24 cycles to the frequency port
 register.
 
-======  ================================================================
-Cycle   Work
-======  ================================================================
-1, 2    context and window addresses to the SRAMs, access, capture
-3       context forward, sequence check, decision, context write-back
-4       issue from the pending pool, state and covariance read addresses
-5       SRAM access and capture
-6       forward select from the write-back history, gap products
-7 to 19 prediction, reciprocal, gains and update (datapath document)
-20      write-back register and output register
-21      frequency port register
-======  ================================================================
+========  ================================================================
+Cycle     Work
+========  ================================================================
+1, 2      context and window addresses to the SRAMs, access, capture
+3         context forward, sequence check, decision, context write-back
+4         issue, state and covariance read addresses
+5         SRAM access and capture, gap products
+6         forward select from the write-back history, gap products
+7 to 21   prediction, reciprocal, gains and update (datapath document)
+22        write-back register and output register
+23        frequency port register
+========  ================================================================
 
-A record that issues at once therefore leaves the block 21 cycles after it entered,
-3 cycles inside the limit. The datapath document gives the exact stage of each product.
+A record that issues at once therefore leaves the block 23 cycles after it entered, one
+cycle inside the limit. The bench measures this as ``FIGURE latency_cycles``. The datapath
+document gives the exact stage of each product.
 
 Each stage has a budget derived from the slow corner (1.08 V, 125 C):
 
@@ -98,17 +100,17 @@ Hazards, stalls and forwards
 ----------------------------
 
 A channel's state and covariance are read at cycle R = 4, used at U = 6 and written at
-W = 20 (``STATE_READ``, ``STATE_USE`` and ``STATE_WRITE`` in ``dcr_pkg``). For a record
+W = 22 (``STATE_READ``, ``STATE_USE`` and ``STATE_WRITE`` in ``dcr_pkg``). For a record
 whose predecessor on the same channel issued d cycles earlier:
 
 ==================  =====================================================================
 Spacing d           Action
 ==================  =====================================================================
 d < W - U           The record waits in the pending pool. A channel's burst rate is
-                    therefore one record per 14 cycles.
+                    therefore one record per 16 cycles.
 W - U <= d <= W - R The record takes state and covariance from the write-back history
-                    (the last three write-backs with their channels, newest first). Its
-                    SRAM reads are not performed.
+                    (the write-back register and the older write-backs that a forward
+                    can still need, newest first). Its SRAM reads are not performed.
 d > W - R           The SRAM read is current.
 ==================  =====================================================================
 

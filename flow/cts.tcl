@@ -198,8 +198,10 @@ read_sdc constraints/dcr_bank_flow.sdc
 estimate_parasitics -placement
 
 # Setup and hold at both corners
+# Hold is repaired even where a path also misses setup, because a hold miss
+# fails at every clock rate.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -127,7 +127,6 @@ foreach {west east} {0 1 1 2} {
 # Rows under the strips and keep-outs
 cut_rows -halo_width_x $edge_halo -halo_width_y $pin_halo
 
-odb::dbDoubleProperty_create $block corridor_um $corridor
 set report [open build/flow/macros.txt w]
 puts $report [format "corridor %.3f um" $corridor]
 foreach name [lsort [array names sram]] {

@@ -167,6 +167,41 @@ if {[file size build/flow/place_setup.txt] > 0} {
     error "constraints leave endpoints or registers untimed:\n[exec cat build/flow/place_setup.txt]"
 }
 
+# Capture registers at the SRAM pins
+# The read data arrives 6.6 to 6.9 ns into the 8.5 ns cycle, so each capture
+# register goes 10 um in front of its data pin before legalization. The pin
+# edge is read from the placed pin shapes.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2} {
+            set y [expr {[$box yMin] - 10 * $dbu}]
+        } else {
+            set y [expr {[$box yMax] + 10 * $dbu}]
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* [[$flop getMaster] getName]]} continue
+            $flop setLocation [$pin xMin] $y
+
+            # The register's own tie cell follows it
+            foreach flop_pin [$flop getITerms] {
+                set tie_net [$flop_pin getNet]
+                if {$tie_net eq "NULL" || [llength [$tie_net getITerms]] != 2} continue
+                foreach tie_pin [$tie_net getITerms] {
+                    set tie [$tie_pin getInst]
+                    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                        $tie setLocation [$pin xMin] $y
+                    }
+                }
+            }
+        }
+    }
+}
+
 detailed_placement
 check_placement
 

@@ -31,11 +31,12 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file build
 # Timing on global routes
 # Setup is repaired on the worst paths only, because a full repair on global
 # routes is slow and extraction reads better than these estimates. Hold is
-# repaired in full.
+# repaired in full, even where a path also misses setup, because a hold miss
+# fails at every clock rate.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 0 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/route_congestion.rpt
@@ -55,8 +56,6 @@ report_tns >> build/flow/route.txt
 set route_options [list \
     -output_drc build/flow/route_drc.rpt \
     -output_maze build/flow/route_maze.log \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -verbose 1]
 detailed_route {*}$route_options
 

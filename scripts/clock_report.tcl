@@ -37,18 +37,47 @@ set report_file build/flow/clock_$corner.txt
 set report [open $report_file w]
 puts $report "database $database, corner $corner, parasitics $parasitics"
 
+# Registers on functional port paths, resets and scan left out
+set data_inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk|axi_clk|rst_n|axi_aresetn|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+        lappend data_outputs $port
+    }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+
 # Register arrivals by clock
 foreach clock {clk axi_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
-    set times {}
-    dict for {pin corners} $pins {
-        lappend times [expr {[lindex [dict values $corners] 0] * 1e9}]
-    }
     set mean [mean_clock_arrival $clock]
+    set times {}
+    set port_offset 0.0
+    set port_count 0
+    dict for {pin corners} $pins {
+        set time [expr {[lindex [dict values $corners] 0] * 1e9}]
+        lappend times $time
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+            set port_offset [expr {max($port_offset, abs($time - $mean))}]
+            incr port_count
+        }
+    }
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     puts $report [format "%-8s registers %5d  mean %.3f  earliest %.3f  latest %.3f  spread %.3f ns" \
         $clock [llength $times] $mean $earliest $latest [expr {$latest - $earliest}]]
+    puts $report [format "%-8s %d registers on port paths, farthest %.3f ns from the mean" $clock $port_count $port_offset]
     if {$clock eq "clk"} {
         set register_mean $mean
     }
@@ -73,14 +102,19 @@ puts $report [format "sram clock lead  least %.3f  mean %.3f  most %.3f ns" \
     [tcl::mathfunc::max {*}$leads]]
 
 # SRAM slacks
+# A path found is read at once, because the next search frees it.
+proc worst_slack {args} {
+    set path [lindex [find_timing_paths {*}$args -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+        error "no path for $args"
+    }
+    return [format %.3f [get_property $path slack]]
+}
 set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
 set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
-set read_path [lindex [find_timing_paths -path_delay max -through $sram_outputs -sort_by_slack -group_path_count 1] 0]
-set input_setup [lindex [find_timing_paths -path_delay max -to $sram_inputs -sort_by_slack -group_path_count 1] 0]
-set input_hold [lindex [find_timing_paths -path_delay min -to $sram_inputs -sort_by_slack -group_path_count 1] 0]
-puts $report [format "sram read setup slack   %.3f ns" [get_property $read_path slack]]
-puts $report [format "sram input setup slack  %.3f ns" [get_property $input_setup slack]]
-puts $report [format "sram input hold slack   %.3f ns" [get_property $input_hold slack]]
+puts $report "sram read setup slack   [worst_slack -path_delay max -through $sram_outputs] ns"
+puts $report "sram input setup slack  [worst_slack -path_delay max -to $sram_inputs] ns"
+puts $report "sram input hold slack   [worst_slack -path_delay min -to $sram_inputs] ns"
 close $report
 
 report_clock_skew >> $report_file

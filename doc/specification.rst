@@ -192,10 +192,14 @@ Floorplan
 
 The outline follows from the cell area at 53% utilization of cells plus macros, a die of
 1.6:1 with the long side east-west, and a core 40 um inside the die. The seven macros take
-7 x 685.49 x 219.77 um = 1.0546 mm2. With the plan's estimate of 0.55 mm2 of cells the core
-needs (1.0546 + 0.55) / 0.53 = 3.027 mm2, which is 2225 x 1361 um in a die of 2305 x 1441
-um. The outline is fixed at RTL freeze from the frozen netlist, and the derivation with the
-measured area then replaces this estimate.
+7 x 685.49 x 219.77 um = 1.0546 mm2. The trial netlist at interval 2 has 0.7170 mm2 of
+cells once the mapper's buffers are removed, so the core needs (1.0546 + 0.7170) / 0.53 =
+3.342 mm2. With W = 1.6 H for the die and a 40 um margin, (1.6 H - 80)(H - 80) = 3.342 mm2
+gives H = 1512 um. The floorplan stage snaps the core to the placement sites, which makes
+the margins 40.32 um east and west and 41.58 um north and south. The result is a core of
+2338.56 x 1428.84 um in a die of 2419.20 x 1512.00 um, at 53.02% (trial placement record).
+The plan's own estimate of 0.55 mm2 of cells would have given a core of 2225 x 1361 um. The
+outline is fixed at RTL freeze from the frozen netlist.
 
 ::
 
@@ -210,9 +214,9 @@ measured area then replaces this estimate.
 Each macro is a 685.49 x 219.77 um strip with every pin on one long edge, and it blocks
 Metal1 to Metal4. We lay the strips east-west so that data runs along them. The north row
 is flush with the top core edge and the south row with the bottom edge. Between the strips
-of a row are two corridors of (core width - 3 x 685.49) / 2, which is 84 um for the planned
-core. A corridor must never be narrower than 60 um, so the floorplan script derives it from
-the outline and the floorplan check holds it. With less than about 0.48 mm2 of cells the
+of a row are two corridors of (core width - 3 x 685.49) / 2, which is 141.04 um for the
+trial core. A corridor must never be narrower than 60 um, so the floorplan script derives it
+from the outline and the floorplan check holds it. With less than about 0.48 mm2 of cells the
 corridor would fall under 60 um, which bounds how far the logic may shrink.
 
 The west column holds the intake's three memories. The record ports sit in the upper-west
@@ -236,22 +240,25 @@ feeds the grid where the chip's TopMetal2 straps would cross the TopMetal1 strap
 Sizes
 -----
 
-All figures in this table are estimates from the plan. Measured figures are in runs/.
+The plan estimated 30,000 cells as placed. The trial netlist at interval 2 placed as about
+twice that (runs/trial_placement.rst):
 
 =======================================  ==============
-Part                                     Cells
+Kind                                     Cells
 =======================================  ==============
-intake, issue                            3,000
-innovation, prediction, reciprocal       7,000
-update at interval 2 (5 multipliers)     7,000
-pipeline and capture registers           4,000
-axi_regs with profiles                   2,000
-ties, clock tree, buffers                7,000
-total as placed                          30,000
+logic                                    35,984
+flops (4,811 clk, 1,163 axi_clk)         5,974
+ties, one for each flop without reset    7,705
+buffers and inverters                    10,210
+clock gates                              131
+total as placed, before the clock tree   60,004
 =======================================  ==============
 
-One 18x18 multiplier is about 1,300 cells, so an interval of 1 adds about 5,000 cells and
-an interval of 3 removes about 2,500.
+The filter is the largest part. One ``mult18`` is about 1,450 cells, the seven gap products
+500 to 1,000 each, the two Newton multipliers about 1,900 together, and the eight saturating
+shifters 300 to 430 each. Interval 1 adds about 2,000 logic cells and 2,000 flops, and
+interval 3 removes about 2,300 logic cells but misses the throughput goal
+(runs/trial_synthesis.rst).
 
 Verification
 ------------

@@ -24,6 +24,7 @@ module dcr_bank_tb;
     localparam logic [7:0] WAIT_CORE_RELEASED  = 8'h05;
     localparam logic [7:0] WAIT_AXI_ASSERTED   = 8'h06;
     localparam logic [7:0] WAIT_AXI_RELEASED   = 8'h07;
+    localparam logic [7:0] WAIT_RECORD_EDGE    = 8'h08;
 
     // Markers
     localparam int MARK_RATE_START    = 1;
@@ -260,6 +261,18 @@ module dcr_bank_tb;
         return !axi_clk;
     endfunction
 
+    // Bits 23:0 name a record and bits 31:24 an offset. The condition holds
+    // once the next rising clk edge is at least that many edges after the
+    // one that took the record.
+    function automatic bit record_edge_reached(input int value);
+        int index;
+        index = value & 32'h00FF_FFFF;
+        if (index >= RECORD_SIZE || accept_edge[index] < 0) begin
+            return 1'b0;
+        end
+        return cycle + 1 >= accept_edge[index] + longint'((value >> 24) & 32'hFF);
+    endfunction
+
     function automatic bit condition_met(input logic [7:0] kind, input int value);
         case (kind)
             WAIT_NONE:          return 1'b1;
@@ -270,6 +283,7 @@ module dcr_bank_tb;
             WAIT_CORE_RELEASED: return core_resets_released >= value;
             WAIT_AXI_ASSERTED:  return axi_resets_asserted >= value;
             WAIT_AXI_RELEASED:  return axi_resets_released >= value;
+            WAIT_RECORD_EDGE:   return record_edge_reached(value);
             default:            return 1'b0;
         endcase
     endfunction
@@ -404,12 +418,20 @@ module dcr_bank_tb;
     // changes only at rising edges, so the driver knows it in advance.
     // With decoy set, a different record is offered in every cycle in which
     // rec_ready is 0, which the block must not take.
-    task automatic present_record(input logic [63:0] data, input int spacing, input bit decoy);
+    // With between set, the record is offered only for a rising clk edge
+    // that is not a rising axi_clk edge, so that register accesses can be
+    // placed at a known edge after it.
+    task automatic present_record(input logic [63:0] data, input int spacing, input bit decoy,
+                                  input bit between);
         longint previous_edge;
         previous_edge = records_accepted > 0 ? accept_edge[records_accepted - 1] : -1000;
         while (cycle + 1 < previous_edge + spacing) begin
             rec_valid = decoy && !rec_ready;
             rec_data = data ^ 64'h0201_0000_8000_5A5A;
+            @(negedge clk);
+        end
+        while (between && (next_edge_is_axi() || !rec_ready)) begin
+            rec_valid = 1'b0;
             @(negedge clk);
         end
         rec_valid = 1'b1;
@@ -451,7 +473,7 @@ module dcr_bank_tb;
             end
             case (entry[255:248])
                 OP_RECORD: begin
-                    present_record(entry[63:0], int'(entry[191:160]), entry[128]);
+                    present_record(entry[63:0], int'(entry[191:160]), entry[128], entry[129]);
                 end
                 OP_WAIT: begin
                 end

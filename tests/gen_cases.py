@@ -34,6 +34,7 @@ WAIT_CORE_ASSERTED = 4
 WAIT_CORE_RELEASED = 5
 WAIT_AXI_ASSERTED = 6
 WAIT_AXI_RELEASED = 7
+WAIT_RECORD_EDGE = 8
 
 MARK_RATE_START = 1
 MARK_RATE_END = 2
@@ -59,6 +60,11 @@ STATUS_MASK = bank.STATUS_CORE_READY
 # that it releases, which waits one channel spacing (W - U = 16) more. The
 # first is the specification's latency limit of 24 and two slots.
 DEADLINES = (28, 48)
+
+# Cycles from the accepting edge to the word of a record that joins the pool
+# and issues at cycle 6, the earliest for a pool entry
+POOL_LATENCY = 25
+
 TICKS = 1 << 32
 
 
@@ -112,19 +118,25 @@ class Case:
     def after_words(self):
         return (WAIT_OUTPUTS, self.epoch_words)
 
+    def after_record_edge(self, index, edges):
+        """Until the next rising clk edge is the given number of edges after the one that took the record"""
+        return (WAIT_RECORD_EDGE, index | (edges << 24))
+
     # Records
 
     def record(self, channel, sequence, timestamp, restart=False, spacing=0, wait=(WAIT_NONE, 0), delay=0,
-               flags=0, deadlines=()):
+               flags=0, deadlines=(), between=False):
         """One record; with deadlines, its words must come within that many cycles of the edge
-        that takes it, the last deadline standing for every further word"""
+        that takes it, the last deadline standing for every further word. With between, it is
+        taken at a rising clk edge that is not a rising axi_clk edge."""
         index = self.records
         if self.decoys:
             # Flag bits 58 to 63 are ignored, so they vary too
             flags |= (index * 37) << 1
         data = bank.record_word(channel, sequence, timestamp, restart, flags)
         self.records += 1
-        self.record_lines.append(entry(OP_RECORD, wait, delay, arg0=spacing, arg1=self.decoys, data=data))
+        self.record_lines.append(entry(OP_RECORD, wait, delay, arg0=spacing, arg1=self.decoys | (between << 1),
+                                       data=data))
         for number, (word_channel, word) in enumerate(self.model.take_record(data)):
             deadline = deadlines[min(number, len(deadlines) - 1)] if deadlines else 0
             self.words.append((word_channel, self.epoch, word, index, deadline))
@@ -189,6 +201,11 @@ class Case:
         if order == 0:
             response = self.model.write(write_address, data)
             read_data, read_response = self.model.read(read_address)
+            # The read is performed at the axi_clk edge after the one that
+            # answers the write. A channel write's busy is still up there,
+            # since the core drops it two clk edges after the request falls.
+            if read_address == bank.STATUS_ADDRESS and write_address >= bank.CHANNEL_BASE:
+                read_data |= bank.STATUS_CHANNEL_BUSY
         else:
             read_data, read_response = self.model.read(read_address)
             response = self.model.write(write_address, data)
@@ -395,13 +412,15 @@ def case_inorder():
     return case
 
 
-def send_order(case, stream, order, spacing=0, wait=(WAIT_NONE, 0), deadlines=()):
+def send_order(case, stream, order, spacing=0, wait=(WAIT_NONE, 0), delay=0, deadlines=()):
     """Send the stream's next packets in the given order of offsets"""
     packets = [stream.next() for _ in range(max(order) + 1)]
     for offset in order:
         sequence, timestamp = packets[offset]
-        case.record(stream.channel, sequence, timestamp, spacing=spacing, wait=wait, deadlines=deadlines)
+        case.record(stream.channel, sequence, timestamp, spacing=spacing, wait=wait, delay=delay,
+                    deadlines=deadlines)
         wait = (WAIT_NONE, 0)
+        delay = 0
 
 
 def case_reorder():
@@ -698,6 +717,17 @@ def case_holdpool():
     for round_number in range(3):
         for stream in streams.values():
             send_order(case, stream, [1, 0])
+
+    # An eligible entry behind waiting ones issues at cycle 6: behind the
+    # channel's next in-order record, and behind a release of four with the
+    # record after it, which fills the pool
+    for first, second, order in [(11, 12, [0, 1]), (13, 14, [1, 2, 3, 4, 0, 5]),
+                                 (15, 16, [0, 1]), (17, 18, [1, 2, 3, 4, 0, 5])]:
+        case.pause(case.after_words(), delay=40)
+        send_order(case, streams[first], order)
+        streams[second].skip(5)
+        send_order(case, streams[second], [0], deadlines=(POOL_LATENCY,))
+    case.pause(case.after_words(), delay=40)
     read_channels(case, list(channels)[:16], wait=case.after_records(), delay=40)
     return case
 
@@ -827,6 +857,16 @@ def case_profile():
         case.write_and_read(channel_address(101), bank.channel_word(True, order + 1), channel_address(101),
                             order=order)
         case.write_and_read(profile_address(6, "q_phase"), order + 7, channel_address(102), order=order)
+        case.write_and_read(channel_address(103), bank.channel_word(True, 0), bank.STATUS_ADDRESS, order=order)
+
+    # A field write that lands at the edge that ends the issue cycle of a
+    # record is not seen by it, and the next record sees it
+    channel = users[10]
+    for field in [datapath.encode(400.0), datapath.encode(0.25), PROFILE_SET[3]["meas_noise"]]:
+        sequence, timestamp = streams[channel].next()
+        index = case.record(channel, sequence, timestamp, wait=case.after_accesses(), delay=60, between=True)
+        case.write(profile_address(3, "meas_noise"), field, wait=case.after_record_edge(index, 3), order=0)
+        send_order(case, streams[channel], [0], wait=case.after_accesses(), delay=40)
     others.send(case, 20, wait=case.after_accesses())
     return case
 
@@ -848,7 +888,8 @@ def case_core_reset():
                  (EDGE_AXI_RISE, 1200, 6, 6, "command"),
                  (EDGE_AXI_FALL, -2500, 4, 0, "traffic"),
                  (EDGE_AXI_RISE, 2500, 3, 100, "sweep"),
-                 (EDGE_AXI_FALL, -700, 3, 1, "traffic")]
+                 (EDGE_AXI_FALL, -700, 3, 1, "traffic"),
+                 (EDGE_AXI_FALL, -300, 4, 0, "status")]
     enabled = dict(channels)
     for number, (reference, offset_ps, low_cycles, start, kind) in enumerate(scenarios):
         wait = case.after_records()
@@ -872,8 +913,15 @@ def case_core_reset():
         traffic.send(case, 6)
         pending = case.records
 
-        # A channel read and profile accesses in the first cycle after the reset
-        case.read(channel_address(33 + number), wait=(WAIT_CORE_RELEASED, case.core_resets))
+        # A channel read and profile accesses in the first cycle after the reset.
+        # Released just before a clk edge between axi_clk edges, a STATUS read
+        # goes first and is answered at the fourth edge, with busy and
+        # acknowledge at 0 in the sweep.
+        first = (WAIT_CORE_RELEASED, case.core_resets)
+        if kind == "status":
+            case.read(bank.STATUS_ADDRESS, wait=first)
+            first = (WAIT_NONE, 0)
+        case.read(channel_address(33 + number), wait=first)
         case.write(profile_address(number, "q_phase"), PROFILE_SET[number]["q_phase"])
         case.read(profile_address(number, "q_phase"))
         case.read(bank.IDENT_ADDRESS)

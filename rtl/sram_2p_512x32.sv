@@ -49,6 +49,16 @@ module sram_2p_512x32 (
         .B_BIST_BM   (32'd0)
     );
 
+    // Collision check
+    // The macro does not resolve a read and a write of one address in one
+    // cycle, and its simulation model does not flag it, so the wrapper does.
+    always_ff @(posedge clk) begin
+        if (read_enable && write_enable) begin
+            assert (read_address != write_address)
+                else $error("read and write of address %0d in one cycle", read_address);
+        end
+    end
+
     // Capture register at the pins
     // Read data arrives 6.6 to 6.9 ns after the edge at the slow corner, so
     // nothing but this register may load from the macro's outputs.

@@ -1,7 +1,7 @@
 # Back-end stages: clock tree, routing, fill and hand-off views
 
-# Four threads, pinned, so that detailed routing repeats exactly
-BACKEND_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+# Eight threads, pinned, so that detailed routing repeats exactly
+BACKEND_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: cts route finish clock_report power_sources scan_shift_sim reset_4state_sim
 
@@ -25,8 +25,8 @@ clock_report: route
 	done
 
 # Feed points for the IR-drop analysis
-power_sources: finish
-	$(RUN) power_sources $(BUILD)/power_sources.toml $(BUILD)/final/dcr_bank.odb scripts/power_sources.tcl \
+power_sources: grid
+	$(RUN) power_sources signoff/dcr_bank_power.toml $(BUILD)/grid.odb scripts/power_sources.tcl \
 	    -- $(BACKEND_OPENROAD) scripts/power_sources.tcl
 
 scan_shift_sim: finish

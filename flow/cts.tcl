@@ -3,6 +3,13 @@
 set stage_input build/flow/repaired.odb
 source flow/open.tcl
 
+# Clock wires estimated as Metal4
+# The platform's clock wire resistance is several times what the extracted
+# trunks show, so the core tree read 0.4 ns late against the short axi_clk
+# tree and the SRAM taps, which are balanced here, came out wrong after
+# routing.
+set_wire_rc -clock -layer Metal4
+
 # The kit update bans the two shorter delay gates, so repairs use only the
 # longest one and the frozen design needs no swap for them.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
@@ -101,7 +108,9 @@ while {[llength $nets]} {
 }
 
 # Tap whose arrival, plus the wire to the SRAM buffer and that buffer, comes
-# nearest to the target, among those that can take one more load
+# nearest to the target, among those that can take one more load. The wire
+# is estimated at 0.2 ns per mm at the slow corner.
+set wire_delay 0.0002
 proc nearest_tap {taps x y target local_delay} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
@@ -111,7 +120,7 @@ proc nearest_tap {taps x y target local_delay} {
         if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= 8} continue
         lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
         set distance [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
-        set arrival [expr {[slow_arrival $driver] + $local_delay + 0.0002 * $distance}]
+        set arrival [expr {[slow_arrival $driver] + $local_delay + $::wire_delay * $distance}]
         set error [expr {abs($arrival - $target)}]
         if {$error < $best_error} {
             set best $net
@@ -165,7 +174,7 @@ foreach entry $sram_buffers {
     set driver [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
-    set local_delay [expr {[slow_arrival $pin] - [slow_arrival $driver] - 0.0002 * $distance}]
+    set local_delay [expr {[slow_arrival $pin] - [slow_arrival $driver] - $wire_delay * $distance}]
     $input disconnect
     $input connect [sta::sta_to_db_net [nearest_tap $taps $x $y $target $local_delay]]
     estimate_parasitics -placement

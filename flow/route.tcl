@@ -29,14 +29,15 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file build
 }
 
 # Timing on global routes
-# Setup is repaired on the worst paths only, because a full repair on global
-# routes is slow and extraction reads better than these estimates. Hold is
+# Setup is repaired on every failing endpoint, because after the tree many
+# endpoints miss by a little, not a few by much. Hold is
 # repaired in full, even where a path also misses setup, because a hold miss
-# fails at every clock rate.
+# fails at every clock rate. Its margin of 0.15 ns covers the clock arrivals
+# moving by up to 0.1 ns from these estimates to extraction.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 0 -verbose
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations -verbose
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.15 -allow_setup_violations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/route_congestion.rpt
@@ -63,7 +64,7 @@ detailed_route {*}$route_options
 # Each repair needs another detailed route, so at most two more rounds.
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -ratio_margin 20
     detailed_route {*}$route_options
     incr rounds
 }
@@ -82,6 +83,8 @@ write_db build/flow/route.odb
 # extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/flow/route.spef
+read_spef build/flow/route.spef
 report_worst_slack -max >> build/flow/route.txt
 report_worst_slack -min >> build/flow/route.txt
 report_tns >> build/flow/route.txt

@@ -27,6 +27,8 @@ source $platform_dir/setRC.tcl
 if {[design_is_routed]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef build/flow/clock_$corner.spef
+    read_spef build/flow/clock_$corner.spef
     set parasitics extracted
 } else {
     estimate_parasitics -placement

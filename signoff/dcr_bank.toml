@@ -1,4 +1,4 @@
-include = "signoff/dcr_bank.limits.toml"
+include = ["signoff/dcr_bank.limits.toml", "signoff/dcr_bank_power.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 

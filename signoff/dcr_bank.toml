@@ -38,3 +38,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# Inputs that the specification leaves without effect
+[[allow]]
+what = "unread_input"
+names = ["rec_data[23]", "rec_data[24]", "rec_data[25]", "rec_data[26]", "rec_data[27]", "rec_data[28]", "rec_data[29]", "rec_data[30]", "rec_data[31]"]
+reason = "phase is kept modulo 2^20 ticks, so the timestamp's upper bits cancel in the phase error"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "only flag 0 (restart) has a meaning; the other six flags are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave grants every protection type, and its registers are whole 32-bit words"

@@ -2,9 +2,9 @@ First route
 ===========
 
 This run took the first placed database through the clock tree, routing and fill to a
-GDS, to find what the back end costs before the RTL was final. Its netlist is an earlier
-one (6,496 flops, before the datapath's shorter stages), so its figures are about the back
-end, not about the final design. The stages ran at 4 threads (``flow/cts.tcl``,
+GDS, to find what the back end costs before the RTL was final. Its netlist came from
+the working tree before commit 2597740 (6,496 flops, before the datapath's shorter stages),
+so its figures are about the back end, not about the final design. The stages ran at 4 threads (``flow/cts.tcl``,
 ``flow/route.tcl``, ``flow/finish.tcl``).
 
 ==================================  ===============  ================
@@ -41,5 +41,7 @@ failing endpoint after global routing, repairs hold with a 0.15 ns margin, and r
 8 threads.
 
 The scan shift and four-state reset simulations both passed on this run's netlist, with
-chains of 889, 888, 582 and 581 flops. Neither sign-off nor the DRC and LVS decks were run
-on it.
+chains of 889, 888, 582 and 581 flops. A partial sign-off run on its GDS and database
+passed placement, macros, grid, antenna, routing, power, IR drop (0.11% on VDD, 0.12% on
+VSS) and LVS. Its timing, function and logic checks were not run, because the netlist is
+not the frozen RTL's.

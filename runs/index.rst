@@ -10,4 +10,14 @@ sign-off figure. Area is standard-cell area without the SRAMs.
    :file: runs.csv
    :header-rows: 1
 
-Records: trial_synthesis.rst, trial_placement.rst.
+Records: trial_synthesis.rst, trial_placement.rst, first_route.rst.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 35d403a, after the trial placement met timing with ideal
+clocks and the first route showed no fault that needs an RTL change. From then on an RTL
+change needs a reason from a report, a review finding or a failing test. The outline
+stands as derived in the specification from the trial netlist (core 2338.56 x 1428.84 um,
+die 2419.20 x 1512.00 um, 53.02%), and the frozen netlist is that netlist, because the only
+later RTL change is an assertion that synthesis ignores.

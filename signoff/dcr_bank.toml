@@ -1,6 +1,8 @@
 include = ["signoff/dcr_bank.limits.toml", "signoff/dcr_bank_power.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
+# Routed checks of 60,000 cells and a 3.7 mm2 die outlast the default time-outs
+patience = 4
 
 [files]
 synth = "build/flow/synth/dcr_bank.v"

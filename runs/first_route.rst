@@ -42,6 +42,6 @@ failing endpoint after global routing, repairs hold with a 0.15 ns margin, and r
 
 The scan shift and four-state reset simulations both passed on this run's netlist, with
 chains of 889, 888, 582 and 581 flops. A partial sign-off run on its GDS and database
-passed placement, macros, grid, antenna, routing, power, IR drop (0.11% on VDD, 0.12% on
-VSS) and LVS. Its timing, function and logic checks were not run, because the netlist is
+passed placement, macros, grid, antenna, routing, power (41.3 mW on the workload), IR drop
+(0.11% on VDD, 0.12% on VSS), LVS and DRC with the kit's main and extra rules (38 minutes). Its timing, function and logic checks were not run, because the netlist is
 not the frozen RTL's.

@@ -1,7 +1,7 @@
 # Back-end stages: clock tree, routing, fill and hand-off views
 
-# Eight threads, pinned, so that detailed routing repeats exactly
-BACKEND_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+# Four threads, pinned, so that detailed routing repeats exactly
+BACKEND_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: cts route finish clock_report power_sources scan_shift_sim reset_4state_sim
 

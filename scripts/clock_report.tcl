@@ -31,8 +31,9 @@ if {[design_is_routed]} {
     read_spef build/flow/clock_$corner.spef
     set parasitics extracted
 } else {
+    set_wire_rc -clock -layer Metal4
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, clock wires as Metal4"
 }
 
 set report_file build/flow/clock_$corner.txt

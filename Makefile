@@ -64,5 +64,5 @@ include flow/backend.mk
 
 # Whole sign-off of the routed design, with the project's own scripts
 .PHONY: signoff
-signoff: finish clock_report scan_shift_sim reset_4state_sim
+signoff: finish views clock_report scan_shift_sim reset_4state_sim
 	signoff run signoff/dcr_bank.toml --out build/signoff/dcr_bank

@@ -34,3 +34,12 @@ scan_shift_sim: finish
 
 reset_4state_sim: finish
 	scripts/reset_4state_sim.sh
+
+# Hand-off views, one corner a session
+.PHONY: views
+views: finish
+	for corner in slow typ fast; do \
+	    $(RUN) views_$$corner $(BUILD)/views/dcr_bank_$$corner.lib $(BUILD)/final/dcr_bank.odb flow/views.tcl \
+	        constraints/dcr_bank_func.sdc constraints/dcr_bank_shift.sdc \
+	        -- env CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl || exit 1; \
+	done

@@ -7,35 +7,40 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Placed design](runs/trial_placement.png)
+![Routed design](runs/first_signoff.png)
 
-The picture is the trial placement of commit 37816b1 (runs/trial_placement.rst). The six
+The picture is the routed design of the first sign-off run (runs/first_signoff.rst). The six
 SRAM strips line the north and south edges with `u_win_ram0` in the west column, records
-enter on the west edge and frequency words leave on the east edge.
+enter on the west edge, frequency words leave on the east edge, and the AXI and scan pins
+come in through the two south corridors.
 
-**Status: not signed off.** The design has been placed and timed with ideal clocks. The clock
-tree, routing, GDS and a whole `signoff` run are the next work, and signoff/pending lists
-every known miss.
+**Status: not signed off.** The whole `signoff` run on the routed design ends in SIGNOFF
+OPEN: setup timing, slew, clock fanout and slew, port buffers and one antenna net miss, and
+each stands in signoff/pending with its figure. Function, equivalence, crossings, power,
+IR drop, LVS and DRC pass. The RTL is frozen at commit 35d403a.
 
 ## Targets and results
 
-Figures are from commit 37816b1 unless the row says otherwise. "Placed" figures use ideal
-clocks and placement parasitics, so they are estimates of what sign-off will read.
+Figures are from the sign-off run of the frozen RTL (commit 35d403a, layout from the flow
+scripts of commit 60eecda) unless a row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| core clock, slow corner setup | 118 MHz (8.474 ns), WNS >= 0 | placed WNS +0.01 ns, TNS 0.00 | runs/trial_placement.rst |
-| AXI clock | 59 MHz, synchronous | placed, met (worst 1.98 ns) | runs/trial_placement.rst |
-| hold, fast corner | >= 0 | not yet measured after the tree | |
-| throughput | >= 59.0 M records/s | 59.004 | `signoff --only bench`, run workload |
-| latency, record to frequency word | <= 24 cycles | 23 | `signoff --only bench`, run workload |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | WNS -1.89 ns, 200 of 12,523 endpoints | open, runs/first_signoff.rst |
+| AXI clock setup | 59 MHz, synchronous to `clk` | met | runs/first_signoff.rst |
+| hold, every corner | >= 0 | met | runs/first_signoff.rst |
+| uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | `signoff` |
+| port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.17 ns of the mean clock | runs/first_signoff.rst |
+| throughput | >= 59.0 M records/s | 59.004 | bench, run `workload` |
+| latency, record to frequency word | <= 24 cycles | 23 | bench, run `workload` |
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.02% | runs/trial_placement.rst |
 | corridors | >= 60 um | 141.04 um | `make check` |
-| scan chains | 8, about 700 flops each | 6 x 802 (clk), 2 x 582 (axi_clk) | open, signoff/pending |
-| static IR drop | 3% per rail | not yet measured | |
-| cells | about 30,000 (plan estimate) | 60,004 placed | runs/trial_synthesis.rst |
-| coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 more | passes | `signoff --only mutants` |
+| scan | 8 chains, about 700 flops each | 6 x 802 (clk), 2 x 582 (axi_clk) | open, signoff/pending |
+| static IR drop | 3% per rail | passes | runs/first_signoff.rst |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | `signoff` |
+| DRC, LVS | clean, no waiver | see the run record | runs/first_signoff.rst |
+| cells | about 30,000 (plan estimate) | 60,004 before the clock tree | runs/trial_synthesis.rst |
+| coverage, mutants | 90%; 85% and 70% | pass | `signoff` |
 
 ## Layout of the repository
 
@@ -47,9 +52,9 @@ clocks and placement parasitics, so they are estimates of what sign-off will rea
 | tests/ | generated bench cases (`tests/cases`, from `tests/gen_cases.py`) and unit tests of the filter, intake and registers |
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
-| scripts/ | floorplan and scan check, scan shift and four-state reset simulations, clock report, cell counts |
-| signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, intake and datapath documents, design review |
+| scripts/ | floorplan and scan check, scan shift and four-state reset simulations, clock report, feed points, cell counts |
+| signoff/ | sign-off configuration, locked limits, feed points and the pending list |
+| doc/ | specification, interface, intake and datapath documents, integration notes, design review |
 | runs/ | run table and records |
 
 ## Building and testing
@@ -63,17 +68,25 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: `signoff` on lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, grid and global placement |
-| `make report` | adds timing repair and the placed timing report |
+| `make finish` | adds timing repair, clock trees, routing and fill, and writes the database, netlist, DEF and GDS |
+| `make views` | Liberty and SPEF for each corner, abstract LEF, netlist and SDC |
+| `make signoff` | everything above, the clock report, the scan shift and four-state reset simulations, then the whole `signoff` run (hours) |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
 | `python3 model/convergence.py` | fixed-point filter against a double-precision filter |
 
 Each flow stage saves a database under build/flow and runs again only when the content of its
-inputs changes. Runs use a fixed thread count (8) so that they repeat exactly.
+inputs changes. Thread counts are pinned (8 through placement, 4 from the clock tree on) so
+that runs repeat exactly. The block is flat, so there is no lower level and no flat-timing
+step of our own.
 
 ## Open items
 
-- Clock tree, routing, GDS and the whole `signoff` run.
+- Setup at the slow corner, slew, clock fanout and slew, port buffers and one antenna net
+  (signoff/pending, runs/first_signoff.rst). The next work is a buffer at every port, a clock
+  tree whose buffers drive at most 8 loads, hold repair that leaves setup-critical paths alone,
+  and a scripted repair on the routed database.
 - Scan chains on `clk` hold 802 flops against about 700 (signoff/pending).
 - The design is about twice the planned cell count (runs/trial_synthesis.rst).
+- The kit-update ECO has not started.

@@ -235,7 +235,11 @@ The grid has Metal1 rails, TopMetal1 straps running north-south at about 75 um p
 are the block's supply pins, and Metal5 straps over each strip that cross its Metal4 supply
 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 is left to the chip. The block is
 flat, so the whole 3% static drop of each rail belongs to this level. The drop analysis
-feeds the grid where the chip's TopMetal2 straps would cross the TopMetal1 straps.
+feeds the grid where the chip's TopMetal2 straps would cross the TopMetal1 straps, which we
+take as every TopMetal1 strap at a 100 um pitch from 50 um above the die's lower edge (465
+points for each rail, generated into signoff/dcr_bank_power.toml by
+``scripts/power_sources.tcl``). On the first sign-off run the workload drew 39.5 mW at the
+typical corner and the worst rail dropped 0.12% (run record first_signoff).
 
 Sizes
 -----

@@ -59,11 +59,28 @@ From ``build/signoff/dcr_bank``::
    FAIL  antenna      0 of 1 items passed, 52 s
            fail nets: net23528 on Metal3 at _178674_/B_N (ratio 285.69, at most 200.00)
 
-Every other check that ran passed: lock, design, bench, coverage, mutants, gatesim,
-size, structure, crossings, equiv, rtl, placement, macros, grid, routing, power, IR drop,
-LVS, parasitics, corners, sdc, constrained and exceptions. Hold passes in both modes at all
-three corners, and setup passes in ``shift`` and at the typical and fast corners in
-``func``.
+The run ended in SIGNOFF FAIL on these four checks, which now stand in signoff/pending.
+Every other check passed: lock, design, bench, coverage (98.6% of lines, 95.5% of
+branches), mutants (28 of 30, and 19 of 20 in control logic), gatesim, size, structure,
+crossings, equiv, rtl, placement, macros, grid, routing, power, IR drop, LVS, DRC (the
+kit's main and extra rules, 0 markers, 39 minutes), parasitics, corners, sdc, constrained,
+exceptions and goals. Density was not checked. Hold passes in both modes at all three
+corners (worst +0.010 ns, fast corner), and setup passes in ``shift`` and at the typical and
+fast corners in ``func``. The figures went to runs/signoff.csv.
+
+=================================  ===============================
+Figure                             Value
+=================================  ===============================
+placed cells                       63,556
+cell area                          944,466 um2
+wire length                        2.82 m
+power on the workload              39.5 mW (clock 14.9 mW, SRAMs 4.2 mW)
+static IR drop, worst rail         0.12% (1.45 mV)
+clock skew, clock latency          0.58 ns, 2.25 ns (slow corner)
+=================================  ===============================
+
+Power is at the typical corner on the bench's workload run, from a simulation without
+cell delays, so glitch power is left out.
 
 Diagnosis
 ---------

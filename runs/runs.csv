@@ -3,4 +3,4 @@ trial_synthesis i=1,37816b1,synthesis,n/a,n/a,n/a,n/a,n/a,not placed
 trial_synthesis i=3,37816b1,synthesis,n/a,n/a,n/a,n/a,n/a,not placed
 trial_placement i=2,37816b1,placement,+0.01,0.00,-0.52 (ideal clocks),n/a,n/a,716975 (synthesized)
 first_route (earlier netlist),before 2597740,route,-1.26,-278.65,-0.09,none,0,n/a
-first_signoff,35d403a (RTL); 60eecda (flow),sign-off,-1.89,-74.52 (200 reported),+0.03,none,router 0,see report.json
+first_signoff,35d403a (RTL); 60eecda (flow),sign-off,-1.89,-74.52 (200 reported),+0.010,none,0,944466

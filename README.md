@@ -14,10 +14,11 @@ SRAM strips line the north and south edges with `u_win_ram0` in the west column,
 enter on the west edge, frequency words leave on the east edge, and the AXI and scan pins
 come in through the two south corridors.
 
-**Status: not signed off.** The whole `signoff` run on the routed design ends in SIGNOFF
-OPEN: setup timing, slew, clock fanout and slew, port buffers and one antenna net miss, and
-each stands in signoff/pending with its figure. Function, equivalence, crossings, power,
-IR drop, LVS and DRC pass. The RTL is frozen at commit 35d403a.
+**Status: not signed off.** The whole `signoff` run on the routed design ended in SIGNOFF
+FAIL on four checks: setup timing, electrical (slew, clock fanout, port buffers), clock slew
+and one antenna net. Each now stands in signoff/pending with its figure. Function,
+equivalence, crossings, power, IR drop, LVS and DRC pass. The RTL is frozen at commit
+35d403a.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ scripts of commit 60eecda) unless a row says otherwise.
 |---|---|---|---|
 | core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | WNS -1.89 ns, 200 of 12,523 endpoints | open, runs/first_signoff.rst |
 | AXI clock setup | 59 MHz, synchronous to `clk` | met | runs/first_signoff.rst |
-| hold, every corner | >= 0 | met | runs/first_signoff.rst |
+| hold, every corner | >= 0 | met, worst +0.010 ns (fast) | runs/first_signoff.rst |
 | uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | `signoff` |
 | port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.17 ns of the mean clock | runs/first_signoff.rst |
 | throughput | >= 59.0 M records/s | 59.004 | bench, run `workload` |
@@ -36,10 +37,10 @@ scripts of commit 60eecda) unless a row says otherwise.
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.02% | runs/trial_placement.rst |
 | corridors | >= 60 um | 141.04 um | `make check` |
 | scan | 8 chains, about 700 flops each | 6 x 802 (clk), 2 x 582 (axi_clk) | open, signoff/pending |
-| static IR drop | 3% per rail | passes | runs/first_signoff.rst |
+| static IR drop | 3% per rail | 0.12% (1.45 mV), 39.5 mW on the workload | runs/first_signoff.rst |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | `signoff` |
-| DRC, LVS | clean, no waiver | see the run record | runs/first_signoff.rst |
-| cells | about 30,000 (plan estimate) | 60,004 before the clock tree | runs/trial_synthesis.rst |
+| DRC, LVS | clean, no waiver | 0 DRC markers (main and extra rules), LVS clean | runs/first_signoff.rst |
+| cells | about 30,000 (plan estimate) | 63,556 placed | runs/first_signoff.rst |
 | coverage, mutants | 90%; 85% and 70% | pass | `signoff` |
 
 ## Layout of the repository

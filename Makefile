@@ -66,3 +66,8 @@ include flow/backend.mk
 .PHONY: signoff
 signoff: finish views clock_report scan_shift_sim reset_4state_sim
 	signoff run signoff/dcr_bank.toml --out build/signoff/dcr_bank
+
+# The timing ECO's database through the same sign-off
+.PHONY: signoff_eco
+signoff_eco: eco_finish
+	signoff run signoff/dcr_bank.toml -D final=build/flow/eco/final --out build/signoff/dcr_bank_eco_timing

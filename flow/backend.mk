@@ -43,3 +43,17 @@ views: finish
 	        constraints/dcr_bank_func.sdc constraints/dcr_bank_shift.sdc \
 	        -- env CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl || exit 1; \
 	done
+
+# Timing ECO on the routed database, against the parasitics that the last
+# whole sign-off run extracted, then fill and streaming of its result. The
+# recorded ECO ran at 8 threads.
+ECO_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+.PHONY: eco eco_finish
+eco: route
+	$(RUN) eco $(BUILD)/eco/route_eco.odb $(BUILD)/route.odb flow/eco.tcl $(STAGE_INPUTS) \
+	    build/signoff/dcr_bank/parasitics/slow_1p08V_125C.spef build/signoff/dcr_bank/parasitics/fast_1p32V_m40C.spef \
+	    -- $(ECO_OPENROAD) flow/eco.tcl
+
+eco_finish: eco
+	$(RUN) eco_finish $(BUILD)/eco/final/dcr_bank.gds $(BUILD)/eco/route_eco.odb flow/finish.tcl $(STAGE_INPUTS) \
+	    -- env FINISH_INPUT=$(BUILD)/eco/route_eco.odb FINISH_DIR=$(BUILD)/eco/final $(BACKEND_OPENROAD) flow/finish.tcl

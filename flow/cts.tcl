@@ -29,14 +29,20 @@ foreach sram $srams {
 
 # Register trees
 # The kit's Liberty limits every fanout to 8, the clock nets too. Buffers
-# 400 um apart gave the shallowest tree on this die.
+# 400 um apart left each root driving 32 branches, so they stand 100 um apart.
 clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 100 \
-    -distance_between_buffers 400 \
+    -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 \
     -repair_clock_nets \
     -apply_ndr none
+
+# Long clock wires
+# The tree hangs a few far registers straight on its trunk nets, 300 to
+# 560 um from the driver, which breaks the clock slew limit at the typical
+# corner. Wires over 300 um get buffers.
+repair_clock_nets -max_wire_length 300
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

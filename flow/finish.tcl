@@ -2,6 +2,11 @@
 
 set ::clock_tree_built 1
 set stage_input build/flow/route.odb
+set final_dir build/flow/final
+if {[info exists ::env(FINISH_INPUT)]} {
+    set stage_input $::env(FINISH_INPUT)
+    set final_dir $::env(FINISH_DIR)
+}
 source flow/open.tcl
 
 # Fill
@@ -13,10 +18,10 @@ check_placement -verbose
 global_connect
 
 # Database, netlist and DEF
-file mkdir build/flow/final
-write_db build/flow/final/dcr_bank.odb
-write_def build/flow/final/dcr_bank.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} build/flow/final/dcr_bank.v
+file mkdir $final_dir
+write_db $final_dir/dcr_bank.odb
+write_def $final_dir/dcr_bank.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final_dir/dcr_bank.v
 
 # KLayout technology for the stream
 # The LEF paths are made absolute, because KLayout resolves relative ones
@@ -28,7 +33,7 @@ foreach lef [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_std
 }
 regsub {<lef-files>.*?</lef-files>} $technology $lefs technology
 regsub {<map-file>.*?</map-file>} $technology "<map-file>$platform_dir/sg13g2.map</map-file>" technology
-set output [open build/flow/final/dcr_bank.lyt w]
+set output [open $final_dir/dcr_bank.lyt w]
 puts -nonewline $output $technology
 close $output
 
@@ -37,20 +42,20 @@ close $output
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 exec klayout -zz \
     -rd design_name=dcr_bank \
-    -rd in_def=build/flow/final/dcr_bank.def \
+    -rd in_def=$final_dir/dcr_bank.def \
     -rd "in_files=$platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_master.gds" \
     -rd seal_file= \
     -rd layer_map= \
-    -rd out_file=build/flow/final/dcr_bank.gds \
-    -rd tech_file=build/flow/final/dcr_bank.lyt \
+    -rd out_file=$final_dir/dcr_bank.gds \
+    -rd tech_file=$final_dir/dcr_bank.lyt \
     -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # Report
 set report [open build/flow/finish.txt w]
-puts $report "final database  build/flow/final/dcr_bank.odb"
-puts $report "netlist         build/flow/final/dcr_bank.v"
-puts $report "DEF             build/flow/final/dcr_bank.def"
-puts $report "GDS             build/flow/final/dcr_bank.gds"
+puts $report "final database  $final_dir/dcr_bank.odb"
+puts $report "netlist         $final_dir/dcr_bank.v"
+puts $report "DEF             $final_dir/dcr_bank.def"
+puts $report "GDS             $final_dir/dcr_bank.gds"
 close $report
 tee -file build/flow/finish.txt -append -quiet {report_design_area}
 puts [exec cat build/flow/finish.txt]

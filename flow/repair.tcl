@@ -8,6 +8,11 @@ source flow/open.tcl
 # out too, because the kit update bans them.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
+# Port buffers
+# Every switching port gets a buffer of its own next to its pin, so that no
+# port meets logic directly. buffer_ports leaves the clock ports out.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

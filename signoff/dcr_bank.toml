@@ -4,10 +4,14 @@ related_clocks = [["clk", "axi_clk"]]
 # Routed checks of 60,000 cells and a 3.7 mm2 die outlast the default time-outs
 patience = 4
 
+# The routed database, or the timing ECO's with -D final=build/flow/eco/final
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/dcr_bank.v"
-odb = "build/flow/final/dcr_bank.odb"
-gds = "build/flow/final/dcr_bank.gds"
+odb = "$final/dcr_bank.odb"
+gds = "$final/dcr_bank.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -10,7 +10,7 @@ sign-off figure. Area is standard-cell area without the SRAMs.
    :file: runs.csv
    :header-rows: 1
 
-Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst.
+Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst, timing_eco.rst.
 
 RTL freeze
 ----------

@@ -18,7 +18,9 @@ come in through the two south corridors.
 FAIL on four checks: setup timing, electrical (slew, clock fanout, port buffers), clock slew
 and one antenna net. Each now stands in signoff/pending with its figure. Function,
 equivalence, crossings, power, IR drop, LVS and DRC pass. The RTL is frozen at commit
-35d403a.
+35d403a. A scripted timing ECO on the routed database (runs/timing_eco.rst) then brought
+setup to +0.148 ns and cleared the slew and antenna misses in sign-off's timing checks; the
+clock tree's fanout and slew and the port buffers need the next full pass.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ scripts of commit 60eecda) unless a row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | WNS -1.89 ns, 200 of 12,523 endpoints | open, runs/first_signoff.rst |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | -1.89 ns routed; +0.148 ns after the timing ECO (timing checks only) | runs/first_signoff.rst, runs/timing_eco.rst |
 | AXI clock setup | 59 MHz, synchronous to `clk` | met | runs/first_signoff.rst |
 | hold, every corner | >= 0 | met, worst +0.010 ns (fast) | runs/first_signoff.rst |
 | uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | `signoff` |
@@ -72,6 +74,7 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `make finish` | adds timing repair, clock trees, routing and fill, and writes the database, netlist, DEF and GDS |
 | `make views` | Liberty and SPEF for each corner, abstract LEF, netlist and SDC |
 | `make signoff` | everything above, the clock report, the scan shift and four-state reset simulations, then the whole `signoff` run (hours) |
+| `make signoff_eco` | after `make signoff`: the timing ECO on the routed database against that run's parasitics, then the whole `signoff` run on its result |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
@@ -85,9 +88,11 @@ step of our own.
 ## Open items
 
 - Setup at the slow corner, slew, clock fanout and slew, port buffers and one antenna net
-  (signoff/pending, runs/first_signoff.rst). The next work is a buffer at every port, a clock
-  tree whose buffers drive at most 8 loads, hold repair that leaves setup-critical paths alone,
-  and a scripted repair on the routed database.
+  (signoff/pending, runs/first_signoff.rst). The timing ECO closes setup, slew and the antenna
+  net but has not been through DRC, LVS, power and IR drop. Port buffers and a tree whose
+  buffers drive at most 8 loads are in the flow scripts, tried through the clock tree only
+  (runs/timing_eco.rst). The next full pass routes them, with hold repair that leaves
+  setup-critical paths alone.
 - Scan chains on `clk` hold 802 flops against about 700 (signoff/pending).
 - The design is about twice the planned cell count (runs/trial_synthesis.rst).
 - The kit-update ECO has not started.

@@ -169,6 +169,14 @@ valid bit, and on the profile registers, enabled by their write strobe. Every ga
 enabled while its domain's reset is asserted, so that synchronous reset reaches the
 registers behind it.
 
+The trees are built by ``flow/cts.tcl``. The SRAM clock pins are taken off the register
+tree and fed from an early trunk net through one buffer each, and ``axi_clk`` gets a short
+buffer chain at its port so that its registers see the same mean arrival as those of
+``clk``. On the first sign-off run (run record first_signoff, extracted, slow corner) the
+``clk`` registers had a mean arrival of 2.04 ns with a spread of 0.56 ns, the ``axi_clk``
+registers 2.21 ns with 0.20 ns, and the SRAM clocks led the registers by 0.69 to 0.86 ns.
+That left 1.70 ns on the SRAM read path and +0.04 ns on the SRAM input hold.
+
 Resets
 ------
 

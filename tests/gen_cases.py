@@ -577,9 +577,9 @@ def case_spacing():
         case.pause(case.after_words(), delay=10)
         sequence, timestamp = stream.next()
         case.record(stream.channel, sequence, timestamp)
-        for helper in (other, third)[:1 + spacing % 2]:
-            sequence, timestamp = helper.next()
-            case.record(helper.channel, sequence, timestamp)
+        for neighbour in (other, third)[:1 + spacing % 2]:
+            sequence, timestamp = neighbour.next()
+            case.record(neighbour.channel, sequence, timestamp)
         sequence, timestamp = stream.next()
         case.record(stream.channel, sequence, timestamp, spacing=spacing)
 

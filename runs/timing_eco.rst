@@ -39,8 +39,16 @@ From ``build/signoff_runs/eco``::
 
 The ECO closes setup, slew and the antenna net. It cannot mend the clock tree's fanout and
 slew or give every port a buffer, because those need the tree and the port buffers built
-before routing. DRC, LVS, power and IR drop were not rerun on the ECO database within this
-record.
+before routing.
+
+A whole sign-off run on the ECO database followed
+(``build/signoff_runs/eco_full``, not recorded into runs/signoff.csv). Every check passed
+but four: ``clocks`` and ``electrical`` stay open with the misses above, ``slack`` and
+``antenna`` fail only because their pending rows, written for the routed database, no
+longer have anything under them, and ``record`` fails because setup slack moved away from
+runs/signoff.csv. DRC (main and extra rules) found 0 markers in 37 minutes, LVS, IR drop,
+gatesim, rtl and equiv passed, and the workload drew 39.6 mW. The pending rows stay as they
+are, because the default configuration still signs off the routed database.
 
 Changes for the next full pass
 ------------------------------

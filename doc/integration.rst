@@ -58,13 +58,46 @@ load. Every output comes straight from a register.
 Supply
 ------
 
-The supply pins are the TopMetal1 straps of the block's grid, which run north-south at
-a pitch of 75.6 um and carry ``VDD`` and ``VSS``. The SRAMs' array supply (``VDDARRAY!``)
-is joined to ``VDD`` inside the block. TopMetal2 is free for the chip, which should feed
-the block where its TopMetal2 straps cross the TopMetal1 straps. The block is analysed for
-static drop with its sources at those crossings. The block is flat, so it takes the whole
-3% of static drop that the specification allows per rail, and the chip's grid above
-TopMetal1 must add none that counts against it.
+The supply pins are the TopMetal1 straps of the block's grid. They are 2.2 um wide, run
+north-south over the whole die height and carry ``VDD`` and ``VSS`` in turn. Each rail has
+31 straps at a pitch of 75.6 um, with the first ``VSS`` strap centred 53.92 um and the first
+``VDD`` strap 91.72 um from the die's west edge. The SRAMs' array supply (``VDDARRAY!``) is
+joined to ``VDD`` inside the block. TopMetal2 is left to the chip.
+
+The specification allows a static drop of 3% per rail (36 mV at 1.2 V) from the chip's
+supply to any cell in the block. The drop in the block's grid and the drop in the chip's
+grid above it add, so the two levels share that figure. The block's part was measured from
+feed points on its TopMetal1 straps, with ideal supplies there, at the typical corner and
+with the 39.5 mW (about 33 mA) that the block draws on the testbench's workload. What is
+left of the 3% belongs to the chip's grid, from its supply to those feed points.
+
+=======  ==================================  ===================  ==============
+Rail     Block's drop from its feed points   Left for the chip    Run
+=======  ==================================  ===================  ==============
+``VDD``  1.22 mV (0.102%)                    34.78 mV (2.898%)    first sign-off
+``VSS``  1.45 mV (0.121%)                    34.55 mV (2.879%)    first sign-off
+=======  ==================================  ===================  ==============
+
+The run record first_signoff gives these figures. A later sign-off run can change them, and
+its run record then gives the new ones.
+
+Every TopMetal1 strap is fed at y = 50, 150 and so on to 1450 um from the die's lower edge,
+which makes 15 points on each strap and 465 for each rail. These points stand for TopMetal2
+straps that run east-west across the block at a pitch of 100 um for each rail, and the
+block's figures above hold only for such a grid. The chip must therefore provide:
+
+- a ``VDD`` and a ``VSS`` strap on TopMetal2, side by side, centred on each of the 15 lines
+  y = 50 + 100 k um (k = 0 to 14) and running over the whole width of the block,
+- vias at every crossing of such a strap with a TopMetal1 strap of the same rail,
+- strap widths for which the chip's own drop, from its supply to every crossing, stays
+  within the rail's share in the table with the block's current flowing.
+
+As an example, a TopMetal2 strap 2 um wide (0.0145 ohm per square), fed at the block's west
+and east edges and taking one fifteenth of the block's current evenly along its 2419 um,
+drops about 4.8 mV at its middle. That leaves about 30 mV of each rail's share for the
+chip's grid outside the block. Fewer straps, or straps further apart, raise the block's own
+drop above the table, and the block must then be analysed again with the chip's feed
+points.
 
 Scan
 ----

@@ -330,26 +330,36 @@ if {!$routing_settings} {
     miss floorplan.layers "no flow script sets the signal routing layers"
 }
 
-# Scan chains: 8, each in one domain (0 to 5 clk, 6 and 7 axi_clk), at most 700 flops
-set scan_flops {}
+# Scan chains: 8, each inside one clock domain, the clk chains first
+set clocks {clk axi_clk}
+set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        lappend scan_flops [$inst getName]
+        incr scan_flops
     }
 }
-foreach clock {clk axi_clk} {
-    set domain($clock) {}
+foreach clock $clocks {
+    set flops($clock) 0
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
-        lappend domain($clock) [[sta::sta_to_db_inst $cell] getName]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            set domain([$inst getName]) $clock
+            incr flops($clock)
+        }
     }
 }
+if {[array size domain] != $scan_flops} {
+    miss floorplan.chains "[array size domain] of $scan_flops scan flops are clocked by clk or axi_clk"
+}
+
 set enable [[$block findBTerm scan_en] getNet]
 set chained {}
+set chain_clocks {}
 for {set index 0} {$index < 8} {incr index} {
-    set clock [expr {$index < 6 ? "clk" : "axi_clk"}]
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
     set last ""
+    set clock ""
     while {1} {
         if {$net eq "NULL"} break
         set next ""
@@ -365,14 +375,17 @@ for {set index 0} {$index < 8} {incr index} {
         incr length
         set last $next
         lappend chained [$next getName]
-        if {[$next getName] ni $domain($clock)} {
-            miss floorplan.chains "chain $index ($clock) holds [$next getName] of another domain"
+        set flop_clock [expr {[info exists domain([$next getName])] ? $domain([$next getName]) : "no clock"}]
+        if {$clock eq ""} {
+            set clock $flop_clock
+        } elseif {$flop_clock ne $clock} {
+            miss floorplan.chains "chain $index ($clock) holds [$next getName] of $flop_clock"
         }
         if {[[$next findITerm SCE] getNet] ne $enable} {
             miss floorplan.chains "[$next getName] is not shifted by scan_en"
         }
         set net [[$next findITerm Q] getNet]
-        if {[llength $chained] > [llength $scan_flops]} {
+        if {[llength $chained] > $scan_flops} {
             miss floorplan.chains "chain $index loops"
             break
         }
@@ -391,12 +404,57 @@ for {set index 0} {$index < 8} {incr index} {
         }
     }
     puts "chain $index $clock $length flops"
-    if {$length > 700} {
-        miss floorplan.chain_length "chain $index has $length flops, over 700"
+    lappend lengths($clock) $length
+    lappend chain_clocks $clock
+}
+if {[llength $chained] != $scan_flops || [llength [lsort -unique $chained]] != [llength $chained]} {
+    miss floorplan.chains "[llength $chained] flops in chains of $scan_flops scan flops"
+}
+set expected {}
+foreach clock $clocks {
+    if {[info exists lengths($clock)]} {
+        lappend expected {*}[lrepeat [llength $lengths($clock)] $clock]
     }
 }
-if {[llength $chained] != [llength $scan_flops] || [llength [lsort -unique $chained]] != [llength $chained]} {
-    miss floorplan.chains "[llength $chained] flops in chains of [llength $scan_flops] scan flops"
+if {$chain_clocks ne $expected} {
+    miss floorplan.chains "chain domains run [join $chain_clocks {, }], not the clk chains first"
+}
+
+# Chain lengths
+# The best split of the eight chains between the domains is the one whose
+# longest chain, with the chains of each domain balanced, is shortest.
+set best_longest 0
+set best_splits {}
+for {set clk_chains 1} {$clk_chains < 8} {incr clk_chains} {
+    set axi_chains [expr {8 - $clk_chains}]
+    set longest [expr {max(($flops(clk) + $clk_chains - 1) / $clk_chains, ($flops(axi_clk) + $axi_chains - 1) / $axi_chains)}]
+    puts "split $clk_chains clk / $axi_chains axi_clk chains: longest chain $longest flops"
+    if {$best_splits eq {} || $longest < $best_longest} {
+        set best_longest $longest
+        set best_splits [list $clk_chains/$axi_chains]
+    } elseif {$longest == $best_longest} {
+        lappend best_splits $clk_chains/$axi_chains
+    }
+}
+puts "scan flops: $flops(clk) clk, $flops(axi_clk) axi_clk; best split [join $best_splits { or }], longest chain $best_longest flops"
+
+set found_longest 0
+foreach clock $clocks {
+    if {![info exists lengths($clock)]} {
+        miss floorplan.chain_length "no chain holds $clock flops"
+        continue
+    }
+    set shortest [tcl::mathfunc::min {*}$lengths($clock)]
+    set longest [tcl::mathfunc::max {*}$lengths($clock)]
+    set found_longest [expr {max($found_longest, $longest)}]
+    puts "$clock: [llength $lengths($clock)] chains of $shortest to $longest flops"
+    if {$longest - $shortest > 1} {
+        miss floorplan.chain_length "$clock chains run from $shortest to $longest flops, more than one flop apart"
+    }
+}
+puts "chains found: longest chain $found_longest flops"
+if {$found_longest > $best_longest} {
+    miss floorplan.chain_length "longest chain has $found_longest flops, the best split [join $best_splits { or }] allows $best_longest"
 }
 
 if {$misses} {

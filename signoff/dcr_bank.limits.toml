@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000
+# Planned size from the trial netlist (about 64,000 cells placed), doubled
+cells = 128000
 
 # Corners
 [[corner]]
@@ -88,3 +89,15 @@ min = 59.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline, fixed at RTL freeze: 1.6:1 at 53% of cells plus macros
+[[goal]]
+figure = "die_area_um2"
+min = 3657830
+max = 3657831
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.599
+max = 1.601

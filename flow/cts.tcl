@@ -29,23 +29,80 @@ foreach sram $srams {
 
 # Register trees
 # The kit's Liberty limits every fanout to 8, the clock nets too. Buffers
-# 400 um apart left each root driving 32 branches, so they stand 100 um apart.
+# 400 um apart left each root driving 32 branches. At 100 um the tree hung
+# far registers on trunk nets 300 to 560 um long, whose slew broke the clock
+# pin limit, and buffering those wires afterwards spread the arrivals by
+# another 0.4 ns. At 50 um neither happens.
 clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 \
+    -distance_between_buffers 50 \
     -repair_clock_nets \
     -apply_ndr none
 
-# Long clock wires
-# The tree hangs a few far registers straight on its trunk nets, 300 to
-# 560 um from the driver, which breaks the clock slew limit at the typical
-# corner. Wires over 300 um get buffers.
-repair_clock_nets -max_wire_length 300
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Leaf balancing
+# The tree builder balances the branches behind clock gates against the free
+# ones only coarsely, which left 0.56 ns of clk spread at the slow corner in
+# the first routed tree. Registers of a leaf net that would still arrive no
+# later than the latest register with one more buffer get a buffer of their
+# own between the net and their clock pins, a round at a time. Only register
+# pins move, so no branch below the leaf is delayed with them. The target is
+# the latest arrival before balancing, so the tree gets no slower, only
+# narrower. The delay that a buffer adds is taken as 0.2 ns at first and
+# then as the mean of what the last round's buffers added.
+proc leaf_arrivals {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set leaves [dict create]
+    dict for {pin corners} $pins {
+        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] [list $pin [expr {[dict get $corners slow] * 1e9}]]
+    }
+    return $leaves
+}
+set leaves [leaf_arrivals]
+set target 0.0
+dict for {net registers} $leaves {
+    foreach entry $registers {
+        set target [expr {max($target, [lindex $entry 1])}]
+    }
+}
+set buffer_delay 0.2
+set index 0
+for {set round 0} {$round < 6} {incr round} {
+    set inserted {}
+    dict for {net registers} $leaves {
+        set times [lmap entry $registers {lindex $entry 1}]
+        set latest [tcl::mathfunc::max {*}$times]
+        if {$latest + $buffer_delay > $target} continue
+        set x 0
+        set y 0
+        foreach entry $registers {
+            lassign [[sta::sta_to_db_inst [[lindex $entry 0] instance]] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set count [llength $registers]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] \
+            -load_pins [lmap entry $registers {lindex $entry 0}] \
+            -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+            -buffer_name clock_balance_$index -net_name clock_balance_net_$index
+        lappend inserted [[[sta::sta_to_db_pin [lindex $registers 0 0]] getNet] getName] $latest
+        incr index
+    }
+    puts [format "leaf balancing round %d: target %.3f ns, buffer delay %.3f ns, %d of %d leaf nets delayed" \
+        $round $target $buffer_delay [expr {[llength $inserted] / 2}] [dict size $leaves]]
+    if {[llength $inserted] == 0} break
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals]
+    set added 0.0
+    foreach {net before} $inserted {
+        set added [expr {$added + [tcl::mathfunc::max {*}[lmap entry [dict get $leaves $net] {lindex $entry 1}]] - $before}]
+    }
+    set buffer_delay [expr {$added / ([llength $inserted] / 2)}]
+}
 
 # Clock arrival of a pin at the slow corner, in ns
 proc slow_arrival {pin} {
@@ -102,7 +159,8 @@ while {[llength $nets]} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         set output [get_pins -of_objects $cell -filter "direction == output"]
-        if {![string match sg13g2_buf_* [get_property $cell ref_name]] || [[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]] || [string match clock_balance_* [get_full_name $cell]]
+            || [[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
             set trunk 0
             continue
         }
@@ -207,16 +265,23 @@ foreach entry $sram_buffers {
     }
 }
 
+# Legal places for the tree
+# The tree and balancing buffers stand where the builder put them, over
+# other cells. Legalizing them only after the timing repair moved cells by up
+# to 250 um and undid 1.6 ns of the repair.
+detailed_placement
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/dcr_bank_flow.sdc
 estimate_parasitics -placement
 
 # Setup and hold at both corners
-# Hold is repaired even where a path also misses setup, because a hold miss
-# fails at every clock rate.
+# Hold repair keeps 0.3 ns of setup slack on every path that it delays. A
+# hold cell that it put on the pool's pick with setup violations allowed cost
+# the first sign-off run 0.96 ns.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

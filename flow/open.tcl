@@ -16,5 +16,18 @@ read_db $stage_input
 read_sdc constraints/dcr_bank_flow.sdc
 source $platform_dir/setRC.tcl
 
+# Capacitance spread of the corners
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, so the estimates here do the same.
+set rc_text [read [open $platform_dir/setRC.tcl]]
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {line layer resistance capacitance} [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $rc_text] {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {line kind resistance capacitance} [regexp -all -inline {set_wire_rc -(\w+) -resistance (\S+) -capacitance (\S+)} $rc_text] {
+        set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

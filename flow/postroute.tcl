@@ -1,10 +1,9 @@
-# Timing and electrical ECO on the routed database
+# Post-route repair of timing and slew on the routed database
 
 set ::clock_tree_built 1
 set stage_input build/flow/route.odb
 source flow/open.tcl
-file mkdir build/flow/eco
-set report_file build/flow/eco/eco.txt
+set report_file build/flow/postroute.txt
 
 # The five cells that the kit update bans stay out of every repair here too,
 # so that the update needs no swap for them.
@@ -18,6 +17,15 @@ proc report_figures {title} {
     puts $report "\n$title"
     puts $report [format "setup WNS %.3f ns, TNS %.2f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
     puts $report [format "hold WNS %.3f ns, TNS %.2f ns" [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+    set hold_cells [get_cells -quiet hold*]
+    set tight 0
+    foreach cell $hold_cells {
+        set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+        if {[string is double -strict $slack] && $slack < 0.3} {
+            incr tight
+        }
+    }
+    puts $report "hold cells [llength $hold_cells], on paths with less than 0.3 ns of setup slack $tight"
     close $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 100 >> $::report_file
 }
@@ -37,16 +45,36 @@ proc net_pins {} {
     return $pins
 }
 
-# Parasitics of the sign-off extraction, one file a corner
+# Extraction as at sign-off
+# The kit's OpenRCX rules with the via resistances of its layer table. Each
+# extraction runs in a session of its own, because it drops the router's
+# patches from the database that it reads.
 # Placement estimates are loaded first, so that nets which the repairs
 # change get an estimate in place of the SPEF and not a bare wire load.
 set report [open $report_file w]
 puts $report "input $stage_input"
 close $report
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Sign-off scales the capacitance by 1.12 at the slow corner and by 0.88 at
+# the fast one, through the SPEF's capacitance unit.
+proc extract {database spef} {
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef.spef EXTRACT_RULES=$::rcx_rules EXTRACT_CUT_RESISTANCE=$::cut_resistance \
+        openroad -no_init -no_splash -exit -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
+    set text [read [open $spef.spef]]
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "$spef.spef has no capacitance unit of 1 PF"
+        }
+        set output [open ${spef}_$corner.spef w]
+        puts -nonewline $output $scaled
+        close $output
+        read_spef -corner $corner ${spef}_$corner.spef
+    }
+}
 estimate_parasitics -placement
-read_spef -corner slow build/signoff/dcr_bank/parasitics/slow_1p08V_125C.spef
-read_spef -corner fast build/signoff/dcr_bank/parasitics/fast_1p32V_m40C.spef
-report_figures "before, sign-off parasitics"
+extract $stage_input build/flow/postroute_in
+report_figures "before, extracted as at sign-off"
 report_checks -path_delay max -format end -group_path_count 5 >> $report_file
 
 # State before the edits
@@ -153,12 +181,12 @@ set report [open $report_file a]
 puts $report "cells added [expr {[llength [$block getInsts]] - [dict size $old_cells]}], cells kept in place [llength $locked], nets rewired $changed"
 close $report
 
-global_route -end_incremental -congestion_report_file build/flow/eco/congestion.rpt
+global_route -end_incremental -congestion_report_file build/flow/postroute_congestion.rpt
 
 # Detailed route
 set route_options [list \
-    -output_drc build/flow/eco/route_drc.rpt \
-    -output_maze build/flow/eco/route_maze.log \
+    -output_drc build/flow/postroute_drc.rpt \
+    -output_maze build/flow/postroute_maze.log \
     -verbose 1]
 detailed_route {*}$route_options
 
@@ -170,21 +198,17 @@ while {[check_antennas] && $rounds < 2} {
     incr rounds
 }
 set violations [detailed_route_num_drvs]
-check_antennas -report_file build/flow/eco/antennas.txt
+check_antennas -report_file build/flow/postroute_antennas.txt
 set report [open $report_file a]
 puts $report "detailed route violations: $violations"
 puts $report "antenna repair rounds after detailed route: $rounds"
 close $report
 
-write_db build/flow/eco/route_eco.odb
+write_db build/flow/postroute.odb
 
-# Timing on extracted parasitics, after the database is written because
-# extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/flow/eco/route_eco.spef
-read_spef build/flow/eco/route_eco.spef
-report_figures "after, extracted with the platform's rules"
+# Timing on extracted parasitics
+extract build/flow/postroute.odb build/flow/postroute
+report_figures "after, extracted as at sign-off"
 report_checks -path_delay max -format end -group_path_count 5 >> $report_file
 puts [exec cat $report_file]
 

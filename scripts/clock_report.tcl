@@ -3,7 +3,7 @@
 # latencies of the corners mix.
 
 set corner $::env(CORNER)
-set database build/flow/route.odb
+set database build/flow/final/dcr_bank.odb
 if {[info exists ::env(DATABASE)]} {
     set database $::env(DATABASE)
 }
@@ -23,11 +23,25 @@ read_sdc constraints/dcr_bank_flow.sdc
 source $platform_dir/setRC.tcl
 
 # Parasitics
-# Extracted once detailed routing is done, else estimated from placement.
+# Extracted as at sign-off once detailed routing is done, else estimated
+# from placement.
 if {[design_is_routed]} {
+    dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     write_spef build/flow/clock_$corner.spef
+
+    # Sign-off's capacitance spread of the corner
+    set text [read [open build/flow/clock_$corner.spef]]
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+        error "build/flow/clock_$corner.spef has no capacitance unit of 1 PF"
+    }
+    set output [open build/flow/clock_$corner.spef w]
+    puts -nonewline $output $text
+    close $output
     read_spef build/flow/clock_$corner.spef
     set parasitics extracted
 } else {
@@ -118,6 +132,25 @@ set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 puts $report "sram read setup slack   [worst_slack -path_delay max -through $sram_outputs] ns"
 puts $report "sram input setup slack  [worst_slack -path_delay max -to $sram_inputs] ns"
 puts $report "sram input hold slack   [worst_slack -path_delay min -to $sram_inputs] ns"
+close $report
+
+# Clock power
+# The clock nets toggle every cycle whatever the data do, so the clock group
+# of report_power stands without a workload. The other groups use default
+# activities and are left out.
+report_power > build/flow/clock_power_$corner.txt
+set clock_power ""
+foreach line [split [read [open build/flow/clock_power_$corner.txt]] "\n"] {
+    if {[regexp {^\s*Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
+        set clock_power [format "clock power  %.2f mW (internal %.2f, switching %.2f)" \
+            [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}]]
+    }
+}
+if {$clock_power eq ""} {
+    error "no Clock row in report_power"
+}
+set report [open $report_file a]
+puts $report $clock_power
 close $report
 
 report_clock_skew >> $report_file

@@ -4,7 +4,7 @@ related_clocks = [["clk", "axi_clk"]]
 # Routed checks of 60,000 cells and a 3.7 mm2 die outlast the default time-outs
 patience = 4
 
-# The routed database, or the timing ECO's with -D final=build/flow/eco/final
+# Final database of make finish, after the post-route repair
 [vars]
 final = "build/flow/final"
 

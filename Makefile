@@ -60,14 +60,18 @@ check: place
 model:
 	scripts/run_models.sh
 
+# Updated kit for the kit-update ECO, derived from the installed platform
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_INPUTS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+.PHONY: kit
+kit:
+	$(RUN) kit build/kit/changes.txt scripts/derive_kit.tcl $(KIT_INPUTS) \
+	    -- tclsh scripts/derive_kit.tcl $(PLATFORM_DIR) build/kit
+
 include flow/backend.mk
 
 # Whole sign-off of the routed design, with the project's own scripts
 .PHONY: signoff
 signoff: finish views clock_report scan_shift_sim reset_4state_sim
 	signoff run signoff/dcr_bank.toml --out build/signoff/dcr_bank
-
-# The timing ECO's database through the same sign-off
-.PHONY: signoff_eco
-signoff_eco: eco_finish
-	signoff run signoff/dcr_bank.toml -D final=build/flow/eco/final --out build/signoff/dcr_bank_eco_timing

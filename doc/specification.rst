@@ -7,7 +7,7 @@ differential timestamp, flags). We put each channel's records back in sequence o
 one step of that channel's two-state Kalman filter (phase and frequency), write the new
 state back to SRAM and send the channel's clock synthesizer a 32-bit frequency word. The
 block is one flat level, ``dcr_bank``, on IHP SG13G2 at 118 MHz, with seven 512x32
-two-port SRAMs and about 30,000 standard cells.
+two-port SRAMs and about 64,000 placed standard cells.
 
 This document is the plan that the RTL, the testbench and the flow are built from. The
 ports and registers are specified in the interface document, the intake rules in the
@@ -161,21 +161,46 @@ edges, everything the core sends to ``axi_regs`` is a level held until acknowled
 
 In scan shift both clocks run at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1, and
 the clock gates are open through their test enable (``scan_en``). The block is full scan
-with eight chains, each within one clock domain and at most about 700 flops, so no chain
-needs a lockup latch. Six chains serve ``clk`` and two serve ``axi_clk``.
+with eight chains. Every chain stays inside one clock domain, so no chain needs a lockup
+latch. The domains share the eight chains so that the longest chain is as short as that
+allows, and the chains of one domain differ in length by at most one flop. With the 4,811
+``clk`` and 1,163 ``axi_clk`` flops of the trial placement run, six chains serve ``clk``
+(801 or 802 flops) and two serve ``axi_clk`` (581 or 582). Five and three would give
+``clk`` chains of 963 flops, and seven and one an ``axi_clk`` chain of 1,163.
 
 Clock gates (``clock_gate``) sit on the pipeline stage registers, enabled by the stage's
 valid bit, and on the profile registers, enabled by their write strobe. Every gate is also
 enabled while its domain's reset is asserted, so that synchronous reset reaches the
 registers behind it.
 
-The trees are built by ``flow/cts.tcl``. The SRAM clock pins are taken off the register
-tree and fed from an early trunk net through one buffer each, and ``axi_clk`` gets a short
-buffer chain at its port so that its registers see the same mean arrival as those of
-``clk``. On the first sign-off run (run record first_signoff, extracted, slow corner) the
-``clk`` registers had a mean arrival of 2.04 ns with a spread of 0.56 ns, the ``axi_clk``
-registers 2.21 ns with 0.20 ns, and the SRAM clocks led the registers by 0.69 to 0.86 ns.
-That left 1.70 ns on the SRAM read path and +0.04 ns on the SRAM input hold.
+The trees are built by ``flow/cts.tcl``. The ``clk`` pin sits on the west edge at
+y = 1240.56 um, while the register mass is centred near (1295, 729) um, so the root runs
+east and south through a chain of buffers to a root buffer near (647, 1005) um, from which
+the tree branches. Buffers stand at most 50 um apart and a leaf drives at most 8 loads
+within 50 um, because the kit limits every fanout to 8. There are 131 clock gates, and the
+tree builder balances the branches behind them against the free branches only coarsely.
+After the tree is built, each leaf net whose latest register still arrives at least one
+buffer delay (0.14 ns at the slow corner) ahead of the latest register of the whole tree
+gets a buffer of its own between the net and its register pins. Three rounds of this
+added 868 buffers. The SRAM clock pins are taken off the register tree and fed from an
+early trunk net through one buffer each, so the SRAMs are clocked ahead of the registers
+and their read data has more of the cycle. ``axi_clk`` gets a buffer chain at its port so
+that its registers see about the same mean arrival as those of ``clk``.
+
+On the second sign-off run (runs/closure_pass.rst, extracted) the trees gave:
+
+======  ==============================  ==============================  ===================
+Corner  ``clk`` mean, spread            ``axi_clk`` mean, spread        SRAM clock lead
+======  ==============================  ==============================  ===================
+slow    2.868 ns, 0.406 ns              3.086 ns, 0.096 ns              0.72 to 0.92 ns
+typ     1.833 ns, 0.266 ns              1.925 ns, 0.068 ns              0.44 to 0.57 ns
+fast    1.261 ns, 0.182 ns              1.290 ns, 0.037 ns              0.29 to 0.39 ns
+======  ==============================  ==============================  ===================
+
+That leaves 1.44 ns on the SRAM read path and +0.19 ns on the SRAM input hold at the slow
+corner. The ``clk`` spread is bounded by the gated branches, which still arrive after the
+free ones, since balancing can only delay the early leaves, and by the 0.14 ns step of one
+buffer.
 
 Resets
 ------
@@ -241,13 +266,15 @@ Power grid
 
 The grid has Metal1 rails, TopMetal1 straps running north-south at about 75 um pitch, which
 are the block's supply pins, and Metal5 straps over each strip that cross its Metal4 supply
-pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 is left to the chip. The block is
-flat, so the whole 3% static drop of each rail belongs to this level. The drop analysis
-feeds the grid where the chip's TopMetal2 straps would cross the TopMetal1 straps, which we
-take as every TopMetal1 strap at a 100 um pitch from 50 um above the die's lower edge (465
-points for each rail, generated into signoff/dcr_bank_power.toml by
-``scripts/power_sources.tcl``). On the first sign-off run the workload drew 39.5 mW at the
-typical corner and the worst rail dropped 0.12% (run record first_signoff).
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 is left to the chip. The drops of
+the block's grid and of the chip's grid above it add, so the 3% static drop of each rail is
+shared between the two levels. The integration notes (Supply) give the block's measured part
+and what is left for the chip. The drop analysis feeds the grid where the chip's TopMetal2
+straps would cross the TopMetal1 straps, which we take as every TopMetal1 strap at a 100 um
+pitch from 50 um above the die's lower edge (465 points for each rail, generated into
+signoff/dcr_bank_power.toml by ``scripts/power_sources.tcl``). On the first sign-off run
+the workload drew 39.5 mW at the typical corner and the worst rail dropped 0.12% (run
+record first_signoff).
 
 Sizes
 -----
@@ -272,6 +299,10 @@ shifters 300 to 430 each. Interval 1 adds about 2,000 logic cells and 2,000 flop
 interval 3 removes about 2,300 logic cells but misses the throughput goal
 (runs/trial_synthesis.rst).
 
+At RTL freeze the ceiling was set from the trial netlist to 128,000 placed cells, twice the
+measured size, so that the clock tree, the repairs and the ECOs have room. The routed
+design of the second sign-off run holds 66,834 placed cells (runs/closure_pass.rst).
+
 Verification
 ------------
 
@@ -284,3 +315,41 @@ allows, in order over many channels, and prints ``FIGURE throughput_mrps`` and
 model-checked in Murphi (``make model``). Project scripts cover scan shift through every
 chain, a four-state reset simulation, the floorplan and scan targets, and the ECO's own
 targets.
+
+Kit update
+----------
+
+After sign-off the foundry's yield release bans five cells and raises the wire capacitance
+per unit length of Metal1 to Metal5 by 12%. The frozen design keeps the installed kit. The
+kit-update ECO and its sign-off read an updated kit that ``make kit`` derives from the
+installed platform into build/kit (``scripts/derive_kit.tcl``). The derivation stops if a
+banned cell or a layer that it must scale is missing from its input, and it lists what it
+changed in build/kit/changes.txt.
+
+The banned cells are ``sg13g2_mux4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``,
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``. They stay in the derived Liberty of
+all three corners and are marked ``dont_use``, so that no repair can choose one. We do not
+remove them, because sign-off reads the synthesized netlist through the same Liberty as the
+reference for equivalence and gate simulation, and that netlist contains 189 of them. The
+ECO also has to time the frozen database, with its 185 banned instances, before it replaces
+them. Sign-off therefore does not flag a banned instance, and the ECO's own check counts
+them. The cells stay in the LEF and GDS views, which the frozen database needs.
+
+In the layer RC the capacitance of Metal1 to Metal5 is multiplied by 1.12, and so are the
+signal and clock wire averages of ``set_wire_rc``, which come from the same fit over the
+routing layers. In the OpenRCX rules each table belongs to the wire of its first layer.
+``Metal 3 OVER 1 UNDER 5``, for example, is a Metal3 wire with Metal1 below and Metal5
+above, and its coupling and fringe columns are that wire's capacitance per unit length. Every
+coupling and fringe entry of a Metal1 to Metal5 table is multiplied by 1.12, whatever its
+context, so a Metal5 wire under TopMetal1 and the diagonal entries scale too. The tables of
+TopMetal1 and TopMetal2 wires, the resistance column and the resistance tables (RESOVER)
+stay as they are. TopMetal1 carries only the grid and TopMetal2 is unused, so every signal
+takes its capacitance from scaled tables. Nothing else that the flow or sign-off reads gives
+wire capacitance. The technology LEF's values are overwritten in the database by the layer
+RC, and no constraint selects a Liberty wire-load model.
+
+Sign-off takes the kit's rules as nominal and multiplies their capacitance by 1.12 at the
+slow corner and 0.88 at the fast one, but only for a file named IHP_rcx_patterns.rules. The
+derived rules are therefore also written under that name, and the ECO's sign-off names that
+copy. With the other name the slow corner would lose the spread and see no more capacitance
+than the frozen sign-off did.

@@ -10,7 +10,8 @@ sign-off figure. Area is standard-cell area without the SRAMs.
    :file: runs.csv
    :header-rows: 1
 
-Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst, timing_eco.rst.
+Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst, postroute_repair.rst,
+closure_pass.rst, eco_start.rst.
 
 RTL freeze
 ----------

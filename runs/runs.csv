@@ -4,4 +4,5 @@ trial_synthesis i=3,37816b1,synthesis,n/a,n/a,n/a,n/a,n/a,not placed
 trial_placement i=2,37816b1,placement,+0.01,0.00,-0.52 (ideal clocks),n/a,n/a,716975 (synthesized)
 first_route (earlier netlist),before 2597740,route,-1.26,-278.65,-0.09,none,0,n/a
 first_signoff,35d403a (RTL); 60eecda (flow),sign-off,-1.89,-74.52 (200 reported),+0.010,none,0,944466
-timing_eco,35d403a (RTL); flow/eco.tcl,ECO on route,+0.148,0,+0.035,none,router 0,949050
+postroute_repair,35d403a (RTL); flow/eco.tcl (now flow/postroute.tcl),repair on route,+0.148,0,+0.035,none,router 0,949050
+closure_pass,35d403a (RTL); fef7675 (flow),sign-off,-0.329,-7.40,+0.069,none,0,1016124

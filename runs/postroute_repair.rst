@@ -1,5 +1,9 @@
-Timing ECO on the routed database
-=================================
+Post-route repair of the routed database
+========================================
+
+This run used the first form of the post-route repair, then called a timing ECO and run by
+hand as ``flow/eco.tcl``. It is now ``flow/postroute.tcl``, a stage of ``make finish``, and
+the word ECO is kept for the kit update. The commands and folders below are as they were run.
 
 The first sign-off run missed setup by 1.89 ns in the issue pool and had 12 slew misses
 (first_signoff.rst). We repaired the routed database as a scripted stage

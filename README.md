@@ -7,44 +7,45 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Routed design](runs/first_signoff.png)
+![Routed design](runs/closure_pass.png)
 
-The picture is the routed design of the first sign-off run (runs/first_signoff.rst). The six
+The picture is the routed design of the second sign-off run (runs/closure_pass.rst). The six
 SRAM strips line the north and south edges with `u_win_ram0` in the west column, records
 enter on the west edge, frequency words leave on the east edge, and the AXI and scan pins
 come in through the two south corridors.
 
-**Status: not signed off.** The whole `signoff` run on the routed design ended in SIGNOFF
-FAIL on four checks: setup timing, electrical (slew, clock fanout, port buffers), clock slew
-and one antenna net. Each now stands in signoff/pending with its figure. Function,
-equivalence, crossings, power, IR drop, LVS and DRC pass. The RTL is frozen at commit
-35d403a. A scripted timing ECO on the routed database (runs/timing_eco.rst) then brought
-setup to +0.148 ns and cleared the slew and antenna misses, and a whole sign-off run on its
-result passed DRC, LVS, IR drop and every function and logic check. The clock tree's fanout
-and slew and the port buffers need the next full pass.
+**Status: not signed off.** The second whole `signoff` run (runs/closure_pass.rst, RTL
+35d403a, flow fef7675) ended in SIGNOFF FAIL. Setup at the slow corner misses by 0.329 ns on 35
+endpoints, 19 register clock pins see more than 150 ps of slew at the typical corner, and
+two port nets break the antenna rule. Each stands in signoff/pending with its figure and
+cause. Electrical (slew, capacitance, fanout, port buffers), hold, function, equivalence,
+crossings, power, IR drop, LVS and DRC pass. The kit-update ECO has its kit derivation
+(`make kit`) but has not been run.
 
 ## Targets and results
 
-Figures are from the sign-off run of the frozen RTL (commit 35d403a, layout from the flow
-scripts of commit 60eecda) unless a row says otherwise.
+Figures are from the second sign-off run (runs/closure_pass.rst: frozen RTL 35d403a, flow
+scripts of commit fef7675) unless a row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | -1.89 ns routed; +0.148 ns after the timing ECO | runs/first_signoff.rst, runs/timing_eco.rst |
-| AXI clock setup | 59 MHz, synchronous to `clk` | met | runs/first_signoff.rst |
-| hold, every corner | >= 0 | met, worst +0.010 ns (fast) | runs/first_signoff.rst |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | -0.329 ns, 35 endpoints (open) | runs/closure_pass.rst |
+| AXI clock setup | 59 MHz, synchronous to `clk` | met, +0.53 ns | runs/closure_pass.rst |
+| hold, every corner | >= 0 | met, worst +0.069 ns (fast) | runs/closure_pass.rst |
 | uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | `signoff` |
-| port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.17 ns of the mean clock | runs/first_signoff.rst |
+| port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.046 ns of the mean clock (slow) | runs/closure_pass.rst |
+| clock pins | slew <= 150 ps at typical, fanout <= 8 | fanout met; 19 of 5,974 pins over, worst 324 ps (open) | runs/closure_pass.rst |
 | throughput | >= 59.0 M records/s | 59.004 | bench, run `workload` |
 | latency, record to frequency word | <= 24 cycles | 23 | bench, run `workload` |
-| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.02% | runs/trial_placement.rst |
+| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um (3,657,830 um2, 1.600), 53.02% | `make check` |
 | corridors | >= 60 um | 141.04 um | `make check` |
 | scan | 8 chains, one clock domain each, split between the domains for the shortest longest chain, balanced to one flop in a domain | 6 of 801 or 802 flops (clk), 2 of 581 or 582 (axi_clk), which is the best split | `make check` |
-| static IR drop | 3% per rail | 0.12% (1.45 mV), 39.5 mW on the workload | runs/first_signoff.rst |
+| static IR drop | 3% per rail | 0.13% worst rail, 47.5 mW on the workload | runs/closure_pass.rst |
+| antenna | ratio <= 200 | 2 port nets over (open) | runs/closure_pass.rst |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | `signoff` |
-| DRC, LVS | clean, no waiver | 0 DRC markers (main and extra rules), LVS clean | runs/first_signoff.rst |
-| cells | about 30,000 (plan estimate) | 63,556 placed | runs/first_signoff.rst |
-| coverage, mutants | 90%; 85% and 70% | pass | `signoff` |
+| DRC, LVS | clean, no waiver | 0 DRC markers (main and extra rules), LVS clean | runs/closure_pass.rst |
+| cells | at most 128,000 placed (the plan's 30,000 was corrected at RTL freeze from the trial netlist) | 66,834 placed | runs/closure_pass.rst |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 28 of 30 and 19 of 20 | `signoff` |
 
 ## Layout of the repository
 
@@ -72,10 +73,10 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: `signoff` on lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, grid and global placement |
-| `make finish` | adds timing repair, clock trees, routing and fill, and writes the database, netlist, DEF and GDS |
+| `make finish` | adds timing repair, clock trees, routing, the post-route repair and fill, and writes the database, netlist, DEF and GDS |
 | `make views` | Liberty and SPEF for each corner, abstract LEF, netlist and SDC |
 | `make signoff` | everything above, the clock report, the scan shift and four-state reset simulations, then the whole `signoff` run (hours) |
-| `make signoff_eco` | after `make signoff`: the timing ECO on the routed database against that run's parasitics, then the whole `signoff` run on its result |
+| `make kit` | derives the updated kit of the kit-update ECO into build/kit |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
@@ -88,12 +89,11 @@ step of our own.
 
 ## Open items
 
-- Setup at the slow corner, slew, clock fanout and slew, port buffers and one antenna net
-  (signoff/pending, runs/first_signoff.rst). The timing ECO closes setup, slew and the antenna
-  net, with DRC, LVS and IR drop clean on its result. Port buffers and a tree whose
-  buffers drive at most 8 loads are in the flow scripts, tried through the clock tree only
-  (runs/timing_eco.rst). The next full pass routes them, with hold repair that leaves
-  setup-critical paths alone.
-- Scan chains on `clk` hold 802 flops against about 700 (signoff/pending).
-- The design is about twice the planned cell count (runs/trial_synthesis.rst).
-- The kit-update ECO has not started.
+- Setup at the slow corner (-0.329 ns), clock-pin slew on 19 pins and two antenna port nets
+  (signoff/pending, runs/closure_pass.rst). The setup miss sits behind chains of rebuffer
+  cells that setup repair on global routes leaves, and the next change removes them in the
+  route stage.
+- The `clk` spread is 0.406 ns at the slow corner against an aim of 0.30 ns.
+- The three surviving mutants have no test of their own yet.
+- The kit-update ECO: the kit derivation is in (`make kit`), the ECO stage and its sign-off
+  configuration are not.

@@ -1,0 +1,25 @@
+# Kit-update ECO on the frozen final database, against the updated kit
+
+ECO_BUILD = build/eco
+ECO_ENV = env ECO_INPUT=$(BUILD)/final/dcr_bank.odb ECO_DIR=$(ECO_BUILD) KIT_DIR=build/kit
+ECO_KIT_FILES = build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    build/kit/setRC.tcl build/kit/rcx_patterns.rules
+# Eight threads, as for the post-route repair
+KIT_ECO_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+.PHONY: eco eco_finish eco_check
+
+# The ECO also writes eco/changed_instances.txt
+eco: finish kit
+	$(RUN) eco $(ECO_BUILD)/route_eco.odb $(BUILD)/final/dcr_bank.odb eco/eco.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/eco.tcl
+
+# Fill, supply connections, netlist, DEF and GDS
+eco_finish: eco
+	$(RUN) eco_finish $(ECO_BUILD)/final/dcr_bank.gds $(ECO_BUILD)/route_eco.odb flow/finish.tcl $(STAGE_INPUTS) \
+	    -- env FINISH_INPUT=$(ECO_BUILD)/route_eco.odb FINISH_DIR=$(ECO_BUILD)/final $(BACKEND_OPENROAD) flow/finish.tcl
+
+# No banned cell and no SRAM moved
+eco_check: eco_finish
+	env ECO_DATABASE=$(ECO_BUILD)/final/dcr_bank.odb FROZEN_DATABASE=$(BUILD)/final/dcr_bank.odb \
+	    $(OPENROAD) scripts/check_eco.tcl

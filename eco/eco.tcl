@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
             set inputs [lsort -real -decreasing -index 1 [lmap pin {A B C D} { list $pin [input_slack $inst $pin] }]]
             set size [string index $master end]
             odb::dbInst_destroy $inst
-            set middle [odb::dbNet_create $block ${name}_eco_or]
+            set middle [odb::dbNet_create $block ${name}_eco_or_net]
             set or [add_cell sg13g2_or2_1 ${name}_eco_or $location]
             set nor [add_cell sg13g2_nor3_$size ${name}_eco_nor $location]
             connect $or A [dict get $nets [lindex $inputs 0 0]]
@@ -171,8 +171,8 @@ foreach inst [$block getInsts] {
         }
         sg13g2_mux4_1 {
             odb::dbInst_destroy $inst
-            set low [odb::dbNet_create $block ${name}_eco_low]
-            set high [odb::dbNet_create $block ${name}_eco_high]
+            set low [odb::dbNet_create $block ${name}_eco_low_net]
+            set high [odb::dbNet_create $block ${name}_eco_high_net]
             set first [add_cell sg13g2_mux2_1 ${name}_eco_low $location]
             set second [add_cell sg13g2_mux2_1 ${name}_eco_high $location]
             set last [add_cell sg13g2_mux2_1 ${name}_eco_out $location]

@@ -95,11 +95,9 @@ step of our own.
   route stage.
 - The `clk` spread is 0.406 ns at the slow corner against an aim of 0.30 ns.
 - The three surviving mutants have no test of their own yet.
-- The kit-update ECO. The kit derivation (`make kit`) and the starting point
-  (runs/eco_start.rst: -0.581 ns at slow on the updated kit, 185 banned instances) are in.
-  The ECO stage (eco/eco.tcl, eco/eco.mk, not yet included by the Makefile), its check
-  (scripts/check_eco.tcl) and its sign-off configuration (signoff/dcr_bank_eco.toml) have
-  not yet run to the end. One try of the stage reached -0.627 ns on placement estimates
-  after its repairs, so setup on the updated kit is not closed. The check was seen to fail
-  on the frozen database (its 185 banned cells) and on a copy with one SRAM moved by 10 um,
-  and has not yet passed on an ECO database.
+- The kit-update ECO (runs/eco_first.rst). On the updated kit the stage replaced all 185
+  banned instances and changed 1.01% of the cells, and `scripts/check_eco.tcl` passed on its
+  result. Sign-off, run on part of its checks, passed frozen, electrical, placement, routing
+  and parasitics, and failed setup (-0.435 ns), clock slew and the same two antenna nets as
+  the frozen design (signoff/pending). The stage is not yet included by the Makefile, and
+  the ECO database has had no whole sign-off run.

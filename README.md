@@ -19,8 +19,8 @@ come in through the two south corridors.
 endpoints, 19 register clock pins see more than 150 ps of slew at the typical corner, and
 two port nets break the antenna rule. Each stands in signoff/pending with its figure and
 cause. Electrical (slew, capacitance, fanout, port buffers), hold, function, equivalence,
-crossings, power, IR drop, LVS and DRC pass. The kit-update ECO has its kit derivation
-(`make kit`) but has not been run.
+crossings, power, IR drop, LVS and DRC pass. The kit-update ECO has run once on this
+database (runs/eco_first.rst) and is not signed off either.
 
 ## Targets and results
 

@@ -70,8 +70,17 @@ kit:
 	    -- tclsh scripts/derive_kit.tcl $(PLATFORM_DIR) build/kit
 
 include flow/backend.mk
+include eco/eco.mk
 
-# Whole sign-off of the routed design, with the project's own scripts
-.PHONY: signoff
-signoff: finish views clock_report scan_shift_sim reset_4state_sim
+# Whole sign-off of both databases, each with the project's own scripts
+# The two run side by side, the ECO's even when the frozen one fails, and
+# make fails after both when either did.
+.PHONY: signoff signoff_frozen signoff_eco
+signoff_frozen: finish views clock_report scan_shift_sim reset_4state_sim check
 	signoff run signoff/dcr_bank.toml --out build/signoff/dcr_bank
+
+signoff_eco: eco_check eco_views eco_scan_shift_sim eco_reset_4state_sim
+	signoff run signoff/dcr_bank_eco.toml --out build/signoff/dcr_bank_eco
+
+signoff:
+	$(MAKE) -k -j2 signoff_frozen signoff_eco

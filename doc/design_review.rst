@@ -66,3 +66,21 @@ S5    Adjacent swaps on many channels at one record per       medium    The pend
       three cycles. The single release engine serves one                interleaves them, each waiting only for its own channel.
       channel at a time and issue falls to 16.9 million/s.
 ====  ======================================================  ========  ==========================================================  ============================
+
+After freeze
+------------
+
+Changes made after the RTL freeze to close timing are listed here with the run that showed
+the failing case. They change no function, latency or throughput, so the models were not run
+again. Bench, coverage, mutants and equivalence run again at every sign-off.
+
+====  ======================================================  ========  ==========================================================  ============================
+ID    Failing case                                            Severity  Fix                                                         Covered by
+====  ======================================================  ========  ==========================================================  ============================
+A1    Setup at the slow corner missed by 0.329 ns on          medium    The gap register of each unit carries a keep attribute, so  sign-off setup, equivalence,
+      ``term11_s8`` (runs/closure_pass.rst). Synthesis                  each unit keeps its own copy (six flops more).              bench
+      merged the gap registers of the innovation and the
+      prediction into one. Bit 2 was placed at (1801, 963)
+      um, against the prediction's centroid at (1523, 487)
+      um, and drove both products.
+====  ======================================================  ========  ==========================================================  ============================

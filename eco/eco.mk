@@ -23,3 +23,19 @@ eco_finish: eco
 eco_check: eco_finish
 	env ECO_DATABASE=$(ECO_BUILD)/final/dcr_bank.odb FROZEN_DATABASE=$(BUILD)/final/dcr_bank.odb \
 	    $(OPENROAD) scripts/check_eco.tcl
+
+# Hand-off views on the updated kit, one corner a session
+.PHONY: eco_views eco_scan_shift_sim eco_reset_4state_sim
+eco_views: eco_finish kit
+	for corner in slow typ fast; do \
+	    $(RUN) eco_views_$$corner $(ECO_BUILD)/views/dcr_bank_$$corner.lib $(ECO_BUILD)/final/dcr_bank.odb flow/views.tcl \
+	        $(ECO_KIT_FILES) constraints/dcr_bank_func.sdc constraints/dcr_bank_shift.sdc \
+	        -- env CORNER=$$corner VIEWS_INPUT=$(ECO_BUILD)/final/dcr_bank.odb VIEWS_DIR=$(ECO_BUILD)/views KIT_DIR=build/kit \
+	        $(BACKEND_OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+eco_scan_shift_sim: eco_finish
+	scripts/scan_shift_sim.sh $(ECO_BUILD)/final/dcr_bank.v $(ECO_BUILD)/final/dcr_bank.odb build/backend/eco_scan_shift_sim
+
+eco_reset_4state_sim: eco_finish
+	scripts/reset_4state_sim.sh $(ECO_BUILD)/final/dcr_bank.v build/backend/eco_reset_4state_sim

@@ -277,11 +277,21 @@ read_sdc constraints/dcr_bank_flow.sdc
 estimate_parasitics -placement
 
 # Setup and hold at both corners
+# Setup is repaired without new buffers. With buffering the repair left
+# chains of up to 34 single-fanout buf_1 cells on the prediction's term11
+# paths and reported -0.16 ns, where the estimate after legalizing gave
+# -1.02 ns. Buffering after a sizing pass reached -0.15 ns before
+# legalizing and -0.56 ns after it, and sizing alone -0.33 ns after it.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -verbose
+
 # Hold repair keeps 0.3 ns of setup slack on every path that it delays. A
 # hold cell that it put on the pool's pick with setup violations allowed cost
-# the first sign-off run 0.96 ns.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# the first sign-off run 0.96 ns. It also stays off the port nets, where hold
+# cells between a pin and its port buffer lengthened two input wires past the
+# antenna ratio.
+set_dont_touch [port_nets]
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
+unset_dont_touch [port_nets]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,3 +31,15 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Nets between the signal ports and their port buffers
+proc port_nets {} {
+    set nets {}
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "SIGNAL" && [llength [$db_net getBTerms]] > 0} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}

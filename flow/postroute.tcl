@@ -121,11 +121,33 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew < 0.55} continue
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver_pin eq ""} continue
+    set driver [get_cells -of_objects $driver_pin]
     if {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
         replace_cell $driver sg13g2_buf_16
     }
 }
+
+# Clock drivers of slow register clock pins
+# A few leaf nets of the tree run long, and their register clock pins broke
+# the 150 ps slew limit at the typical corner. Their buffers are replaced
+# by the strongest one where the slow corner shows more than 150 ps.
+set clock_drivers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < 0.15} continue
+    set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver_pin eq ""} continue
+    set driver [get_cells -of_objects $driver_pin]
+    if {[string match sg13g2_buf_* [get_property $driver ref_name]] && [get_full_name $driver] ni $clock_drivers} {
+        lappend clock_drivers [get_full_name $driver]
+        replace_cell $driver sg13g2_buf_16
+    }
+}
+set report [open $report_file a]
+puts $report "\nclock buffers replaced by buf_16 for register clock pins over 150 ps: [llength $clock_drivers]"
+close $report
 
 # Hold buffers on failing setup paths
 # The route stage repaired hold with setup violations allowed, so some delay
@@ -150,7 +172,9 @@ if {[llength $hold_buffers]} {
 
 # Setup on every failing endpoint, then hold without losing setup
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
+set_dont_touch [port_nets]
 repair_timing -hold -hold_margin 0.05
+unset_dont_touch [port_nets]
 
 # Legalize only new and changed cells
 set locked {}

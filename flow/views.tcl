@@ -5,7 +5,18 @@ set corner $::env(CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# The frozen database on the installed kit, or the ECO's on the updated one
+set database build/flow/final/dcr_bank.odb
 set views build/flow/views
+set lib_dir $platform_dir/lib
+set rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(VIEWS_INPUT)]} {
+    set database $::env(VIEWS_INPUT)
+    set views $::env(VIEWS_DIR)
+    set lib_dir $::env(KIT_DIR)/lib
+    set rules $::env(KIT_DIR)/rcx_patterns.rules
+}
 
 # One corner a session
 # With several corners loaded, the timing model of the fast corner takes the
@@ -20,9 +31,9 @@ array set sram_lib {
     typ  typ_1p20V_25C
     fast fast_1p32V_m55C
 }
-read_liberty $platform_dir/lib/$cell_lib($corner).lib
+read_liberty $lib_dir/$cell_lib($corner).lib
 read_liberty $sram_dir/lib/${sram_master}_$sram_lib($corner).lib
-read_db build/flow/final/dcr_bank.odb
+read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/dcr_bank_func.sdc
 
@@ -31,7 +42,7 @@ read_sdc constraints/dcr_bank_func.sdc
 # has the same wires. Sign-off extracts its own, with the capacitance
 # scaled for the slow and fast corners.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -cc_model 12 \
+extract_parasitics -ext_model_file $rules -cc_model 12 \
     -context_depth 5 -coupling_threshold 0.1
 file mkdir $views
 write_spef $views/dcr_bank_$corner.spef

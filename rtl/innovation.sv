@@ -66,7 +66,10 @@ module innovation
         .data_out    (base_tap)
     );
 
-    always_ff @(posedge stage_clock[BASE]) begin
+    // The prediction registers the same gap for its own product. Both
+    // registers are kept, because synthesis would merge them into one that
+    // sits between the two units and drives both products over a long wire.
+    (* keep *) always_ff @(posedge stage_clock[BASE]) begin
         gap_s7 <= gap_s6;
     end
 

@@ -155,9 +155,13 @@ module prediction
         .data_out    (exponent_tap)
     );
 
+    // Kept apart from the innovation's copy of the gap
+    (* keep *) always_ff @(posedge stage_clock[GAP]) begin
+        gap_s7 <= gap_s6;
+    end
+
     always_ff @(posedge stage_clock[GAP]) begin
         m01_s7 <= m01;
-        gap_s7 <= gap_s6;
         gap_m01_s7 <= {gap_m01, 1'b0};
         gap_m11_s7 <= gap_m11;
         q_phase_amount_s7 <= 8'sd15 - $signed({2'b0, q_phase_exponent_s6}) + $signed({2'b0, exponent});

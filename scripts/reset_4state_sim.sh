@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/final/dcr_bank.v}
-work=build/backend/reset_4state_sim
+work=${2:-build/backend/reset_4state_sim}
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $work
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/final/dcr_bank.v}
 database=${2:-build/flow/final/dcr_bank.odb}
-work=build/backend/scan_shift_sim
+work=${3:-build/backend/scan_shift_sim}
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $work
 

@@ -5,6 +5,58 @@ These notes are for the chip team that places ``dcr_bank``. The block is one fla
 macro with its own power grid up to TopMetal1. The interface document gives the behaviour
 at the ports, and this one what the chip must provide around them.
 
+Databases and views
+-------------------
+
+Two databases are handed over. The frozen design is signed off on the installed kit. The
+kit-update ECO starts from it and is signed off on the updated kit, which bans
+sg13g2_mux4_1, sg13g2_nor4_1, sg13g2_nor4_2, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1
+and has 12% more wire capacitance on Metal1 to Metal5. The ECO moves no pin or macro, so
+both databases have the same outline, pins and supply straps. Its changed instances, with
+old and new master, are listed in eco/changed_instances.txt.
+
+``make views`` builds the frozen design's views in build/flow/views and ``make eco_views``
+the ECO's in build/eco/views. Each set has the GDS (from the final stage), an abstract LEF,
+a netlist without fill cells, Liberty timing models and SPEF for the slow, typical and fast
+corners, and the SDC of the functional and scan shift modes. The ECO's Liberty and SPEF
+come from the updated kit. No view is kept in the repository.
+
+=====================  =========================================  ==================
+View                   Frozen design                              ECO
+=====================  =========================================  ==================
+GDS                    build/flow/final/dcr_bank.gds              build/eco/final/dcr_bank.gds
+LEF                    build/flow/views/dcr_bank.lef              build/eco/views/dcr_bank.lef
+netlist                build/flow/views/dcr_bank.v                build/eco/views/dcr_bank.v
+Liberty, per corner    build/flow/views/dcr_bank_CORNER.lib       build/eco/views/dcr_bank_CORNER.lib
+SPEF, per corner       build/flow/views/dcr_bank_CORNER.spef      build/eco/views/dcr_bank_CORNER.spef
+SDC, per mode          build/flow/views/dcr_bank_func.sdc,        build/eco/views/ (same names)
+                       dcr_bank_shift.sdc
+=====================  =========================================  ==================
+
+The Liberty models are written one corner per session, because with several corners loaded
+the fast model took the slow corner's clock-to-output times.
+
+Pins
+----
+
+The die is 2419.2 x 1512.0 um. Every signal pin is 0.24 um wide, on the die edge, and the
+figures below are pin centres measured along that edge from the die's lower left corner.
+
+=====  ==========================================  =========  ======================
+Edge   Pins                                        Layer      Position (um)
+=====  ==========================================  =========  ======================
+west   ``rec_data[63:0]``, ``rec_ready``,          Metal3     y = 1106.70 to 1240.68
+       ``rec_valid``, ``rst_n``, ``clk``
+east   ``freq_valid``, ``freq_channel[8:0]``,      Metal3     y = 714.84 to 797.16
+       ``freq_word[31:0]``
+south  ``axi_clk``, ``axi_aresetn`` and the        Metal2,    x = 728.64 to 864.00
+       AXI4-Lite slave                             Metal4
+south  ``scan_en``, ``test_mode``,                 Metal2,    x = 1606.08 to 1639.68
+       ``scan_in[7:0]``, ``scan_out[7:0]``         Metal4
+=====  ==========================================  =========  ======================
+
+The north edge has no pins. The LEF view gives every pin's exact place.
+
 Clocks
 ------
 
@@ -107,3 +159,7 @@ hold ``clk`` flops and chains 6 and 7 ``axi_clk`` flops, so no chain crosses a c
 domain. ``scan_en`` selects shift and opens every clock gate. ``test_mode`` bypasses the
 reset synchronizers so that the tester controls both resets directly. In functional use the
 chip must tie ``scan_en`` and ``test_mode`` low.
+
+The block is signed off in two modes. In the functional mode ``scan_en`` and ``test_mode``
+are low and the clocks run at their periods above. In the scan shift mode both are high and
+both clocks run at 40 ns.

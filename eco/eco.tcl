@@ -270,11 +270,43 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" 
     }
 }
 
+# Clock drivers of slow register clock pins
+# The higher wire capacitance slows the long leaf nets of the tree, so
+# every buffer that drives a register clock pin with more than 150 ps at the
+# slow corner becomes a buf_16, as in the frozen design's post-route repair.
+set clock_drivers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < 0.15} continue
+    set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver_pin eq ""} continue
+    set driver [get_cells -of_objects $driver_pin]
+    if {[string match sg13g2_buf_* [get_property $driver ref_name]] && [get_property $driver ref_name] ne "sg13g2_buf_16"
+        && [get_full_name $driver] ni $clock_drivers} {
+        lappend clock_drivers [get_full_name $driver]
+        replace_cell $driver sg13g2_buf_16
+    }
+}
+set report [open $report_file a]
+puts $report "clock buffers replaced by buf_16 for register clock pins over 150 ps: [llength $clock_drivers]"
+close $report
+
 # Setup on every failing endpoint, then hold without losing setup
 # Buffer removal is skipped. On the routed database the router's merged route
-# of an unbuffered net misses a pin and repair stops (GRT-0703).
+# of an unbuffered net misses a pin and repair stops (GRT-0703). Hold cells
+# stay off the nets between the ports and their port buffers, where they
+# lengthen the pin wire past the antenna ratio.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+set port_nets {}
+foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "SIGNAL" && [llength [$db_net getBTerms]] > 0} {
+        lappend port_nets $net
+    }
+}
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin 0.05
+unset_dont_touch $port_nets
 report_figures "after repair, placement estimates on changed nets"
 
 # Legalize only new and changed cells

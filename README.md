@@ -94,7 +94,7 @@ step of our own.
   cells that setup repair on global routes leaves, and the next change removes them in the
   route stage.
 - The `clk` spread is 0.406 ns at the slow corner against an aim of 0.30 ns.
-- The three surviving mutants have no test of their own yet.
+- The three surviving mutants change no output, so they have no test (runs/mutant_survivors.rst).
 - The kit-update ECO (runs/eco_first.rst). On the updated kit the stage replaced all 185
   banned instances and changed 1.01% of the cells, and `scripts/check_eco.tcl` passed on its
   result. Sign-off, run on part of its checks, passed frozen, electrical, placement, routing

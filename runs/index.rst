@@ -20,5 +20,6 @@ The RTL was frozen at commit 35d403a, after the trial placement met timing with 
 clocks and the first route showed no fault that needs an RTL change. From then on an RTL
 change needs a reason from a report, a review finding or a failing test. The outline
 stands as derived in the specification from the trial netlist (core 2338.56 x 1428.84 um,
-die 2419.20 x 1512.00 um, 53.02%), and the frozen netlist is that netlist, because the only
-later RTL change is an assertion that synthesis ignores.
+die 2419.20 x 1512.00 um, 53.02%). After freeze the RTL changed twice: an assertion that
+synthesis ignores, and a keep attribute on the gap registers of the innovation and the
+prediction (commit e848b17, design review A1), which adds six flops and changes no function.

@@ -77,10 +77,10 @@ include eco/eco.mk
 # make fails after both when either did.
 .PHONY: signoff signoff_frozen signoff_eco
 signoff_frozen: finish views clock_report scan_shift_sim reset_4state_sim check
-	signoff run signoff/dcr_bank.toml --release --record --out build/signoff/dcr_bank
+	signoff run signoff/dcr_bank.toml --record --out build/signoff/dcr_bank
 
 signoff_eco: eco_check eco_views eco_scan_shift_sim eco_reset_4state_sim
-	signoff run signoff/dcr_bank_eco.toml --release --record --out build/signoff/dcr_bank_eco
+	signoff run signoff/dcr_bank_eco.toml --record --out build/signoff/dcr_bank_eco
 
 signoff:
 	$(MAKE) -k -j2 signoff_frozen signoff_eco

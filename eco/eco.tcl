@@ -293,10 +293,12 @@ close $report
 
 # Setup on every failing endpoint, then hold without losing setup
 # Buffer removal is skipped. On the routed database the router's merged route
-# of an unbuffered net misses a pin and repair stops (GRT-0703). Hold cells
+# of an unbuffered net misses a pin and repair stops (GRT-0703). Buffering is
+# skipped too. With it the repair reached +0.097 ns on placement estimates,
+# and the routed result gave -1.096 ns on the prediction's term11 paths. Hold cells
 # stay off the nets between the ports and their port buffers, where they
 # lengthen the pin wire past the antenna ratio.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
 set port_nets {}
 foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]

@@ -34,8 +34,11 @@ if ! "$@" > "$log" 2>&1; then
 fi
 end=$(date +%s)
 
-# A constraint that matches nothing is an error, though the tools only warn
-if grep -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects|matches no)' "$log"; then
+# A constraint that matches nothing is an error, though the tools only warn.
+# SPEF nets that are not found (STA-1650) are left out, because the ECO reads
+# the frozen database's parasitics back after its cell replacement has removed
+# some of the nets.
+if grep -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects|matches no)' "$log" | grep -v 'STA-1650'; then
     echo "$stage: a constraint matches nothing"
     exit 1
 fi

@@ -118,20 +118,21 @@ joined to ``VDD`` inside the block. TopMetal2 is left to the chip.
 
 The specification allows a static drop of 3% per rail (36 mV at 1.2 V) from the chip's
 supply to any cell in the block. The drop in the block's grid and the drop in the chip's
-grid above it add, so the two levels share that figure. The block's part was measured from
-feed points on its TopMetal1 straps, with ideal supplies there, at the typical corner and
-with the 39.5 mW (about 33 mA) that the block draws on the testbench's workload. What is
-left of the 3% belongs to the chip's grid, from its supply to those feed points.
+grid above it add, so the two levels share that figure. The block's part was measured by
+sign-off from feed points on its TopMetal1 straps, with ideal supplies there, at the typical
+corner and with the power that the block draws on the testbench's workload (49.2 mW in the
+third sign-off run, about 41 mA). What is left of the 3% belongs to the chip's grid, from its
+supply to those feed points.
 
-=======  ==================================  ===================  ==============
+=======  ==================================  ===================  =====================
 Rail     Block's drop from its feed points   Left for the chip    Run
-=======  ==================================  ===================  ==============
-``VDD``  1.22 mV (0.102%)                    34.78 mV (2.898%)    first sign-off
-``VSS``  1.45 mV (0.121%)                    34.55 mV (2.879%)    first sign-off
-=======  ==================================  ===================  ==============
+=======  ==================================  ===================  =====================
+``VDD``  1.07 mV (0.09%)                     34.93 mV (2.91%)     third sign-off run
+``VSS``  1.48 mV (0.12%)                     34.52 mV (2.88%)     third sign-off run
+=======  ==================================  ===================  =====================
 
-The run record first_signoff gives these figures. A later sign-off run can change them, and
-its run record then gives the new ones.
+The run record clean_signoff gives these figures for the frozen design. The ECO's record
+gives its own.
 
 Every TopMetal1 strap is fed at y = 50, 150 and so on to 1450 um from the die's lower edge,
 which makes 15 points on each strap and 465 for each rail. These points stand for TopMetal2

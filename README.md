@@ -7,45 +7,45 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Routed design](runs/closure_pass.png)
+![Routed design](runs/clean_signoff.png)
 
-The picture is the routed design of the second sign-off run (runs/closure_pass.rst). The six
-SRAM strips line the north and south edges with `u_win_ram0` in the west column, records
-enter on the west edge, frequency words leave on the east edge, and the AXI and scan pins
-come in through the two south corridors.
+The picture is the routed frozen design of the third sign-off run (runs/clean_signoff.rst).
+The six SRAM strips line the north and south edges with `u_win_ram0` in the west column,
+records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
+pins come in through the two south corridors.
 
-**Status: not signed off.** The second whole `signoff` run (runs/closure_pass.rst, RTL
-35d403a, flow fef7675) ended in SIGNOFF FAIL. Setup at the slow corner misses by 0.329 ns on 35
-endpoints, 19 register clock pins see more than 150 ps of slew at the typical corner, and
-two port nets break the antenna rule. Each stands in signoff/pending with its figure and
-cause. Electrical (slew, capacitance, fanout, port buffers), hold, function, equivalence,
-crossings, power, IR drop, LVS and DRC pass. The kit-update ECO has run once on this
-database (runs/eco_first.rst) and is not signed off either.
+**Status.** The frozen design's third whole `signoff` run (runs/clean_signoff.rst) has
+passed every check that has finished, setup (+0.174 ns at the slow corner), hold, clocks,
+antenna, electrical, function, equivalence, power, IR drop and LVS among them, and DRC is
+still running, so the design is not yet signed off. The kit-update ECO is being run again on
+this database with sizing-only setup repair, after its first try on it left -1.096 ns on the
+prediction's term11 paths. The ECO column is filled from its own run record when it ends.
 
 ## Targets and results
 
-Figures are from the second sign-off run (runs/closure_pass.rst: frozen RTL 35d403a, flow
-scripts of commit fef7675) unless a row says otherwise.
+The frozen column comes from the third sign-off run (runs/clean_signoff.rst), built by
+`make signoff` from a fresh clone (frozen stages from commit e848b17, sign-off started at
+commit 82beeaa). The ECO column comes from the kit-update ECO's run on that database
+(runs/eco_signoff.rst), timed on the updated kit.
 
-| Target | Specification | Result | Source |
+| Target | Specification | Frozen, installed kit | ECO, updated kit |
 |---|---|---|---|
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | -0.329 ns, 35 endpoints (open) | runs/closure_pass.rst |
-| AXI clock setup | 59 MHz, synchronous to `clk` | met, +0.53 ns | runs/closure_pass.rst |
-| hold, every corner | >= 0 | met, worst +0.069 ns (fast) | runs/closure_pass.rst |
-| uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | `signoff` |
-| port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.046 ns of the mean clock (slow) | runs/closure_pass.rst |
-| clock pins | slew <= 150 ps at typical, fanout <= 8 | fanout met; 19 of 5,974 pins over, worst 324 ps (open) | runs/closure_pass.rst |
-| throughput | >= 59.0 M records/s | 59.004 | bench, run `workload` |
-| latency, record to frequency word | <= 24 cycles | 23 | bench, run `workload` |
-| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um (3,657,830 um2, 1.600), 53.02% | `make check` |
-| corridors | >= 60 um | 141.04 um | `make check` |
-| scan | 8 chains, one clock domain each, split between the domains for the shortest longest chain, balanced to one flop in a domain | 6 of 801 or 802 flops (clk), 2 of 581 or 582 (axi_clk), which is the best split | `make check` |
-| static IR drop | 3% per rail | 0.13% worst rail, 47.5 mW on the workload | runs/closure_pass.rst |
-| antenna | ratio <= 200 | 2 port nets over (open) | runs/closure_pass.rst |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | `signoff` |
-| DRC, LVS | clean, no waiver | 0 DRC markers (main and extra rules), LVS clean | runs/closure_pass.rst |
-| cells | at most 128,000 placed (the plan's 30,000 was corrected at RTL freeze from the trial netlist) | 66,834 placed | runs/closure_pass.rst |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 28 of 30 and 19 of 20 | `signoff` |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | met, +0.174 ns | not yet run |
+| hold, every corner | >= 0 | met, worst +0.074 ns (fast) | not yet run |
+| uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | same SDC |
+| port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.169 ns of the mean clock (slow) | checked by `sdc` |
+| clock pins | slew <= 150 ps at typical, fanout <= 8 | met (`clocks`, `electrical`); worst 114.2 ps by our own reading | not yet run |
+| throughput | >= 59.0 M records/s | 59.004 (bench, run `workload`) | same netlist function |
+| latency, record to frequency word | <= 24 cycles | 23 | same |
+| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um (3,657,830 um2, 1.600), 53.06% | unchanged (`frozen`) |
+| corridors | >= 60 um | 141.04 um | unchanged |
+| scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 802 or 803 flops (clk), 2 of 581 or 582 (axi_clk); shift simulation passes | not yet run |
+| static IR drop | 3% per rail | 0.12% worst rail (VSS 1.48 mV), 49.2 mW on the workload | not yet run |
+| antenna | ratio <= 200 | no net over | not yet run |
+| DRC, LVS | clean, no waiver | running, LVS clean | not yet run |
+| cells | at most 128,000 | given by `size` at the end of the run | not yet run |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.6% lines, 95.5% branches; 28 of 30 and 19 of 20 | same RTL |
+| banned cells, changed cells | none left; at most 10% changed | not applicable | not yet run |
 
 ## Layout of the repository
 
@@ -74,30 +74,28 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `bash .ci/run` | the test command: `signoff` on lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, grid and global placement |
 | `make finish` | adds timing repair, clock trees, routing, the post-route repair and fill, and writes the database, netlist, DEF and GDS |
-| `make views` | Liberty and SPEF for each corner, abstract LEF, netlist and SDC |
-| `make signoff` | everything above, the clock report, the scan shift and four-state reset simulations, then the whole `signoff` run (hours) |
+| `make views` | the frozen design's Liberty and SPEF for each corner, abstract LEF, netlist and SDC |
 | `make kit` | derives the updated kit of the kit-update ECO into build/kit |
+| `make eco_finish` | the kit-update ECO on the frozen final database (eco/eco.tcl), fill and GDS, with eco/changed_instances.txt |
+| `make eco_views` | the same views of the ECO database, on the updated kit |
+| `make signoff` | both databases, their views, the clock report, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record` (hours) |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
 | `python3 model/convergence.py` | fixed-point filter against a double-precision filter |
 
 Each flow stage saves a database under build/flow and runs again only when the content of its
-inputs changes. Thread counts are pinned (8 through placement, 4 from the clock tree on) so
-that runs repeat exactly. The block is flat, so there is no lower level and no flat-timing
+inputs changes. Thread counts are pinned (8 through placement and for the post-route repair and
+the ECO, 4 for the tree, routing, fill and views) so that runs repeat exactly. The block is flat, so there is no lower level and no flat-timing
 step of our own.
 
 ## Open items
 
-- Setup at the slow corner (-0.329 ns), clock-pin slew on 19 pins and two antenna port nets
-  (signoff/pending, runs/closure_pass.rst). The setup miss sits behind chains of rebuffer
-  cells that setup repair on global routes leaves, and the next change removes them in the
-  route stage.
-- The `clk` spread is 0.406 ns at the slow corner against an aim of 0.30 ns.
-- The three surviving mutants change no output, so they have no test (runs/mutant_survivors.rst).
-- The kit-update ECO (runs/eco_first.rst). On the updated kit the stage replaced all 185
-  banned instances and changed 1.01% of the cells, and `scripts/check_eco.tcl` passed on its
-  result. Sign-off, run on part of its checks, passed frozen, electrical, placement, routing
-  and parasitics, and failed setup (-0.435 ns), clock slew and the same two antenna nets as
-  the frozen design (signoff/pending). The stage is not yet included by the Makefile, and
-  the ECO database has had no whole sign-off run.
+- DRC of the third sign-off run is still running, so the frozen design is not yet signed off.
+- The kit-update ECO on the new frozen database, its sign-off run and its record.
+- The `clk` spread is 0.438 ns at the slow corner against an aim of 0.30 ns
+  (runs/clean_signoff.rst).
+- Three mutants survive and have no test, because none of them changes an output
+  (runs/mutant_survivors.rst).
+- No release run yet. `signoff run --release` compares its figures with the recorded ones,
+  so it is a run of its own after the recorded run of each configuration.

@@ -84,17 +84,41 @@ routing 6,794 s, post-route repair 2,432 s, fill and GDS 37 s.
 Sign-off
 --------
 
-At the time of writing every finished check passed (``build/signoff/dcr_bank``)::
+From ``build/signoff/dcr_bank``::
 
-   PASS  antenna      1 of 1 items passed
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        30 of 30 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  lvs          10 of 10 items passed
+   PASS  antenna      1 of 1 items passed, 190 s
+   PASS  electrical   19 of 19 items passed, 249 s
+   PASS  slack        30 of 30 items passed, 256 s
+   PASS  clocks       16 of 16 items passed, 439 s
+   PASS  ir           2 of 2 items passed, 842 s
+   PASS  lvs          10 of 10 items passed, 1056 s
+   PASS  drc          3 of 3 items passed, 4560 s
+           note: density was not checked
+   figures: ... power_mw=49.219 period_ns=8.474 setup_slack_ns=0.17357 hold_slack_ns=0.073904 ...
+   SIGNOFF PASS dcr_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Lock, design, bench, size, placement, structure, crossings, grid, coverage, equiv, macros,
-parasitics, corners, mutants, gatesim, constrained, exceptions, sdc, power, rtl and routing
-passed too. DRC was still running. Setup at the slow corner in ``func`` is +0.174 ns and
-hold at the fast corner +0.074 ns (sign-off's own reports). Static IR drop is 1.07 mV on
-``VDD`` and 1.48 mV on ``VSS`` (0.09% and 0.12%).
+Every other check passed as well (lock, design, bench, size, placement, structure, crossings,
+grid, coverage, equiv, macros, parasitics, corners, mutants, gatesim, constrained,
+exceptions, sdc, power, rtl, routing, goals). Setup at the slow corner in ``func`` is
++0.174 ns and hold at the fast corner +0.074 ns. Static IR drop is 1.07 mV on ``VDD`` and
+1.48 mV on ``VSS`` (0.09% and 0.12%). ``size`` counts 46,606 cells against the ceiling of
+128,000. The figures went to runs/signoff.csv.
+
+==================================  =====================  =====================
+Class                               Closure pass           This run
+==================================  =====================  =====================
+setup WNS, slow corner              -0.329 ns, 35 ends     +0.174 ns
+setup TNS                           -7.40 ns               0
+hold WNS                            +0.069 ns              +0.074 ns
+register clock pins over 150 ps     19 (324 ps)            0
+antenna nets                        2                      0
+clk spread, slow corner             0.406 ns               0.438 ns
+cell area                           1,016,124 um2          1,024,990 um2
+power on the workload               47.5 mW                49.2 mW
+verdict                             SIGNOFF FAIL           SIGNOFF PASS
+==================================  =====================  =====================
+
+Not checked: density (sign-off skips it), the inside of the SRAM macros (black boxes in DRC
+and LVS), and glitch power (the activity comes from a run without cell delays). The ``clk``
+spread aim of 0.30 ns is missed. No release run was made. ``signoff run --release`` compares
+its figures with the record, so it has to be a run of its own.

@@ -7,4 +7,4 @@ first_signoff,35d403a (RTL); 60eecda (flow),sign-off,-1.89,-74.52 (200 reported)
 postroute_repair,35d403a (RTL); flow/eco.tcl (now flow/postroute.tcl),repair on route,+0.148,0,+0.035,none,router 0,949050
 closure_pass,35d403a (RTL); fef7675 (flow),sign-off,-0.329,-7.40,+0.069,none,0,1016124
 eco_first,35d403a (RTL); fef7675 (flow); eco/eco.tcl,ECO on final (updated kit),-0.435,-11.46,+0.053,none,router 0,1019300
-clean_signoff,e848b17 (RTL and flow); 82beeaa (sign-off),sign-off,+0.174,0,+0.074,none,DRC running,see record
+clean_signoff,e848b17 (RTL and flow); 82beeaa (sign-off),sign-off,+0.174,0,+0.074,none,0,1024990

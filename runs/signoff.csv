@@ -1,17 +1,17 @@
 name,figure,value
 dcr_bank,bench_latency_cycles,23
 dcr_bank,bench_throughput_mrps,59.004
-dcr_bank,cell_area_um2,1.01612e+06
+dcr_bank,cell_area_um2,1.02499e+06
 dcr_bank,core_area_um2,3.34143e+06
 dcr_bank,die_area_um2,3.65783e+06
 dcr_bank,die_aspect,1.6
-dcr_bank,excepted_endpoints,2904
+dcr_bank,excepted_endpoints,2896
 dcr_bank,exceptions,12
-dcr_bank,hold_slack_ns,0.069111
+dcr_bank,hold_slack_ns,0.073904
 dcr_bank,max_delays_ns,65.422
 dcr_bank,period_ns,8.474
-dcr_bank,power_mw,47.5435
-dcr_bank,setup_slack_ns,-0.328536
-dcr_bank,synth_cells,96521
-dcr_bank,timed_endpoints,25229
-dcr_bank,wire_length_um,2.91704e+06
+dcr_bank,power_mw,49.219
+dcr_bank,setup_slack_ns,0.173568
+dcr_bank,synth_cells,96760
+dcr_bank,timed_endpoints,25249
+dcr_bank,wire_length_um,2.88053e+06

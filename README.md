@@ -14,12 +14,11 @@ The six SRAM strips line the north and south edges with `u_win_ram0` in the west
 records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
 pins come in through the two south corridors.
 
-**Status.** The frozen design's third whole `signoff` run (runs/clean_signoff.rst) has
-passed every check that has finished, setup (+0.174 ns at the slow corner), hold, clocks,
-antenna, electrical, function, equivalence, power, IR drop and LVS among them, and DRC is
-still running, so the design is not yet signed off. The kit-update ECO is being run again on
-this database with sizing-only setup repair, after its first try on it left -1.096 ns on the
-prediction's term11 paths. The ECO column is filled from its own run record when it ends.
+**Status: the frozen design is signed off.** Its third whole `signoff` run, built by `make
+signoff` from a fresh clone (runs/clean_signoff.rst), ended in SIGNOFF PASS (29 passed) with
+setup +0.174 ns at the slow corner and hold +0.074 ns. The kit-update ECO has been run on
+that database and its sign-off run is still going. By the stage's own extraction it misses
+setup on the updated kit by 0.078 ns (signoff/pending). No release run has been made yet.
 
 ## Targets and results
 
@@ -42,8 +41,8 @@ commit 82beeaa). The ECO column comes from the kit-update ECO's run on that data
 | scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 802 or 803 flops (clk), 2 of 581 or 582 (axi_clk); shift simulation passes | not yet run |
 | static IR drop | 3% per rail | 0.12% worst rail (VSS 1.48 mV), 49.2 mW on the workload | not yet run |
 | antenna | ratio <= 200 | no net over | not yet run |
-| DRC, LVS | clean, no waiver | running, LVS clean | not yet run |
-| cells | at most 128,000 | given by `size` at the end of the run | not yet run |
+| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | not yet run |
+| cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,990 um2) | not yet run |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.6% lines, 95.5% branches; 28 of 30 and 19 of 20 | same RTL |
 | banned cells, changed cells | none left; at most 10% changed | not applicable | not yet run |
 
@@ -91,8 +90,8 @@ step of our own.
 
 ## Open items
 
-- DRC of the third sign-off run is still running, so the frozen design is not yet signed off.
-- The kit-update ECO on the new frozen database, its sign-off run and its record.
+- The kit-update ECO misses setup on the updated kit by 0.078 ns (TNS -0.19 ns) by its own
+  extraction, and its sign-off run and record are still to come (signoff/pending).
 - The `clk` spread is 0.438 ns at the slow corner against an aim of 0.30 ns
   (runs/clean_signoff.rst).
 - Three mutants survive and have no test, because none of them changes an output

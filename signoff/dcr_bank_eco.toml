@@ -85,10 +85,12 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "the slave grants every protection type, and its registers are whole 32-bit words"
 
 # What the ECO keeps of the frozen design
-# Only new and changed cells move, and the ECO repairs no clock net.
+# Only new and changed cells move. The clock tree is not kept, because the
+# ECO gives a buf_16 to the few clock buffers whose register clock pins slow
+# past 150 ps on the heavier wires.
 [frozen]
 start = "$frozen/dcr_bank.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Re-verification stays bounded: at most 10% of the frozen design's cells change
 [[goal]]

@@ -14,11 +14,14 @@ The six SRAM strips line the north and south edges with `u_win_ram0` in the west
 records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
 pins come in through the two south corridors.
 
-**Status: the frozen design is signed off.** Its third whole `signoff` run, built by `make
-signoff` from a fresh clone (runs/clean_signoff.rst), ended in SIGNOFF PASS (29 passed) with
-setup +0.174 ns at the slow corner and hold +0.074 ns. The kit-update ECO has been run on
-that database and its sign-off run is still going. By the stage's own extraction it misses
-setup on the updated kit by 0.078 ns (signoff/pending). No release run has been made yet.
+**Status: the frozen design is signed off; the ECO is not.** The frozen design's third whole
+`signoff` run, built by `make signoff` from a fresh clone (runs/clean_signoff.rst), ended in
+SIGNOFF PASS (29 passed) with setup +0.174 ns at the slow corner and hold +0.074 ns. The
+kit-update ECO on that database (runs/eco_signoff.rst) left no banned cell and changed 1.00%
+of the cells, and misses setup on the updated kit by 0.078 ns on five endpoints
+(signoff/pending). Its sign-off also failed `frozen` on three clock buffers that the ECO
+upsizes, which a corrected configuration passes, so the ECO needs one more whole run. No
+release run has been made.
 
 ## Targets and results
 
@@ -29,22 +32,24 @@ commit 82beeaa). The ECO column comes from the kit-update ECO's run on that data
 
 | Target | Specification | Frozen, installed kit | ECO, updated kit |
 |---|---|---|---|
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | met, +0.174 ns | not yet run |
-| hold, every corner | >= 0 | met, worst +0.074 ns (fast) | not yet run |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | met, +0.174 ns | -0.078 ns, 5 endpoints (open) |
+| hold, every corner | >= 0 | met, worst +0.074 ns (fast) | met, worst +0.048 ns (fast) |
+| AXI clock setup | 59 MHz, synchronous to `clk` | met (`slack`) | met (`slack`) |
 | uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | same SDC |
 | port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.169 ns of the mean clock (slow) | checked by `sdc` |
-| clock pins | slew <= 150 ps at typical, fanout <= 8 | met (`clocks`, `electrical`); worst 114.2 ps by our own reading | not yet run |
-| throughput | >= 59.0 M records/s | 59.004 (bench, run `workload`) | same netlist function |
-| latency, record to frequency word | <= 24 cycles | 23 | same |
+| clock pins | slew <= 150 ps at typical, fanout <= 8 | met (`clocks`, `electrical`); worst 114.2 ps by our own reading | met (`clocks`, `electrical`) |
+| throughput | >= 59.0 M records/s | 59.004 (bench, run `workload`) | 59.004 |
+| latency, record to frequency word | <= 24 cycles | 23 | 23 |
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um (3,657,830 um2, 1.600), 53.06% | unchanged (`frozen`) |
 | corridors | >= 60 um | 141.04 um | unchanged |
-| scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 802 or 803 flops (clk), 2 of 581 or 582 (axi_clk); shift simulation passes | not yet run |
-| static IR drop | 3% per rail | 0.12% worst rail (VSS 1.48 mV), 49.2 mW on the workload | not yet run |
-| antenna | ratio <= 200 | no net over | not yet run |
-| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | not yet run |
-| cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,990 um2) | not yet run |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.6% lines, 95.5% branches; 28 of 30 and 19 of 20 | same RTL |
-| banned cells, changed cells | none left; at most 10% changed | not applicable | not yet run |
+| scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 802 or 803 flops (clk), 2 of 581 or 582 (axi_clk); shift simulation passes | same chains; shift simulation passes |
+| static IR drop | 3% per rail | 0.12% worst rail (VSS 1.48 mV), 49.2 mW on the workload | 0.13% worst rail (VSS 1.58 mV), 50.0 mW |
+| antenna | ratio <= 200 | no net over | no net over |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | checked by `routing` |
+| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | DRC running at this commit, LVS clean |
+| cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,990 um2) | 46,606 counted by `size` |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass (`coverage`, `mutants`) | pass, same RTL |
+| banned cells, changed cells | none left; at most 10% changed | not applicable | 0 left (`scripts/check_eco.tcl`); 458 added, 194 removed, 16 resized, 1.00% |
 
 ## Layout of the repository
 
@@ -90,11 +95,14 @@ step of our own.
 
 ## Open items
 
-- The kit-update ECO misses setup on the updated kit by 0.078 ns (TNS -0.19 ns) by its own
-  extraction, and its sign-off run and record are still to come (signoff/pending).
+- The kit-update ECO misses setup on the updated kit by 0.078 ns (TNS -0.19 ns) on the
+  prediction's `term11` paths (signoff/pending, runs/eco_signoff.rst). Its stage repairs
+  setup by sizing only, because buffering left -1.096 ns after routing.
+- The ECO's whole sign-off run with the corrected `[frozen]` table (commit 0c23eb5) has not
+  been made; `--only frozen` passed with it.
+- No release run yet. `signoff run --release` compares its figures with the recorded ones,
+  so it is a run of its own after the recorded run of each configuration.
 - The `clk` spread is 0.438 ns at the slow corner against an aim of 0.30 ns
   (runs/clean_signoff.rst).
 - Three mutants survive and have no test, because none of them changes an output
   (runs/mutant_survivors.rst).
-- No release run yet. `signoff run --release` compares its figures with the recorded ones,
-  so it is a run of its own after the recorded run of each configuration.

@@ -53,11 +53,15 @@ commit 7ebd5fe, with the pending row for the ECO's setup. From ``build/signoff/d
    PASS  clocks       16 of 16 items passed
    PASS  ir           2 of 2 items passed
    PASS  lvs          10 of 10 items passed
-   (DRC still running when this record was written)
+   PASS  drc          3 of 3 items passed, 4629 s
+   figures: ... power_mw=50.001 setup_slack_ns=-0.078288 hold_slack_ns=0.047929 ... eco_changed_pct=0.99602
+   SIGNOFF FAIL dcr_bank_eco (not signed off): 28 passed; failed: frozen; open: slack
 
 Lock, design, bench, placement, size, structure, grid, parasitics, macros, coverage,
 crossings, corners, equiv, mutants, exceptions, constrained, sdc, gatesim, power, rtl and
-routing passed too. The configuration still listed the clock tree among what the ECO keeps,
+routing passed too, and so did ``goals`` (7 of 7), where sign-off's own ``eco_changed_pct``
+is 0.996, against the stage's 1.00 (sign-off counts placed cells differently, see the
+changed-instance list). The configuration still listed the clock tree among what the ECO keeps,
 while the stage now gives three clock buffers a buf_16, so ``frozen`` failed on exactly those
 three. Commit 0c23eb5 takes the clock tree out of the kept list, and ``signoff run
 signoff/dcr_bank_eco.toml --only frozen`` on the same database then passed (4 of 4). A whole

@@ -19,8 +19,9 @@ pins come in through the two south corridors.
 SIGNOFF PASS (29 passed) with setup +0.174 ns at the slow corner and hold +0.074 ns. The
 kit-update ECO on that database (runs/eco_signoff.rst) left no banned cell and changed 1.00%
 of the cells, and misses setup on the updated kit by 0.078 ns on five endpoints
-(signoff/pending). Its sign-off also failed `frozen` on three clock buffers that the ECO
-upsizes, which a corrected configuration passes, so the ECO needs one more whole run. No
+(signoff/pending). Its sign-off (SIGNOFF FAIL, 28 passed) also failed `frozen` on three
+clock buffers that the ECO upsizes, which a corrected configuration passes, so the ECO
+needs one more whole run. No
 release run has been made.
 
 ## Targets and results
@@ -46,10 +47,10 @@ commit 82beeaa). The ECO column comes from the kit-update ECO's run on that data
 | static IR drop | 3% per rail | 0.12% worst rail (VSS 1.48 mV), 49.2 mW on the workload | 0.13% worst rail (VSS 1.58 mV), 50.0 mW |
 | antenna | ratio <= 200 | no net over | no net over |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | checked by `routing` |
-| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | DRC running at this commit, LVS clean |
+| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | 0 DRC markers (density not checked), LVS clean |
 | cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,990 um2) | 46,606 counted by `size` |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass (`coverage`, `mutants`) | pass, same RTL |
-| banned cells, changed cells | none left; at most 10% changed | not applicable | 0 left (`scripts/check_eco.tcl`); 458 added, 194 removed, 16 resized, 1.00% |
+| banned cells, changed cells | none left; at most 10% changed | not applicable | 0 left (`scripts/check_eco.tcl`); 458 added, 194 removed, 16 resized; `eco_changed_pct` 0.996 |
 
 ## Layout of the repository
 

@@ -60,8 +60,7 @@ commit 7ebd5fe, with the pending row for the ECO's setup. From ``build/signoff/d
 Lock, design, bench, placement, size, structure, grid, parasitics, macros, coverage,
 crossings, corners, equiv, mutants, exceptions, constrained, sdc, gatesim, power, rtl and
 routing passed too, and so did ``goals`` (7 of 7), where sign-off's own ``eco_changed_pct``
-is 0.996, against the stage's 1.00 (sign-off counts placed cells differently, see the
-changed-instance list). The configuration still listed the clock tree among what the ECO keeps,
+is 0.996, against the stage's own count of 1.00. The two counts were not reconciled. The configuration still listed the clock tree among what the ECO keeps,
 while the stage now gives three clock buffers a buf_16, so ``frozen`` failed on exactly those
 three. Commit 0c23eb5 takes the clock tree out of the kept list, and ``signoff run
 signoff/dcr_bank_eco.toml --only frozen`` on the same database then passed (4 of 4). A whole

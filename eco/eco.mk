@@ -7,20 +7,32 @@ ECO_KIT_FILES = build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/lib/s
 # Eight threads, as for the post-route repair
 KIT_ECO_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: eco eco_finish eco_check
+.PHONY: eco eco_repair eco_finish eco_changes eco_check
 
-# The ECO also writes eco/changed_instances.txt
+# Banned cells replaced, repair on estimates, changed nets routed
 eco: finish kit
-	$(RUN) eco $(ECO_BUILD)/route_eco.odb $(BUILD)/final/dcr_bank.odb eco/eco.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	$(RUN) eco $(ECO_BUILD)/route_eco.odb $(BUILD)/final/dcr_bank.odb eco/eco.tcl eco/open.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/eco.tcl
 
+# Post-route repair on extracted parasitics
+eco_repair: eco
+	$(RUN) eco_repair $(ECO_BUILD)/repair_eco.odb $(ECO_BUILD)/route_eco.odb eco/repair.tcl eco/open.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/repair.tcl
+
 # Fill, supply connections, netlist, DEF and GDS
-eco_finish: eco
-	$(RUN) eco_finish $(ECO_BUILD)/final/dcr_bank.gds $(ECO_BUILD)/route_eco.odb flow/finish.tcl $(STAGE_INPUTS) \
-	    -- env FINISH_INPUT=$(ECO_BUILD)/route_eco.odb FINISH_DIR=$(ECO_BUILD)/final $(BACKEND_OPENROAD) flow/finish.tcl
+eco_finish: eco_repair
+	$(RUN) eco_finish $(ECO_BUILD)/final/dcr_bank.gds $(ECO_BUILD)/repair_eco.odb flow/finish.tcl $(STAGE_INPUTS) \
+	    -- env FINISH_INPUT=$(ECO_BUILD)/repair_eco.odb FINISH_DIR=$(ECO_BUILD)/final $(BACKEND_OPENROAD) flow/finish.tcl
+
+# List of changed instances (eco/changed_instances.txt, a generated file that
+# is committed) and their share, at most 10%
+eco_changes: eco_finish
+	$(RUN) eco_changes $(ECO_BUILD)/changes.txt $(BUILD)/final/dcr_bank.odb $(ECO_BUILD)/final/dcr_bank.odb eco/changes.tcl \
+	    -- env FROZEN_DATABASE=$(BUILD)/final/dcr_bank.odb ECO_DATABASE=$(ECO_BUILD)/final/dcr_bank.odb \
+	    ECO_CHANGES=eco/changed_instances.txt ECO_SUMMARY=$(ECO_BUILD)/changes.txt $(OPENROAD) eco/changes.tcl
 
 # No banned cell and no SRAM moved
-eco_check: eco_finish
+eco_check: eco_changes
 	env ECO_DATABASE=$(ECO_BUILD)/final/dcr_bank.odb FROZEN_DATABASE=$(BUILD)/final/dcr_bank.odb \
 	    $(OPENROAD) scripts/check_eco.tcl
 

@@ -79,7 +79,7 @@ include eco/eco.mk
 signoff_frozen: finish views clock_report scan_shift_sim reset_4state_sim check
 	signoff run signoff/dcr_bank.toml --record --out build/signoff/dcr_bank
 
-signoff_eco: eco_check eco_views eco_scan_shift_sim eco_reset_4state_sim
+signoff_eco: eco_check eco_views eco_clock_report eco_scan_shift_sim eco_reset_4state_sim
 	signoff run signoff/dcr_bank_eco.toml --record --out build/signoff/dcr_bank_eco
 
 signoff:

@@ -7,7 +7,7 @@ ECO_KIT_FILES = build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/lib/s
 # Eight threads, as for the post-route repair
 KIT_ECO_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: eco eco_repair eco_finish eco_changes eco_check
+.PHONY: eco eco_repair eco_clock eco_finish eco_changes eco_check
 
 # Banned cells replaced, repair on estimates, changed nets routed
 eco: finish kit
@@ -19,10 +19,15 @@ eco_repair: eco
 	$(RUN) eco_repair $(ECO_BUILD)/repair_eco.odb $(ECO_BUILD)/route_eco.odb eco/repair.tcl eco/open.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/repair.tcl
 
+# Register clock pin slew on extracted parasitics
+eco_clock: eco_repair
+	$(RUN) eco_clock $(ECO_BUILD)/clock_eco.odb $(ECO_BUILD)/repair_eco.odb eco/clock_slew.tcl eco/open.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/clock_slew.tcl
+
 # Fill, supply connections, netlist, DEF and GDS
-eco_finish: eco_repair
-	$(RUN) eco_finish $(ECO_BUILD)/final/dcr_bank.gds $(ECO_BUILD)/repair_eco.odb flow/finish.tcl $(STAGE_INPUTS) \
-	    -- env FINISH_INPUT=$(ECO_BUILD)/repair_eco.odb FINISH_DIR=$(ECO_BUILD)/final $(BACKEND_OPENROAD) flow/finish.tcl
+eco_finish: eco_clock
+	$(RUN) eco_finish $(ECO_BUILD)/final/dcr_bank.gds $(ECO_BUILD)/clock_eco.odb flow/finish.tcl $(STAGE_INPUTS) \
+	    -- env FINISH_INPUT=$(ECO_BUILD)/clock_eco.odb FINISH_DIR=$(ECO_BUILD)/final $(BACKEND_OPENROAD) flow/finish.tcl
 
 # List of changed instances (eco/changed_instances.txt, a generated file that
 # is committed) and their share, at most 10%
@@ -37,6 +42,17 @@ eco_check: eco_changes
 	    $(OPENROAD) scripts/check_eco.tcl
 
 # Hand-off views on the updated kit, one corner a session
+# Clock arrivals, clock pin slew, SRAM slacks and clock power on the updated
+# kit, one corner a session
+.PHONY: eco_clock_report
+eco_clock_report: eco_finish kit
+	for corner in slow typ fast; do \
+	    $(RUN) eco_clock_$$corner $(ECO_BUILD)/clock_$$corner.txt $(ECO_BUILD)/final/dcr_bank.odb scripts/clock_report.tcl \
+	        $(ECO_KIT_FILES) build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib constraints/dcr_bank_flow.sdc \
+	        -- env CORNER=$$corner DATABASE=$(ECO_BUILD)/final/dcr_bank.odb REPORT_DIR=$(ECO_BUILD) KIT_DIR=build/kit \
+	        $(BACKEND_OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
 .PHONY: eco_views eco_scan_shift_sim eco_reset_4state_sim
 eco_views: eco_finish kit
 	for corner in slow typ fast; do \

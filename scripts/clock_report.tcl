@@ -2,25 +2,38 @@
 # Only that corner is loaded, because with several in one session the clock
 # latencies of the corners mix.
 
+# DATABASE, REPORT_DIR and KIT_DIR (an updated kit's folder, with lib/ and
+# rcx_patterns.rules) may be given in the environment.
 set corner $::env(CORNER)
 set database build/flow/final/dcr_bank.odb
-if {[info exists ::env(DATABASE)]} {
-    set database $::env(DATABASE)
-}
+set report_dir build/flow
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set lib_dir $platform_dir/lib
+set rc_file $platform_dir/setRC.tcl
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+foreach {name variable} {DATABASE database REPORT_DIR report_dir} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
+if {[info exists ::env(KIT_DIR)]} {
+    set lib_dir $::env(KIT_DIR)/lib
+    set rc_file $::env(KIT_DIR)/setRC.tcl
+    set rules $::env(KIT_DIR)/rcx_patterns.rules
+}
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Libraries of the one corner
 set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell_corner.lib
+read_liberty $lib_dir/sg13g2_stdcell_$stdcell_corner.lib
 read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
 
 set ::clock_tree_built 1
 read_db $database
 read_sdc constraints/dcr_bank_flow.sdc
-source $platform_dir/setRC.tcl
+source $rc_file
 
 # Parasitics
 # Extracted as at sign-off once detailed routing is done, else estimated
@@ -30,19 +43,19 @@ if {[design_is_routed]} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef build/flow/clock_$corner.spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $report_dir/clock_$corner.spef
 
     # Sign-off's capacitance spread of the corner
-    set text [read [open build/flow/clock_$corner.spef]]
+    set text [read [open $report_dir/clock_$corner.spef]]
     set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
     if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-        error "build/flow/clock_$corner.spef has no capacitance unit of 1 PF"
+        error "$report_dir/clock_$corner.spef has no capacitance unit of 1 PF"
     }
-    set output [open build/flow/clock_$corner.spef w]
+    set output [open $report_dir/clock_$corner.spef w]
     puts -nonewline $output $text
     close $output
-    read_spef build/flow/clock_$corner.spef
+    read_spef $report_dir/clock_$corner.spef
     set parasitics extracted
 } else {
     set_wire_rc -clock -layer Metal4
@@ -50,7 +63,7 @@ if {[design_is_routed]} {
     set parasitics "estimated from placement, clock wires as Metal4"
 }
 
-set report_file build/flow/clock_$corner.txt
+set report_file $report_dir/clock_$corner.txt
 set report [open $report_file w]
 puts $report "database $database, corner $corner, parasitics $parasitics"
 
@@ -100,6 +113,27 @@ foreach clock {clk axi_clk} {
     }
 }
 
+# Register clock pins over the specification's 150 ps
+set over 0
+set worst_slew 0.0
+set worst_pin ""
+set clock_pins [all_registers -edge_triggered -clock_pins]
+foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        error "no slew at [get_full_name $pin]"
+    }
+    if {$slew > 0.150} {
+        incr over
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts $report [format "register clock pins over 150 ps: %d of %d, worst %.1f ps at %s" \
+    $over [llength $clock_pins] [expr {$worst_slew * 1e3}] $worst_pin]
+
 # SRAM clock pins against the register mean
 set srams [get_cells -filter "ref_name == $sram_master" *]
 set leads {}
@@ -138,9 +172,9 @@ close $report
 # The clock nets toggle every cycle whatever the data do, so the clock group
 # of report_power stands without a workload. The other groups use default
 # activities and are left out.
-report_power > build/flow/clock_power_$corner.txt
+report_power > $report_dir/clock_power_$corner.txt
 set clock_power ""
-foreach line [split [read [open build/flow/clock_power_$corner.txt]] "\n"] {
+foreach line [split [read [open $report_dir/clock_power_$corner.txt]] "\n"] {
     if {[regexp {^\s*Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
         set clock_power [format "clock power  %.2f mW (internal %.2f, switching %.2f)" \
             [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}]]

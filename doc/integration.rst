@@ -75,6 +75,17 @@ pins must be within the 0.25 ns setup and 0.05 ns hold uncertainty that the bloc
 constraints carry, or the chip's timing must include the block's crossing paths. In scan
 shift both clocks run at 40 ns.
 
+The ECO database has the frozen design's clock trees with a few changes, each listed in
+eco/changed_instances.txt. Three leaf buffers are a buf_16. 59 ``clk`` registers of the
+prediction, the intake's history words, the issue pool and the reciprocal seed take their
+clock through one more sg13g2_buf_4 on their leaf (``eco_skew_*``, 31 buffers). They are
+the capture registers of the paths that the updated kit's wires slowed. Two more registers
+(``u_intake.history_word[1][12]``, ``u_intake.write_timestamp[3]``) have a buf_4 beside their
+clock pin (``eco_clock_slew_*``) for the 150 ps slew limit. None of these registers is on a
+port path, so the port timing below holds for both databases. The clock report of each
+database (``make clock_report``, ``make eco_clock_report``) gives the arrivals, the
+spread and the clock power by corner.
+
 Resets
 ------
 

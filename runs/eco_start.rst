@@ -40,3 +40,32 @@ The derivation was seen to fail once on a bad input: with ``sg13g2_nor4_1`` dele
 copy of the slow Liberty it printed
 ``derive_kit: sg13g2_stdcell_slow_1p08V_125C.lib: banned cell sg13g2_nor4_1 is missing`` and
 exited 1, leaving no kit behind. The run's files were not kept in runs/.
+
+Starting point of the frozen design that was signed off
+-------------------------------------------------------
+
+The ECO that is handed over starts from the final database of the third sign-off run
+(clean_signoff.rst), not from the closure pass's. The same script, with ``KIT=updated`` and
+``EXTRACTION=signoff``, timed that database on the updated kit. From
+``build/eco_start/updated_signoff.txt``::
+
+   setup at slow WNS  -0.046 ns  TNS    -0.197 ns
+   hold  at fast WNS   0.078 ns  TNS     0.000 ns
+   hold  at slow WNS   0.109 ns  TNS     0.000 ns
+   setup at fast WNS   3.259 ns  TNS     0.000 ns
+   failing endpoints, either corner: setup 9, hold 0
+
+================================  =========
+Banned master                     Instances
+================================  =========
+sg13g2_mux4_1                     0
+sg13g2_nor4_1                     181
+sg13g2_nor4_2                     13
+sg13g2_dlygate4sd1_1              0
+sg13g2_dlygate4sd2_1              0
+total, of 67,055 standard cells   194
+================================  =========
+
+On the installed kit sign-off read +0.174 ns for this database, so the updated kit's wires
+cost the slow corner 0.22 ns here before any cell is swapped. The worst path ends at
+``u_intake.history_word[1][4]``. The ECO's own record (eco_signoff.rst) continues from here.

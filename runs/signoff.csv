@@ -17,18 +17,18 @@ dcr_bank,timed_endpoints,25249
 dcr_bank,wire_length_um,2.88053e+06
 dcr_bank_eco,bench_latency_cycles,23
 dcr_bank_eco,bench_throughput_mrps,59.004
-dcr_bank_eco,cell_area_um2,1.02818e+06
+dcr_bank_eco,cell_area_um2,1.02866e+06
 dcr_bank_eco,core_area_um2,3.34143e+06
 dcr_bank_eco,die_area_um2,3.65783e+06
 dcr_bank_eco,die_aspect,1.6
-dcr_bank_eco,eco_changed_pct,0.996019
+dcr_bank_eco,eco_changed_pct,1.04521
 dcr_bank_eco,excepted_endpoints,2910
 dcr_bank_eco,exceptions,12
-dcr_bank_eco,hold_slack_ns,0.047929
+dcr_bank_eco,hold_slack_ns,0.047893
 dcr_bank_eco,max_delays_ns,65.422
 dcr_bank_eco,period_ns,8.474
-dcr_bank_eco,power_mw,50.0011
-dcr_bank_eco,setup_slack_ns,-0.078288
+dcr_bank_eco,power_mw,50.1448
+dcr_bank_eco,setup_slack_ns,0.060262
 dcr_bank_eco,synth_cells,96760
 dcr_bank_eco,timed_endpoints,25256
-dcr_bank_eco,wire_length_um,2.88333e+06
+dcr_bank_eco,wire_length_um,2.884e+06

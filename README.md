@@ -14,43 +14,39 @@ The six SRAM strips line the north and south edges with `u_win_ram0` in the west
 records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
 pins come in through the two south corridors.
 
-**Status: the frozen design is signed off; the ECO is not.** The frozen design's third whole
-`signoff` run, built by `make signoff` from a fresh clone (runs/clean_signoff.rst), ended in
-SIGNOFF PASS (29 passed) with setup +0.174 ns at the slow corner and hold +0.074 ns. The
-kit-update ECO on that database (runs/eco_signoff.rst) left no banned cell and changed 1.00%
-of the cells, and misses setup on the updated kit by 0.078 ns on five endpoints
-(signoff/pending). Its sign-off (SIGNOFF FAIL, 28 passed) also failed `frozen` on three
-clock buffers that the ECO upsizes, which a corrected configuration passes, so the ECO
-needs one more whole run. No
-release run has been made.
+**Status: release 1.0.** Both databases are signed off, each on its own kit, by
+`signoff run --release` from commit 773459c (runs/release_1_0.rst, release note in
+RELEASE.md). The frozen design is signed off on the installed kit. The kit-update ECO on it
+is signed off on the updated kit, with no banned cell left and 1.045% of the cells changed.
 
 ## Targets and results
 
-The frozen column comes from the third sign-off run (runs/clean_signoff.rst), built by
-`make signoff` from a fresh clone (frozen stages from commit e848b17, sign-off started at
-commit 82beeaa). The ECO column comes from the kit-update ECO's run on that database
-(runs/eco_signoff.rst), timed on the updated kit.
+Each figure comes from the release run of its database at commit 773459c
+(runs/release_1_0.rst), unless the row names another source. The frozen database was built
+at commit e848b17 and the ECO's stages at commits 2561d01 and 7203b3b (runs/clean_signoff.rst,
+runs/eco_signoff.rst).
 
 | Target | Specification | Frozen, installed kit | ECO, updated kit |
 |---|---|---|---|
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | met, +0.174 ns | -0.078 ns, 5 endpoints (open) |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | met, +0.174 ns | met, +0.060 ns |
 | hold, every corner | >= 0 | met, worst +0.074 ns (fast) | met, worst +0.048 ns (fast) |
 | AXI clock setup | 59 MHz, synchronous to `clk` | met (`slack`) | met (`slack`) |
 | uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | same SDC |
-| port budgets | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.169 ns of the mean clock (slow) | checked by `sdc` |
-| clock pins | slew <= 150 ps at typical, fanout <= 8 | met (`clocks`, `electrical`); worst 114.2 ps by our own reading | met (`clocks`, `electrical`) |
+| port budgets, port skew | records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc`; port registers within 0.169 ns of the mean clock (slow) | checked by `sdc`; within 0.185 ns |
+| clock pins | slew <= 150 ps at typical, fanout <= 8 | met, worst 114.2 ps (`clocks`, `electrical`) | met, worst 111.5 ps |
 | throughput | >= 59.0 M records/s | 59.004 (bench, run `workload`) | 59.004 |
 | latency, record to frequency word | <= 24 cycles | 23 | 23 |
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um (3,657,830 um2, 1.600), 53.06% | unchanged (`frozen`) |
-| corridors | >= 60 um | 141.04 um | unchanged |
+| corridors | >= 60 um | 141.04 um (`make check`) | unchanged |
 | scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 802 or 803 flops (clk), 2 of 581 or 582 (axi_clk); shift simulation passes | same chains; shift simulation passes |
-| static IR drop | 3% per rail | 0.12% worst rail (VSS 1.48 mV), 49.2 mW on the workload | 0.13% worst rail (VSS 1.58 mV), 50.0 mW |
+| static IR drop | 3% per rail | 0.12% worst rail (VSS 1.49 mV) | 0.13% worst rail (VSS 1.58 mV) |
+| power on the workload | (figure only) | 49.2 mW | 50.1 mW |
 | antenna | ratio <= 200 | no net over | no net over |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | checked by `routing` |
-| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | 0 DRC markers (density not checked), LVS clean |
-| cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,990 um2) | 46,606 counted by `size` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
+| cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,993 um2) | 46,606 counted by `size` (cell area 1,028,660 um2) |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass (`coverage`, `mutants`) | pass, same RTL |
-| banned cells, changed cells | none left; at most 10% changed | not applicable | 0 left (`scripts/check_eco.tcl`); 458 added, 194 removed, 16 resized; `eco_changed_pct` 0.996 |
+| banned cells, changed cells | none left; at most 10% changed | not applicable | 0 left (`scripts/check_eco.tcl`); 491 added, 194 removed, 16 resized; `eco_changed_pct` 1.045 |
 
 ## Layout of the repository
 
@@ -62,6 +58,7 @@ commit 82beeaa). The ECO column comes from the kit-update ECO's run on that data
 | tests/ | generated bench cases (`tests/cases`, from `tests/gen_cases.py`) and unit tests of the filter, intake and registers |
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
+| eco/ | the kit-update ECO's stages and the generated list of its changed instances |
 | scripts/ | floorplan and scan check, scan shift and four-state reset simulations, clock report, feed points, cell counts |
 | signoff/ | sign-off configuration, locked limits, feed points and the pending list |
 | doc/ | specification, interface, intake and datapath documents, integration notes, design review |
@@ -81,9 +78,11 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `make finish` | adds timing repair, clock trees, routing, the post-route repair and fill, and writes the database, netlist, DEF and GDS |
 | `make views` | the frozen design's Liberty and SPEF for each corner, abstract LEF, netlist and SDC |
 | `make kit` | derives the updated kit of the kit-update ECO into build/kit |
-| `make eco_finish` | the kit-update ECO on the frozen final database (eco/eco.tcl), fill and GDS, with eco/changed_instances.txt |
+| `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair (eco/repair.tcl), clock pin slew (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
 | `make eco_views` | the same views of the ECO database, on the updated kit |
-| `make signoff` | both databases, their views, the clock report, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record` (hours) |
+| `make clock_report`, `make eco_clock_report` | clock arrivals, spread, register clock pins over 150 ps, SRAM clock lead and clock power of each database, one corner per session |
+| `make signoff` | both databases, their views, the clock reports, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record` (hours) |
+| `signoff run signoff/dcr_bank.toml --release`, `signoff run signoff/dcr_bank_eco.toml --release` | the release runs, after `make signoff`; each compares its figures with runs/signoff.csv, so it is a run of its own |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
@@ -96,14 +95,15 @@ step of our own.
 
 ## Open items
 
-- The kit-update ECO misses setup on the updated kit by 0.078 ns (TNS -0.19 ns) on the
-  prediction's `term11` paths (signoff/pending, runs/eco_signoff.rst). Its stage repairs
-  setup by sizing only, because buffering left -1.096 ns after routing.
-- The ECO's whole sign-off run with the corrected `[frozen]` table (commit 0c23eb5) has not
-  been made; `--only frozen` passed with it.
-- No release run yet. `signoff run --release` compares its figures with the recorded ones,
-  so it is a run of its own after the recorded run of each configuration.
-- The `clk` spread is 0.438 ns at the slow corner against an aim of 0.30 ns
-  (runs/clean_signoff.rst).
+None of these stops sign-off; each is a project aim or a limit of what was checked.
+
+- The `clk` spread at the slow corner is 0.438 ns in the frozen design and 0.552 ns in the
+  ECO, against the project's aim of 0.30 ns (runs/clean_signoff.rst, runs/eco_signoff.rst).
+  The ECO delays the clocks of 61 registers, 59 of them early capture registers for setup.
+  Sign-off's port skew, which binds the port registers, passes in both.
 - Three mutants survive and have no test, because none of them changes an output
   (runs/mutant_survivors.rst).
+- Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
+  boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell
+  delays). The release runs leave out the kit's extra DRC rules for a design of over 10,000
+  cells; the ECO's recorded run ran them with 0 markers (runs/release_1_0.rst).

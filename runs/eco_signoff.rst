@@ -38,13 +38,14 @@ parasitics, in two passes. It reached +0.091 ns before routing and -0.141 ns aft
 on ``history_word[1][2]``, because every swap reroutes the nets of its cell. That version
 ran once on the same first-stage database, outside make, and was not committed.
 
-The capture registers of those paths are clocked early: 2.62 to 2.82 ns at the slow corner,
-against 3.0 ns at their launch registers. Their outputs have at least 0.58 ns of setup
-slack and their D pins at least 0.26 ns of hold slack. The committed post-route repair
-therefore delays their clocks. Every register whose D pin has less than 0.15 ns of setup
+The capture registers of those paths are clocked early. On the two worst paths they see the
+clock at 2.82 and 2.62 ns at the slow corner, against 3.06 and 3.01 ns at their launch
+registers. For the 16 endpoints under 0.05 ns, the capture registers' outputs have at least
+0.58 ns of setup slack and their D pins at least 0.26 ns of hold slack. The committed
+post-route repair therefore delays their clocks. Every register whose D pin has less than 0.15 ns of setup
 slack gets its clock through one sg13g2_buf_4 on its leaf of the tree, as the tree stage's
 leaf balancing does. Each register is screened first for at least 0.4 ns of setup at its
-outputs and 0.2 ns of hold at its inputs. 59 registers on 31 leaf nets passed. One
+outputs and 0.2 ns of hold at its D pin. 59 registers on 31 leaf nets passed. One
 (``u_issue.entry[2][58]``, 0.376 ns at its output) did not. The stage rerouted 62 nets and
 needed no antenna round.
 
@@ -52,7 +53,8 @@ That reroute took one leaf, ``clock_balance_net_152028588``, to 0.202 pF of wire
 (0.144 pF in the frozen design). Its buf_16 also drives ``u_intake.write_timestamp[3]``,
 314 um away, whose clock pin then had 190.5 ps at the typical corner. The third stage gives
 a register clock pin over 150 ps at the slow corner a buf_16 driver. Where the driver already
-is one, it puts a buf_4 beside the register, with the same screening. Two registers got one
+is one, it puts a buf_4 beside the register, screened for 0.4 ns of setup at the register's
+outputs and 0.2 ns of hold at all its inputs. Two registers got one
 (``write_timestamp[3]``, 233.8 ps at the slow corner, and ``history_word[1][12]``,
 167.1 ps). ``u_intake.op[0][70]`` (152.4 ps at the slow corner) failed the hold screen
 (0.116 ns) and kept its pin. It has 111.5 ps at the typical corner. The stage needed one

@@ -15,26 +15,112 @@ and has 12% more wire capacitance on Metal1 to Metal5. The ECO moves no pin or m
 both databases have the same outline, pins and supply straps. Its changed instances, with
 old and new master, are listed in eco/changed_instances.txt.
 
-``make views`` builds the frozen design's views in build/flow/views and ``make eco_views``
-the ECO's in build/eco/views. Each set has the GDS (from the final stage), an abstract LEF,
-a netlist without fill cells, Liberty timing models and SPEF for the slow, typical and fast
-corners, and the SDC of the functional and scan shift modes. The ECO's Liberty and SPEF
-come from the updated kit. No view is kept in the repository.
+The frozen flow kept the banned cells out of its repairs before the update applied. Its
+tree, routing and placement repairs never choose the two shorter delay gates, and its
+post-route repair never chooses any of the five. All 194 banned instances of the frozen
+database (181 sg13g2_nor4_1 and 13 sg13g2_nor4_2) therefore come from synthesis, and its
+hold repair used buffers and the longest delay gate, sg13g2_dlygate4sd3_1, which the update
+keeps. A chip team that repairs the frozen database itself should keep the same five cells
+out, or the update will have more to replace.
 
-=====================  =========================================  ==================
-View                   Frozen design                              ECO
-=====================  =========================================  ==================
-GDS                    build/flow/final/dcr_bank.gds              build/eco/final/dcr_bank.gds
-LEF                    build/flow/views/dcr_bank.lef              build/eco/views/dcr_bank.lef
-netlist                build/flow/views/dcr_bank.v                build/eco/views/dcr_bank.v
-Liberty, per corner    build/flow/views/dcr_bank_CORNER.lib       build/eco/views/dcr_bank_CORNER.lib
-SPEF, per corner       build/flow/views/dcr_bank_CORNER.spef      build/eco/views/dcr_bank_CORNER.spef
-SDC, per mode          build/flow/views/dcr_bank_func.sdc,        build/eco/views/ (same names)
-                       dcr_bank_shift.sdc
-=====================  =========================================  ==================
+``make views`` builds the frozen design's views in build/flow/views and ``make eco_views``
+the ECO's in build/eco/views, and checks them. Each set has the GDS (from the final stage),
+an abstract LEF and a netlist without fill cells, and for each of the slow, typical and fast
+corners a SPEF, a Liberty timing model and the SDC of the functional and scan shift modes.
+The ECO's views come from the updated kit. The work folder of each set holds intermediate
+files and the check logs and is not part of the hand-off. No view is kept in the
+repository.
+
+=====================  ================================  ==================================
+View                   Frozen design                     ECO
+=====================  ================================  ==================================
+GDS                    build/flow/final/dcr_bank.gds     build/eco/final/dcr_bank.gds
+LEF                    build/flow/views/dcr_bank.lef     build/eco/views/dcr_bank.lef
+netlist                build/flow/views/dcr_bank.v       build/eco/views/dcr_bank.v
+SPEF                   build/flow/views/                 build/eco/views/
+                       dcr_bank_CORNER.spef              dcr_bank_CORNER.spef
+Liberty                build/flow/views/                 build/eco/views/
+                       dcr_bank_CORNER.lib               dcr_bank_CORNER.lib
+SDC                    build/flow/views/                 build/eco/views/
+                       dcr_bank_MODE_CORNER.sdc          dcr_bank_MODE_CORNER.sdc
+=====================  ================================  ==================================
+
+CORNER is ``slow``, ``typ`` or ``fast``, and MODE is ``func`` or ``shift``.
+
+Each corner's SPEF is extracted as sign-off extracts it. The frozen design uses the kit's
+OpenRCX rules and the ECO the updated kit's, both with the via resistances of the kit's
+layer table. The capacitance is then scaled by 1.12 at the slow corner and by 0.88 at the
+fast corner through the SPEF's capacitance unit, since sign-off times the slow corner at
+maximum and the fast corner at minimum RC.
+
+The SDC files stand alone and name nothing inside the block, so they serve with the
+netlist and with the Liberty model alike. They hold the clocks, uncertainties, derates,
+case analysis, drivers, loads, port delays and exceptions of the sign-off constraints, as
+OpenSTA writes them, with the reason for each exception. Sign-off counts each port delay
+from the clock arrival at a reference register near the mean of the tree. The views count
+it from the clock edge at the clock pin instead, so each file belongs to one corner. Its
+header names the reference register of each clock and gives that register's late and early
+clock arrival, which are added to every ``-max`` and ``-min`` input delay and taken from
+every output delay. For example, at the slow corner the ``clk`` reference arrives at
+2.997 ns late and 2.712 ns early, so ``rec_valid`` gets 3.4 + 2.997 = 6.397 ns as its
+``-max`` input delay and 2.712 ns as its ``-min``. Timing is then the same as at sign-off.
 
 The Liberty models are written one corner per session, because with several corners loaded
-the fast model took the slow corner's clock-to-output times.
+the fast model took the slow corner's clock-to-output times. Each is written from its own
+corner's SPEF and without the input drivers, so that a chip-level driver is not counted
+twice, and its input pins carry the total capacitance of their nets. Its clock-to-output and
+clock tree arcs are nominal and take the chip's own derates like any other cell.
+``write_timing_model`` sets the derates aside, so its setup and hold values are nominal too,
+and a chip-level derate does not reach a check. Each input's setup and hold value is
+therefore measured again with the 5% derates of the sign-off constraints
+(``flow/timing_model.tcl``). The reset inputs' setup values leave the clock latency out, as
+the ``-ignore_clock_latency`` bound on them does, so the model must be used with that bound
+from the view SDC. The models are for the functional mode, in which ``scan_en`` and
+``test_mode`` have no arcs.
+
+``make views`` and ``make eco_views`` end with two checks (``scripts/check_views.sh``).
+The first reads every view SDC in a fresh OpenSTA session with only the netlist, the
+corner's SPEF and the cell libraries. It fails on a ``source`` command or a name inside
+the block, on any unknown command or warning, and on any port or endpoint that
+``check_setup`` finds unconstrained. The second times the slow and fast models in a
+wrapper with the view SDC and compares the worst setup and hold slack through every data
+port with a full timing run of the database at that corner with the sign-off constraints.
+It fails where the two differ by more than 2% of the full run's data arrival time. Both
+checks passed on both databases. The worst difference of any port is 14 ps, or 0.98% of its
+arrival time (``rec_valid`` hold at the fast corner, frozen design). One port of each
+interface, the one with the largest difference:
+
+===================  ======  ====================  ===========  ===========  ==========  ======
+Interface            Check   Port                  Full run     Model        Difference  ECO
+===================  ======  ====================  ===========  ===========  ==========  ======
+records in           slow    ``rec_valid``         +0.920 ns    +0.933 ns    +0.13%      +0.14%
+                     setup
+``rec_ready``        slow    ``rec_ready``         +3.654 ns    +3.645 ns    -0.23%      -0.24%
+                     setup
+frequency words      slow    ``freq_word[29]``     +3.474 ns    +3.464 ns    -0.28%      -0.29%
+                     setup
+AXI in               slow    ``s_axi_wdata[5]``    +7.096 ns    +7.074 ns    -0.19%      -0.18%
+                     setup
+AXI out              slow    ``s_axi_rdata[24]``   +8.339 ns    +8.348 ns    +0.24%      +0.24%
+                     setup
+records in           fast    ``rec_valid``         +0.084 ns    +0.070 ns    -0.98%      -0.94%
+                     hold
+``rec_ready``        fast    ``rec_ready``         +0.318 ns    +0.331 ns    +0.81%      +0.77%
+                     hold
+frequency words      fast    ``freq_channel[5]``   +0.154 ns    +0.166 ns    +0.90%      +0.86%
+                     hold
+AXI in               fast    ``s_axi_wdata[5]``    +0.389 ns    +0.398 ns    +0.55%      +0.69%
+                     hold
+AXI out              fast    ``s_axi_rdata[30]``   +0.207 ns    +0.204 ns    -0.21%      -0.20%
+                     hold
+===================  ======  ====================  ===========  ===========  ==========  ======
+
+The slack figures and ports are the frozen design's, and the last column gives the ECO's
+difference for the same interface and check (its port can differ). A positive difference
+means that the model is optimistic. At the fast corner the model's hold slack on the
+outputs is up to 13 ps larger than the full run's, because the model's clock-to-output arc
+is the nominal late path and the chip's early derate scales it, where the full run takes the
+early path.
 
 Pins
 ----
@@ -83,8 +169,10 @@ the capture registers of the paths that the updated kit's wires slowed. Two more
 (``u_intake.history_word[1][12]``, ``u_intake.write_timestamp[3]``) have a buf_4 beside their
 clock pin (``eco_clock_slew_*``) for the 150 ps slew limit. None of these registers is on a
 port path, so the port timing below holds for both databases. The clock report of each
-database (``make clock_report``, ``make eco_clock_report``) gives the arrivals, the
-spread and the clock power by corner.
+database (``make clock_report``, ``make eco_clock_report``) gives the arrivals and the
+spread by corner. Its clock power line is ``report_power`` at the default activity, which
+toggles far more than the workload does, so the workload figures under Supply are the ones
+to plan with.
 
 Resets
 ------
@@ -103,17 +191,17 @@ The budgets below are the block's share of each path and count from the mean clo
 at the block's port registers. The chip's side of each path must fit in the rest of the
 period.
 
-=================================  =========  ===========================================
-Interface                          Clock      External delay allowed
-=================================  =========  ===========================================
-records in (``rec_valid``,         ``clk``    3.4 ns before the edge
+=================================  ===========  ===========================================
+Interface                          Clock        External delay allowed
+=================================  ===========  ===========================================
+records in (``rec_valid``,         ``clk``      3.4 ns before the edge
 ``rec_data``)
-``rec_ready`` out                  ``clk``    3.4 ns after the edge
-frequency words out                ``clk``    4.2 ns after the edge
+``rec_ready`` out                  ``clk``      3.4 ns after the edge
+frequency words out                ``clk``      4.2 ns after the edge
 AXI4-Lite in and out               ``axi_clk``  7.6 ns
-scan in and out, ``scan_en``,      both       40% of the period
+scan in and out, ``scan_en``,      both         40% of the period
 ``test_mode``
-=================================  =========  ===========================================
+=================================  ===========  ===========================================
 
 Every input is timed with an sg13g2_buf_4 as its driver and every output with 20 fF of
 load. Every output comes straight from a register.
@@ -132,18 +220,20 @@ supply to any cell in the block. The drop in the block's grid and the drop in th
 grid above it add, so the two levels share that figure. The block's part was measured by
 sign-off from feed points on its TopMetal1 straps, with ideal supplies there, at the typical
 corner and with the power that the block draws on the testbench's workload (49.2 mW in the
-third sign-off run, about 41 mA). What is left of the 3% belongs to the chip's grid, from its
+release run of the frozen design, about 41 mA). Of that, sign-off puts 24.5 mW in the clock
+network, 13.5 mW in the registers, 7.1 mW in the other logic and 4.2 mW in the SRAMs. The
+ECO draws 50.1 mW. What is left of the 3% belongs to the chip's grid, from its
 supply to those feed points.
 
 =======  ==================================  ===================  =====================
 Rail     Block's drop from its feed points   Left for the chip    Run
 =======  ==================================  ===================  =====================
-``VDD``  1.07 mV (0.09%)                     34.93 mV (2.91%)     third sign-off run
-``VSS``  1.48 mV (0.12%)                     34.52 mV (2.88%)     third sign-off run
+``VDD``  1.07 mV (0.09%)                     34.93 mV (2.91%)     release 1.0
+``VSS``  1.49 mV (0.12%)                     34.51 mV (2.88%)     release 1.0
 =======  ==================================  ===================  =====================
 
-The run record clean_signoff gives these figures for the frozen design. The ECO's record
-gives its own.
+These are the frozen design's figures (runs/release_1_0.rst). The ECO's drop is 1.08 mV
+on ``VDD`` and 1.58 mV (0.13%) on ``VSS``.
 
 Every TopMetal1 strap is fed at y = 50, 150 and so on to 1450 um from the die's lower edge,
 which makes 15 points on each strap and 465 for each rail. These points stand for TopMetal2

@@ -103,16 +103,16 @@ A channel's state and covariance are read at cycle R = 4, used at U = 6 and writ
 W = 22 (``STATE_READ``, ``STATE_USE`` and ``STATE_WRITE`` in ``dcr_pkg``). For a record
 whose predecessor on the same channel issued d cycles earlier:
 
-==================  =====================================================================
-Spacing d           Action
-==================  =====================================================================
-d < W - U           The record waits in the pending pool. A channel's burst rate is
-                    therefore one record per 16 cycles.
-W - U <= d <= W - R The record takes state and covariance from the write-back history
-                    (the write-back register and the older write-backs that a forward
-                    can still need, newest first). Its SRAM reads are not performed.
-d > W - R           The SRAM read is current.
-==================  =====================================================================
+===================  =====================================================================
+Spacing d            Action
+===================  =====================================================================
+d < W - U            The record waits in the pending pool. A channel's burst rate is
+                     therefore one record per 16 cycles.
+W - U <= d <= W - R  The record takes state and covariance from the write-back history
+                     (the write-back register and the older write-backs that a forward
+                     can still need, newest first). Its SRAM reads are not performed.
+d > W - R            The SRAM read is current.
+===================  =====================================================================
 
 At d = W - R the read and the predecessor's write would meet on one address in one cycle,
 which the macros do not resolve. The forward covers that case, so no port ever reads an
@@ -179,26 +179,29 @@ east and south through a chain of buffers to a root buffer near (647, 1005) um, 
 the tree branches. Buffers stand at most 50 um apart and a leaf drives at most 8 loads
 within 50 um, because the kit limits every fanout to 8. There are 131 clock gates, and the
 tree builder balances the branches behind them against the free branches only coarsely.
-After the tree is built, each leaf net whose latest register still arrives at least one
-buffer delay (0.14 ns at the slow corner) ahead of the latest register of the whole tree
-gets a buffer of its own between the net and its register pins. Three rounds of this
-added 868 buffers. The SRAM clock pins are taken off the register tree and fed from an
+After the tree is built, the registers of each leaf net that would still arrive no later
+than the latest register of the whole tree with one more buffer get a buffer of their own
+between the net and their clock pins. The buffer delay is taken as 0.2 ns in the first
+round and then as the mean that the last round's buffers added (0.12 to 0.14 ns at the
+slow corner). In the signed-off build, four rounds added 933, 735, 186 and 23 buffers, which
+makes 1,877 buffers on the 1,005 leaf nets (log of the tree stage). The SRAM clock pins are taken off the register tree and fed from an
 early trunk net through one buffer each, so the SRAMs are clocked ahead of the registers
 and their read data has more of the cycle. ``axi_clk`` gets a buffer chain at its port so
 that its registers see about the same mean arrival as those of ``clk``.
 
-On the second sign-off run (runs/closure_pass.rst, extracted) the trees gave:
+On the signed-off frozen database (release 1.0, extracted, ``make clock_report``) the trees
+gave:
 
 ======  ==============================  ==============================  ===================
 Corner  ``clk`` mean, spread            ``axi_clk`` mean, spread        SRAM clock lead
 ======  ==============================  ==============================  ===================
-slow    2.868 ns, 0.406 ns              3.086 ns, 0.096 ns              0.72 to 0.92 ns
-typ     1.833 ns, 0.266 ns              1.925 ns, 0.068 ns              0.44 to 0.57 ns
-fast    1.261 ns, 0.182 ns              1.290 ns, 0.037 ns              0.29 to 0.39 ns
+slow    2.855 ns, 0.438 ns              2.935 ns, 0.099 ns              0.70 to 0.89 ns
+typ     1.824 ns, 0.275 ns              1.836 ns, 0.068 ns              0.46 to 0.55 ns
+fast    1.256 ns, 0.198 ns              1.240 ns, 0.048 ns              0.31 to 0.37 ns
 ======  ==============================  ==============================  ===================
 
-That leaves 1.44 ns on the SRAM read path and +0.19 ns on the SRAM input hold at the slow
-corner. The ``clk`` spread is bounded by the gated branches, which still arrive after the
+That leaves 1.52 ns on the SRAM read path and +0.09 ns on the SRAM input hold at the slow
+corner. Sign-off gave the same 0.438 ns of ``clk`` spread (``clock_skew_ns``). The ``clk`` spread is bounded by the gated branches, which still arrive after the
 free ones, since balancing can only delay the early leaves, and by the 0.14 ns step of one
 buffer.
 
@@ -272,9 +275,24 @@ shared between the two levels. The integration notes (Supply) give the block's m
 and what is left for the chip. The drop analysis feeds the grid where the chip's TopMetal2
 straps would cross the TopMetal1 straps, which we take as every TopMetal1 strap at a 100 um
 pitch from 50 um above the die's lower edge (465 points for each rail, generated into
-signoff/dcr_bank_power.toml by ``scripts/power_sources.tcl``). On the first sign-off run
-the workload drew 39.5 mW at the typical corner and the worst rail dropped 0.12% (run
-record first_signoff).
+signoff/dcr_bank_power.toml by ``scripts/power_sources.tcl``). In the release run of
+the frozen design (runs/release_1_0.rst) the block drew 49.2 mW on the testbench's workload
+at the typical corner, and the worst rail (``VSS``) dropped 1.49 mV (0.12%). Sign-off splits
+the power as follows:
+
+==================================  ========
+Part                                Power
+==================================  ========
+clock network                       24.5 mW
+registers                           13.5 mW
+other logic                         7.1 mW
+SRAMs                               4.2 mW
+total on the workload               49.2 mW
+==================================  ========
+
+Note that ``report_power`` at its default activity, as the clock report prints it, gives
+46.5 mW of clock power alone at the typical corner, because it toggles every net far more
+often than the workload does.
 
 Sizes
 -----
@@ -300,8 +318,9 @@ interval 3 removes about 2,300 logic cells but misses the throughput goal
 (runs/trial_synthesis.rst).
 
 At RTL freeze the ceiling was set from the trial netlist to 128,000 placed cells, twice the
-measured size, so that the clock tree, the repairs and the ECOs have room. The routed
-design of the second sign-off run holds 66,834 placed cells (runs/closure_pass.rst).
+measured size, so that the clock tree, the repairs and the ECOs have room. The signed-off
+frozen database holds 67,055 placed cells, as sign-off counts them (``placed_cells``,
+runs/release_1_0.rst).
 
 Verification
 ------------
@@ -330,9 +349,9 @@ The banned cells are ``sg13g2_mux4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``,
 ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``. They stay in the derived Liberty of
 all three corners and are marked ``dont_use``, so that no repair can choose one. We do not
 remove them, because sign-off reads the synthesized netlist through the same Liberty as the
-reference for equivalence and gate simulation, and that netlist contains 189 of them. The
-ECO also has to time the frozen database, with its 185 banned instances, before it replaces
-them. Sign-off therefore does not flag a banned instance, and the ECO's own check counts
+reference for equivalence and gate simulation, and that netlist contains 200 of them (188
+``sg13g2_nor4_1``, 6 ``sg13g2_nor4_2`` and 6 delay gates). The ECO also has to time the
+frozen database, with its 194 banned instances, before it replaces them. Sign-off therefore does not flag a banned instance, and the ECO's own check counts
 them. The cells stay in the LEF and GDS views, which the frozen database needs.
 
 In the layer RC the capacitance of Metal1 to Metal5 is multiplied by 1.12, and so are the
@@ -353,3 +372,14 @@ slow corner and 0.88 at the fast one, but only for a file named IHP_rcx_patterns
 derived rules are therefore also written under that name, and the ECO's sign-off names that
 copy. With the other name the slow corner would lose the spread and see no more capacitance
 than the frozen sign-off did.
+
+The frozen flow already kept banned cells out of its repairs before the update applied, so
+that the ECO has fewer instances to replace. The tree, routing and placement repair stages
+(``flow/cts.tcl``, ``flow/route.tcl``, ``flow/repair.tcl``) never choose the two shorter
+delay gates, and the post-route repair (``flow/postroute.tcl``) never chooses any of the
+five. Hold repair therefore built its delays from buffers and the longest delay gate,
+``sg13g2_dlygate4sd3_1``, of which the signed-off frozen database holds 1,902.
+Synthesis was left as it was, so every one of the 194 banned instances in the signed-off
+frozen database (181 ``sg13g2_nor4_1`` and 13 ``sg13g2_nor4_2``) comes from the
+synthesized netlist, and none from a repair. Without that restriction every short delay
+gate that hold repair placed would have been one more instance for the ECO to replace.

@@ -41,7 +41,6 @@ eco_check: eco_changes
 	env ECO_DATABASE=$(ECO_BUILD)/final/dcr_bank.odb FROZEN_DATABASE=$(BUILD)/final/dcr_bank.odb \
 	    $(OPENROAD) scripts/check_eco.tcl
 
-# Hand-off views on the updated kit, one corner a session
 # Clock arrivals, clock pin slew, SRAM slacks and clock power on the updated
 # kit, one corner a session
 .PHONY: eco_clock_report
@@ -53,14 +52,10 @@ eco_clock_report: eco_finish kit
 	        $(BACKEND_OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done
 
+# Hand-off views and their checks on the updated kit
 .PHONY: eco_views eco_scan_shift_sim eco_reset_4state_sim
 eco_views: eco_finish kit
-	for corner in slow typ fast; do \
-	    $(RUN) eco_views_$$corner $(ECO_BUILD)/views/dcr_bank_$$corner.lib $(ECO_BUILD)/final/dcr_bank.odb flow/views.tcl \
-	        $(ECO_KIT_FILES) constraints/dcr_bank_func.sdc constraints/dcr_bank_shift.sdc \
-	        -- env CORNER=$$corner VIEWS_INPUT=$(ECO_BUILD)/final/dcr_bank.odb VIEWS_DIR=$(ECO_BUILD)/views KIT_DIR=build/kit \
-	        $(BACKEND_OPENROAD) flow/views.tcl || exit 1; \
-	done
+	flow/views.sh eco_ $(ECO_BUILD)/final/dcr_bank.odb $(ECO_BUILD)/views build/kit/IHP_rcx_patterns.rules build/kit/lib
 
 eco_scan_shift_sim: eco_finish
 	scripts/scan_shift_sim.sh $(ECO_BUILD)/final/dcr_bank.v $(ECO_BUILD)/final/dcr_bank.odb build/backend/eco_scan_shift_sim

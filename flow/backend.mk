@@ -41,11 +41,8 @@ scan_shift_sim: finish
 reset_4state_sim: finish
 	scripts/reset_4state_sim.sh
 
-# Hand-off views, one corner a session
+# Hand-off views and their checks
 .PHONY: views
 views: finish
-	for corner in slow typ fast; do \
-	    $(RUN) views_$$corner $(BUILD)/views/dcr_bank_$$corner.lib $(BUILD)/final/dcr_bank.odb flow/views.tcl \
-	        constraints/dcr_bank_func.sdc constraints/dcr_bank_shift.sdc \
-	        -- env CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl || exit 1; \
-	done
+	flow/views.sh "" $(BUILD)/final/dcr_bank.odb $(BUILD)/views \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules $(FLOW_HOME)/platforms/ihp-sg13g2/lib

@@ -59,7 +59,7 @@ runs/eco_signoff.rst).
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
 | eco/ | the kit-update ECO's stages and the generated list of its changed instances |
-| scripts/ | floorplan and scan check, scan shift and four-state reset simulations, clock report, feed points, cell counts |
+| scripts/ | floorplan and scan check, view checks, scan shift and four-state reset simulations, clock report, feed points, cell counts |
 | signoff/ | sign-off configuration, locked limits, feed points and the pending list |
 | doc/ | specification, interface, intake and datapath documents, integration notes, design review |
 | runs/ | run table and records |
@@ -76,11 +76,11 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `bash .ci/run` | the test command: `signoff` on lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, grid and global placement |
 | `make finish` | adds timing repair, clock trees, routing, the post-route repair and fill, and writes the database, netlist, DEF and GDS |
-| `make views` | the frozen design's Liberty and SPEF for each corner, abstract LEF, netlist and SDC |
+| `make views` | the frozen design's hand-off views (SPEF, Liberty model and stand-alone SDC of each mode for each corner, abstract LEF, netlist) and their checks (`scripts/check_views.sh`) |
 | `make kit` | derives the updated kit of the kit-update ECO into build/kit |
 | `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair (eco/repair.tcl), clock pin slew (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
-| `make eco_views` | the same views of the ECO database, on the updated kit |
-| `make clock_report`, `make eco_clock_report` | clock arrivals, spread, register clock pins over 150 ps, SRAM clock lead and clock power of each database, one corner per session |
+| `make eco_views` | the same views and checks for the ECO database, on the updated kit |
+| `make clock_report`, `make eco_clock_report` | clock arrivals, spread, register clock pins over 150 ps, SRAM clock lead and clock power at default activity of each database, one corner per session |
 | `make signoff` | both databases, their views, the clock reports, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record` (hours) |
 | `signoff run signoff/dcr_bank.toml --release`, `signoff run signoff/dcr_bank_eco.toml --release` | the release runs, after `make signoff`; each compares its figures with runs/signoff.csv, so it is a run of its own |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
@@ -90,8 +90,11 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
 Each flow stage saves a database under build/flow and runs again only when the content of its
 inputs changes. Thread counts are pinned (8 through placement and for the post-route repair and
-the ECO, 4 for the tree, routing, fill and views) so that runs repeat exactly. The block is flat, so there is no lower level and no flat-timing
-step of our own.
+the ECO, 4 for the tree, routing, fill and views) so that runs repeat exactly. At those
+counts the stage logs of the signed-off build give about 3 hours for the frozen flow (routing
+1.9 hours of it) and 1.4 hours for the ECO stages, and a recorded `signoff` run of either
+database takes about 80 minutes, most of it DRC. The two recorded runs go side by side. The
+block is flat, so there is no lower level and no flat-timing step of our own.
 
 ## Open items
 
@@ -103,6 +106,12 @@ None of these stops sign-off; each is a project aim or a limit of what was check
   Sign-off's port skew, which binds the port registers, passes in both.
 - Three mutants survive and have no test, because none of them changes an output
   (runs/mutant_survivors.rst).
+- Two known weaknesses sit in files that build the databases, so they wait for the next
+  release that rebuilds them. The collision check in rtl/sram_2p_512x32.sv is not held off
+  during reset, so it can flag a read and a write of one address before reset acts (seen
+  once, from the all-ones start, runs/mutant_survivors.rst). A comment in
+  eco/clock_slew.tcl calls its screen the same as the post-route repair's, but its hold
+  screen reads every input of the register, where the post-route repair reads only D.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
   boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell
   delays). The release runs leave out the kit's extra DRC rules for a design of over 10,000

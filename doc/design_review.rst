@@ -17,7 +17,7 @@ R1    After the sweep a channel expects 0. Enabling it and    high      A restar
       flag-0 restart at distance 1 to 4 was stored with only            sets e = s + 1 and issues with the profile's initial
       16 timestamp bits.                                                values. It is never stored.
 R2    Channel expects 100, 100 is lost, 101 to 104 are        high      The release group is the stored records in order followed   ``reorder``, reorder model
-      stored, 105 overflows. 105 issued first and 101 to               by the overflowing record, gaps counted in issue order.
+      stored, 105 overflows. 105 issued first and 101 to                by the overflowing record, gaps counted in issue order.
       104 after it.
 R3    ``rec_ready`` is registered and the decision comes at   high      A pending pool sized for every record accepted before       ``holdpool``, pipeline model
       cycle 3. A draining channel's record arrives while the            ``rec_ready`` falls. The context pipeline never stalls.

@@ -29,13 +29,13 @@ antenna nets left                                                         1
 The clock report on extracted parasitics (``scripts/clock_report.tcl``, one corner per
 session) gave:
 
-======  ================  ===================  =================  ===============  ================
-Corner  clk mean, spread  axi_clk mean, spread SRAM clock lead    SRAM read slack  SRAM input hold
-======  ================  ===================  =================  ===============  ================
-slow    2.04, 0.56 ns     2.21, 0.20 ns        0.69 to 0.86 ns    1.70 ns          +0.04 ns
-typ     1.35, 0.37 ns     1.41, 0.20 ns        0.45 to 0.53 ns    4.36 ns          +0.06 ns
-fast    0.95, 0.30 ns     0.96, 0.20 ns        0.31 to 0.36 ns    5.86 ns          +0.05 ns
-======  ================  ===================  =================  ===============  ================
+======  ================  ====================  =================  ===============  ================
+Corner  clk mean, spread  axi_clk mean, spread  SRAM clock lead    SRAM read slack  SRAM input hold
+======  ================  ====================  =================  ===============  ================
+slow    2.04, 0.56 ns     2.21, 0.20 ns         0.69 to 0.86 ns    1.70 ns          +0.04 ns
+typ     1.35, 0.37 ns     1.41, 0.20 ns         0.45 to 0.53 ns    4.36 ns          +0.06 ns
+fast    0.95, 0.30 ns     0.96, 0.20 ns         0.31 to 0.36 ns    5.86 ns          +0.05 ns
+======  ================  ====================  =================  ===============  ================
 
 Registers on port paths lie within 0.17 ns of their clock's mean arrival at every corner.
 The scan shift simulation passed through all eight chains of the final netlist, and the

@@ -20,19 +20,19 @@ threads and added 186 cells.
 routing, antenna, placement and equivalence checks of sign-off on it
 (``signoff run signoff/dcr_bank.toml -D final=build/flow/eco/final --only ...``):
 
-==============================  =================  ==================
-Figure                          Routed database    After the ECO
-==============================  =================  ==================
-setup WNS, slow corner          -1.89 ns           +0.148 ns
-setup TNS                       -74.52 ns          0
-hold WNS                        +0.010 ns          +0.035 ns
-slew misses                     12                 0
-clock buffers over fanout 8     12                 12
-register clock pins over 150 ps 14                 19
-unbuffered ports                55                 50
-antenna nets                    1                  0
-router violations               0                  0
-==============================  =================  ==================
+===============================  =================  ==================
+Figure                           Routed database    After the ECO
+===============================  =================  ==================
+setup WNS, slow corner           -1.89 ns           +0.148 ns
+setup TNS                        -74.52 ns          0
+hold WNS                         +0.010 ns          +0.035 ns
+slew misses                      12                 0
+clock buffers over fanout 8      12                 12
+register clock pins over 150 ps  14                 19
+unbuffered ports                 55                 50
+antenna nets                     1                  0
+router violations                0                  0
+===============================  =================  ==================
 
 From ``build/signoff_runs/eco``::
 

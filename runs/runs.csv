@@ -12,3 +12,5 @@ eco_signoff (first stage only),e848b17 (frozen); cb7bd58 (eco/eco.tcl),ECO sign-
 eco_signoff (three stages),e848b17 (frozen); 2561d01 and 7203b3b (ECO stages),ECO sign-off (updated kit),+0.060,0,+0.048,not reported (incremental),0,1028660
 release_1_0 frozen,773459c,release run (installed kit),+0.174,0,+0.074,n/a,0,1024993
 release_1_0 ECO,773459c,release run (updated kit),+0.060,0,+0.048,n/a,0,1028660
+release_1_0_1 frozen,69d480e,release run (installed kit),+0.174,0,+0.074,n/a,0,1024993
+release_1_0_1 ECO,69d480e,release run (updated kit),+0.060,0,+0.048,n/a,0,1028660

@@ -14,15 +14,18 @@ The six SRAM strips line the north and south edges with `u_win_ram0` in the west
 records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
 pins come in through the two south corridors.
 
-**Status: release 1.0.** Both databases are signed off, each on its own kit, by
-`signoff run --release` from commit 773459c (runs/release_1_0.rst, release note in
-RELEASE.md). The frozen design is signed off on the installed kit. The kit-update ECO on it
+**Status: release 1.0.1.** Both databases are signed off, each on its own kit, by
+`signoff run --release` from commit 69d480e (runs/release_1_0_1.rst, release note in
+RELEASE.md). Release 1.0.1 brings hand-off views that stand alone and are checked against
+the databases. The databases and their figures are those of release 1.0 (commit 773459c).
+The frozen design is signed off on the installed kit. The kit-update ECO on it
 is signed off on the updated kit, with no banned cell left and 1.045% of the cells changed.
 
 ## Targets and results
 
-Each figure comes from the release run of its database at commit 773459c
-(runs/release_1_0.rst), unless the row names another source. The frozen database was built
+Each figure comes from the release run of its database at commit 69d480e
+(runs/release_1_0_1.rst), which gave the same figures as release 1.0 at commit 773459c,
+unless the row names another source. The frozen database was built
 at commit e848b17 and the ECO's stages at commits 2561d01 and 7203b3b (runs/clean_signoff.rst,
 runs/eco_signoff.rst).
 
@@ -45,6 +48,7 @@ runs/eco_signoff.rst).
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | checked by `routing` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
 | cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,993 um2) | 46,606 counted by `size` (cell area 1,028,660 um2) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked by `make views`: every SDC stands alone; models within 14 ps (0.98%) of the database at every data port | built and checked by `make eco_views`: within 14 ps (0.94%) |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass (`coverage`, `mutants`) | pass, same RTL |
 | banned cells, changed cells | none left; at most 10% changed | not applicable | 0 left (`scripts/check_eco.tcl`); 491 added, 194 removed, 16 resized; `eco_changed_pct` 1.045 |
 

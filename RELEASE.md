@@ -1,3 +1,37 @@
+# dcr_bank 1.0.1
+
+Release commit: 69d480e. Both release runs were made from it, each with
+`signoff run signoff/NAME.toml --release` on the databases that make built there
+(runs/release_1_0_1.rst). The databases and their sign-off figures are those of 1.0: make
+rebuilt neither, and every recorded figure came out as in runs/signoff.csv.
+
+## What changed
+
+- Hand-off views that a chip team can read outside this machine (`make views`,
+  `make eco_views`, `flow/views.sh`):
+  - a stand-alone SDC for each mode and corner, with every port delay a plain value against
+    its clock pin and the reference that it counts from stated in the file;
+  - each corner's SPEF extracted as sign-off extracts it, with the via resistances and the
+    slow and fast corners' capacitance scaled by 1.12 and 0.88;
+  - each corner's Liberty model from its own SPEF, written without the input drivers, with
+    setup and hold values that carry the sign-off derates.
+- Two view checks at the end of `make views` and `make eco_views` (`scripts/check_views.sh`):
+  every view SDC read in a fresh OpenSTA session with only the views, and the slow and fast
+  models timed against the database port by port. Both pass on both databases. The worst
+  port differs by 14 ps, 0.98% of its arrival time, against a limit of 2%.
+- The specification and the integration notes quote the signed-off run: tree balancing,
+  trees, placed cells, the power on the workload as sign-off breaks it down, the banned
+  instances of the frozen database, and the frozen flow's restriction of its repairs to
+  cells that the kit update keeps. The integration notes give the new view table and the
+  model agreement table.
+
+## What stays open
+
+As for 1.0, and two known weaknesses that sit in files that build the databases, so they
+wait for a release that rebuilds them: the SRAM wrapper's collision check is not held off
+during reset, and a comment in eco/clock_slew.tcl describes its screen as that of the
+post-route repair although its hold screen reads every input.
+
 # dcr_bank 1.0
 
 Release commit: 773459c. Both release runs were made from it, each with

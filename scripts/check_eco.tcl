@@ -2,7 +2,7 @@
 # openroad -exit scripts/check_eco.tcl, with ECO_DATABASE (default
 # build/eco/final/dcr_bank.odb) and FROZEN_DATABASE (default
 # build/flow/final/dcr_bank.odb) in the environment, from the project's root.
-# Exits 1 on any miss that signoff/pending does not list.
+# Exits 1 on any miss that tb/pending does not list.
 
 set eco_database build/eco/final/dcr_bank.odb
 set frozen_database build/flow/final/dcr_bank.odb
@@ -27,23 +27,24 @@ proc load {path} {
 set eco [load $eco_database]
 set frozen [load $frozen_database]
 
-# Each miss has a key. A key listed in signoff/pending is a known, open miss:
+# Each miss has a key. A key listed in tb/pending is a known, open miss:
 # it is printed but does not fail the check.
 set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^(eco\.\S+)} $line -> key]} {
-            lappend pending $key
-        }
-    }
-    close $channel
+if {![file exists tb/pending]} {
+    error "no pending list tb/pending"
 }
+set channel [open tb/pending]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(eco\.\S+)} $line -> key]} {
+        lappend pending $key
+    }
+}
+close $channel
 set misses 0
 proc miss {key text} {
     global misses pending
     if {$key in $pending} {
-        puts "OPEN ($key, signoff/pending): $text"
+        puts "OPEN ($key, tb/pending): $text"
         return
     }
     puts "MISS ($key): $text"

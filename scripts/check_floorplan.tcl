@@ -1,7 +1,7 @@
 # Floorplan, pin, layer and scan targets held against a placed database
 # openroad -exit scripts/check_floorplan.tcl, with DATABASE in the environment
 # (default build/flow/placed.odb), from the project's root. Exits 1 on any miss
-# that signoff/pending does not list.
+# that tb/pending does not list.
 
 set database build/flow/placed.odb
 if {[info exists ::env(DATABASE)]} {
@@ -21,23 +21,24 @@ read_sdc constraints/dcr_bank_flow.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Each miss has a key. A key listed in signoff/pending is a known, open miss:
+# Each miss has a key. A key listed in tb/pending is a known, open miss:
 # it is printed but does not fail the check.
 set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^(floorplan\.\S+)} $line -> key]} {
-            lappend pending $key
-        }
-    }
-    close $channel
+if {![file exists tb/pending]} {
+    error "no pending list tb/pending"
 }
+set channel [open tb/pending]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(floorplan\.\S+)} $line -> key]} {
+        lappend pending $key
+    }
+}
+close $channel
 set misses 0
 proc miss {key text} {
     global misses pending
     if {$key in $pending} {
-        puts "OPEN ($key, signoff/pending): $text"
+        puts "OPEN ($key, tb/pending): $text"
         return
     }
     puts "MISS ($key): $text"

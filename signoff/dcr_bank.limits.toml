@@ -90,6 +90,11 @@ min = 59.0
 figure = "bench_latency_cycles"
 max = 24
 
+# Power on the workload, after release 1.0
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
 # Outline, fixed at RTL freeze: 1.6:1 at 53% of cells plus macros
 [[goal]]
 figure = "die_area_um2"
@@ -101,3 +106,11 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.599
 max = 1.601
+
+# Power is judged on the whole workload run, in functional mode at the
+# typical corner
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+from_ns = 0

@@ -57,14 +57,14 @@ runs/eco_signoff.rst).
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; `dcr_bank.sv` is the top |
-| tb/ | the self-checking top-level testbench (`+test=NAME`, twelve runs) |
+| tb/ | the self-checking top-level testbench (`+test=NAME`, twelve runs) and the pending list (`tb/pending`), which sign-off and the project's floorplan and ECO checks read |
 | model/ | bit-exact reference of the filter (`filter.py`), of the bank at its ports (`bank.py`), convergence test, Murphi models |
 | tests/ | generated bench cases (`tests/cases`, from `tests/gen_cases.py`) and unit tests of the filter, intake and registers |
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
 | eco/ | the kit-update ECO's stages and the generated list of its changed instances |
 | scripts/ | floorplan and scan check, view checks, scan shift and four-state reset simulations, clock report, feed points, cell counts |
-| signoff/ | sign-off configuration, locked limits, feed points and the pending list |
+| signoff/ | sign-off configuration, locked limits and feed points |
 | doc/ | specification, interface, intake and datapath documents, integration notes, design review |
 | runs/ | run table and records |
 

@@ -92,9 +92,10 @@ at 6.5 ns at synthesis, because placement and scan muxes (about 0.18 ns) take th
 
 The SRAM read path is the exception. Read data appears 6.6 to 6.9 ns after the macro's
 clock edge, which is 7.25 ns with the late derate. The capture register sits at the pins,
-and the SRAM clock pins are taken from the tree about 0.7 ns ahead of the registers, so the
-path has about 1.5 ns of slack (estimate, from the macro's Liberty). The early clock also
-covers most of the macro's input hold requirement (0.3 to 1.4 ns at the slow corner).
+and the SRAM clock pins are taken from the tree 1.0 ns ahead of the registers (SRAM clock
+taps), so the path has about 1.8 ns of slack (estimate, from the macro's Liberty). The
+early clock also covers the macro's input hold requirement (0.3 to 1.4 ns at the slow
+corner).
 
 Hazards, stalls and forwards
 ----------------------------
@@ -142,6 +143,11 @@ After a core reset the intake writes every context word (512 cycles) before ``re
 rises, so the power-up contents of the context never reach control logic. State and
 covariance words are read only for channels whose context says they were initialized.
 
+Each wrapper checks in simulation that its two ports never meet on one address in one
+cycle. The check is armed by the wrapper's first reset (``rst_n`` of the core, after its
+synchronizer), because before it the enables come from registers that no reset has
+reached yet. The arming register feeds only the assertion, so synthesis removes it.
+
 Clocks
 ------
 
@@ -168,42 +174,135 @@ allows, and the chains of one domain differ in length by at most one flop. With 
 (801 or 802 flops) and two serve ``axi_clk`` (581 or 582). Five and three would give
 ``clk`` chains of 963 flops, and seven and one an ``axi_clk`` chain of 1,163.
 
+Clock gates
+~~~~~~~~~~~
+
 Clock gates (``clock_gate``) sit on the pipeline stage registers, enabled by the stage's
-valid bit, and on the profile registers, enabled by their write strobe. Every gate is also
-enabled while its domain's reset is asserted, so that synchronous reset reaches the
-registers behind it.
+valid bit, and on the profile registers, enabled by their write strobe. A gate on a bank
+with a synchronous reset is also enabled while its domain's reset is asserted, so that the
+reset reaches the registers behind it. Release 1.1 adds eleven gates, so there are 142 in
+all. Each new one sits on a bank that release 1.0 clocked every cycle although it loads
+rarely, and each is named by its row in the power-by-cause table of release 1.0
+(runs/power_by_cause.rst). The load rates are counted over the workload run of the
+testbench (9,730 ``clk`` and 4,865 ``axi_clk`` edges):
 
-The trees are built by ``flow/cts.tcl``. The ``clk`` pin sits on the west edge at
-y = 1240.56 um, while the register mass is centred near (1295, 729) um, so the root runs
-east and south through a chain of buffers to a root buffer near (647, 1005) um, from which
-the tree branches. Buffers stand at most 50 um apart and a leaf drives at most 8 loads
-within 50 um, because the kit limits every fanout to 8. There are 131 clock gates, and the
-tree builder balances the branches behind them against the free branches only coarsely.
-After the tree is built, the registers of each leaf net that would still arrive no later
-than the latest register of the whole tree with one more buffer get a buffer of their own
-between the net and their clock pins. The buffer delay is taken as 0.2 ns in the first
-round and then as the mean that the last round's buffers added (0.12 to 0.14 ns at the
-slow corner). In the signed-off build, four rounds added 933, 735, 186 and 23 buffers, which
-makes 1,877 buffers on the 1,005 leaf nets (log of the tree stage). The SRAM clock pins are taken off the register tree and fed from an
-early trunk net through one buffer each, so the SRAMs are clocked ahead of the registers
-and their read data has more of the cycle. ``axi_clk`` gets a buffer chain at its port so
-that its registers see about the same mean arrival as those of ``clk``.
+=====================================  ======  ======  =========================================
+Bank (gate)                            Flops   Loads   Enable
+=====================================  ======  ======  =========================================
+SRAM read capture, one gate in each    7 x 32  0 to    read enable of the cycle before; no reset
+wrapper (``u_capture_gate``)                   28%
+intake command reply ``chan_rdata``    16      0.8%    ``use_command``, or reset
+(``u_reply_gate``)
+AXI write data and strobes             36      2.1%    ``write_data_take``; no reset
+(``u_write_data_gate``)
+AXI per-channel command ``chan_*``     34      1.5%    ``channel_start``, or reset
+(``u_command_gate``)
+AXI read response ``s_axi_r*``         35      3.8%    read address held, or reset
+(``u_read_response_gate``)
+=====================================  ======  ======  =========================================
 
-On the signed-off frozen database (release 1.0, extracted, ``make clock_report``) the trees
-gave:
+In release 1.0 these banks drew 2.09 mW, their own power plus their share of the clock
+buffers that drive them. The macro holds its read data until its next read, so a capture
+register that is not clocked after a cycle without a read keeps the word that it would
+have loaded again. The largest free-running banks stay as they are. The issue pool
+(``u_issue.entry``, 300 flops, 2.0 mW) has no load enable, because its age counters run in
+every entry, and the issue history (153 flops) shifts in 74% of the cycles. The held group
+of the issue unit (87 flops) loads in 27% of the cycles, but its only enable is a late
+decision signal that a gate ahead of the registers would have to meet earlier.
 
-======  ==============================  ==============================  ===================
-Corner  ``clk`` mean, spread            ``axi_clk`` mean, spread        SRAM clock lead
-======  ==============================  ==============================  ===================
-slow    2.855 ns, 0.438 ns              2.935 ns, 0.099 ns              0.70 to 0.89 ns
-typ     1.824 ns, 0.275 ns              1.836 ns, 0.068 ns              0.46 to 0.55 ns
-fast    1.256 ns, 0.198 ns              1.240 ns, 0.048 ns              0.31 to 0.37 ns
-======  ==============================  ==============================  ===================
+Clock tree
+~~~~~~~~~~
 
-That leaves 1.52 ns on the SRAM read path and +0.09 ns on the SRAM input hold at the slow
-corner. Sign-off gave the same 0.438 ns of ``clk`` spread (``clock_skew_ns``). The ``clk`` spread is bounded by the gated branches, which still arrive after the
-free ones, since balancing can only delay the early leaves, and by the 0.14 ns step of one
-buffer.
+Release 1.0 used the stock tree builder with a buffer every 50 um and then padded the
+leaves until the gated branches and the free ones arrived together. That took 2,516 tree
+buffers and 1,877 padding buffers, put the mean ``clk`` arrival at 2.855 ns at the slow
+corner and clocked the gates about 1.9 ns ahead of their registers. The clock network
+drew 24.5 mW of the 49.2 mW on the workload, 5.3 mW of it in the padding buffers. From
+release 1.1 the trees are built by ``flow/clock_tree.tcl`` so that every register of a
+domain is reached through the same number of cells, without padding.
+
+The kit limits every fanout to 8, clock nets included, so the register count sets the
+number of levels. The tree is built from the registers up:
+
+#. The registers behind each clock gate are cut into groups of at most 8 by repeated
+   halving across the wider side of their bounding box, and each group gets a leaf buffer
+   at its centroid. The free registers of the domain are cut the same way.
+#. The leaf buffers of one gate are grouped again, 8 at most, until at most 8 remain. The
+   gate is placed at their centroid and drives them through one buffer, because the gate
+   cell has the drive of a ``sg13g2_buf_1`` and a load limit of 0.3 pF. A gate with k
+   levels of buffers below its own buffer therefore stands at level k + 2, counting the
+   leaf buffers as level 1.
+#. Level by level, every node that has no parent yet (free leaf buffers at level 1, each
+   gate at its own level, and the buffers of the level below) is grouped with the others
+   of its level and gets a parent buffer at the group's centroid. From level 3 up a group
+   holds at most 7, so that every upper net has a load free for an SRAM tap. The level with
+   a single node is the top.
+#. The top is fed from the port through a trunk of ``sg13g2_buf_16`` repeaters at most
+   600 um apart.
+
+A gate thus takes the place of one buffer on its registers' path. Each buffer starts as
+the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose load (the inputs it
+drives plus 0.19 fF/um of wire from it to each) stays under 45, 90, 180 or 360 fF.
+
+With the 4,811 ``clk`` registers of release 1.0 under 91 gates and 928 free ones, that
+makes about 600 leaf buffers and six levels. The ``clk`` pin sits on the west edge at
+y = 1240.56 um, and the top of the tree near the centroid of the register mass at about
+(1510, 800) um, some 1,950 um away along the wires, so the trunk has four repeaters. The
+1,163 ``axi_clk`` registers make five levels below one trunk repeater at the south pin.
+About 1,000 buffers serve both trees, against 4,393 in release 1.0.
+
+Equal numbers of cells leave the differences of wire and load, which are evened out where
+branches join. First, a gate whose branch arrives more than 0.15 ns after the other
+branches of its net, because its registers are spread far, is fed from the net one level
+higher, where its own long wires take up the delay of the stage that it skips. Then, from
+the leaves up, at every net that drives more than one branch, each branch whose registers
+arrive on average more than 30 ps before the latest branch of the net gets a buffer one
+size smaller at its head, and a lone late branch gets one a size larger, one step per
+round. A step that overshoots the latest branch, or takes a clock pin over 0.25 ns of slew
+at the slow corner (the sign-off limit is 150 ps at the typical corner), is undone. A gate
+has one size only, so its branch is adjusted at the buffer that it drives. Balancing adds
+no cell, and most of its steps make cells smaller.
+
+The gates now stand one to four stages ahead of their registers, about 0.2 to 0.9 ns at the
+slow corner, against 1.9 ns in release 1.0, so the enable paths keep most of the cycle. The
+tree stage reports the worst setup slack from a register to a gate enable before its timing
+repair (build/flow/cts_gates.txt). The test controls also reach the enables, but the flow
+times them as functional inputs at 40% of the period, while sign-off holds them constant in
+``func`` mode and shift runs at 40 ns, so they are left out of that figure.
+
+SRAM clock taps
+~~~~~~~~~~~~~~~
+
+The SRAMs stay off the register tree. Each gets one buffer at its clock pins, fed from the
+trunk or level net whose arrival, plus that buffer and its wire, comes nearest to the mean
+register arrival less the SRAM lead L. At the slow corner, with the access time of 6.9 ns
+derated to 7.25 ns, a capture setup of about 0.10 ns, 0.05 ns of wire, a register
+clock-to-output of about 0.30 ns and the macro's input hold of 0.3 to 1.4 ns:
+
+=============================  ===========================================================
+Path                           Slack at the slow corner
+=============================  ===========================================================
+read into the capture register 8.474 - 0.25 - 7.25 - 0.10 - 0.05 + L = 0.82 + L
+SRAM input hold                0.30 + path - 1.40 - 0.05 + L = path - 1.15 + L
+SRAM input setup               8.474 - 0.25 - setup - 0.30 - path - L
+=============================  ===========================================================
+
+Release 1.0 used L = 0.7 ns, which left every SRAM input path that was shorter than
+0.45 ns to hold repair. In release 1.0's frozen database 22 hold cells sat on SRAM inputs
+only to meet hold at the slow corner (runs/power_by_cause.rst). Release 1.1 takes
+L = 1.0 ns, so that a path of 0.15 ns meets the largest hold requirement and the read path
+keeps 1.82 ns. The price is 0.3 ns of the SRAM input setup paths, whose address paths had
+about 5 ns to spare. At the fast corner the tree shrinks to less than half its slow delay,
+so the lead shrinks with it, and the macro's hold requirement there is smaller.
+
+AXI clock
+~~~~~~~~~
+
+``axi_clk`` comes from the same source as ``clk`` outside the block, so its registers must
+see the same mean arrival. Its tree is shallower, so a chain of ``sg13g2_buf_4`` at its pin
+delays it until the mean arrivals at the slow and fast corners are off by about the same
+amount in opposite directions, as in release 1.0. These are the only buffers whose job is
+delay alone.
 
 Resets
 ------
@@ -307,7 +406,7 @@ logic                                    35,984
 flops (4,811 clk, 1,163 axi_clk)         5,974
 ties, one for each flop without reset    7,705
 buffers and inverters                    10,210
-clock gates                              131
+clock gates                              131 (142 from release 1.1)
 total as placed, before the clock tree   60,004
 =======================================  ==============
 

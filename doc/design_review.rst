@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reading it against the
-requirements and working concrete cases through it. Every finding below had a failing
+The plan was reviewed twice before design work, and the power job of release 1.1 and its
+clocking change once each, every time by reading them against the requirements and
+working concrete cases through them. Every finding below had a failing
 case, and the plan was changed. The last column names the bench run (``+test=NAME``), model
 or flow run that covers the finding.
 
@@ -83,4 +84,70 @@ A1    Setup at the slow corner missed by 0.329 ns on          medium    The gap 
       prediction into one. Bit 2 was placed at (1801, 963)
       um, against the prediction's centroid at (1523, 487)
       um, and drove both products.
+====  ======================================================  ========  ==========================================================  ============================
+
+Release 1.1 plan
+----------------
+
+The power job was reviewed as planned, against the budgets, the lock and the order of the
+work. The rows give the change that followed.
+
+====  ======================================================  ========  ==========================================================  ============================
+ID    Failing case                                            Severity  Fix                                                         Covered by
+====  ======================================================  ========  ==========================================================  ============================
+P1    The plan's own figures leave the frozen design near 41  high      A release with the goal still open is made without the      tb/pending rows; --only lock
+      mW after the tree and the ECO about 0.9 mW higher, so             release bars, says plainly that it is not signed off        at 69d480e (README)
+      the power goal can stay open, make signoff ends OPEN              against the goal, and keeps 1.0.1 as the signed-off hand-
+      and a release run fails. The new locked limits also               off. The README says that the 1.0 and 1.0.1 configurations
+      fail the lock check of the 1.0 and 1.0.1 commits.                 now fail lock.
+P2    The tree, built and judged for the 131 gates of 1.0,    high      The gates, the tree and the SRAM check are specified        commit order: specification
+      is void once gating RTL forces a new synthesis, at                first, reviewed, the RTL changed once, and the tree built   before RTL and tree
+      about 3 hours of flow and 1.4 hours of ECO each time.             after.
+P3    The unlocked configuration could add another workload   medium    The lock fixes the workload to +test=workload and the       lock
+      or window beside the locked power table, so that                  window to the whole run.
+      before and after come from different runs.
+P4    Sign-off's power check needs a routed database, so the  medium    One estimate, applied alike to 1.0's tree-stage database    scripts/clock_power_estimate
+      tree could not be judged at the tree stage.                       and the new one, with placement parasitics and 1.0's        .tcl, runs/clock_tree.rst
+                                                                        workload activity, judged as a ratio against 0.667.         (0.242)
+P5    The updated kit cost the 1.0 frozen database 0.221 ns   medium    The downsizing floor is derived from that loss, each        open: the post-route
+      of setup. A path downsized to 0.15 ns lands near -0.07            downsized database is timed on the updated kit too, and     downsizing stage is not
+      ns there, and the ECO must buy it back.                           the stage is judged by both databases' power and setup.     built yet
+====  ======================================================  ========  ==========================================================  ============================
+
+Release 1.1 clocking change
+---------------------------
+
+The written change (Clock gates, Clock tree, SRAM clock taps and AXI clock in the
+specification), the RTL of the eleven gates and the collision check, and the tree builder
+were reviewed before the tree was built on the new RTL. The review worked through a core
+reset with AXI traffic, an AXI reset with a command in flight, the gates without a reset
+term, scan shift with every gate open and capture in test mode, the first cycle after each
+new enable (capture after a read, reply after a command, read response after the address,
+write data after its handshake), the SRAM read path, input setup and capture hold, the
+equal stage count for gates of every size, the SRAM taps and the gate enable paths. Those
+held. It ran no simulation or timing of its own, and it used the first routed build's
+figures (runs/clock_tree.rst) as evidence. The faults it showed:
+
+====  ======================================================  ========  ==========================================================  ============================
+ID    Failing case                                            Severity  Fix                                                         Covered by
+====  ======================================================  ========  ==========================================================  ============================
+C1    SRAM input hold was worked at the slow corner only,     medium    The specification works the hold at both corners and at     cts_gates.txt (SRAM input
+      with the lead exactly 1.0 ns. At the fast corner an               the tap tolerance, says that the fast corner binds and      hold at both corners before
+      address pin holds for up to 0.642 ns and the lead is              that hold repair still delays the shortest SRAM input       repair); hold_by_cause on
+      about 0.34 ns, so a path that meets hold at slow by               paths, and no longer claims the cells go away.              the 1.1 database
+      0.15 ns misses by about 0.17 ns at fast. At slow a tap
+      0.057 ns short of the lead (0.943 ns in the first
+      build) misses by 0.04 ns.
+C2    promote_late_gates walked every clock gate of the       medium    Promotion takes only the gates of its port's tree, and      cts log: no gate named
+      block, so the axi_clk pass judged the clk gates again             both promotions run before either balancing.                twice; clock report spread
+      after clk balancing and could move a gate up a second
+      level, leaving its siblings balanced to the old
+      arrival.
+C3    Promotion admitted a net up to 8 loads, so it could     low       Promotion stops at 7 loads, and every net from level 3 up   cts.txt: lead of each SRAM
+      take the load kept free for an SRAM tap, and the code             is built with at most 7.                                    within 0.1 ns of 1.0 ns
+      kept that load from level 4 up where the specification
+      says level 3.
+C4    The specification's scan chain and flop counts were     low       Counts of the 1.1 placement added to the specification.     floorplan check chain counts
+      those of release 1.0; the seven read_done flops make 6
+      chains of 803 or 804.
 ====  ======================================================  ========  ==========================================================  ============================

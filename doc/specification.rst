@@ -172,7 +172,9 @@ latch. The domains share the eight chains so that the longest chain is as short 
 allows, and the chains of one domain differ in length by at most one flop. With the 4,811
 ``clk`` and 1,163 ``axi_clk`` flops of the trial placement run, six chains serve ``clk``
 (801 or 802 flops) and two serve ``axi_clk`` (581 or 582). Five and three would give
-``clk`` chains of 963 flops, and seven and one an ``axi_clk`` chain of 1,163.
+``clk`` chains of 963 flops, and seven and one an ``axi_clk`` chain of 1,163. Release 1.1
+adds seven ``read_done`` flops to ``clk``, and its placed netlist has six ``clk`` chains of
+803 or 804 flops and two ``axi_clk`` chains of 581 or 582 (floorplan check).
 
 Clock gates
 ~~~~~~~~~~~
@@ -252,16 +254,23 @@ y = 1240.56 um, and the top of the tree near the centroid of the register mass a
 About 1,000 buffers serve both trees, against 4,393 in release 1.0.
 
 Equal numbers of cells leave the differences of wire and load, which are evened out where
-branches join. First, a gate whose branch arrives more than 0.15 ns after the other
-branches of its net, because its registers are spread far, is fed from the net one level
-higher, where its own long wires take up the delay of the stage that it skips. Then, from
+branches join. First, once for each gate of the port's own tree and before any balancing,
+a gate whose branch arrives more than 0.15 ns after the other branches of its net, because
+its registers are spread far, is fed from the net one level higher if that net has a load
+to spare below the 7 of an upper net, where its own long wires take up the delay of the
+stage that it skips. Then, from
 the leaves up, at every net that drives more than one branch, each branch whose registers
 arrive on average more than 30 ps before the latest branch of the net gets a buffer one
 size smaller at its head, and a lone late branch gets one a size larger, one step per
-round. A step that overshoots the latest branch, or takes a clock pin over 0.25 ns of slew
-at the slow corner (the sign-off limit is 150 ps at the typical corner), is undone. A gate
-has one size only, so its branch is adjusted at the buffer that it drives. Balancing adds
-no cell, and most of its steps make cells smaller.
+round. A step that overshoots the latest branch, or takes a clock pin over 0.14 ns of slew
+at the slow corner, is undone. A gate has one size only, so its branch is adjusted at the
+buffer that it drives. Balancing adds no cell, and most of its steps make cells smaller.
+Last, any tree buffer whose loads still see more than 0.14 ns is made larger. The sign-off
+limit is 150 ps at the typical corner, but the post-route stage replaces the driver of any
+register clock pin over 150 ps at the slow corner by a ``sg13g2_buf_16``, which clocks
+those registers early. A first routed build with a 0.25 ns bound at this stage had 106
+such replacements, and the branches that balancing had slowed with small heads came out
+up to 0.7 ns late after routing (runs/clock_tree.rst).
 
 The gates now stand one to four stages ahead of their registers, about 0.2 to 0.9 ns at the
 slow corner, against 1.9 ns in release 1.0, so the enable paths keep most of the cycle. The
@@ -275,25 +284,37 @@ SRAM clock taps
 
 The SRAMs stay off the register tree. Each gets one buffer at its clock pins, fed from the
 trunk or level net whose arrival, plus that buffer and its wire, comes nearest to the mean
-register arrival less the SRAM lead L. At the slow corner, with the access time of 6.9 ns
-derated to 7.25 ns, a capture setup of about 0.10 ns, 0.05 ns of wire, a register
-clock-to-output of about 0.30 ns and the macro's input hold of 0.3 to 1.4 ns:
+register arrival less the SRAM lead L, and a tap more than 0.1 ns off after a second pass
+gets buffers ahead of its own. At the slow corner the access time is 6.9 ns (7.25 ns
+derated), a capture setup about 0.10 ns, a register's clock-to-output about 0.30 ns, and
+the macro's input hold up to 1.40 ns. At the fast corner the clock-to-output is about
+0.12 ns and the input hold up to 0.64 ns (address) and 0.46 ns (data), and the tree
+shrinks, so the lead there is about 0.38 L. With 0.05 ns of wire:
 
-=============================  ===========================================================
-Path                           Slack at the slow corner
-=============================  ===========================================================
-read into the capture register 8.474 - 0.25 - 7.25 - 0.10 - 0.05 + L = 0.82 + L
-SRAM input hold                0.30 + path - 1.40 - 0.05 + L = path - 1.15 + L
-SRAM input setup               8.474 - 0.25 - setup - 0.30 - path - L
-=============================  ===========================================================
+=================================  ===================================================
+Path                               Slack
+=================================  ===================================================
+read into the capture register,    8.474 - 0.25 - 7.25 - 0.10 - 0.05 + L = 0.82 + L
+slow
+SRAM input hold, slow              0.30 + path - 1.40 - 0.05 + L = path - 1.15 + L
+SRAM input hold, fast              0.12 + path - 0.64 - 0.05 + 0.38 L = path - 0.57
+                                   + 0.38 L
+SRAM input setup, slow             8.474 - 0.25 - setup - 0.30 - path - L
+capture register hold, fast        2.35 (least access) - 0.38 L - hold
+=================================  ===================================================
 
-Release 1.0 used L = 0.7 ns, which left every SRAM input path that was shorter than
-0.45 ns to hold repair. In release 1.0's frozen database 22 hold cells sat on SRAM inputs
-only to meet hold at the slow corner (runs/power_by_cause.rst). Release 1.1 takes
-L = 1.0 ns, so that a path of 0.15 ns meets the largest hold requirement and the read path
-keeps 1.82 ns. The price is 0.3 ns of the SRAM input setup paths, whose address paths had
-about 5 ns to spare. At the fast corner the tree shrinks to less than half its slow delay,
-so the lead shrinks with it, and the macro's hold requirement there is smaller.
+Release 1.0 used L = 0.7 ns, and in its frozen database 10 hold cells on SRAM inputs were
+needed at both corners and 22 at the slow corner only (runs/power_by_cause.rst, an
+estimate). Release 1.1 takes L = 1.0 ns. The read path then keeps 1.82 ns, and an SRAM
+input path of 0.15 ns meets hold at the slow corner when the tap lands exactly on the
+lead, or of 0.25 ns at the tap's tolerance of 0.1 ns. The fast corner binds, though: there
+the same input needs about 0.2 ns of path, so hold repair still delays the shortest SRAM
+input paths, and the lead saves mainly the cells that the slow corner needed. The tree
+stage reports the SRAM input hold at both corners before its hold repair
+(build/flow/cts_gates.txt), and the hold cells on SRAM inputs are counted by
+``scripts/hold_by_cause.tcl`` on the routed database. The price of the larger lead is
+0.3 ns of the SRAM input setup paths, whose address paths had about 5 ns to spare, and the
+capture register keeps about 1.9 ns of hold at the fast corner.
 
 AXI clock
 ~~~~~~~~~

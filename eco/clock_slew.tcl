@@ -11,9 +11,10 @@
 # driving buffer that is not yet a buf_16 becomes one, as in the first stage.
 # Where it already is, a buf_4 beside the register takes over the pin, so
 # that the long wire ends on a buffer input; the register's clock then comes
-# later by that buffer's delay, so the register is screened as in the
-# post-route repair (at least 0.4 ns of setup at its outputs and 0.2 ns of
-# hold at its inputs).
+# later by that buffer's delay, so the register is screened first: at least
+# 0.4 ns of setup at its outputs, as in the post-route repair, and 0.2 ns of
+# hold at every one of its inputs (D, the scan input and the controls), where
+# the post-route repair reads only D.
 
 set input build/eco/repair_eco.odb
 set eco_dir build/eco

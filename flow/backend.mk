@@ -6,7 +6,7 @@ BACKEND_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 .PHONY: cts route postroute finish clock_report power_sources scan_shift_sim reset_4state_sim
 
 cts: repair
-	$(RUN) cts $(BUILD)/cts.odb $(BUILD)/repaired.odb flow/cts.tcl $(STAGE_INPUTS) \
+	$(RUN) cts $(BUILD)/cts.odb $(BUILD)/repaired.odb flow/cts.tcl flow/clock_tree.tcl $(STAGE_INPUTS) \
 	    -- $(BACKEND_OPENROAD) flow/cts.tcl
 
 route: cts

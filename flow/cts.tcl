@@ -28,80 +28,24 @@ foreach sram $srams {
 }
 
 # Register trees
-# The kit's Liberty limits every fanout to 8, the clock nets too. Buffers
-# 400 um apart left each root driving 32 branches. At 100 um the tree hung
-# far registers on trunk nets 300 to 560 um long, whose slew broke the clock
-# pin limit, and buffering those wires afterwards spread the arrivals by
-# another 0.4 ns. At 50 um neither happens.
-clock_tree_synthesis \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 50 \
-    -repair_clock_nets \
-    -apply_ndr none
-
+# Built by flow/clock_tree.tcl: every register behind the same number of
+# stages, each gate fed from the level that its own branch reaches, then the
+# branches balanced where they join. Clock pins stay under 0.14 ns of slew
+# at the slow corner, because the post-route stage gives any register clock
+# pin over 0.15 ns there a buf_16 driver, which clocks it early.
+set tree_index 0
+source flow/clock_tree.tcl
+foreach {port prefix} {clk clk_tree axi_clk axi_tree} {
+    puts "$port tree: [build_clock_tree $port $prefix] levels"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Leaf balancing
-# The tree builder balances the branches behind clock gates against the free
-# ones only coarsely, which left 0.56 ns of clk spread at the slow corner in
-# the first routed tree. Registers of a leaf net that would still arrive no
-# later than the latest register with one more buffer get a buffer of their
-# own between the net and their clock pins, a round at a time. Only register
-# pins move, so no branch below the leaf is delayed with them. The target is
-# the latest arrival before balancing, so the tree gets no slower, only
-# narrower. The delay that a buffer adds is taken as 0.2 ns at first and
-# then as the mean of what the last round's buffers added.
-proc leaf_arrivals {} {
-    lassign [::clock_arrival::measure clk] name pins means
-    set leaves [dict create]
-    dict for {pin corners} $pins {
-        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] [list $pin [expr {[dict get $corners slow] * 1e9}]]
-    }
-    return $leaves
+foreach port {clk axi_clk} {
+    promote_late_gates $port 0.15
 }
-set leaves [leaf_arrivals]
-set target 0.0
-dict for {net registers} $leaves {
-    foreach entry $registers {
-        set target [expr {max($target, [lindex $entry 1])}]
-    }
-}
-set buffer_delay 0.2
-set index 0
-for {set round 0} {$round < 6} {incr round} {
-    set inserted {}
-    dict for {net registers} $leaves {
-        set times [lmap entry $registers {lindex $entry 1}]
-        set latest [tcl::mathfunc::max {*}$times]
-        if {$latest + $buffer_delay > $target} continue
-        set x 0
-        set y 0
-        foreach entry $registers {
-            lassign [[sta::sta_to_db_inst [[lindex $entry 0] instance]] getLocation] load_x load_y
-            incr x $load_x
-            incr y $load_y
-        }
-        set count [llength $registers]
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] \
-            -load_pins [lmap entry $registers {lindex $entry 0}] \
-            -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-            -buffer_name clock_balance_$index -net_name clock_balance_net_$index
-        lappend inserted [[[sta::sta_to_db_pin [lindex $registers 0 0]] getNet] getName] $latest
-        incr index
-    }
-    puts [format "leaf balancing round %d: target %.3f ns, buffer delay %.3f ns, %d of %d leaf nets delayed" \
-        $round $target $buffer_delay [expr {[llength $inserted] / 2}] [dict size $leaves]]
-    if {[llength $inserted] == 0} break
-    estimate_parasitics -placement
-    set leaves [leaf_arrivals]
-    set added 0.0
-    foreach {net before} $inserted {
-        set added [expr {$added + [tcl::mathfunc::max {*}[lmap entry [dict get $leaves $net] {lindex $entry 1}]] - $before}]
-    }
-    set buffer_delay [expr {$added / ([llength $inserted] / 2)}]
+foreach {port prefix} {clk clk_tree axi_clk axi_tree} {
+    balance_branches $port $prefix 0.03 0.14
+    repair_tree_slew $prefix 0.14
 }
 
 # Clock arrival of a pin at the slow corner, in ns
@@ -159,7 +103,7 @@ while {[llength $nets]} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         set output [get_pins -of_objects $cell -filter "direction == output"]
-        if {![string match sg13g2_buf_* [get_property $cell ref_name]] || [string match clock_balance_* [get_full_name $cell]]
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]] || [string match clk_tree_leaf_* [get_full_name $cell]]
             || [[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
             set trunk 0
             continue
@@ -195,11 +139,12 @@ proc nearest_tap {taps x y target local_delay} {
 }
 
 # Early SRAM taps
-# Each SRAM gets one buffer at its clock pins, fed from a trunk net of the
-# tree. The 0.7 ns lead at the slow corner gives the read path its margin and
-# covers most of the SRAM input hold. A second pass corrects the buffer delay
-# that the first one assumed by what was measured.
-set sram_lead 0.7
+# Each SRAM gets one buffer at its clock pins, fed from a trunk or level net
+# of the tree. The 1.0 ns lead at the slow corner, derived in the
+# specification, gives the read path its margin and covers the SRAM input
+# hold of up to 1.4 ns. A second pass corrects the buffer delay that the
+# first one assumed by what was measured.
+set sram_lead 1.0
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $sram_lead}]
 set index 0
@@ -276,6 +221,23 @@ set ::clock_tree_built 1
 read_sdc constraints/dcr_bank_flow.sdc
 estimate_parasitics -placement
 
+# Clock gate enables before any repair
+# Only paths from registers count. scan_en and test_mode reach the enables
+# too, but the flow times them as functional inputs at 40% of the period,
+# where sign-off holds them constant in func mode and shift runs at 40 ns.
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == GATE"]
+set gate_paths [find_timing_paths -from [all_registers] -to $gate_pins -path_delay max -sort_by_slack -group_path_count 1]
+set gate_report [open build/flow/cts_gates.txt w]
+puts $gate_report [format "worst setup slack from a register to a clock gate enable before repair: %.3f ns (%s)" \
+    [get_property [lindex $gate_paths 0] slack] [get_full_name [get_property [lindex $gate_paths 0] endpoint]]]
+close $gate_report
+
+# SRAM input hold before hold repair, at each corner
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input && lib_pin_name != A_CLK && lib_pin_name != B_CLK"]
+foreach corner {slow fast} {
+    report_checks -path_delay min -to $sram_inputs -scenes $corner -format end >> build/flow/cts_gates.txt
+}
+
 # Setup and hold at both corners
 # Setup is repaired without new buffers. With buffering the repair left
 # chains of up to 34 single-fanout buf_1 cells on the prediction's term11
@@ -308,6 +270,16 @@ foreach pin $sram_clock_pins {
     puts $report [format "%-40s slow arrival %.3f ns, %.3f ns ahead of the registers" \
         [get_full_name $pin] [slow_arrival $pin] [expr {$register_mean - [slow_arrival $pin]}]]
 }
+foreach prefix {clk_tree axi_tree} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}_* [$inst getName]]} {
+            dict incr masters [[$inst getMaster] getName]
+        }
+    }
+    puts $report "$prefix buffers: $masters"
+}
+puts $report [exec cat build/flow/cts_gates.txt]
 close $report
 report_clock_skew >> build/flow/cts.txt
 foreach corner {slow fast} {

@@ -168,10 +168,21 @@ module axi_regs
         if (write_address_take) begin
             write_word <= s_axi_awaddr[11:2];
         end
-        if (write_data_take) begin
-            write_data   <= s_axi_wdata;
-            write_strobe <= s_axi_wstrb;
-        end
+    end
+
+    // Write data gate
+    logic write_data_clock;
+
+    clock_gate u_write_data_gate (
+        .clk         (axi_clk),
+        .enable      (write_data_take),
+        .test_enable (scan_en),
+        .gated_clk   (write_data_clock)
+    );
+
+    always_ff @(posedge write_data_clock) begin
+        write_data   <= s_axi_wdata;
+        write_strobe <= s_axi_wstrb;
     end
 
     // Read address holding
@@ -222,21 +233,13 @@ module axi_regs
 
     always_ff @(posedge axi_clk) begin
         if (!axi_rst_n) begin
-            engine        <= ENGINE_IDLE;
-            chan_req      <= 1'b0;
-            chan_write    <= 1'b0;
-            chan_subtract <= 1'b0;
-            chan_channel  <= '0;
-            chan_wdata    <= '0;
+            engine   <= ENGINE_IDLE;
+            chan_req <= 1'b0;
         end else begin
             case (engine)
                 ENGINE_IDLE: begin
                     if (channel_start) begin
-                        engine        <= ENGINE_WAIT;
-                        chan_write    <= start_write;
-                        chan_subtract <= start_write & write_data[31];
-                        chan_channel  <= start_write ? write_word[8:0] : read_word[8:0];
-                        chan_wdata    <= start_write ? write_data : 32'd0;
+                        engine <= ENGINE_WAIT;
                     end
                 end
                 ENGINE_WAIT: begin
@@ -254,6 +257,32 @@ module axi_regs
                     end
                 end
             endcase
+        end
+    end
+
+    // Channel command gate
+    // channel_start already requires an idle engine, so it is the command's
+    // whole load condition.
+    logic command_clock;
+
+    clock_gate u_command_gate (
+        .clk         (axi_clk),
+        .enable      (channel_start | !axi_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (command_clock)
+    );
+
+    always_ff @(posedge command_clock) begin
+        if (!axi_rst_n) begin
+            chan_write    <= 1'b0;
+            chan_subtract <= 1'b0;
+            chan_channel  <= '0;
+            chan_wdata    <= '0;
+        end else begin
+            chan_write    <= start_write;
+            chan_subtract <= start_write & write_data[31];
+            chan_channel  <= start_write ? write_word[8:0] : read_word[8:0];
+            chan_wdata    <= start_write ? write_data : 32'd0;
         end
     end
 
@@ -285,8 +314,20 @@ module axi_regs
         end
     end
 
-    // Read response
-    always_ff @(posedge axi_clk) begin
+    // Read response gate
+    // A read response starts, completes and is taken only while its read
+    // address is held, and the address is released by the same edge that
+    // takes the response, so the holding bit opens the gate.
+    logic read_response_clock;
+
+    clock_gate u_read_response_gate (
+        .clk         (axi_clk),
+        .enable      (read_address_held | !axi_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_response_clock)
+    );
+
+    always_ff @(posedge read_response_clock) begin
         if (!axi_rst_n) begin
             s_axi_rvalid <= 1'b0;
             s_axi_rresp  <= RESPONSE_OKAY;

@@ -172,6 +172,8 @@ module dcr_bank
 
     sram_2p_512x32 u_ctx_ram (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (ctx_read_enable),
         .read_address  (ctx_read_address),
         .read_data     (ctx_read_data),
@@ -183,6 +185,8 @@ module dcr_bank
 
     sram_2p_512x32 u_win_ram0 (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (win_read_enable),
         .read_address  (win_read_address),
         .read_data     (window_read_data[31:0]),
@@ -194,6 +198,8 @@ module dcr_bank
 
     sram_2p_512x32 u_win_ram1 (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (win_read_enable),
         .read_address  (win_read_address),
         .read_data     (window_read_data[63:32]),
@@ -257,6 +263,8 @@ module dcr_bank
 
     sram_2p_512x32 u_phase_ram (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (state_read_enable),
         .read_address  (state_read_address),
         .read_data     (phase_read_data),
@@ -268,6 +276,8 @@ module dcr_bank
 
     sram_2p_512x32 u_freq_ram (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (state_read_enable),
         .read_address  (state_read_address),
         .read_data     (freq_read_data),
@@ -279,6 +289,8 @@ module dcr_bank
 
     sram_2p_512x32 u_cov_ram0 (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (state_read_enable),
         .read_address  (state_read_address),
         .read_data     (cov_read_data[31:0]),
@@ -290,6 +302,8 @@ module dcr_bank
 
     sram_2p_512x32 u_cov_ram1 (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .read_enable   (state_read_enable),
         .read_address  (state_read_address),
         .read_data     (cov_read_data[63:32]),

@@ -566,14 +566,30 @@ module intake
 
     // Command reply: the channel word as read, before the command changes it
     logic [31:0] reply_word;
+    logic        reply_clock;
 
     assign reply_word = {9'd0, loss, 4'd0, slot_valid, 3'd0, initialized, profile, enable};
+
+    // Reply register gate
+    clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (use_command | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reply_clock)
+    );
+
+    always_ff @(posedge reply_clock) begin
+        if (!rst_n) begin
+            chan_rdata <= 32'd0;
+        end else begin
+            chan_rdata <= reply_word;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             chan_busy    <= 1'b0;
             chan_ack     <= 1'b0;
-            chan_rdata   <= 32'd0;
             command_done <= 1'b0;
         end else begin
             if (take_command) begin
@@ -581,7 +597,6 @@ module intake
             end
             if (use_command) begin
                 chan_ack     <= 1'b1;
-                chan_rdata   <= reply_word;
                 command_done <= 1'b1;
             end
             if (chan_ack && !chan_req) begin

@@ -1,6 +1,8 @@
 // Two-port 512x32 SRAM with read-capture register
 module sram_2p_512x32 (
     input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        read_enable,
     input  logic [8:0]  read_address,
     output logic [31:0] read_data,
@@ -52,8 +54,19 @@ module sram_2p_512x32 (
     // Collision check
     // The macro does not resolve a read and a write of one address in one
     // cycle, and its simulation model does not flag it, so the wrapper does.
+    // The check is armed by the first reset, since before it the enables come
+    // from registers that no reset has reached. Only the assertion reads the
+    // flag, so synthesis removes it.
+    logic armed = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (read_enable && write_enable) begin
+        if (!rst_n) begin
+            armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (armed && read_enable && write_enable) begin
             assert (read_address != write_address)
                 else $error("read and write of address %0d in one cycle", read_address);
         end
@@ -61,8 +74,25 @@ module sram_2p_512x32 (
 
     // Capture register at the pins
     // Read data arrives 6.6 to 6.9 ns after the edge at the slow corner, so
-    // nothing but this register may load from the macro's outputs.
+    // nothing but this register may load from the macro's outputs. The macro
+    // holds its outputs until the next read, so the gate opens only in the
+    // cycle after a read, and between reads the register keeps the same word.
+    logic read_done;
+    logic capture_clock;
+
     always_ff @(posedge clk) begin
+        read_done <= read_enable;
+    end
+
+    // Capture clock gate
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
         read_data <= macro_read_data;
     end
 

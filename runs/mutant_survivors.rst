@@ -79,6 +79,12 @@ assertion is not armed by reset. From an all-ones start it fires at the first ed
 (``u_ctx_ram``, address 511), which sign-off does not see because its RTL bench starts from
 zeros.
 
+For release 1.1 the wrapper's check is armed by the wrapper's first reset. From the
+all-ones start (``+verilator+rand+reset+1``) all twelve runs then pass without the check
+firing, and with survivor 100 applied to a scratch copy of rtl/issue.sv the check still
+fires in all twelve runs from the zero and the all-ones start, in the workload at
+16,325,000 ps as above.
+
 Runs
 ----
 

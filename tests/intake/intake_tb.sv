@@ -101,19 +101,19 @@ module intake_tb;
     );
 
     sram_2p_512x32 u_ctx_ram (
-        .clk, .read_enable(ctx_read_enable), .read_address(ctx_read_address), .read_data(ctx_read_data),
+        .clk, .rst_n, .scan_en(1'b0), .read_enable(ctx_read_enable), .read_address(ctx_read_address), .read_data(ctx_read_data),
         .write_enable(ctx_write_enable), .write_address(ctx_write_address),
         .write_data(ctx_write_data), .write_mask(ctx_write_mask)
     );
 
     sram_2p_512x32 u_win_ram0 (
-        .clk, .read_enable(win_read_enable), .read_address(win_read_address), .read_data(win0_read_data),
+        .clk, .rst_n, .scan_en(1'b0), .read_enable(win_read_enable), .read_address(win_read_address), .read_data(win0_read_data),
         .write_enable(win0_write_enable), .write_address(win_write_address),
         .write_data(win_write_data), .write_mask(win_write_mask)
     );
 
     sram_2p_512x32 u_win_ram1 (
-        .clk, .read_enable(win_read_enable), .read_address(win_read_address), .read_data(win1_read_data),
+        .clk, .rst_n, .scan_en(1'b0), .read_enable(win_read_enable), .read_address(win_read_address), .read_data(win1_read_data),
         .write_enable(win1_write_enable), .write_address(win_write_address),
         .write_data(win_write_data), .write_mask(win_write_mask)
     );

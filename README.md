@@ -21,6 +21,22 @@ the databases. The databases and their figures are those of release 1.0 (commit 
 The frozen design is signed off on the installed kit. The kit-update ECO on it
 is signed off on the updated kit, with no banned cell left and 1.045% of the cells changed.
 
+Work on release 1.1 is under way and nothing of it is signed off yet. Its aim is a
+workload power of at most 40.0 mW on both databases (a locked goal, listed as open in
+tb/pending with the 1.0 figures) with every other target held. So far it has the power of
+the 1.0 databases by cause (runs/power_by_cause.rst), the specification of the new
+clocking (eleven more clock gates, a designed tree without leaf padding, a 1.0 ns SRAM
+lead), the RTL of the gates and the designed tree (``flow/clock_tree.tcl``). A first
+routed build of the tree on the 1.0 netlist drew 30.9 mW on the workload, 6.4 mW of it in
+the clock network, but missed setup by 0.81 ns with 1.0 ns of ``clk`` spread
+(runs/clock_tree.rst). The figures below are those of release 1.0.1 until 1.1 is built.
+
+Releases 1.0 and 1.0.1 build from their own commits, 773459c and 69d480e: check one out
+and run `make signoff`, then the release runs below. Their sign-off configurations include
+their own copy of the locked limits, so since the limits gained the power goal their `lock`
+check fails on `signoff/dcr_bank.limits.toml` (seen with `--only lock` at 69d480e on both
+configurations). Their other checks were not run again.
+
 ## Targets and results
 
 Each figure comes from the release run of its database at commit 69d480e
@@ -88,6 +104,8 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `make signoff` | both databases, their views, the clock reports, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record` (hours) |
 | `signoff run signoff/dcr_bank.toml --release`, `signoff run signoff/dcr_bank_eco.toml --release` | the release runs, after `make signoff`; each compares its figures with runs/signoff.csv, so it is a run of its own |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
+| `scripts/power_by_cause.tcl`, `scripts/hold_by_cause.tcl` | a final database's workload power by cause from sign-off's per-instance power, and its hold cells by class and by the corner that needs them (estimate) |
+| `scripts/clock_power_estimate.tcl` | clock network power of a tree-stage database on a recorded workload activity (estimate, for comparing trees) |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
 | `python3 model/convergence.py` | fixed-point filter against a double-precision filter |
@@ -110,12 +128,13 @@ None of these stops sign-off; each is a project aim or a limit of what was check
   Sign-off's port skew, which binds the port registers, passes in both.
 - Three mutants survive and have no test, because none of them changes an output
   (runs/mutant_survivors.rst).
-- Two known weaknesses sit in files that build the databases, so they wait for the next
-  release that rebuilds them. The collision check in rtl/sram_2p_512x32.sv is not held off
-  during reset, so it can flag a read and a write of one address before reset acts (seen
-  once, from the all-ones start, runs/mutant_survivors.rst). A comment in
-  eco/clock_slew.tcl calls its screen the same as the post-route repair's, but its hold
-  screen reads every input of the register, where the post-route repair reads only D.
+- Two weaknesses of the 1.0 databases' sources are mended for release 1.1 and take effect
+  when its databases are built. The collision check in rtl/sram_2p_512x32.sv is now armed
+  by the wrapper's first reset (from the all-ones start it had fired before reset acted),
+  and the comment in eco/clock_slew.tcl now says that its hold screen reads every input of
+  the register, where the post-route repair reads only D.
+- The power goal of 40.0 mW (both databases) is open in tb/pending until release 1.1's
+  databases are built and signed off.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
   boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell
   delays). The release runs leave out the kit's extra DRC rules for a design of over 10,000

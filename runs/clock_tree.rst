@@ -84,6 +84,39 @@ behind ``u_intake.u_op_gate``, whose branch runs through ``sg13g2_buf_4`` heads 
 routed wires near the west macros. The earliest, at 1.96 ns, are the multiplier
 registers of ``u_filter.u_update.g_unit[0]``.
 
+Power and hold by cause
+-----------------------
+
+``scripts/power_by_cause.tcl`` on the routed database with this run's per-instance power
+puts 1,160 cells in the clock network. Its 6.360 mW are 3.46 mW in the free and upper
+tree (1.98 mW of it in the 116 free leaf buffers), 2.21 mW in the buffers behind the
+``clk`` gates, 0.34 mW in the gates of both domains, 0.26 mW in the ``axi_clk`` tree and
+chain, and 0.10 mW in the SRAM taps. The registers draw as before, since the netlist is
+release 1.0's. The largest free-running bank is still the issue unit's 552 registers at
+2.85 mW.
+
+``scripts/hold_by_cause.tcl`` on the same database and sign-off's parasitics (an
+estimate, with each hold cell's path timed without its hold cells):
+
+==================================  ===========  ===========
+Hold cells                          Release 1.0  First build
+==================================  ===========  ===========
+on scan stitches                    1,427        858
+on scan stitches and functional     71           47
+functional, SRAM wrappers           88           0
+functional, other units             316          337
+total                               1,902        1,242
+needed at some corner               77           70
+==================================  ===========  ===========
+
+With the SRAMs clocked 0.94 to 1.04 ns ahead of the registers, no hold cell sits on an
+SRAM input. Scan stitches still hold most of the cells, and all but 18 of those 858 would
+keep their path at or above zero at both corners without them. They are there because the
+tree stage's hold repair keeps 0.1 ns of margin at the fast corner, where 388 of the 1,242
+paths would keep only 0.05 to 0.1 ns. The chains are already ordered by placement, and
+every chain stays in one domain on rising edges, so a lockup element would remove none of
+them. Whether the margin can be narrowed is left for the hold step of the job.
+
 What changed for the next build
 -------------------------------
 
@@ -95,3 +128,42 @@ overshoots the latest branch of its net is undone. On the same repaired database
 placement parasitics, the last two changes took the ``clk`` spread from 0.499 to 0.365 ns
 before legalization. The power figures show that the tree alone takes the design under
 the goal, so the next build, with the new RTL, is judged on setup, spread and hold.
+
+Second build, tree stage
+------------------------
+
+The second build runs the whole flow on the release 1.1 RTL of commit 302ff1d, with the
+tree as the specification now states it. At the tree stage, with placement parasitics:
+
+=============================================  ================  ================
+Tree stage, slow corner unless named           Release 1.0       Second build
+=============================================  ================  ================
+buffers in both trees                          4,511             1,016
+clock network power, estimate at typical       24.662 mW         5.747 mW
+ratio against release 1.0 (aim 0.667)          1                 0.233
+``clk`` mean arrival                           2.927 ns          2.339 ns
+``clk`` spread (placement parasitics)          not recorded      0.396 ns
+``clk`` spread at the fast corner              not recorded      0.237 ns
+worst register-to-gate enable before repair    -0.28 ns          -0.061 ns
+SRAM lead                                      0.70 to 0.83 ns   1.25 to 1.54 ns
+SRAM input hold before hold repair, slow/fast  not recorded      +0.60/+0.18 ns
+hold buffers inserted by the stage             553               432
+setup WNS after the stage's repair             -0.28 ns          +0.07 ns
+=============================================  ================  ================
+
+The estimate takes the eleven new gates as always open, because release 1.0's activity
+has no record of them, and the new synthesis renamed much of the logic, so only 88,500 of
+the activity's 207,189 names apply. It therefore overstates the new tree's power. The
+worst gate enable before repair is ``u_issue.u_issue_gate``, 61 ps short, so the aim of
+meeting every enable without repair is not yet reached. Only one gate was promoted
+(``u_filter.g_stage_clock[21]``, 0.184 ns late), balancing took 56 steps in ``clk`` and
+10 in ``axi_clk``, and no ``clk`` buffer needed a larger size for slew.
+
+The SRAM taps came out 0.25 to 0.54 ns earlier than the 1.0 ns lead that they aim at.
+The taps are chosen against the register mean before legalization and repair, which moved
+the mean later, and the stage adds delay ahead of a tap only while the tap is early by more
+than 0.1 ns against the mean that it measured then. The input hold then needed no cell at
+either corner, and the read path has more margin, but the input setup paths lose the
+difference. That is to be traced before the routed figures are taken. Routing of this
+build was started at the end of the tree stage and is not recorded here.
+

@@ -26,10 +26,13 @@ workload power of at most 40.0 mW on both databases (a locked goal, listed as op
 tb/pending with the 1.0 figures) with every other target held. So far it has the power of
 the 1.0 databases by cause (runs/power_by_cause.rst), the specification of the new
 clocking (eleven more clock gates, a designed tree without leaf padding, a 1.0 ns SRAM
-lead), the RTL of the gates and the designed tree (``flow/clock_tree.tcl``). A first
+lead), the RTL of the gates and the designed tree (`flow/clock_tree.tcl`). A first
 routed build of the tree on the 1.0 netlist drew 30.9 mW on the workload, 6.4 mW of it in
-the clock network, but missed setup by 0.81 ns with 1.0 ns of ``clk`` spread
-(runs/clock_tree.rst). The figures below are those of release 1.0.1 until 1.1 is built.
+the clock network, but missed setup by 0.81 ns with 1.0 ns of `clk` spread
+(runs/clock_tree.rst). With the tree as now specified, the build on the 1.1 RTL reached the
+tree stage with setup met (+0.07 ns), 0.396 ns of `clk` spread and an estimated clock power
+0.233 times release 1.0's at that stage; its routing is not yet recorded. The figures
+below are those of release 1.0.1 until 1.1 is built.
 
 Releases 1.0 and 1.0.1 build from their own commits, 773459c and 69d480e: check one out
 and run `make signoff`, then the release runs below. Their sign-off configurations include

@@ -283,9 +283,12 @@ SRAM clock taps
 ~~~~~~~~~~~~~~~
 
 The SRAMs stay off the register tree. Each gets one buffer at its clock pins, fed from the
-trunk or level net whose arrival, plus that buffer and its wire, comes nearest to the mean
-register arrival less the SRAM lead L, and a tap more than 0.1 ns off after a second pass
-gets buffers ahead of its own. At the slow corner the access time is 6.9 ns (7.25 ns
+trunk or level net (one that drives no register) whose arrival, plus the buffers and wire
+of the tap, comes nearest to the mean register arrival less the SRAM lead L. A tap more
+than 0.1 ns early after a second pass gets buffers ahead of its own. The wire from the
+tapped net to the SRAM runs up to about 2 mm, so a ``sg13g2_buf_8`` beside the tapped net's
+driver drives it, and the tapped net sees one buffer input. Without that buffer, five taps
+on one trunk net made the whole tree later than the mean that the lead was set against. At the slow corner the access time is 6.9 ns (7.25 ns
 derated), a capture setup about 0.10 ns, a register's clock-to-output about 0.30 ns, and
 the macro's input hold up to 1.40 ns. At the fast corner the clock-to-output is about
 0.12 ns and the input hold up to 0.64 ns (address) and 0.46 ns (data), and the tree

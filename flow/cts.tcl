@@ -90,27 +90,30 @@ while {[clock_gap] > 0.1} {
     incr index
 }
 
-# Buffered trunk nets of the clk tree
-# Only nets that drive nothing but tree buffers are taps, so that the SRAM
-# branch loads no register cluster and never follows a clock gate.
+# Upper nets of the clk tree
+# Taps are the trunk and level nets, which drive tree buffers and clock gates
+# but no register, so that the SRAM branch loads no register cluster and
+# never follows a clock gate. With the trunk nets alone, five taps hung on
+# one trunk net with millimetres of wire, which made the whole tree later
+# than the register mean that the lead was set against.
 set taps {}
 set nets [list [get_nets [[[$block findBTerm clk] getNet] getName]]]
 while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     set driver [get_pins -of_objects $net -filter "direction == output"]
-    set trunk 1
+    set upper 1
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        if {![string match sg13g2_buf_* [get_property $cell ref_name]] || [string match clk_tree_leaf_* [get_full_name $cell]]
-            || [[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
-            set trunk 0
+        set master [get_property $cell ref_name]
+        if {$master eq "sg13g2_slgcp_1"} continue
+        if {![string match sg13g2_buf_* $master] || [string match clk_tree_leaf_* [get_full_name $cell]]} {
+            set upper 0
             continue
         }
-        lappend nets [get_nets -of_objects $output]
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     }
-    if {$trunk && [llength $driver] == 1} {
+    if {$upper && [llength $driver] == 1} {
         lappend taps [list $net $driver]
     }
 }
@@ -138,12 +141,24 @@ proc nearest_tap {taps x y target local_delay} {
     return $best
 }
 
+# A feed buffer stands at the driver of the net that its input is on
+proc place_beside_driver {inst} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $inst setLocation {*}[[$iterm getInst] getLocation]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 # Early SRAM taps
 # Each SRAM gets one buffer at its clock pins, fed from a trunk or level net
 # of the tree. The 1.0 ns lead at the slow corner, derived in the
 # specification, gives the read path its margin and covers the SRAM input
-# hold of up to 1.4 ns. A second pass corrects the buffer delay that the
-# first one assumed by what was measured.
+# hold of up to 1.4 ns. The long wire from the tap to the SRAM is driven by a
+# feed buffer beside the tap's driver, so that the tapped net sees one buffer
+# input and the tree below it keeps its timing. A second pass corrects the
+# buffer delay that the first one assumed by what was measured.
 set sram_lead 1.0
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $sram_lead}]
@@ -164,14 +179,21 @@ foreach sram $srams {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_clock_buffer_$index]
     set clock_net [odb::dbNet_create $block sram_clock_$index]
     $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect [sta::sta_to_db_net [nearest_tap $taps $x $y $target 0.15]]
     [$buffer findITerm X] connect $clock_net
     foreach pin $pins {
         [sta::sta_to_db_pin $pin] connect $clock_net
     }
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    lappend sram_buffers [list $buffer [lindex $pins 0] $x $y]
+
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_feed_$index]
+    set feed_net [odb::dbNet_create $block sram_clock_feed_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm X] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    [$feed findITerm A] connect [sta::sta_to_db_net [nearest_tap $taps $x $y $target 0.3]]
+    place_beside_driver $feed
+    lappend sram_buffers [list $feed [lindex $pins 0] $x $y]
     incr index
 }
 estimate_parasitics -placement
@@ -186,6 +208,7 @@ foreach entry $sram_buffers {
     set local_delay [expr {[slow_arrival $pin] - [slow_arrival $driver] - $wire_delay * $distance}]
     $input disconnect
     $input connect [sta::sta_to_db_net [nearest_tap $taps $x $y $target $local_delay]]
+    place_beside_driver $buffer
     estimate_parasitics -placement
 }
 
@@ -203,7 +226,7 @@ foreach entry $sram_buffers {
         [$delay findITerm X] connect $delayed
         $input disconnect
         $input connect $delayed
-        $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $delay setLocation {*}[$buffer getLocation]
         $delay setPlacementStatus PLACED
         estimate_parasitics -placement
         incr index

@@ -132,38 +132,40 @@ the goal, so the next build, with the new RTL, is judged on setup, spread and ho
 Second build, tree stage
 ------------------------
 
-The second build runs the whole flow on the release 1.1 RTL of commit 302ff1d, with the
-tree as the specification now states it. At the tree stage, with placement parasitics:
+The second build runs the whole flow on the release 1.1 RTL with the tree as the
+specification now states it. Its tree stage ran twice. In the first run every SRAM tap
+hung on the first two trunk nets, up to 2 mm from its SRAM, because the tap search counted
+only nets that drive nothing but buffers, and the five taps on one trunk net made the whole
+``clk`` tree late: the register mean at the end of the stage was 2.339 ns, about 0.4 ns
+after the mean that the taps had been set against, so the leads came out at 1.25 to
+1.54 ns. The search now takes any net above the leaves that drives no register, and a
+``sg13g2_buf_8`` beside the tapped net's driver drives the long wire, so that the tapped
+net sees one buffer input. The second run, with placement parasitics:
 
 =============================================  ================  ================
 Tree stage, slow corner unless named           Release 1.0       Second build
 =============================================  ================  ================
-buffers in both trees                          4,511             1,016
-clock network power, estimate at typical       24.662 mW         5.747 mW
-ratio against release 1.0 (aim 0.667)          1                 0.233
-``clk`` mean arrival                           2.927 ns          2.339 ns
+buffers in both trees, taps included           4,511             1,023
+clock network power, estimate at typical       24.662 mW         5.971 mW
+ratio against release 1.0 (aim 0.667)          1                 0.242
+``clk`` mean arrival                           2.927 ns          1.925 ns
 ``clk`` spread (placement parasitics)          not recorded      0.396 ns
 ``clk`` spread at the fast corner              not recorded      0.237 ns
 worst register-to-gate enable before repair    -0.28 ns          -0.061 ns
-SRAM lead                                      0.70 to 0.83 ns   1.25 to 1.54 ns
-SRAM input hold before hold repair, slow/fast  not recorded      +0.60/+0.18 ns
-hold buffers inserted by the stage             553               432
-setup WNS after the stage's repair             -0.28 ns          +0.07 ns
+SRAM lead                                      0.70 to 0.83 ns   0.68 to 1.08 ns
+SRAM input hold before hold repair, slow/fast  not recorded      -0.04/-0.19 ns
+hold buffers inserted by the stage             553               235
+setup WNS after the stage's repair             -0.28 ns          +0.08 ns
 =============================================  ================  ================
 
 The estimate takes the eleven new gates as always open, because release 1.0's activity
 has no record of them, and the new synthesis renamed much of the logic, so only 88,500 of
 the activity's 207,189 names apply. It therefore overstates the new tree's power. The
 worst gate enable before repair is ``u_issue.u_issue_gate``, 61 ps short, so the aim of
-meeting every enable without repair is not yet reached. Only one gate was promoted
-(``u_filter.g_stage_clock[21]``, 0.184 ns late), balancing took 56 steps in ``clk`` and
-10 in ``axi_clk``, and no ``clk`` buffer needed a larger size for slew.
-
-The SRAM taps came out 0.25 to 0.54 ns earlier than the 1.0 ns lead that they aim at.
-The taps are chosen against the register mean before legalization and repair, which moved
-the mean later, and the stage adds delay ahead of a tap only while the tap is early by more
-than 0.1 ns against the mean that it measured then. The input hold then needed no cell at
-either corner, and the read path has more margin, but the input setup paths lose the
-difference. That is to be traced before the routed figures are taken. Routing of this
-build was started at the end of the tree stage and is not recorded here.
-
+meeting every enable without repair is not reached yet. One gate was promoted
+(``u_filter.g_stage_clock[21]``, 0.184 ns late), balancing took 56 steps in ``clk`` and 10
+in ``axi_clk``, and no ``clk`` buffer needed a larger size for slew. Six SRAMs got their
+lead within 0.08 ns; ``u_cov_ram1`` got 0.68 ns, from the nearest tap that had a load to
+spare. The SRAM input hold before repair matches the specification's working (the fast
+corner binds), and the stage's hold repair covers it. Routing of this build was started
+at the end of the tree stage and is not recorded here.

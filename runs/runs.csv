@@ -15,4 +15,4 @@ release_1_0 ECO,773459c,release run (updated kit),+0.060,0,+0.048,n/a,0,1028660
 release_1_0_1 frozen,69d480e,release run (installed kit),+0.174,0,+0.074,n/a,0,1024993
 release_1_0_1 ECO,69d480e,release run (updated kit),+0.060,0,+0.048,n/a,0,1028660
 clock_tree first build (1.0 netlist),e4f844c with an earlier flow/clock_tree.tcl,sign-off (power slack clocks electrical),-0.807,-4.58,+0.059,none,router 0,not reported
-clock_tree second build (1.1 RTL),302ff1d,tree stage (placement parasitics),+0.07,0,+0.10,not routed,n/a,not reported
+clock_tree second build (1.1 RTL),5a246b1 with the SRAM feed buffers,tree stage (placement parasitics),+0.08,0,+0.10,not routed,n/a,not reported

@@ -30,8 +30,9 @@ lead), the RTL of the gates and the designed tree (`flow/clock_tree.tcl`). A fir
 routed build of the tree on the 1.0 netlist drew 30.9 mW on the workload, 6.4 mW of it in
 the clock network, but missed setup by 0.81 ns with 1.0 ns of `clk` spread
 (runs/clock_tree.rst). With the tree as now specified, the build on the 1.1 RTL reached the
-tree stage with setup met (+0.07 ns), 0.396 ns of `clk` spread and an estimated clock power
-0.233 times release 1.0's at that stage; its routing is not yet recorded. The figures
+tree stage with setup met (+0.08 ns), a mean `clk` arrival of 1.925 ns with 0.396 ns of
+spread, 235 hold buffers against 553, and an estimated clock power 0.242 times release
+1.0's at that stage; its routing is not yet recorded. The figures
 below are those of release 1.0.1 until 1.1 is built.
 
 Releases 1.0 and 1.0.1 build from their own commits, 773459c and 69d480e: check one out

@@ -269,13 +269,17 @@ foreach corner {slow fast} {
 # legalizing and -0.56 ns after it, and sizing alone -0.33 ns after it.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -verbose
 
-# Hold repair keeps 0.3 ns of setup slack on every path that it delays. A
+# Hold repair keeps 0.05 ns of hold margin and 0.3 ns of setup slack on
+# every path that it delays. Release 1.0 kept 0.1 ns here and 0.15 ns at
+# global route, and of its 1,902 hold cells only 77 served an endpoint that
+# would miss hold without them (runs/power_by_cause.rst); the post-route
+# stage repairs what extraction shows with its own 0.05 ns. A
 # hold cell that it put on the pool's pick with setup violations allowed cost
 # the first sign-off run 0.96 ns. It also stays off the port nets, where hold
 # cells between a pin and its port buffer lengthened two input wires past the
 # antenna ratio.
 set_dont_touch [port_nets]
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -verbose
 unset_dont_touch [port_nets]
 detailed_placement
 check_placement -verbose

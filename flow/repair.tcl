@@ -18,6 +18,34 @@ repair_design
 detailed_placement
 global_connect
 
+# Clock gates ahead of their registers
+# The tree (flow/clock_tree.tcl) clocks each gate one stage for itself and
+# one for each buffer level below it ahead of its registers, so the repair
+# here times every enable against that earlier clock: 0.2 ns a stage at the
+# slow corner, the tree stage's mean arrival over its stage count. Without
+# it the enables were repaired against ideal clocks and the worst missed by
+# 0.061 ns at the tree stage. The latency is set on the gates' clock pins
+# only; the registers behind them keep the ideal clock.
+proc gate_stages {registers} {
+    set stages 2
+    set items [expr {($registers + 7) / 8}]
+    while {$items > 8} {
+        set items [expr {($items + 7) / 8}]
+        incr stages
+    }
+    if {$items > 1} {
+        incr stages
+    }
+    return $stages
+}
+set stage_delay 0.2
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+    set registers [llength [get_pins -of_objects $gated -filter "direction == input"]]
+    set_clock_latency [expr {-$stage_delay * [gate_stages $registers]}] \
+        [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+}
+
 # Setup binds at the slow corner; hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

@@ -31,15 +31,17 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file build
 # Timing on global routes
 # Setup is repaired on every failing endpoint, because after the tree many
 # endpoints miss by a little, not a few by much. As at the tree, it adds no
-# buffers, which the post-route repair may. The hold margin of 0.15 ns
-# covers the clock arrivals moving by up to 0.1 ns from these estimates to
-# extraction, and hold repair keeps 0.2 ns of setup slack on the paths that
-# it delays.
+# buffers, which the post-route repair may. The hold margin of 0.08 ns
+# covers most of the clock arrivals' move from these estimates to
+# extraction; the post-route stage repairs the rest on extracted parasitics.
+# Release 1.0 kept 0.15 ns here, and 1,825 of its 1,902 hold cells served no
+# endpoint that would miss hold without them (runs/power_by_cause.rst).
+# Hold repair keeps 0.2 ns of setup slack on the paths that it delays.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -skip_buffering -verbose
 set_dont_touch [port_nets]
-repair_timing -hold -hold_margin 0.15 -setup_margin 0.2 -verbose
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.2 -verbose
 unset_dont_touch [port_nets]
 global_route -start_incremental
 detailed_placement

@@ -167,10 +167,12 @@ proc build_clock_tree {clock_port prefix} {
             set tops [list [add_buffer ${prefix}_gated $tops]]
             incr level
         }
+        # The gate stays where the pre-tree repair put it, at the centroid of
+        # its registers (flow/repair.tcl), so that the enable wire that the
+        # repair sized for stays as it was.
         set iterm [lindex $tops 0 2]
         $iterm disconnect
         $iterm connect $gated_net
-        place_at $gate {*}[lrange [lindex $tops 0] 0 1]
         lappend orphans($level) [sink_item [$gate findITerm CLK]]
     }
 

@@ -134,6 +134,55 @@ foreach pin $clock_pins {
 puts $report [format "register clock pins over 150 ps: %d of %d, worst %.1f ps at %s" \
     $over [llength $clock_pins] [expr {$worst_slew * 1e3}] $worst_pin]
 
+# Buffers of each clock tree by role, found from the port down
+# The delay buffers (the SRAM taps' sram_clock_delay_*, the routed tree's
+# *_delay_* and the axi_clk chain's axi_clock_delay_*) are the only ones
+# whose job is delay; every other buffer drives a group of loads.
+set block [ord::get_db_block]
+foreach clock {clk axi_clk} {
+    set roles [dict create]
+    set nets [list [[$block findBTerm $clock] getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            if {$master eq "sg13g2_slgcp_1"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+                continue
+            }
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+            set name [$inst getName]
+            if {[regexp {^(sram_clock_delay|axi_clock_delay)_\d+$} $name -> role] || [regexp {^\w+_tree_(delay)_\d+$} $name -> role]} {
+                set role "delay only ($role)"
+            } elseif {[regexp {^\w+_tree_(trunk|leaf|branch|gated|level)\d*_\d+$} $name -> role]} {
+                set role $role
+            } elseif {[regexp {^(sram_clock_feed|sram_clock_buffer)_\d+$} $name -> role]} {
+                set role $role
+            } else {
+                set role "other ($master)"
+            }
+            dict incr roles $role
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    set delay_only 0
+    set total 0
+    dict for {role count} $roles {
+        incr total $count
+        if {[string match "delay only*" $role]} {
+            incr delay_only $count
+        }
+    }
+    puts $report [format "%-8s tree buffers %d, of which delay only %d: %s" $clock $total $delay_only \
+        [join [lmap {role count} [lsort -stride 2 -index 0 $roles] {format "%s %d" $role $count}] ", "]]
+}
+
 # SRAM clock pins against the register mean
 set srams [get_cells -filter "ref_name == $sram_master" *]
 set leads {}

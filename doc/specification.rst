@@ -230,8 +230,10 @@ number of levels. The tree is built from the registers up:
    halving across the wider side of their bounding box, and each group gets a leaf buffer
    at its centroid. The free registers of the domain are cut the same way.
 #. The leaf buffers of one gate are grouped again, 8 at most, until at most 8 remain. The
-   gate is placed at their centroid and drives them through one buffer, because the gate
-   cell has the drive of a ``sg13g2_buf_1`` and a load limit of 0.3 pF. A gate with k
+   gate drives them through one buffer at their centroid, because the gate cell has the
+   drive of a ``sg13g2_buf_1`` and a load limit of 0.3 pF. The gate itself stands at the
+   centroid of its registers, where the placement stage's timing repair put it (see
+   below). A gate with k
    levels of buffers below its own buffer therefore stands at level k + 2, counting the
    leaf buffers as level 1.
 #. Level by level, every node that has no parent yet (free leaf buffers at level 1, each
@@ -274,6 +276,15 @@ up to 0.7 ns late after routing (runs/clock_tree.rst).
 
 The gates now stand one to four stages ahead of their registers, about 0.2 to 0.9 ns at the
 slow corner, against 1.9 ns in release 1.0, so the enable paths keep most of the cycle. The
+enables are met before the tree is built. The placement stage's timing repair
+(``flow/repair.tcl``) first moves every gate to the centroid of its registers, and times each
+enable against a gate clock that is 0.3 ns for the gate and 0.25 ns for each buffer level
+below it ahead of the registers, which keep the ideal clock. At the slow corner the tree
+stage measured 0.30 ns through a gate and 0.19 to 0.24 ns a buffer stage, and the register
+that launches an enable may be clocked up to 0.2 ns after the mean, hence the rounding up.
+With ideal clocks at the gates, and with the tree builder moving each gate to its branch,
+the worst enable (``u_issue.u_issue_gate``, whose enable wire the move had lengthened by
+0.34 ns) missed by 0.061 ns at the tree stage; with both changes it keeps 0.370 ns. The
 tree stage reports the worst setup slack from a register to a gate enable before its timing
 repair (build/flow/cts_gates.txt). The test controls also reach the enables, but the flow
 times them as functional inputs at 40% of the period, while sign-off holds them constant in

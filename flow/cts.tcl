@@ -186,8 +186,11 @@ foreach sram $srams {
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
 
+    # The feed's net is named apart from the feed: where a net and an
+    # instance share a name, the timer reads the net's SPEF nodes as pins
+    # of the instance and drops them (STA-1652 on every feed net).
     set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_feed_$index]
-    set feed_net [odb::dbNet_create $block sram_clock_feed_$index]
+    set feed_net [odb::dbNet_create $block sram_clock_feed_net_$index]
     $feed_net setSigType CLOCK
     [$feed findITerm X] connect $feed_net
     [$buffer findITerm A] connect $feed_net

@@ -274,6 +274,22 @@ those registers early. A first routed build with a 0.25 ns bound at this stage h
 such replacements, and the branches that balancing had slowed with small heads came out
 up to 0.7 ns late after routing (runs/clock_tree.rst).
 
+Routing moves the branches apart again: in the first routed build of release 1.1 the
+``clk`` spread at the slow corner grew from 0.382 ns at the tree stage, on placement
+estimates, to 0.619 ns on the extracted routes. The routed tree is therefore balanced once
+more on its own extraction (``flow/clock_balance.tcl``, a stage between routing and the
+post-route repair). Each round centres a window of 0.25 ns on the median register arrival
+at the slow corner. The leaf buffer of every register above the window is made one size
+larger (its parent, where the leaf is a ``sg13g2_buf_16`` already), and a small buffer goes
+ahead of each highest branch, a gate or a tree buffer, whose registers all arrive below the
+window and stay inside it once delayed by 0.2 ns. The delay buffer is sized to the head
+that it drives: a ``sg13g2_buf_1`` ahead of a gate or a small buffer, a ``_2`` ahead of a
+``_8`` and a ``_4`` ahead of a ``_16``. The edited nets have no fresh parasitics within a
+round, so after two rounds the stage legalizes and routes what it changed, extracts again,
+and judges the next pass on that, three passes at most. These delay buffers and the SRAM
+taps' own are the only ones in the ``clk`` tree whose job is delay, 50 at most. The
+post-route repair reads the stage's result extracted afresh.
+
 The gates now stand one to four stages ahead of their registers, about 0.2 to 0.9 ns at the
 slow corner, against 1.9 ns in release 1.0, so the enable paths keep most of the cycle. The
 enables are met before the tree is built. The placement stage's timing repair
@@ -427,6 +443,37 @@ total on the workload               49.2 mW
 Note that ``report_power`` at its default activity, as the clock report prints it, gives
 46.5 mW of clock power alone at the typical corner, because it toggles every net far more
 often than the workload does.
+
+Closure after the tree
+----------------------
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times: at the tree stage on placement estimates, at global route on
+its estimates, and after routing on extraction as at sign-off. Release 1.0 kept margins of
+0.1 and 0.15 ns at the first two, and of its 1,902 hold cells only 77 served an endpoint
+that would miss hold without them; the other 1,825 left their path at or above zero at both
+corners, 1,159 of them with 0.1 to 0.2 ns to spare at the fast corner
+(runs/power_by_cause.rst, an estimate). From release 1.1 the margins are 0.05 ns at the
+tree stage, 0.08 ns at global route, which covers most of the clock arrivals' move from
+its estimates to extraction, and 0.05 ns after routing, where the estimate is the
+extraction itself.
+
+Power recovery after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its repairs the post-route stage makes cells one drive strength smaller
+(``flow/downsize.tcl``) where every path through them keeps at least 0.30 ns of setup
+slack at the slow corner. On the updated kit the frozen database of release 1.0 lost
+0.221 ns of setup on its worst path (+0.174 to -0.047 ns), which the ECO bought back with
+61 useful-skew clock buffers; a path that keeps 0.30 ns keeps that loss and about 0.08 ns
+for the ECO's own repair, so the ECO finds nothing to buy back on a downsized path. Cells
+with a pin on a clock net (the trees, SRAM taps and registers), hold cells, port buffers,
+antenna, tie and fill cells are never downsized, and a swap that takes a load over 0.45 ns
+of slew or adds a slew or capacitance violation is undone. The ``downsize_check`` stage then
+times the downsized database on the updated kit (``scripts/eco_start.tcl`` with
+``DOWNSIZED``), and fails if any downsized cell lies on a path that misses setup there.
 
 Sizes
 -----

@@ -3,7 +3,7 @@
 # Four threads, pinned, so that detailed routing repeats exactly
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: cts route postroute finish clock_report power_sources scan_shift_sim reset_4state_sim
+.PHONY: cts route clock_balance postroute finish clock_report power_sources scan_shift_sim reset_4state_sim
 
 cts: repair
 	$(RUN) cts $(BUILD)/cts.odb $(BUILD)/repaired.odb flow/cts.tcl flow/clock_tree.tcl $(STAGE_INPUTS) \
@@ -15,11 +15,26 @@ route: cts
 
 # Post-route repair against extracted parasitics, at eight threads
 POSTROUTE_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
-postroute: route
-	$(RUN) postroute $(BUILD)/postroute.odb $(BUILD)/route.odb flow/postroute.tcl flow/extract.tcl $(STAGE_INPUTS) \
+# The clk tree balanced again on extracted parasitics, at four threads
+clock_balance: route
+	$(RUN) clock_balance $(BUILD)/balanced.odb $(BUILD)/route.odb flow/clock_balance.tcl flow/routed_clock.tcl flow/clock_tree.tcl \
+	    flow/routed_edit.tcl flow/extract.tcl $(STAGE_INPUTS) \
+	    -- $(BACKEND_OPENROAD) flow/clock_balance.tcl
+
+postroute: clock_balance
+	$(RUN) postroute $(BUILD)/postroute.odb $(BUILD)/balanced.odb flow/postroute.tcl flow/routed_edit.tcl flow/extract.tcl flow/downsize.tcl $(STAGE_INPUTS) \
 	    -- $(POSTROUTE_OPENROAD) flow/postroute.tcl
 
-finish: postroute
+# The post-route database timed on the updated kit, with every downsized cell
+# on a path that keeps positive setup slack there
+.PHONY: downsize_check
+downsize_check: postroute kit
+	$(RUN) downsize_check build/downsize_check/updated_flow.txt $(BUILD)/postroute.odb $(BUILD)/downsized.txt \
+	    scripts/eco_start.tcl build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/rcx_patterns.rules \
+	    -- env DATABASE=$(BUILD)/postroute.odb DOWNSIZED=$(BUILD)/downsized.txt OUTPUT_DIR=build/downsize_check \
+	    $(BACKEND_OPENROAD) scripts/eco_start.tcl
+
+finish: postroute downsize_check
 	$(RUN) finish $(BUILD)/final/dcr_bank.gds $(BUILD)/postroute.odb flow/finish.tcl $(STAGE_INPUTS) \
 	    -- $(BACKEND_OPENROAD) flow/finish.tcl
 

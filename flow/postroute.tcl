@@ -1,9 +1,14 @@
 # Post-route repair of timing and slew on the routed database
 
 set ::clock_tree_built 1
-set stage_input build/flow/route.odb
+set stage_input build/flow/balanced.odb
 source flow/open.tcl
 set report_file build/flow/postroute.txt
+set prefix postroute
+source flow/routed_edit.tcl
+set report [open $report_file w]
+puts $report "input $stage_input"
+close $report
 
 # The five cells that the kit update bans stay out of every repair here too,
 # so that the update needs no swap for them.
@@ -30,59 +35,13 @@ proc report_figures {title} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 100 >> $::report_file
 }
 
-# Pins of every routed net, with the place and type of their cells
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] eq "NULL"} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms "[$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
-
-# Extraction as at sign-off
-# The kit's OpenRCX rules with the via resistances of its layer table. Each
-# extraction runs in a session of its own, because it drops the router's
-# patches from the database that it reads.
-# Placement estimates are loaded first, so that nets which the repairs
-# change get an estimate in place of the SPEF and not a bare wire load.
-set report [open $report_file w]
-puts $report "input $stage_input"
-close $report
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-# Sign-off scales the capacitance by 1.12 at the slow corner and by 0.88 at
-# the fast one, through the SPEF's capacitance unit.
-proc extract {database spef} {
-    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef.spef EXTRACT_RULES=$::rcx_rules EXTRACT_CUT_RESISTANCE=$::cut_resistance \
-        openroad -no_init -no_splash -exit -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
-    set text [read [open $spef.spef]]
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-            error "$spef.spef has no capacitance unit of 1 PF"
-        }
-        set output [open ${spef}_$corner.spef w]
-        puts -nonewline $output $scaled
-        close $output
-        read_spef -corner $corner ${spef}_$corner.spef
-    }
-}
 estimate_parasitics -placement
 extract $stage_input build/flow/postroute_in
 report_figures "before, extracted as at sign-off"
 report_checks -path_delay max -format end -group_path_count 5 >> $report_file
 
 # State before the edits
-set old_pins [net_pins]
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-}
+save_state
 
 global_route -start_incremental
 
@@ -176,57 +135,38 @@ set_dont_touch [port_nets]
 repair_timing -hold -hold_margin 0.05
 unset_dont_touch [port_nets]
 
-# Legalize only new and changed cells
-set locked {}
+# Power recovery on paths with setup margin (flow/downsize.tcl)
+# The list of downsized cells goes to build/flow/downsized.txt, which the
+# downsize_check stage times on the updated kit before the database is
+# finished.
+source flow/downsize.tcl
+set downsize_floor 0.30
+set before [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set downsized [downsize_cells $downsize_floor]
+set listing [open build/flow/downsized.txt w]
+puts $listing "# cell, master before, master after: flow/postroute.tcl, floor $downsize_floor ns of setup slack at the slow corner"
+set area_saved 0.0
+foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]
+        && [smaller_master [dict get $before $name]] eq [[$inst getMaster] getName]} {
+        puts $listing "$name [dict get $before $name] [[$inst getMaster] getName]"
+        set old_master [[ord::get_db] findMaster [dict get $before $name]]
+        set area_saved [expr {$area_saved + ([$old_master getWidth] * [$old_master getHeight]
+            - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]) / double($dbu * $dbu)}]
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Wires of nets whose pins changed or moved
-set changed 0
-dict for {name terms} [net_pins] {
-    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $terms} {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-        incr changed
-    }
-}
+close $listing
 set report [open $report_file a]
-puts $report "cells added [expr {[llength [$block getInsts]] - [dict size $old_cells]}], cells kept in place [llength $locked], nets rewired $changed"
+puts $report [format "\ncells made one drive strength smaller above the %.2f ns floor: %d, %.0f um2 less cell area" \
+    $downsize_floor $downsized $area_saved]
 close $report
+report_figures "after downsizing, extracted parasitics with placement estimates on changed nets"
 
-global_route -end_incremental -congestion_report_file build/flow/postroute_congestion.rpt
-
-# Detailed route
-set route_options [list \
-    -output_drc build/flow/postroute_drc.rpt \
-    -output_maze build/flow/postroute_maze.log \
-    -verbose 1]
-detailed_route {*}$route_options
-
-# Antennas on detailed routes
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_route {*}$route_options
-    incr rounds
-}
-set violations [detailed_route_num_drvs]
-check_antennas -report_file build/flow/postroute_antennas.txt
-set report [open $report_file a]
-puts $report "detailed route violations: $violations"
-puts $report "antenna repair rounds after detailed route: $rounds"
-close $report
+set violations [legalize_and_route 2]
 
 write_db build/flow/postroute.odb
 

@@ -1,7 +1,8 @@
 # Timing and banned cells of a final database at the start of the kit-update ECO
 # openroad -threads 4 -exit scripts/eco_start.tcl from the project's root, with
 # DATABASE (default build/flow/final/dcr_bank.odb), KIT (updated or installed),
-# EXTRACTION (flow or signoff) and OUTPUT_DIR (default build/eco_start)
+# EXTRACTION (flow or signoff), OUTPUT_DIR (default build/eco_start) and,
+# for the post-route stage's check, DOWNSIZED (its list of downsized cells)
 
 set database build/flow/final/dcr_bank.odb
 if {[info exists ::env(DATABASE)]} {
@@ -164,8 +165,56 @@ foreach master $banned_cells {
 }
 puts $report [format "  %-22s %6d of %d standard cells without fill" total $total $cells]
 
+# Downsized cells
+# With DOWNSIZED set to the post-route stage's list, every cell on it is
+# timed here, and the run fails if any of them is on a path that misses
+# setup: its downsizing would then have taken the margin that the ECO needs.
+if {[info exists ::env(DOWNSIZED)]} {
+    set channel [open $::env(DOWNSIZED)]
+    set listed 0
+    set failing {}
+    set worst 1e9
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        if {[llength $line] != 3} {
+            error "$::env(DOWNSIZED): a line of three fields expected, not '$line'"
+        }
+        lassign $line name original smaller
+        set cell [get_cells -quiet $name]
+        if {$cell eq "" || [get_property $cell ref_name] ne $smaller} {
+            error "$::env(DOWNSIZED): $name is not a $smaller in $database"
+        }
+        incr listed
+        set cell_worst 1e9
+        foreach pin [get_pins -of_objects $cell] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $cell_worst} {
+                set cell_worst $slack
+            }
+        }
+        set worst [expr {min($worst, $cell_worst)}]
+        if {$cell_worst < 0} {
+            lappend failing $name
+        }
+    }
+    close $channel
+    if {$listed == 0} {
+        puts $report "\ndownsized cells: none listed in $::env(DOWNSIZED)"
+    } else {
+        puts $report [format "\ndownsized cells: %d, worst setup slack through them %.3f ns, %d on failing paths" \
+            $listed $worst [llength $failing]]
+    }
+    foreach name [lrange $failing 0 19] {
+        puts $report "  on a failing path: $name"
+    }
+}
+
 close $report
 report_checks -path_delay max -scenes slow -format end -group_path_count 10 >> $run.txt
 report_checks -path_delay min -scenes fast -format end -group_path_count 10 >> $run.txt
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} >> $run.txt
 puts [exec cat $run.txt]
+if {[info exists failing] && [llength $failing]} {
+    puts "[llength $failing] downsized cells are on paths that miss setup on the $kit kit"
+    exit 1
+}

@@ -149,11 +149,13 @@ set downsized [downsize_cells $downsize_floor]
 set listing [open build/flow/downsized.txt w]
 puts $listing "# cell, master before, master after: flow/postroute.tcl, floor $downsize_floor ns of setup slack at the slow corner"
 set area_saved 0.0
+set cells_downsized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]
-        && [smaller_master [dict get $before $name]] eq [[$inst getMaster] getName]} {
+    # A cell may have gone down more than one size, one in each band
+    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
         puts $listing "$name [dict get $before $name] [[$inst getMaster] getName]"
+        incr cells_downsized
         set old_master [[ord::get_db] findMaster [dict get $before $name]]
         set area_saved [expr {$area_saved + ([$old_master getWidth] * [$old_master getHeight]
             - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]) / double($dbu * $dbu)}]
@@ -161,8 +163,8 @@ foreach inst [$block getInsts] {
 }
 close $listing
 set report [open $report_file a]
-puts $report [format "\ncells made one drive strength smaller above the %.2f ns floor: %d, %.0f um2 less cell area" \
-    $downsize_floor $downsized $area_saved]
+puts $report [format "\ncells made smaller above the %.2f ns floor: %d steps of one drive strength on %d cells, %.0f um2 less cell area" \
+    $downsize_floor $downsized $cells_downsized $area_saved]
 close $report
 report_figures "after downsizing, extracted parasitics with placement estimates on changed nets"
 

@@ -463,17 +463,22 @@ extraction itself.
 Power recovery after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After its repairs the post-route stage makes cells one drive strength smaller
-(``flow/downsize.tcl``) where every path through them keeps at least 0.30 ns of setup
-slack at the slow corner. On the updated kit the frozen database of release 1.0 lost
-0.221 ns of setup on its worst path (+0.174 to -0.047 ns), which the ECO bought back with
-61 useful-skew clock buffers; a path that keeps 0.30 ns keeps that loss and about 0.08 ns
-for the ECO's own repair, so the ECO finds nothing to buy back on a downsized path. Cells
-with a pin on a clock net (the trees, SRAM taps and registers), hold cells, port buffers,
-antenna, tie and fill cells are never downsized, and a swap that takes a load over 0.45 ns
-of slew or adds a slew or capacitance violation is undone. The ``downsize_check`` stage then
-times the downsized database on the updated kit (``scripts/eco_start.tcl`` with
-``DOWNSIZED``), and fails if any downsized cell lies on a path that misses setup there.
+After its repairs the post-route stage makes cells smaller, one drive strength at a time
+(``flow/downsize.tcl``), where every path through them keeps at least 0.60 ns of setup
+slack at the slow corner as the stage times it. The floor leaves the kit-update ECO its
+margin. On the updated kit as sign-off extracts it the frozen database of release 1.0 lost
+0.221 ns of setup on its worst path (+0.174 to -0.047 ns), which the ECO bought back with 61
+useful-skew clock buffers, and the first routed build of release 1.1 lost 0.351 ns (+0.161
+to -0.190 ns). That build was downsized at a floor of 0.30 ns, and 53 of its downsized
+cells ended on paths that failed on the updated kit: the stage times the nets that its
+repairs changed on placement estimates, and read its worst path 0.136 ns better than the
+extraction after routing. The floor of 0.60 ns covers the larger loss, that optimism and
+about 0.1 ns for the ECO's own repair. Cells with a pin on a clock net (the trees, SRAM taps
+and registers), hold cells, port buffers, antenna, tie and fill cells are never downsized,
+and a swap that takes a load over 0.45 ns of slew or adds a slew or capacitance violation is
+undone. The ``downsize_check`` stage then times the downsized database on the updated kit
+as sign-off extracts it (``scripts/eco_start.tcl`` with ``DOWNSIZED``), and fails if any
+downsized cell lies on a path that misses setup there.
 
 Sizes
 -----

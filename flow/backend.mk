@@ -25,13 +25,13 @@ postroute: clock_balance
 	$(RUN) postroute $(BUILD)/postroute.odb $(BUILD)/balanced.odb flow/postroute.tcl flow/routed_edit.tcl flow/extract.tcl flow/downsize.tcl $(STAGE_INPUTS) \
 	    -- $(POSTROUTE_OPENROAD) flow/postroute.tcl
 
-# The post-route database timed on the updated kit, with every downsized cell
-# on a path that keeps positive setup slack there
+# The post-route database timed on the updated kit as sign-off extracts it,
+# with every downsized cell on a path that keeps positive setup slack there
 .PHONY: downsize_check
 downsize_check: postroute kit
-	$(RUN) downsize_check build/downsize_check/updated_flow.txt $(BUILD)/postroute.odb $(BUILD)/downsized.txt \
+	$(RUN) downsize_check build/downsize_check/updated_signoff.txt $(BUILD)/postroute.odb $(BUILD)/downsized.txt \
 	    scripts/eco_start.tcl build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/rcx_patterns.rules \
-	    -- env DATABASE=$(BUILD)/postroute.odb DOWNSIZED=$(BUILD)/downsized.txt OUTPUT_DIR=build/downsize_check \
+	    -- env DATABASE=$(BUILD)/postroute.odb DOWNSIZED=$(BUILD)/downsized.txt EXTRACTION=signoff OUTPUT_DIR=build/downsize_check \
 	    $(BACKEND_OPENROAD) scripts/eco_start.tcl
 
 finish: postroute downsize_check

@@ -2,13 +2,18 @@
 # Sourced by flow/postroute.tcl on extracted parasitics, after its repairs.
 #
 # A cell is taken one drive strength down (nand2_2 to nand2_1, buf_8 to
-# buf_4) where every path through it keeps at least the
-# floor of setup slack at the slow corner. The floor leaves the kit-update
-# ECO its margin: on the updated kit the 1.0 frozen database lost 0.221 ns of
-# setup on its worst path (+0.174 to -0.047 ns), so a path that keeps
-# 0.221 ns plus the 0.05 ns of clock uncertainty's setup share and some room
-# for the ECO's own repair ends the update with positive slack, and the ECO
-# has nothing to buy back on it. That gives the floor of 0.30 ns.
+# buf_4) where every path through it keeps at least the floor of setup slack
+# at the slow corner, as this session sees it. The floor leaves the
+# kit-update ECO its margin. On the updated kit as sign-off extracts it, the
+# 1.0 frozen database lost 0.221 ns of setup on its worst path (+0.174 to
+# -0.047 ns), and the first routed 1.1 build 0.351 ns (+0.161 to -0.190 ns).
+# That build was downsized at a floor of 0.30 ns and 53 of its downsized
+# cells ended on paths that failed on the updated kit, because this session
+# times the nets that the repairs changed on placement estimates, which read
+# its worst path 0.136 ns better (0.297 ns) than the extraction after
+# routing did (0.161 ns). The floor is therefore 0.60 ns: the larger loss,
+# the session's optimism and about 0.1 ns for the ECO's own repair. The
+# downsize_check stage times the result on the updated kit.
 #
 # Never touched: the clock trees, SRAM taps and registers (any cell with a
 # pin on a clock net, so that no clock arrival moves),

@@ -140,7 +140,7 @@ unset_dont_touch [port_nets]
 # downsize_check stage times on the updated kit before the database is
 # finished.
 source flow/downsize.tcl
-set downsize_floor 0.30
+set downsize_floor 0.60
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]

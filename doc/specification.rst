@@ -246,7 +246,13 @@ number of levels. The tree is built from the registers up:
 
 A gate thus takes the place of one buffer on its registers' path. Each buffer starts as
 the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose load (the inputs it
-drives plus 0.19 fF/um of wire from it to each) stays under 45, 90, 180 or 360 fF.
+drives plus 0.19 fF/um of wire) stays under 45, 90, 180 or 360 fF. The wire is taken as a
+Steiner tree over the buffer and its loads: the half perimeter of their box, times 1 + 0.06
+for each pin past three. A first version summed the distances from the buffer to each load,
+two to four times a Steiner tree over eight pins, and chose 60 ``sg13g2_buf_16`` in the
+``clk`` tree and 48 in the ``axi_clk`` tree where the Steiner estimate chooses 40 and 3; the
+tree stage's clock power at default activity fell from 9.32 to 8.79 mW and the ``clk``
+spread from 0.366 to 0.356 ns (placement parasitics, slow corner).
 
 With the 4,811 ``clk`` registers of release 1.0 under 91 gates and 928 free ones, that
 makes about 600 leaf buffers and six levels. The ``clk`` pin sits on the west edge at
@@ -463,8 +469,8 @@ extraction itself.
 Power recovery after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After its repairs the post-route stage makes cells smaller, one drive strength at a time
-(``flow/downsize.tcl``), where every path through them keeps at least 0.60 ns of setup
+After its repairs the post-route stage makes logic cells smaller, one drive strength at a
+time (``flow/downsize.tcl``), where every path through them keeps at least 0.60 ns of setup
 slack at the slow corner as the stage times it. The floor leaves the kit-update ECO its
 margin. On the updated kit as sign-off extracts it the frozen database of release 1.0 lost
 0.221 ns of setup on its worst path (+0.174 to -0.047 ns), which the ECO bought back with 61
@@ -473,8 +479,12 @@ to -0.190 ns). That build was downsized at a floor of 0.30 ns, and 53 of its dow
 cells ended on paths that failed on the updated kit: the stage times the nets that its
 repairs changed on placement estimates, and read its worst path 0.136 ns better than the
 extraction after routing. The floor of 0.60 ns covers the larger loss, that optimism and
-about 0.1 ns for the ECO's own repair. Cells with a pin on a clock net (the trees, SRAM taps
-and registers), hold cells, port buffers, antenna, tie and fill cells are never downsized,
+about 0.1 ns for the ECO's own repair. Once swapped, a cell's nets are timed on placement
+estimates in that stage, which are too optimistic for long or wide nets: at 0.60 ns two
+downsized repair buffers (``fanout27727``, ``place25032``) still ended on paths that failed
+on the updated kit. Buffers, inverters and cells that drive more than four loads or a net
+over 100 um across are therefore left as they are, as are cells with a pin on a clock net
+(the trees, SRAM taps and registers), hold cells, port buffers, antenna, tie and fill cells,
 and a swap that takes a load over 0.45 ns of slew or adds a slew or capacitance violation is
 undone. The ``downsize_check`` stage then times the downsized database on the updated kit
 as sign-off extracts it (``scripts/eco_start.tcl`` with ``DOWNSIZED``), and fails if any

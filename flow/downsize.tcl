@@ -1,8 +1,7 @@
 # Power recovery after routing: cells on paths with setup margin made smaller
 # Sourced by flow/postroute.tcl on extracted parasitics, after its repairs.
 #
-# A cell is taken one drive strength down (nand2_2 to nand2_1, buf_8 to
-# buf_4) where every path through it keeps at least the floor of setup slack
+# A logic cell is taken one drive strength down (nand2_2 to nand2_1) where every path through it keeps at least the floor of setup slack
 # at the slow corner, as this session sees it. The floor leaves the
 # kit-update ECO its margin. On the updated kit as sign-off extracts it, the
 # 1.0 frozen database lost 0.221 ns of setup on its worst path (+0.174 to
@@ -55,7 +54,32 @@ proc downsize_candidates {} {
         }
         set target [dict get $smaller $master]
         if {$target eq "" || $target in $banned} continue
+        # Buffers and inverters, and cells driving more than four loads or a
+        # net over 100 um across, stay as they are: once swapped, a cell's
+        # nets are timed on placement estimates in this session, which for
+        # such nets are too optimistic. At a floor of 0.60 ns two repair
+        # buffers (fanout27727, place25032) ended on paths that failed on
+        # the updated kit.
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} continue
         set skip 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads 0
+            set xs {}
+            set ys {}
+            foreach other [[$iterm getNet] getITerms] {
+                if {![$other isOutputSignal]} {
+                    incr loads
+                }
+                lassign [[$other getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+            if {$loads > 4 || $span > 100.0} {
+                set skip 1
+            }
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm isSpecial]} continue

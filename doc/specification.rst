@@ -246,13 +246,14 @@ number of levels. The tree is built from the registers up:
 
 A gate thus takes the place of one buffer on its registers' path. Each buffer starts as
 the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose load (the inputs it
-drives plus 0.19 fF/um of wire) stays under 45, 90, 180 or 360 fF. The wire is taken as a
-Steiner tree over the buffer and its loads: the half perimeter of their box, times 1 + 0.06
-for each pin past three. A first version summed the distances from the buffer to each load,
-two to four times a Steiner tree over eight pins, and chose 60 ``sg13g2_buf_16`` in the
-``clk`` tree and 48 in the ``axi_clk`` tree where the Steiner estimate chooses 40 and 3; the
-tree stage's clock power at default activity fell from 9.32 to 8.79 mW and the ``clk``
-spread from 0.366 to 0.356 ns (placement parasitics, slow corner).
+drives plus 0.19 fF/um of wire from it to each) stays under 45, 90, 180 or 360 fF. The sum
+of distances is two to four times a Steiner tree over eight pins, so the sizes come out
+large (60 ``sg13g2_buf_16`` in the ``clk`` tree and 48 in the ``axi_clk`` tree). A trial
+that sized for a Steiner estimate instead (the half perimeter times 1 + 0.06 for each pin
+past three) chose 40 and 3, and lowered the tree stage's clock power at default activity
+from 9.32 to 8.79 mW, but in its routed build the post-route stage started from -0.635 ns
+of setup and ended at -0.008 ns, where the same flow with the larger sizes ended at
++0.177 ns (runs/clock_tree.rst), so the larger sizes stay.
 
 With the 4,811 ``clk`` registers of release 1.0 under 91 gates and 928 free ones, that
 makes about 600 leaf buffers and six levels. The ``clk`` pin sits on the west edge at

@@ -76,20 +76,10 @@ proc centroid {items} {
 # Smallest buffer for the loads of a group driven from (x, y)
 proc buffer_for {items x y} {
     set load 0.0
-    set xs [list $x]
-    set ys [list $y]
     foreach item $items {
         lassign $item item_x item_y iterm
-        set load [expr {$load + [input_ff $iterm]}]
-        lappend xs $item_x
-        lappend ys $item_y
+        set load [expr {$load + [input_ff $iterm] + $::wire_ff_per_um * (abs($item_x - $x) + abs($item_y - $y))}]
     }
-    # Wire as a Steiner tree over the driver and its loads: the half
-    # perimeter of their box, times 1 + 0.06 for each pin past three
-    set pins [llength $xs]
-    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
-        * (1.0 + 0.06 * max(0, $pins - 3))}]
-    set load [expr {$load + $::wire_ff_per_um * $length}]
     foreach {master limit} $::buffer_loads {
         if {$load <= $limit} {
             return $master

@@ -169,3 +169,118 @@ lead within 0.08 ns; ``u_cov_ram1`` got 0.68 ns, from the nearest tap that had a
 spare. The SRAM input hold before repair matches the specification's working (the fast
 corner binds), and the stage's hold repair covers it. Routing of this build was started
 at the end of the tree stage and is not recorded here.
+
+The second build's routing ended with the session and its databases were lost with the
+machine, so the next builds start again from synthesis.
+
+Third build: routed
+-------------------
+
+Flow of commit 19e2ce2: the pre-tree repair timed each gate's enable against a gate clock
+0.2 ns a stage ahead of its registers, and the hold margins became 0.05 ns at the tree
+stage and 0.08 ns at global route. The worst enable before the tree stage's repair was
+again ``u_issue.u_issue_gate`` at -0.061 ns, for two reasons found in its path. An ideal
+clock's latency set on a gate's clock pin also reaches the registers behind the gate, so
+the enable's launching register (behind ``u_intake.u_op_gate``) moved earlier by as much as
+the gate did. And the tree builder moved each gate to its branch, which lengthened the
+enable's last wire: its driver, a ``sg13g2_nand2_1``, took 0.673 ns at the tree stage against
+0.333 ns in the pre-tree repair. The tree stage then gave 124 hold buffers and setup
++0.08 ns after its repair.
+
+Routing took 37 minutes and ended with 0 violations, setup +0.38 ns and hold +0.05 ns on
+extracted parasitics, but the stage failed its own log check: the SPEF named seven nets
+exactly like the SRAM feed buffers that drive them (``sram_clock_feed_N``), and the timer
+read those nets' nodes as pins of the buffers and dropped them (STA-1652). The feed nets
+are now named ``sram_clock_feed_net_N``. On this routed database the clock report gave:
+
+=============================================  ================  ================
+Slow corner                                    Tree stage        Routed
+=============================================  ================  ================
+``clk`` registers, mean arrival                1.921 ns          1.885 ns
+``clk`` earliest and latest                    1.730, 2.112 ns   1.692, 2.311 ns
+``clk`` spread                                 0.382 ns          0.619 ns
+``axi_clk`` spread                             0.190 ns          0.216 ns
+register clock pins over 150 ps                8                 5
+=============================================  ================  ================
+
+The latest registers after routing were ``u_intake.op``, 0.39 ns through a ``sg13g2_buf_4``
+leaf about 330 um from its parent buffer; the earliest, the ``u_filter.u_noise`` file behind
+a ``sg13g2_buf_2`` gated buffer. That is the reason for the balancing stage on the routed
+database (``flow/clock_balance.tcl``). Its first version anchored its window at the latest
+register and put one ``sg13g2_buf_1`` ahead of every branch below it; in the session it
+read 0.276 ns, but once routed and extracted 0.330 ns, with 35 delay buffers ahead of
+branches holding 4,451 of the 4,820 registers, the ``clk`` mean moved from 1.885 to
+2.137 ns, and a ``sg13g2_buf_1`` ahead of a ``sg13g2_buf_16`` head added 0.20 to 0.25 ns
+where the session had seen about 0.15 ns. The balancing now centres its window on the
+median, sizes each delay buffer to its head and works in passes, each routed and extracted
+before the next is judged.
+
+The post-route stage on this build (run by hand, with the first balancing) first showed
+that the resizer refuses to insert a buffer after direct database edits in the same
+session (EST-0104), which is why balancing is a stage of its own. With downsizing at a
+floor of 0.30 ns it downsized 2,334 cells and ended at setup +0.161 ns, hold +0.049 ns.
+On the updated kit as sign-off extracts it, the same database read -0.190 ns, and 53
+downsized cells were on failing paths: the stage's own timing of the changed nets had
+read its worst path at +0.297 ns.
+
+Fourth build
+------------
+
+Flow of commit 773fd91 through routing, then the balancing and post-route stages of
+commits 4136e38 to 4ac67fa run by hand on its routed database. The gates now move to the
+centroid of their registers before the pre-tree repair, which times each enable against a
+gate clock 0.3 ns plus 0.25 ns a buffer level early while the registers behind keep the
+ideal clock, and the tree builder leaves the gates where they are.
+
+=============================================  ================
+Tree stage, slow corner, placement parasitics  Fourth build
+=============================================  ================
+worst register-to-gate enable before repair    +0.370 ns
+``clk`` spread                                 0.366 ns
+setup WNS after the stage's repair             +0.10 ns
+hold WNS after the stage's repair              +0.05 ns
+hold buffers inserted by the stage             100
+=============================================  ================
+
+Routing took 2,240 s, with setup -0.50 ns on global-route estimates. The balancing stage
+read a ``clk`` spread of 0.615 ns on the routed database, 0.429 ns after its first pass
+(108 tree buffers one size larger, 9 delay buffers) and 0.434 ns after its second (21 and
+1); the third found nothing more to change, because the late registers sit behind leaves
+and parents that are already ``sg13g2_buf_16``. The ``clk`` aim of 0.30 ns is not reached.
+A trial that fed late branches from one level higher made it worse in the session
+(0.805 ns): the moved heads loaded the upper nets and slowed every branch on them.
+
+The post-route stage with a downsizing floor of 0.60 ns first downsized 1,624 cells and
+ended at setup +0.102 ns; two of them, repair buffers driving long nets, were on paths that
+failed on the updated kit (``downsize_check`` failed, worst -0.227 ns). With buffers,
+inverters and cells driving more than four loads or 100 um of net left alone, it
+downsized 1,137 logic cells (4,425 um2), ended at setup +0.177 ns and hold +0.062 ns with
+307 hold cells, and ``downsize_check`` passed: on the updated kit the worst path through a
+downsized cell keeps +0.327 ns. The database itself reads -0.227 ns there on 22
+endpoints, which is the ECO's to repair.
+
+Trial of Steiner-sized tree buffers
+-----------------------------------
+
+Commit 4ac67fa sized the tree's buffers for a Steiner estimate of their wire in place of
+the sum of distances to each load. At the tree stage, on the fourth build's repaired
+database with placement parasitics, it chose 40 ``sg13g2_buf_16`` in the ``clk`` tree and 3
+in the ``axi_clk`` tree (against 60 and 48), the clock report's power at default activity
+fell from 9.32 to 8.79 mW, the ``clk`` spread from 0.366 to 0.356 ns, and the worst gate
+enable before repair read +0.355 ns. A build from a fresh clone of that commit then gave:
+
+=============================================  ================  ================
+Slow corner, extracted                         Fourth build      Steiner sizes
+=============================================  ================  ================
+routing, setup WNS                             not recorded      -0.11 ns
+``clk`` spread after routing                   0.615 ns          0.608 ns
+``clk`` spread after the balancing stage       0.434 ns          0.435 ns
+post-route stage, setup WNS at its start       +0.235 ns         -0.635 ns
+post-route stage, setup WNS at its end         +0.177 ns         -0.008 ns
+cells downsized                                1,137             1,056
+=============================================  ================  ================
+
+With the smaller buffers the routed tree arrived later on some capture paths than the
+repair could recover, and sign-off had read the fourth build's setup 0.075 ns below the
+post-route stage's own figure, so the build was stopped after the post-route stage and the
+sizing went back to the sum of distances.

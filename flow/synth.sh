@@ -8,7 +8,10 @@ threads=$2
 output=$3
 work=$PWD/build/flow/orfs
 results=$work/results/ihp-sg13g2/dcr_bank/interval$interval
-orfs=(make -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$work"
+# ORFS runs one recipe at a time: under 'make -j2 signoff' its make took a
+# job slot from ours and ran two Yosys steps at once, which wrote the same
+# memory report and left it unreadable (JSONDecodeError in mem_dump.py).
+orfs=(env -u MAKEFLAGS -u MFLAGS make -j1 -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$work"
       FLOW_VARIANT="interval$interval" ISSUE_INTERVAL="$interval" NUM_CORES="$threads")
 
 # ORFS decides by dates, so its synthesis is cleared first

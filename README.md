@@ -21,19 +21,19 @@ the databases. The databases and their figures are those of release 1.0 (commit 
 The frozen design is signed off on the installed kit. The kit-update ECO on it
 is signed off on the updated kit, with no banned cell left and 1.045% of the cells changed.
 
-Work on release 1.1 is under way and nothing of it is signed off yet. Its aim is a
-workload power of at most 40.0 mW on both databases (a locked goal, listed as open in
-tb/pending with the 1.0 figures) with every other target held. So far it has the power of
-the 1.0 databases by cause (runs/power_by_cause.rst), the specification of the new
-clocking (eleven more clock gates, a designed tree without leaf padding, a 1.0 ns SRAM
-lead), the RTL of the gates and the designed tree (`flow/clock_tree.tcl`). A first
-routed build of the tree on the 1.0 netlist drew 30.9 mW on the workload, 6.4 mW of it in
-the clock network, but missed setup by 0.81 ns with 1.0 ns of `clk` spread
-(runs/clock_tree.rst). With the tree as now specified, the build on the 1.1 RTL reached the
-tree stage with setup met (+0.08 ns), a mean `clk` arrival of 1.925 ns with 0.396 ns of
-spread, 235 hold buffers against 553, and an estimated clock power 0.242 times release
-1.0's at that stage; its routing is not yet recorded. The figures
-below are those of release 1.0.1 until 1.1 is built.
+Release 1.1 is built but not yet released. Its aim is a workload power of at most 40.0 mW
+on both databases with every other target held. Its fourth build, whose stages are those of
+commit afb7ff7, draws 29.552 mW on the frozen database and 30.187 mW on the ECO database
+(1.0: 49.219 and 50.145 mW), with a clock network of 6.320 mW (1.0: 24.457 mW), setup
++0.102 and +0.155 ns, and 307 hold cells (1.0: 1,902) (runs/release_1_1.rst). Those
+figures come from `signoff run` on each database without `--record`; `make signoff` from a
+fresh clone and the two `--release` runs are still to come, so 1.0.1 stays the signed-off
+hand-off, and the figures below are those of release 1.0.1 beside 1.1's fourth build.
+What changed: eleven new clock gates, a designed clock tree without leaf padding
+(`flow/clock_tree.tcl`) balanced again after routing (`flow/clock_balance.tcl`), the
+gates' enables met before the tree, narrower hold margins, downsizing after routing with a
+check on the updated kit, and the SRAM collision check armed by reset (specification,
+Clock gates, Clock tree, Closure after the tree).
 
 Releases 1.0 and 1.0.1 build from their own commits, 773459c and 69d480e: check one out
 and run `make signoff`, then the release runs below. Their sign-off configurations include

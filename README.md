@@ -72,6 +72,38 @@ runs/eco_signoff.rst).
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass (`coverage`, `mutants`) | pass, same RTL |
 | banned cells, changed cells | none left; at most 10% changed | not applicable | 0 left (`scripts/check_eco.tcl`); 491 added, 194 removed, 16 resized; `eco_changed_pct` 1.045 |
 
+### Release 1.1, fourth build
+
+Figures of the fourth build of release 1.1 (stages of commit afb7ff7), from `signoff run`
+on each database without `--record` (runs/release_1_1.rst), beside release 1.0.1's. Both
+runs passed every check but `goals`, which asked for the two power rows of tb/pending to be
+removed since nothing failed under them, and `record`, whose figures were still 1.0's
+(both fixed at commit ae5e18f and after). The project's own scripts that `make signoff`
+adds (views and their checks, the clock reports, `make check`, the scan shift and
+four-state reset simulations) were not run on this build; `scripts/check_eco.tcl` passed.
+
+| Target | Specification | 1.0 frozen | 1.1 frozen | 1.0 ECO | 1.1 ECO |
+|---|---|---|---|---|---|
+| power on the workload | at most 40.0 mW (goal) | 49.219 mW | 29.552 mW | 50.145 mW | 30.187 mW |
+| clock network power | at most 16.3 mW (this job) | 24.457 mW | 6.320 mW | 25.002 mW | 6.573 mW |
+| registers, other logic, SRAMs | (figures only) | 13.482, 7.109, 4.171 mW | 12.362, 6.698, 4.171 mW | 13.517, 7.454, 4.172 mW | 12.412, 7.029, 4.172 mW |
+| core clock setup, slow | WNS >= 0 | +0.174 ns | +0.102 ns | +0.060 ns | +0.155 ns |
+| hold, every corner | >= 0 | +0.074 ns | +0.065 ns | +0.048 ns | +0.056 ns |
+| `clk` mean arrival, slow | below 2.855 ns (this job) | 2.855 ns | 1.880 ns | | 1.954 ns |
+| `clk` spread, slow | 0.30 ns (aim) | 0.438 ns | 0.420 ns (missed) | 0.552 ns | 0.447 ns (missed) |
+| port skew | at most 0.5 ns | 0.169 ns | 0.180 ns | 0.185 ns | 0.198 ns |
+| register clock-pin slew, typical | at most 150 ps | 114.2 ps | 148.6 ps | 111.5 ps | 131.7 ps |
+| delay-only buffers in the `clk` tree | at most 50 (this job) | 98 and 1,877 padding | 10 | | 10 |
+| gate enables at the tree stage before repair | met (this job) | -0.28 ns | +0.370 ns | | |
+| hold cells | fewer (this job) | 1,902 | 307 | 1,902 | 307 |
+| static IR drop | 3% per rail | 0.12% | 0.18% (VSS 2.1 mV) | 0.13% | 0.19% (VSS 2.32 mV) |
+| DRC, LVS, antenna | clean | clean | 0 markers, LVS clean, no antenna net | clean | 0 markers, LVS clean, no antenna net |
+| cells | at most 128,000 | 46,606 | 46,482 (`size`); 62,113 placed | 46,606 | 46,482; 62,369 placed |
+| throughput, latency | 59.0 M records/s, 24 cycles | 59.004, 23 | 59.004, 23 | 59.004, 23 | 59.004, 23 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | lines 98.7%, branches 95.6%; 28 of 30, 19 of 20 | pass | same |
+| banned cells, changed cells | none left; at most 10% | | | 0; 1.045% | 0; 1.019% (438 added, 189 removed, 6 resized) |
+| useful-skew clock buffers of the ECO | (record) | | | 61 | 0 |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -99,7 +131,7 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: `signoff` on lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, grid and global placement |
-| `make finish` | adds timing repair, clock trees, routing, the post-route repair and fill, and writes the database, netlist, DEF and GDS |
+| `make finish` | adds timing repair, clock trees, routing, the tree's balancing on the routed extraction (`clock_balance`), the post-route repair with downsizing, its check on the updated kit (`downsize_check`) and fill, and writes the database, netlist, DEF and GDS |
 | `make views` | the frozen design's hand-off views (SPEF, Liberty model and stand-alone SDC of each mode for each corner, abstract LEF, netlist) and their checks (`scripts/check_views.sh`) |
 | `make kit` | derives the updated kit of the kit-update ECO into build/kit |
 | `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair (eco/repair.tcl), clock pin slew (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
@@ -116,29 +148,32 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
 Each flow stage saves a database under build/flow and runs again only when the content of its
 inputs changes. Thread counts are pinned (8 through placement and for the post-route repair and
-the ECO, 4 for the tree, routing, fill and views) so that runs repeat exactly. At those
-counts the stage logs of the signed-off build give about 3 hours for the frozen flow (routing
-1.9 hours of it) and 1.4 hours for the ECO stages, and a recorded `signoff` run of either
-database takes about 80 minutes, most of it DRC. The two recorded runs go side by side. The
-block is flat, so there is no lower level and no flat-timing step of our own.
+the ECO, 4 for the tree, routing, balancing, fill and views) so that runs repeat exactly. On
+this machine the fourth 1.1 build took about 1 minute for synthesis, 3 for placement, 6 for
+the tree, 37 to 40 for routing, 15 for the balancing stage, about 20 for the post-route
+stage and 17 for the ECO's stages, and a whole `signoff` run of either database about 35
+minutes (stage logs and run logs of that build). The block is flat, so there is no lower
+level and no flat-timing step of our own.
 
 ## Open items
 
 None of these stops sign-off; each is a project aim or a limit of what was checked.
 
-- The `clk` spread at the slow corner is 0.438 ns in the frozen design and 0.552 ns in the
-  ECO, against the project's aim of 0.30 ns (runs/clean_signoff.rst, runs/eco_signoff.rst).
-  The ECO delays the clocks of 61 registers, 59 of them early capture registers for setup.
-  Sign-off's port skew, which binds the port registers, passes in both.
+- Release 1.1 is built (fourth build) but not released: `make signoff` from a fresh clone
+  with an empty build and the two `--release` runs are still to be made, so 1.0.1 stays the
+  signed-off hand-off.
+- The `clk` spread at the slow corner is 0.420 ns in the 1.1 frozen design and 0.447 ns in
+  its ECO (1.0: 0.438 and 0.552 ns), against the project's aim of 0.30 ns. Routing takes the
+  tree from 0.37 ns to 0.62 ns and the balancing stage brings it back to 0.43 ns; the late
+  registers sit behind `sg13g2_buf_16` leaves and parents that can't grow
+  (runs/clock_tree.rst). Sign-off's port skew passes.
+- The worst register clock-pin slew of the 1.1 frozen design is 148.6 ps at the typical
+  corner against the limit of 150 ps (`u_intake.write_timestamp[0]`), a margin of 1.4 ps.
 - Three mutants survive and have no test, because none of them changes an output
   (runs/mutant_survivors.rst).
-- Two weaknesses of the 1.0 databases' sources are mended for release 1.1 and take effect
-  when its databases are built. The collision check in rtl/sram_2p_512x32.sv is now armed
-  by the wrapper's first reset (from the all-ones start it had fired before reset acted),
-  and the comment in eco/clock_slew.tcl now says that its hold screen reads every input of
-  the register, where the post-route repair reads only D.
-- The power goal of 40.0 mW (both databases) is open in tb/pending until release 1.1's
-  databases are built and signed off.
+- `scripts/clock_power_estimate.tcl` needs the activity file of a 1.0 sign-off power run,
+  which the rebuilt machine no longer had; it was not run on the 1.1 builds, and the tree is
+  judged by sign-off's power instead.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
   boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell
   delays). The release runs leave out the kit's extra DRC rules for a design of over 10,000

@@ -1,3 +1,38 @@
+# dcr_bank 1.1 (built, not released)
+
+No release commit yet. The fourth build of 1.1 (stages of commit afb7ff7) passed every
+check of `signoff run` on both databases except `record` and `goals`, which asked for
+runs/signoff.csv to be recorded anew and the two power rows of tb/pending to be removed
+(runs/release_1_1.rst). `make signoff` from a fresh clone with an empty build and the
+`--release` runs are still to come; until they pass, 1.0.1 is the signed-off hand-off.
+
+## What changed
+
+- Workload power 29.552 mW on the frozen database and 30.187 mW on the ECO (1.0: 49.219
+  and 50.145 mW, goal 40.0 mW); the clock network draws 6.320 mW (1.0: 24.457 mW).
+- Eleven new clock gates on banks that were clocked every cycle and loaded rarely (SRAM
+  read capture, command reply, AXI write data, command and read response), and the SRAM
+  collision check armed by the wrapper's first reset.
+- A designed clock tree (`flow/clock_tree.tcl`) in place of the stock builder and leaf
+  padding: 1,033 buffers in both trees against 4,511, the mean `clk` arrival 1.880 ns
+  against 2.855 ns, the gates' enables met before the tree (+0.370 ns at the tree stage),
+  and a balancing stage on the routed extraction (`flow/clock_balance.tcl`) with 10
+  delay-only buffers.
+- Hold margins of 0.05 and 0.08 ns at the tree and global route: 307 hold cells against
+  1,902.
+- Downsizing of logic cells after routing above a 0.60 ns floor, checked on the updated
+  kit by the `downsize_check` stage (1,137 cells, 0.137 mW).
+- The kit-update ECO needed no useful-skew clock buffer (1.0: 61) and changed 1.019% of
+  the cells.
+- Synthesis runs ORFS with one job, so that `make -j2 signoff` from a fresh clone can't
+  run two Yosys steps at once.
+
+## What stays open
+
+The `clk` spread at the slow corner is 0.420 ns (frozen) and 0.447 ns (ECO), against the
+aim of 0.30 ns; the worst register clock-pin slew of the frozen design is 148.6 ps against
+150 ps. The release runs are not made yet.
+
 # dcr_bank 1.0.1
 
 Release commit: 69d480e. Both release runs were made from it, each with

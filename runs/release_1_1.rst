@@ -6,9 +6,16 @@ the first whose databases went through every stage of the 1.1 flow and through s
 Its stages are those of commit afb7ff7 (the tree stage and routing ran at 773fd91, the
 balancing, post-route, fill and ECO stages at 4ac67fa, whose scripts for those stages
 afb7ff7 keeps; afb7ff7 gives the same synthesized netlist and scan database, byte for
-byte). The frozen database was put through ``signoff run signoff/dcr_bank.toml`` and the
-ECO database through ``signoff run signoff/dcr_bank_eco.toml``, both without ``--record``,
-and through ``--only power,slack,clocks,electrical`` before that. The release runs
+byte; a fresh clone of afb7ff7 then rebuilt the routed database byte for byte). The
+frozen database was put through ``signoff run signoff/dcr_bank.toml`` and the ECO database
+through ``signoff run signoff/dcr_bank_eco.toml``, first with ``--only
+power,slack,clocks,electrical``, then whole. The whole runs passed every check but
+``goals``, which asked for the two power rows of tb/pending to be removed since nothing
+failed under them, and ``record``, whose figures were still 1.0's. With the rows removed,
+at commit ae5e18f, ``--record`` runs of both ended in SIGNOFF PASS (28 and 29 checks
+passed; ``lock`` not applicable in that checkout, and passing with ``--only lock`` in the
+project's) and wrote runs/signoff.csv. DRC gave 0 markers, LVS was clean, IR drop 0.18% and
+0.19%. The release runs
 (``make signoff`` from a fresh clone with an empty build, then ``--release``) are the next
 step, and this record does not stand for them. Power is the workload run at the typical
 corner; 1.0's figures are those of the release runs of 69d480e.

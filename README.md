@@ -25,10 +25,13 @@ Release 1.1 is built but not yet released. Its aim is a workload power of at mos
 on both databases with every other target held. Its fourth build, whose stages are those of
 commit afb7ff7, draws 29.552 mW on the frozen database and 30.187 mW on the ECO database
 (1.0: 49.219 and 50.145 mW), with a clock network of 6.320 mW (1.0: 24.457 mW), setup
-+0.102 and +0.155 ns, and 307 hold cells (1.0: 1,902) (runs/release_1_1.rst). Those
-figures come from `signoff run` on each database without `--record`; `make signoff` from a
-fresh clone and the two `--release` runs are still to come, so 1.0.1 stays the signed-off
-hand-off, and the figures below are those of release 1.0.1 beside 1.1's fourth build.
++0.102 and +0.155 ns, and 307 hold cells (1.0: 1,902) (runs/release_1_1.rst). Recorded
+`signoff run --record` on both databases ended in SIGNOFF PASS at commit ae5e18f, goals
+included, in a checkout where `lock` was not applicable; `--only lock` passes in the
+project's checkout. `make signoff` from a fresh clone with an empty build and the two
+`--release` runs are still to come, so 1.0.1 stays the signed-off hand-off, and the figures
+below are those of release 1.0.1 beside 1.1's fourth build. A fresh clone of commit afb7ff7
+rebuilt the fourth build's routed database byte for byte before this session ended.
 What changed: eleven new clock gates, a designed clock tree without leaf padding
 (`flow/clock_tree.tcl`) balanced again after routing (`flow/clock_balance.tcl`), the
 gates' enables met before the tree, narrower hold margins, downsizing after routing with a
@@ -75,10 +78,11 @@ runs/eco_signoff.rst).
 ### Release 1.1, fourth build
 
 Figures of the fourth build of release 1.1 (stages of commit afb7ff7), from `signoff run`
-on each database without `--record` (runs/release_1_1.rst), beside release 1.0.1's. Both
-runs passed every check but `goals`, which asked for the two power rows of tb/pending to be
-removed since nothing failed under them, and `record`, whose figures were still 1.0's
-(both fixed at commit ae5e18f and after). The project's own scripts that `make signoff`
+on each database (runs/release_1_1.rst), beside release 1.0.1's. The first runs passed
+every check but `goals`, which asked for the two power rows of tb/pending to be removed
+since nothing failed under them, and `record`, whose figures were still 1.0's. With the
+rows removed (commit ae5e18f), runs with `--record` ended in SIGNOFF PASS on both
+databases and wrote runs/signoff.csv. The project's own scripts that `make signoff`
 adds (views and their checks, the clock reports, `make check`, the scan shift and
 four-state reset simulations) were not run on this build; `scripts/check_eco.tcl` passed.
 

@@ -1,9 +1,8 @@
 # dcr_bank 1.1 (built, not released)
 
-No release commit yet. The fourth build of 1.1 (stages of commit afb7ff7) passed every
-check of `signoff run` on both databases except `record` and `goals`, which asked for
-runs/signoff.csv to be recorded anew and the two power rows of tb/pending to be removed
-(runs/release_1_1.rst). `make signoff` from a fresh clone with an empty build and the
+No release commit yet. The fourth build of 1.1 (stages of commit afb7ff7) ended in
+SIGNOFF PASS on both databases with `signoff run --record` at commit ae5e18f, goals
+included, in a checkout where `lock` was not applicable (runs/release_1_1.rst). `make signoff` from a fresh clone with an empty build and the
 `--release` runs are still to come; until they pass, 1.0.1 is the signed-off hand-off.
 
 ## What changed

@@ -6,7 +6,8 @@ the first whose databases went through every stage of the 1.1 flow and through s
 Its stages are those of commit afb7ff7 (the tree stage and routing ran at 773fd91, the
 balancing, post-route, fill and ECO stages at 4ac67fa, whose scripts for those stages
 afb7ff7 keeps; afb7ff7 gives the same synthesized netlist and scan database, byte for
-byte; a fresh clone of afb7ff7 then rebuilt the routed database byte for byte). The
+byte; a fresh clone of afb7ff7 then rebuilt the routed database byte for byte and the
+balancing stage's report word for word, and the rest of that rebuild was not finished). The
 frozen database was put through ``signoff run signoff/dcr_bank.toml`` and the ECO database
 through ``signoff run signoff/dcr_bank_eco.toml``, first with ``--only
 power,slack,clocks,electrical``, then whole. The whole runs passed every check but

@@ -31,7 +31,8 @@ included, in a checkout where `lock` was not applicable; `--only lock` passes in
 project's checkout. `make signoff` from a fresh clone with an empty build and the two
 `--release` runs are still to come, so 1.0.1 stays the signed-off hand-off, and the figures
 below are those of release 1.0.1 beside 1.1's fourth build. A fresh clone of commit afb7ff7
-rebuilt the fourth build's routed database byte for byte before this session ended.
+rebuilt the fourth build's routed database byte for byte, and its balancing stage's report
+word for word; the rest of that rebuild was not finished.
 What changed: eleven new clock gates, a designed clock tree without leaf padding
 (`flow/clock_tree.tcl`) balanced again after routing (`flow/clock_balance.tcl`), the
 gates' enables met before the tree, narrower hold margins, downsizing after routing with a

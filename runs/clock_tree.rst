@@ -284,3 +284,87 @@ With the smaller buffers the routed tree arrived later on some capture paths tha
 repair could recover, and sign-off had read the fourth build's setup 0.075 ns below the
 post-route stage's own figure, so the build was stopped after the post-route stage and the
 sizing went back to the sum of distances.
+
+Clock power estimate, fourth build
+----------------------------------
+
+``scripts/clock_power_estimate.tcl`` was run on release 1.0's tree-stage database, built
+again from a clone of commit 773459c with ``make cts``, and on the fourth build's
+tree-stage database, each with the activity file of the fourth build's recorded sign-off
+run (commit ae5e18f, ``+test=workload``, typical corner). Release 1.0's own activity file
+was lost with the earlier machine, so both databases get this one activity; every clock
+gate of either database is named in it. It applied 196,083 names to the fourth build and
+88,514 to release 1.0, whose net names differ; the clock pins below each gate get the
+gate's recorded rate in both. These are estimates on placement parasitics, for comparing
+the two trees, not sign-off figures.
+
+=============================================  ================  ================
+Tree stage, typical corner, estimate           Release 1.0       Fourth build
+=============================================  ================  ================
+clock network cells (buffers and gates)        4,382             1,165
+of which buffers                               4,251             1,023
+clock network power, estimate                  24.662 mW         5.947 mW
+ratio against release 1.0 (aim 0.667)          1                 0.241
+=============================================  ================  ================
+
+Release 1.0's estimate is the same 24.662 mW that its own activity file gave for the first
+build's table above. Sign-off's figures on the routed databases are 24.457 mW (1.0) and
+6.320 mW (fourth build), a ratio of 0.258.
+
+Where the ``clk`` spread comes from
+-----------------------------------
+
+The clock report's arrivals were written out register by register for the fourth build's
+final frozen database (slow corner, extracted as at sign-off), each with its chain of tree
+cells and their positions, and the latest registers' clock paths were read in a timing
+report at the slow corner (with the flow SDC's 5% derate, so its stage delays are a little
+longer than the arrivals below). Of the 4,820 ``clk`` registers, 4,629 arrive between
+1.754 and 1.999 ns (median 1.868 ns), and 191 arrive between 2.0 and 2.174 ns. All 191
+are in the west of the core, below two parents:
+
+=============================================  =========  ==================
+Registers above 2.0 ns                         Count      Latest
+=============================================  =========  ==================
+below ``clk_tree_level4_780`` (ungated and     135        2.155 ns
+the SRAM read capture and reply gates)
+``u_intake.op``, behind ``u_op_gate``          56         2.174 ns
+=============================================  =========  ==================
+
+- ``clk_tree_level4_780`` drives the most loaded level-4 net of the tree (seven loads,
+  0.406 pF), and its whole subtree of 585 registers arrives late (1.890 to 2.155 ns). Two
+  clock gates hang on it about 250 um away, the capture gate of ``u_win_ram0`` and the
+  reply gate of ``u_intake``, and each gate's own stage takes 0.45 ns in the timing report,
+  against 0.25 to 0.32 ns for the other gates on the paths read. Below them, the 64 SRAM read capture
+  registers stand in rows about 650 um long under the SRAMs' pin edges, and their leaves
+  are up to 275 um from their gated buffer.
+- Some clusters of the tree span two separate groups of registers. The leaf
+  ``clk_tree_leaf_679`` drives eight registers between y = 597 and 884 um, 270 um from its
+  parent. Behind ``u_op_gate`` (at 362, 937 um), the gated buffer feeds a branch buffer
+  placed at its leaves' centroid 314 um to the south, and one of that branch's leaves goes
+  257 um back north, next to the gate: its eight registers are the latest of the design.
+- The early end is not the cause: only the 1% earliest registers lie below 1.761 ns, and
+  the latest 1% lie above 2.105 ns.
+
+Every leaf and parent on these paths is already ``sg13g2_buf_16``, which is why the
+balancing stage stops at 0.434 ns: it can only make buffers larger on the late side, and
+with its window centred on the median it finds no branch wholly below it on the early
+side. Delaying the rest of the tree instead puts its mean up: the first version of the
+balancing stage, with its window anchored at the latest register, moved the third build's
+mean from 1.885 to 2.137 ns and still read 0.330 ns once routed. What would narrow the
+spread is in the tree builder: clusters that do not join separate groups of registers,
+parents placed between their input and their loads, and the clock gates fed from a
+lighter net. Each needs a build from the tree stage. The first of them was tried on a copy
+of the fourth build (below); the other two were not tried for release 1.1.
+
+Trial of cuts at gaps
+---------------------
+
+A trial on a copy of the fourth build changed the grouping of ``flow/clock_tree.tcl``
+(``split_groups``) so that each bisection cut at the widest gap along its axis, where that
+gap was at least 40 um and twice the gap at the even cut, among cuts that need no more
+groups in all. It was meant to keep clusters such as ``clk_tree_leaf_679`` from joining two
+groups of registers. The tree stage, timed by ``scripts/clock_report.tcl`` on placement
+parasitics, read a ``clk`` spread of 0.418 ns (1.740 to 2.159 ns) against the fourth
+build's 0.366 ns (1.753 to 2.119 ns), with the worst enable before repair at +0.359 ns
+and setup +0.09 ns after the stage's repair. Since the tree stage was worse, routing was
+stopped and the change was not committed.

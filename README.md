@@ -169,16 +169,21 @@ None of these stops sign-off; each is a project aim or a limit of what was check
   signed-off hand-off.
 - The `clk` spread at the slow corner is 0.420 ns in the 1.1 frozen design and 0.447 ns in
   its ECO (1.0: 0.438 and 0.552 ns), against the project's aim of 0.30 ns. Routing takes the
-  tree from 0.37 ns to 0.62 ns and the balancing stage brings it back to 0.43 ns; the late
-  registers sit behind `sg13g2_buf_16` leaves and parents that can't grow
-  (runs/clock_tree.rst). Sign-off's port skew passes.
+  tree from 0.37 ns to 0.62 ns and the balancing stage brings it back to 0.43 ns. The 191
+  registers that arrive after 2.0 ns all sit in the west of the core, below one heavily
+  loaded level-4 buffer and one clock gate, behind leaves and parents that are already
+  `sg13g2_buf_16`; some of the tree's clusters there join two separate groups of registers
+  (runs/clock_tree.rst, Where the `clk` spread comes from). A trial that cut the clusters at
+  gaps made the tree stage worse and was not kept. Sign-off's port skew passes.
 - The worst register clock-pin slew of the 1.1 frozen design is 148.6 ps at the typical
   corner against the limit of 150 ps (`u_intake.write_timestamp[0]`), a margin of 1.4 ps.
 - Three mutants survive and have no test, because none of them changes an output
   (runs/mutant_survivors.rst).
-- `scripts/clock_power_estimate.tcl` needs the activity file of a 1.0 sign-off power run,
-  which the rebuilt machine no longer had; it was not run on the 1.1 builds, and the tree is
-  judged by sign-off's power instead.
+- `scripts/clock_power_estimate.tcl` puts the fourth build's tree-stage clock network at
+  0.241 of release 1.0's (5.947 against 24.662 mW, an estimate on placement parasitics with
+  the activity of the fourth build's recorded sign-off run applied to both, since 1.0's own
+  activity file was lost with the earlier machine); sign-off's ratio on the routed
+  databases is 0.258 (runs/clock_tree.rst).
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
   boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell
   delays). The release runs leave out the kit's extra DRC rules for a design of over 10,000

@@ -1,34 +1,34 @@
 name,figure,value
 dcr_bank,bench_latency_cycles,23
 dcr_bank,bench_throughput_mrps,59.004
-dcr_bank,cell_area_um2,877349
+dcr_bank,cell_area_um2,880138
 dcr_bank,core_area_um2,3.34143e+06
 dcr_bank,die_area_um2,3.65783e+06
 dcr_bank,die_aspect,1.6
-dcr_bank,excepted_endpoints,2928
+dcr_bank,excepted_endpoints,2926
 dcr_bank,exceptions,12
-dcr_bank,hold_slack_ns,0.065172
+dcr_bank,hold_slack_ns,0.061831
 dcr_bank,max_delays_ns,65.422
 dcr_bank,period_ns,8.474
-dcr_bank,power_mw,29.5515
-dcr_bank,setup_slack_ns,0.102475
+dcr_bank,power_mw,29.6164
+dcr_bank,setup_slack_ns,0.176594
 dcr_bank,synth_cells,96467
-dcr_bank,timed_endpoints,25296
-dcr_bank,wire_length_um,2.74558e+06
+dcr_bank,timed_endpoints,25295
+dcr_bank,wire_length_um,2.74692e+06
 dcr_bank_eco,bench_latency_cycles,23
 dcr_bank_eco,bench_throughput_mrps,59.004
-dcr_bank_eco,cell_area_um2,880409
+dcr_bank_eco,cell_area_um2,882746
 dcr_bank_eco,core_area_um2,3.34143e+06
 dcr_bank_eco,die_area_um2,3.65783e+06
 dcr_bank_eco,die_aspect,1.6
-dcr_bank_eco,eco_changed_pct,1.019
-dcr_bank_eco,excepted_endpoints,2934
+dcr_bank_eco,eco_changed_pct,1.00439
+dcr_bank_eco,excepted_endpoints,2926
 dcr_bank_eco,exceptions,12
-dcr_bank_eco,hold_slack_ns,0.056058
+dcr_bank_eco,hold_slack_ns,0.049339
 dcr_bank_eco,max_delays_ns,65.422
 dcr_bank_eco,period_ns,8.474
-dcr_bank_eco,power_mw,30.1871
-dcr_bank_eco,setup_slack_ns,0.155213
+dcr_bank_eco,power_mw,30.2358
+dcr_bank_eco,setup_slack_ns,0.230017
 dcr_bank_eco,synth_cells,96467
-dcr_bank_eco,timed_endpoints,25299
-dcr_bank_eco,wire_length_um,2.74952e+06
+dcr_bank_eco,timed_endpoints,25295
+dcr_bank_eco,wire_length_um,2.75037e+06

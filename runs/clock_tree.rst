@@ -283,7 +283,11 @@ cells downsized                                1,137             1,056
 With the smaller buffers the routed tree arrived later on some capture paths than the
 repair could recover, and sign-off had read the fourth build's setup 0.075 ns below the
 post-route stage's own figure, so the build was stopped after the post-route stage and the
-sizing went back to the sum of distances.
+sizing went back to the sum of distances. That gap of 0.075 ns was later found not to be
+the timer's: the database that sign-off had read was finished by hand from an earlier
+post-route result, most likely the first downsizing of 1,624 cells above, which had ended
+at +0.102 ns. In the release build, finished by make, the post-route stage and
+sign-off both read +0.177 ns (runs/release_1_1.rst).
 
 Clock power estimate, fourth build
 ----------------------------------

@@ -17,6 +17,8 @@ release_1_0_1 ECO,69d480e,release run (updated kit),+0.060,0,+0.048,n/a,0,102866
 clock_tree first build (1.0 netlist),e4f844c with an earlier flow/clock_tree.tcl,sign-off (power slack clocks electrical),-0.807,-4.58,+0.059,none,router 0,not reported
 clock_tree second build (1.1 RTL),5a246b1 with the SRAM feed buffers,tree stage (placement parasitics),+0.08,0,+0.10,not routed,n/a,not reported
 1.1 third build (routed),19e2ce2,route,+0.38 (extracted),0.00,+0.05,none,0,n/a
-1.1 fourth build frozen (signoff),afb7ff7 stages,final,+0.102,0.00,+0.065,none,0,877349
+1.1 fourth build frozen (signoff),afb7ff7 stages; finished by hand from an earlier post-route result,final,+0.102,0.00,+0.065,none,0,877349
 1.1 fourth build ECO (signoff),afb7ff7 stages,eco final,+0.155,0.00,+0.056,none,0,880409
 1.1 Steiner-sized trial,4ac67fa,postroute,-0.008 (extracted),-0.01,+0.063,none,0,n/a
+release_1_1 frozen,d4c4358 (built from 6747d76),release run (installed kit),+0.177,0.00,+0.062,none,0,880138
+release_1_1 ECO,d4c4358 (built from 6747d76),release run (updated kit),+0.230,0.00,+0.049,none,0,882746

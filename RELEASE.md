@@ -1,36 +1,46 @@
-# dcr_bank 1.1 (built, not released)
+# dcr_bank 1.1
 
-No release commit yet. The fourth build of 1.1 (stages of commit afb7ff7) ended in
-SIGNOFF PASS on both databases with `signoff run --record` at commit ae5e18f, goals
-included, in a checkout where `lock` was not applicable (runs/release_1_1.rst). `make signoff` from a fresh clone with an empty build and the
-`--release` runs are still to come; until they pass, 1.0.1 is the signed-off hand-off.
+Release commit: d4c4358. `make signoff` from a fresh clone of commit 6747d76, with build/ a
+link to a new, empty folder, built both databases and ended in SIGNOFF PASS on both, goals
+and `lock` included, with the project's own checks passing (views, clock reports,
+`make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations).
+Its `--record` runs wrote runs/signoff.csv and its ECO stages eco/changed_instances.txt;
+d4c4358 differs from 6747d76 only in those two files and in two documents (README.md,
+runs/clock_tree.rst). Both release runs were then
+made at d4c4358 in that checkout, each with `signoff run signoff/NAME.toml --release`
+(runs/release_1_1.rst). Both ended in SIGNOFF PASS, with 30 and 31 checks passed, `record`
+among them: every main figure came out within 2% of runs/signoff.csv.
 
 ## What changed
 
-- Workload power 29.552 mW on the frozen database and 30.187 mW on the ECO (1.0: 49.219
-  and 50.145 mW, goal 40.0 mW); the clock network draws 6.320 mW (1.0: 24.457 mW).
+- Workload power 29.616 mW on the frozen database and 30.236 mW on the ECO (1.0: 49.219
+  and 50.145 mW, goal 40.0 mW); the clock network draws 6.319 mW (1.0: 24.457 mW).
 - Eleven new clock gates on banks that were clocked every cycle and loaded rarely (SRAM
   read capture, command reply, AXI write data, command and read response), and the SRAM
   collision check armed by the wrapper's first reset.
 - A designed clock tree (`flow/clock_tree.tcl`) in place of the stock builder and leaf
-  padding: 1,033 buffers in both trees against 4,511, the mean `clk` arrival 1.880 ns
+  padding: 1,033 buffers in both trees against 4,511, the mean `clk` arrival 1.879 ns
   against 2.855 ns, the gates' enables met before the tree (+0.370 ns at the tree stage),
   and a balancing stage on the routed extraction (`flow/clock_balance.tcl`) with 10
   delay-only buffers.
 - Hold margins of 0.05 and 0.08 ns at the tree and global route: 307 hold cells against
   1,902.
 - Downsizing of logic cells after routing above a 0.60 ns floor, checked on the updated
-  kit by the `downsize_check` stage (1,137 cells, 0.137 mW).
-- The kit-update ECO needed no useful-skew clock buffer (1.0: 61) and changed 1.019% of
-  the cells.
+  kit by the `downsize_check` stage (1,137 cells, 0.073 mW against the same database
+  finished without it).
+- The kit-update ECO needed no useful-skew clock buffer (1.0: 61), gave one register a
+  buffer for its clock-pin slew, and changed 1.004% of the cells.
 - Synthesis runs ORFS with one job, so that `make -j2 signoff` from a fresh clone can't
   run two Yosys steps at once.
+- Setup +0.177 ns (frozen) and +0.230 ns (ECO), hold +0.062 and +0.049 ns; every other
+  target of 1.0 held.
 
 ## What stays open
 
-The `clk` spread at the slow corner is 0.420 ns (frozen) and 0.447 ns (ECO), against the
-aim of 0.30 ns; the worst register clock-pin slew of the frozen design is 148.6 ps against
-150 ps. The release runs are not made yet.
+The `clk` spread at the slow corner is 0.421 ns (frozen) and 0.643 ns (ECO, 0.448 ns
+without the one register that the ECO's slew stage buffered), against the aim of 0.30 ns;
+its cause is in the tree builder's clusters in the west of the core (runs/clock_tree.rst).
+The worst register clock-pin slew of the ECO database is 148.6 ps against 150 ps.
 
 # dcr_bank 1.0.1
 

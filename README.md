@@ -18,10 +18,9 @@ pins come in through the two south corridors.
 `signoff run --release` at commit d4c4358 (runs/release_1_1.rst, release note in
 RELEASE.md). `make signoff` from a fresh clone of commit 6747d76, with an empty build,
 ended in SIGNOFF PASS on both databases, goals and `lock` included; d4c4358 differs from it
-only in the two files that it wrote (runs/signoff.csv and eco/changed_instances.txt) and
-in documents. Release 1.1
-brings the workload power to 29.616 mW on the frozen database and 30.236 mW on the ECO
-database (goal at most 40.0 mW; 1.0: 49.219 and 50.145 mW), with a clock network of
+only in the two files that it wrote (runs/signoff.csv and eco/changed_instances.txt) and in
+documents. Release 1.1 brings the workload power to 29.616 mW on the frozen database and
+30.236 mW on the ECO database (goal at most 40.0 mW; 1.0: 49.219 and 50.145 mW), with a clock network of
 6.319 mW (1.0: 24.457 mW) and 307 hold cells (1.0: 1,902), and holds every target of
 release 1.0. The frozen design is signed off on the installed kit; the kit-update ECO on
 it is signed off on the updated kit, with no banned cell left and 1.004% of the cells

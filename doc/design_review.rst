@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, and the power job of release 1.1 and its
-clocking change once each, every time by reading them against the requirements and
+The plan was reviewed twice before design work, the power job of release 1.1 and its
+clocking change once each, and the spare cell and metal ECO job of release 1.2 and its
+functional change (revision 2) once each, every time by reading them against the requirements and
 working concrete cases through them. Every finding below had a failing
 case, and the plan was changed. The last column names the bench run (``+test=NAME``), model
 or flow run that covers the finding.
@@ -150,4 +151,76 @@ C3    Promotion admitted a net up to 8 loads, so it could     low       Promotio
 C4    The specification's scan chain and flop counts were     low       Counts of the 1.1 placement added to the specification.     floorplan check chain counts
       those of release 1.0; the seven read_done flops make 6
       chains of 803 or 804.
+====  ======================================================  ========  ==========================================================  ============================
+
+Release 1.2 plan
+----------------
+
+The plan for spare cells, a tree with margin for them and a metal-only ECO was read against
+the requirements and the project as released in 1.1, working cases through the spare
+cells, the tree, the bench patch and sign-off's checks. The faults it showed:
+
+====  ======================================================  ========  ==========================================================  ============================
+ID    Failing case                                            Severity  Fix                                                         Covered by
+====  ======================================================  ========  ==========================================================  ============================
+M1    A switchover run would be the bench's thirteenth, over  high      The switchover cases join the restart run. Revision 2       patched bench, twelve runs;
+      sign-off's limit of twelve. The inorder, reorder and              cases are generated from the revision 2 model with the      dcr_bank_metal_eco bench in
+      commands cases set decoy flags (index x 37) << 1 on               decoys on bits 59 to 63, and the patched bench reads them   CI
+      bits 58 to 63, so about half their records would                  from build/revision2.
+      restart on revision 2, and the bench reads the locked
+      cases.
+M2    eco/clock_slew.tcl and the ECO's clock-driver loop act  high      The tree's target is every register clock pin at most 150   eco slew stage log;
+      on clock pins over 150 ps at the slow corner. A pin at            ps at the slow corner on the updated kit's extraction in    eco_clock_report at slow;
+      140 ps typical reads 157 to 171 ps there and still                the kit-update ECO database, where those stages screen.     sign-off clocks
+      draws a buffer, as in 1.1 (spread 0.448 to 0.643 ns).
+M3    A spare flop with its clock pin tied is reported        medium    Spare flops are sinks of their domain's tree. The           place_setup_spares.txt; make
+      unclocked by check_setup in the placement stage and in            placement stage runs its constraint check again with the    check, views, scan and reset
+      every view check.                                                 spares in, and every project check is run on a database     simulations
+                                                                        with spares.
+M4    Leaves are cut at eight sinks, so a spare flop joining  medium    The spare flops are in the tree from the start, built and   clock report; sign-off
+      a leaf later breaks the fanout limit, and 150 um of               balanced with the other registers, so a metal ECO changes   electrical on the frozen
+      its wire costs tens of picoseconds of slew.                       no clock net.                                               database
+M5    A newly read rec_data[58] wired straight into a spare   medium    An island at the west record pins gives a spare buffer as   dcr_bank_metal_eco sign-off
+      gate fails electrical (port buffer), and its unread-              port buffer, its antenna is met by routing, and the allow
+      input allow entry then matches nothing, which fails               entry is dropped in dcr_bank_metal_eco only.
+      structure.
+====  ======================================================  ========  ==========================================================  ============================
+
+Revision 2
+----------
+
+The written change (flag 1 restarts a channel, ``IDENT`` version 2) was read against the
+requirements, the specification and the planned RTL change before it was built, working
+through it flag 1 alone and with flag 0, on early, in-order, overflowing and late records,
+on a disabled channel, in the first cycle after a core reset, a duplicate of a flagged
+record, a channel draining a release group, the loss count's saturation, ``IDENT`` after an
+AXI reset, and the models' assumptions. Those cases held in the RTL, which ORs flag 1 into
+the restart bit at the port register. The faults were in what the documents promised:
+
+====  ======================================================  ========  ==========================================================  ============================
+ID    Failing case                                            Severity  Fix                                                         Covered by
+====  ======================================================  ========  ==========================================================  ============================
+V1    Flag 1 need not be on the first record handed over:     medium    The interface document says that the classifier sets flag   restart (flag 1 at distances
+      with e = 200, 201 is stored, then 200 arrives with                1 on exactly one record per switchover, the first it hands  0 to 4, overflow and late;
+      flag 1, discards 201 and counts it, and 206 later                 over, so old-path records arriving later are late and       stragglers)
+      counts it again. A flag-1 record older than one                   dropped without counting.
+      already issued moves e back and counts false losses.
+V2    A copy of a flag-1 record passed on later restarts the  medium    The interface document says that a copy never carries flag  restart (duplicate of a
+      channel again, steps the frequency word back and                  0 or flag 1, and that one that did would restart again as   flag-1 record)
+      counts the records issued since as lost, and the                  any restart does. The one-line RTL change stays.
+      documents did not say whether a copy carries the flag.
+V3    The intake document's model section spoke only of the   low       The section says that flag 1 is not modeled and that the    none (text); make model
+      sender's flag 0, and the reorder model restarts only              rules drop the old path's records as late.                  unchanged
+      with an empty network and new numbering, while a
+      switchover keeps the numbering with records in flight.
+V4    Every register script reads IDENT, so all twelve runs'  low       The specification says so, and all twelve cases are         patched bench, twelve runs
+      cases change on revision 2, not only the three with               generated again.
+      decoys.
+V5    The intake document's pipeline table said bits 63 to    low       It says bit 58 joins bit 57 in the restart bit in revision  none (text)
+      58 are not kept.                                                  2.
+V6    The specification's Revisions section referred to a     low       The section is written.                                     none (text)
+      Spare cells section that did not exist yet.
+V7    Nothing named the reference netlist of revision 2's     low       The specification names the synthesis of the patched RTL    dcr_bank_metal_eco equiv and
+      equivalence check, and the unit tests read the                    as reference and says the unit tests are not run on         rtl
+      revision 1 RTL.                                                   revision 2.
 ====  ======================================================  ========  ==========================================================  ============================

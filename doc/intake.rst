@@ -49,7 +49,8 @@ Pipeline
 ======  =========================================================================
 Cycle   Work
 ======  =========================================================================
-0       record port register (``rec_data`` bits 63 to 58 are not kept)
+0       record port register (``rec_data`` bits 63 to 58 are not kept; in revision 2
+        bit 58 joins bit 57 in the restart bit)
 1       context read address from the stage register, or the read is suppressed
 2       SRAM access
 3       forward or capture register, sequence check, decision, issue pick
@@ -82,10 +83,11 @@ by the first rule that applies.
 Case                   Action
 =====================  ===================================================================
 channel disabled       dropped, nothing counted
-restart                flag 0 (``rec_data`` bit 57) is set, or the channel is not
-                       initialized. The stored records are discarded and counted as lost,
-                       e becomes s + 1, initialized becomes 1, and the record issues with
-                       ``issue_restart``. A restart is never stored.
+restart                flag 0 (``rec_data`` bit 57) is set, in revision 2 also flag 1
+                       (bit 58), or the channel is not initialized. The stored records
+                       are discarded and counted as lost, e becomes s + 1, initialized
+                       becomes 1, and the record issues with ``issue_restart``. A
+                       restart is never stored.
 d = 0 (in order)       the record issues, followed by the run of stored records
                        e + 1, e + 2 and so on up to the first empty slot, and e moves past
                        the last of them
@@ -309,6 +311,10 @@ What the models had to decide, and what they leave out:
 * A flag-0 restart is delivered before the sender sends again, and a restart record is
   never duplicated. A duplicate of a restart would restart the channel again, which the
   rules allow.
+* Flag 1 of revision 2 is not modeled. The model's restart is the sender's flag 0, taken
+  with an empty network and new numbering. A switchover keeps the numbering and has
+  records of the old path in flight, which the rules drop as late once the flagged record
+  has restarted the channel (interface document, Records).
 * The reorder model hands a decision's records to the filter check at once, because the
   pool is first in, first out within a channel. The pool itself is in the pipeline model.
 * The pipeline model does not compute sequence numbers. Each decision picks its outcome

@@ -103,8 +103,19 @@ Bits    Field         Meaning
 31:0    timestamp     differential timestamp in reference ticks
 47:32   sequence      RTP sequence number
 56:48   channel       channel, 0 to 511
-63:57   flags         bit 57 (flag 0) restarts the channel, bits 58 to 63 are ignored
+63:57   flags         bit 57 (flag 0) restarts the channel. In revision 2, bit 58
+                      (flag 1) restarts it too. The other flags are ignored.
 ======  ============  ===================================================================
+
+The packet classifier sets flag 1 on the first record of a channel that it hands over after
+a network path switchover, because the differential delay steps there. Revision 2 restarts
+the channel on it exactly as on flag 0, and a record with both flags set restarts the
+channel once. Revision 1 ignores flag 1 (Revisions). The classifier sets flag 1 on exactly
+one record per switchover, and no record with a higher sequence number reaches the block
+before it, so records of the old path that arrive later are late and dropped without
+counting. A copy of a record that the classifier passes on never carries flag 0 or flag 1.
+A copy that did would restart the channel again, as any restart does, and the records
+issued since the first copy would later be counted as lost.
 
 A record is taken at a rising edge of ``clk`` at which ``rec_valid`` and ``rec_ready`` are
 both 1. The block looks at ``rec_data`` only at that edge, so the classifier may change or
@@ -121,8 +132,8 @@ Record port). Outside a core reset,
 every record taken either issues to the filter or is dropped by an intake rule (late or
 duplicate, disabled channel, second copy of an early record, stored at a restart).
 
-Each record that issues to the filter gives exactly one frequency word. Records of one
-channel reach the filter in sequence order. The rules for early, late, lost and restart
+Each record that issues to the filter gives exactly one frequency word. Between restarts,
+records of one channel reach the filter in sequence order. The rules for early, late, lost and restart
 records are given in Intake and issue, section Intake rules.
 
 Frequency words
@@ -224,7 +235,7 @@ Register map
 ===============================  ==============  ======  ==========================================
 Address                          Name            Access  Contents
 ===============================  ==============  ======  ==========================================
-0x000                            ``IDENT``       RO      identification, 0x4443_5201
+0x000                            ``IDENT``       RO      identification and revision
 0x004                            ``CONFIG``      RO      sizes and issue interval
 0x008                            ``STATUS``      RO      core ready, channel port busy
 0x100 + 0x20 p + 0x00            ``Q_PHASE``     RW      process noise of phase, profile p
@@ -238,7 +249,8 @@ Address                          Name            Access  Contents
 Identification and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``IDENT`` reads 0x4443_5201, which is "DCR" in ASCII followed by version 1.
+``IDENT`` reads 0x4443_5201 in revision 1 and 0x4443_5202 in revision 2, which is "DCR" in
+ASCII followed by the revision number (Revisions).
 
 ========  ==================  =================================================
 Bits      ``CONFIG`` field    Value
@@ -416,3 +428,30 @@ Ordering at shared resources
        edge 3 is withdrawn there. From edge 3 every ready is 0.
    * - a reset and a channel access
      - As given under Core reset alone and AXI reset alone.
+   * - flag 0 and flag 1 of one record (revision 2)
+     - One restart. The record issues once, with the channel initialized from its
+       profile, and the stored records it discards are counted once.
+
+Revisions
+---------
+
+Two revisions of the block exist. They differ only in what is given here, and every
+other port, register, rule and figure is the same in both.
+
+========  ===============================================  =====================
+Revision  Change                                           ``IDENT``
+========  ===============================================  =====================
+1         first release                                    0x4443_5201
+2         flag 1 (``rec_data`` bit 58) restarts a channel   0x4443_5202
+========  ===============================================  =====================
+
+In revision 2 a record restarts its channel when flag 0 or flag 1 is set, or when the
+channel is not initialized. Nothing else about a restart changes: it skips the distance
+check, discards and counts the stored records as lost, sets the expected sequence number
+to s + 1, is never stored, and issues with phase, frequency and covariance initialized
+from the profile. A disabled channel drops the record whatever its flags. Flags 2 to 6
+(bits 59 to 63) stay ignored. The latency and the record rate are those of revision 1.
+
+The frozen database and the kit-update ECO database carry revision 1. Revision 2 is the
+metal-only ECO on the kit-update ECO database, which is built from spare cells with
+changes to Metal1 to Metal5 and Via1 to Via4 alone (specification, Revisions).

@@ -30,7 +30,11 @@ PROFILE_STRIDE = 0x20
 PROFILE_FIELDS = ("q_phase", "q_freq", "meas_noise", "init_var", "nominal")
 CHANNEL_BASE = 0x800
 
-IDENT_VALUE = 0x4443_5201
+# Identification by revision; revision 2 also restarts a channel on flag 1
+IDENT_VALUES = {1: 0x4443_5201, 2: 0x4443_5202}
+IDENT_VALUE = IDENT_VALUES[1]
+RESTART_BIT = 57
+SWITCHOVER_BIT = 58
 CONFIG_VALUE = CHANNELS | (PROFILES << 16) | (ISSUE_INTERVAL << 20)
 STATUS_CORE_READY = 1 << 0
 STATUS_CHANNEL_BUSY = 1 << 1
@@ -118,7 +122,10 @@ class Bank:
     call returns the frequency words it produces as (channel, word) pairs.
     """
 
-    def __init__(self):
+    def __init__(self, revision=1):
+        if revision not in IDENT_VALUES:
+            raise ValueError(f"no revision {revision}")
+        self.revision = revision
         self.profiles = [[0] * len(PROFILE_FIELDS) for _ in range(PROFILES)]
         self.contexts = [Context() for _ in range(CHANNELS)]
         self.states = [None] * CHANNELS
@@ -144,7 +151,9 @@ class Bank:
         channel = (data >> 48) & 0x1FF
         sequence = (data >> 32) & 0xFFFF
         timestamp = data & 0xFFFF_FFFF
-        restart = bool((data >> 57) & 1)
+        restart = bool((data >> RESTART_BIT) & 1)
+        if self.revision >= 2:
+            restart = restart or bool((data >> SWITCHOVER_BIT) & 1)
         context = self.contexts[channel]
         words = []
         if not context.enable:
@@ -216,7 +225,7 @@ class Bank:
         """(data, response) of a read"""
         address &= 0xFFC
         if address == IDENT_ADDRESS:
-            return IDENT_VALUE, OKAY
+            return IDENT_VALUES[self.revision], OKAY
         if address == CONFIG_ADDRESS:
             return CONFIG_VALUE, OKAY
         if address == STATUS_ADDRESS:

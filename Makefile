@@ -42,7 +42,7 @@ grid: scan
 	    -- $(OPENROAD) flow/grid.tcl
 
 place: grid
-	$(RUN) place $(BUILD)/placed.odb $(BUILD)/grid.odb flow/place.tcl $(STAGE_INPUTS) \
+	$(RUN) place $(BUILD)/placed.odb $(BUILD)/grid.odb flow/place.tcl flow/spares.tcl $(STAGE_INPUTS) \
 	    -- $(OPENROAD) flow/place.tcl
 
 repair: place
@@ -56,6 +56,17 @@ report: repair
 # Floorplan, pin, orientation, layer and scan targets on the placed design
 check: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Spare cells: placed as specified, and left as placed by every later stage
+.PHONY: spares_check eco_spares_check
+spares_check: finish
+	env DATABASE=$(BUILD)/placed.odb REPORT=build/spares/placed.txt $(OPENROAD) scripts/check_spares.tcl
+	env DATABASE=$(BUILD)/final/dcr_bank.odb REFERENCE=$(BUILD)/placed.odb REPORT=build/spares/frozen.txt \
+	    $(OPENROAD) scripts/check_spares.tcl
+
+eco_spares_check: eco_finish spares_check
+	env DATABASE=build/eco/final/dcr_bank.odb REFERENCE=$(BUILD)/final/dcr_bank.odb REPORT=build/spares/eco.txt \
+	    $(OPENROAD) scripts/check_spares.tcl
 
 model:
 	scripts/run_models.sh
@@ -76,10 +87,10 @@ include eco/eco.mk
 # The two run side by side, the ECO's even when the frozen one fails, and
 # make fails after both when either did.
 .PHONY: signoff signoff_frozen signoff_eco
-signoff_frozen: finish views clock_report scan_shift_sim reset_4state_sim check
+signoff_frozen: finish views clock_report scan_shift_sim reset_4state_sim check spares_check
 	signoff run signoff/dcr_bank.toml --record --out build/signoff/dcr_bank
 
-signoff_eco: eco_check eco_views eco_clock_report eco_scan_shift_sim eco_reset_4state_sim
+signoff_eco: eco_check eco_views eco_clock_report eco_scan_shift_sim eco_reset_4state_sim eco_spares_check
 	signoff run signoff/dcr_bank_eco.toml --record --out build/signoff/dcr_bank_eco
 
 signoff:

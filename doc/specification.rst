@@ -580,3 +580,100 @@ Synthesis was left as it was, so every one of the 194 banned instances in the si
 frozen database (181 ``sg13g2_nor4_1`` and 13 ``sg13g2_nor4_2``) comes from the
 synthesized netlist, and none from a repair. Without that restriction every short delay
 gate that hold repair placed would have been one more instance for the ECO to replace.
+
+Spare cells
+-----------
+
+The chip is made from the kit-update ECO database, so a late change of the logic has to be
+possible with metal and via masks alone. From release 1.2 the layout carries islands of
+spare cells for that (``flow/spares.tcl``).
+
+Each island holds one of each cell that a metal ECO of this logic needs, three tie-low
+cells and one tie-high cell:
+
+==================  =============================================================
+Cell                Use
+==================  =============================================================
+sg13g2_sdfrbpq_1    the design's scan flop, for a new register
+sg13g2_nand2_1      2-input NAND
+sg13g2_nor2_1       2-input NOR
+sg13g2_inv_1        inverter
+sg13g2_a21oi_1      AND-OR inverting gate
+sg13g2_o21ai_1      OR-AND inverting gate
+sg13g2_mux2_1       2-input multiplexer
+sg13g2_xor2_1       XOR
+sg13g2_buf_2        buffer, also a port buffer for a newly read input
+==================  =============================================================
+
+None of them is a cell that the kit update bans, so the kit-update ECO leaves every spare
+as it is. The inputs are tied low, three tie cells for the 20 inputs so that no tie net
+has more than eight loads, the flop's reset is tied high, and the outputs are open. The
+combinational spares and their ties are dont_touch, so no repair resizes or removes them.
+The flop is not, because the tree builder has to connect it.
+
+A spare gate must sit close to the logic that it joins, so that its new wires stay short:
+every logic cell has an island within 150 um, Manhattan. The islands stand on a staggered
+lattice, rows of islands 135 um apart with islands 270 um apart along a row and every other
+row shifted by 135 um. A diamond of radius 135 um around each lattice point then covers the
+plane, and the other 15 um take up the spread of an island's 13 cells once legalized
+(about 10 um). The lattice starts at the core's lower-left corner, half a row up. A
+lattice point with no logic cell within 135 um is dropped, which takes out the points over
+the strips, and one that falls on a keep-out (an SRAM halo or a corridor) or off the rows
+moves to the nearest place on the rows within half the radius. A logic cell that is then
+still beyond 135 um of every island gets an island of its own. The rows outside the
+strips and corridors cover about 2.1 mm2, and one island per 2 x 135^2 um2 is about 58
+islands; the band's edges along the strips need more. One more island stands at the west
+record pins, so that a newly read record input can take its spare buffer as port buffer
+(sign-off wants a buffer between every port and its logic). The placement of release 1.2
+has 82 islands and 1,066 spare cells, 1.8% of the placed cells and 14,134 um2, with every
+logic cell within 128 um of a spare (runs/spares.rst).
+
+Each spare flop is a sink of the clock tree of the domain whose registers are the
+majority within 135 um of its island (``axi_clk`` next to ``axi_regs``, ``clk`` elsewhere),
+and the tree builder builds and balances it with every other register. A metal ECO that
+uses one therefore changes no clock net, and no leaf goes over its fanout of 8. Its data
+and scan inputs are tied, so it is not in a scan chain, and the floorplan and scan check
+leaves the ``spare_*`` flops out of its chain count for that reason. At the full clock
+rate each spare flop adds its own clock pin and a share of its leaf.
+
+The islands are placed by query of the rows, keep-outs, logic cells and registers after
+global placement and after the placement stage's constraint check, and after the capture
+registers have moved to their SRAM pins, so that the islands cover them. The constraint
+check then runs again with the spares in. Legalization places them with the other cells,
+and from then on their status is FIRM, so no later stage (repair, tree, routing,
+balancing, downsizing, the kit-update ECO and its slew stage) moves them.
+``scripts/check_spares.tcl`` holds a database to these rules (mix, ties, fanout, place,
+distance) and, given an earlier database, checks that every spare stands as it did there.
+``make spares_check`` runs it on the placed and the final frozen database, and ``make
+eco_spares_check`` on the kit-update ECO database against the frozen one.
+
+Revisions
+---------
+
+Three databases are built from one frozen design. The frozen database and the kit-update
+ECO database carry revision 1. The metal-only ECO on the kit-update ECO database carries
+revision 2, in which flag 1 (``rec_data`` bit 58, set by the classifier on the first
+record after a network path switchover) restarts the channel as flag 0 does, and
+``IDENT`` reads 0x4443_5202. The interface document (Revisions) gives the rule, and the
+intake and issue document (Intake rules) the restart case.
+
+The kit-update ECO database is the one the chip is made from, so revision 2 must not need
+new base layers. It is built from the spare cells (Spare cells) by rewiring alone: no
+cell is added, removed, moved or resized, fill stays as it is, and only Metal1 to Metal5
+and Via1 to Via4 change. An antenna on a new wire is met by routing, because a diode is a
+cell. The newly read ``rec_data[58]`` gets a spare buffer as its port buffer, next to the
+west record pins.
+
+In RTL terms the change is one OR at the port register of the restart flag and one
+constant in ``axi_regs``. The frozen RTL, bench and cases stay those of revision 1.
+Revision 2 is a patch in eco/ that ``make revision2`` applies to a copy of the RTL and the
+bench under build/revision2, where the cases are generated again from the revision 2
+model (``bank.Bank(revision=2)`` in ``model/bank.py``). Every register script reads
+``IDENT``, so the cases of every run change at those reads. The three runs whose cases set
+decoy flags (``inorder``, ``reorder`` and ``commands``) set them on bits 58 to 63 in
+revision 1, so their revision 2 cases carry them on bits 59 to 63 only, and their records
+change too. The switchover cases join the ``restart`` run, so that the bench keeps twelve
+runs. Sign-off of revision 2 (``signoff/dcr_bank_metal_eco.toml``) takes the patched RTL
+and bench from build/revision2 and compares the metal ECO's netlist with a synthesis of
+the patched RTL (build/revision2/synth), made with the frozen design's settings. The unit
+tests under tests/ are not run on revision 2.

@@ -202,8 +202,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare cells
+# Placed after the constraint check, so that it judges the design alone, and
+# after the capture registers have moved to their pins, so that the islands
+# cover them. The check then runs again with the spares in.
+source flow/spares.tcl
+check_setup -verbose -unconstrained_endpoints -no_clock > build/flow/place_setup_spares.txt
+if {[file size build/flow/place_setup_spares.txt] > 0} {
+    error "spare cells leave endpoints or registers untimed:\n[exec cat build/flow/place_setup_spares.txt]"
+}
+
 detailed_placement
 check_placement
+
+# Spare cells stay where they were legalized through every later stage
+foreach inst $spare_insts {
+    $inst setPlacementStatus FIRM
+}
 
 # Every supply pin on the grid
 foreach net {VDD VSS} {

@@ -332,10 +332,13 @@ if {!$routing_settings} {
 }
 
 # Scan chains: 8, each inside one clock domain, the clk chains first
+# Spare flops (spare_*) stay out of the chains, because their data and scan
+# inputs are tied until a metal ECO uses one; scripts/check_spares.tcl holds
+# them to their own rules.
 set clocks {clk axi_clk}
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -343,7 +346,7 @@ foreach clock $clocks {
     set flops($clock) 0
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             set domain([$inst getName]) $clock
             incr flops($clock)
         }

@@ -82,6 +82,7 @@ kit:
 
 include flow/backend.mk
 include eco/eco.mk
+include eco/revision2.mk
 
 # Whole sign-off of both databases, each with the project's own scripts
 # The two run side by side, the ECO's even when the frozen one fails, and

@@ -5,10 +5,12 @@ export PLATFORM = ihp-sg13g2
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Sources
+# A patched copy of the RTL (revision 2) comes in through RTL_DIR
 ISSUE_INTERVAL ?= 2
+RTL_DIR ?= $(PROJECT_DIR)/rtl
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/dcr_pkg.sv \
-    $(filter-out %/dcr_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_DIR)/dcr_pkg.sv \
+    $(filter-out %/dcr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export VERILOG_TOP_PARAMS = ISSUE_INTERVAL $(ISSUE_INTERVAL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/dcr_bank_flow.sdc
 

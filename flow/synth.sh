@@ -1,12 +1,13 @@
 #!/bin/bash
 # Synthesis in OpenROAD-flow-scripts, then the netlist and its cell counts
-# usage: flow/synth.sh ISSUE_INTERVAL THREADS OUTPUT_DIR
+# usage: flow/synth.sh ISSUE_INTERVAL THREADS OUTPUT_DIR [WORK_DIR]
+# RTL_DIR, an absolute path, replaces rtl/ (flow/config.mk)
 set -euo pipefail
 
 interval=$1
 threads=$2
 output=$3
-work=$PWD/build/flow/orfs
+work=$PWD/${4:-build/flow/orfs}
 results=$work/results/ihp-sg13g2/dcr_bank/interval$interval
 # ORFS runs one recipe at a time: under 'make -j2 signoff' its make took a
 # job slot from ours and ran two Yosys steps at once, which wrote the same

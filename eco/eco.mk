@@ -11,17 +11,17 @@ KIT_ECO_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 # Banned cells replaced, repair on estimates, changed nets routed
 eco: finish kit
-	$(RUN) eco $(ECO_BUILD)/route_eco.odb $(BUILD)/final/dcr_bank.odb eco/eco.tcl eco/open.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	$(RUN) eco $(ECO_BUILD)/route_eco.odb $(BUILD)/final/dcr_bank.odb eco/eco.tcl eco/open.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/eco.tcl
 
 # Post-route repair on extracted parasitics
 eco_repair: eco
-	$(RUN) eco_repair $(ECO_BUILD)/repair_eco.odb $(ECO_BUILD)/route_eco.odb eco/repair.tcl eco/open.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	$(RUN) eco_repair $(ECO_BUILD)/repair_eco.odb $(ECO_BUILD)/route_eco.odb eco/repair.tcl eco/open.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/repair.tcl
 
 # Register clock pin slew on extracted parasitics
 eco_clock: eco_repair
-	$(RUN) eco_clock $(ECO_BUILD)/clock_eco.odb $(ECO_BUILD)/repair_eco.odb eco/clock_slew.tcl eco/open.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	$(RUN) eco_clock $(ECO_BUILD)/clock_eco.odb $(ECO_BUILD)/repair_eco.odb eco/clock_slew.tcl eco/open.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/clock_slew.tcl
 
 # Fill, supply connections, netlist, DEF and GDS

@@ -22,6 +22,7 @@ read_liberty -corner fast $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
 read_db $input
 read_sdc constraints/dcr_bank_flow.sdc
 source $kit_dir/setRC.tcl
+source flow/fanout_report.tcl
 
 # Capacitance spread of the corners
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
@@ -54,7 +55,8 @@ proc report_figures {title} {
     report_line "\n$title"
     report_line [format "setup WNS %.3f ns, TNS %.2f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
     report_line [format "hold WNS %.3f ns, TNS %.2f ns" [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 100 >> $::report_file
+    report_check_types -max_slew -max_capacitance -violators -max_count 100 >> $::report_file
+    report_fanout_violators $::report_file
 }
 
 # Pins of every routed net, with the place and type of their cells

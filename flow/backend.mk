@@ -22,7 +22,7 @@ clock_balance: route
 	    -- $(BACKEND_OPENROAD) flow/clock_balance.tcl
 
 postroute: clock_balance
-	$(RUN) postroute $(BUILD)/postroute.odb $(BUILD)/balanced.odb flow/postroute.tcl flow/routed_edit.tcl flow/extract.tcl flow/downsize.tcl $(STAGE_INPUTS) \
+	$(RUN) postroute $(BUILD)/postroute.odb $(BUILD)/balanced.odb flow/postroute.tcl flow/routed_edit.tcl flow/fanout_report.tcl flow/extract.tcl flow/downsize.tcl $(STAGE_INPUTS) \
 	    -- $(POSTROUTE_OPENROAD) flow/postroute.tcl
 
 # The post-route database timed on the updated kit as sign-off extracts it,

@@ -62,6 +62,100 @@ proc split_groups {items limit} {
         [split_groups [lrange $sorted $left_count end] $limit]]
 }
 
+# Groups refined after bisection
+# Bisection cuts by count, so a group at the edge of a cut can take items
+# from two separate clumps. A few rounds then move each item to a nearer
+# group that has room, or swap it with an item of that group where the two
+# together come nearer to their groups.
+proc distance {item point} {
+    expr {abs([lindex $item 0] - [lindex $point 0]) + abs([lindex $item 1] - [lindex $point 1])}
+}
+
+proc cluster_groups {items limit} {
+    set groups [split_groups $items $limit]
+    set count [llength $groups]
+    for {set round 0} {$round < 6 && $count > 1} {incr round} {
+        set centres [lmap group $groups {centroid $group}]
+        set changes 0
+        for {set from 0} {$from < $count} {incr from} {
+            for {set index 0} {$index < [llength [lindex $groups $from]]} {incr index} {
+                if {[llength [lindex $groups $from]] < 2} break
+                set item [lindex $groups $from $index]
+                set own [distance $item [lindex $centres $from]]
+                set best_gain 5.0
+                set best {}
+                for {set to 0} {$to < $count} {incr to} {
+                    if {$to == $from} continue
+                    set there [distance $item [lindex $centres $to]]
+                    if {$there + $best_gain >= $own} continue
+                    if {[llength [lindex $groups $to]] < $limit} {
+                        set best_gain [expr {$own - $there}]
+                        set best [list $to -1]
+                        continue
+                    }
+                    set other_index 0
+                    foreach other [lindex $groups $to] {
+                        set gain [expr {$own - $there + [distance $other [lindex $centres $to]] - [distance $other [lindex $centres $from]]}]
+                        if {$gain > $best_gain} {
+                            set best_gain $gain
+                            set best [list $to $other_index]
+                        }
+                        incr other_index
+                    }
+                }
+                if {![llength $best]} continue
+                lassign $best to other_index
+                set source [lindex $groups $from]
+                set target [lindex $groups $to]
+                if {$other_index < 0} {
+                    lappend target $item
+                    set source [lreplace $source $index $index]
+                    incr index -1
+                } else {
+                    set other [lindex $target $other_index]
+                    set target [lreplace $target $other_index $other_index $item]
+                    set source [lreplace $source $index $index $other]
+                }
+                lset groups $from $source
+                lset groups $to $target
+                incr changes
+            }
+        }
+        if {$changes == 0} break
+    }
+    return $groups
+}
+
+# Leaves over one clump of registers
+# A leaf whose registers still fall into separate clumps after refinement
+# (a few registers of a gate far from the rest) is cut where they lie more
+# than the gap below apart, so that no leaf drives a wire between clumps.
+set leaf_gap 100.0
+
+proc split_clumps {items gap} {
+    if {[llength $items] < 2} {
+        return [list $items]
+    }
+    foreach axis {0 1} {
+        set sorted [lsort -real -index $axis $items]
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            if {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis] > $gap} {
+                return [concat [split_clumps [lrange $sorted 0 [expr {$index - 1}]] $gap] \
+                    [split_clumps [lrange $sorted $index end] $gap]]
+            }
+        }
+    }
+    return [list $items]
+}
+
+proc leaf_groups {items limit} {
+    set groups {}
+    foreach group [cluster_groups $items $limit] {
+        lappend groups {*}[split_clumps $group $::leaf_gap]
+    }
+    return $groups
+}
+
 proc centroid {items} {
     set x 0.0
     set y 0.0
@@ -93,10 +187,15 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# A buffer at the centroid of a group, driving it; returns its input as an item
-proc add_buffer {prefix items} {
+# A buffer at the centroid of a group, or at the point given, driving it;
+# returns its input as an item
+proc add_buffer {prefix items {point {}}} {
     global block tree_index
-    lassign [centroid $items] x y
+    if {[llength $point]} {
+        lassign $point x y
+    } else {
+        lassign [centroid $items] x y
+    }
     set master [buffer_for $items $x $y]
     set name ${prefix}_$tree_index
     incr tree_index
@@ -118,7 +217,7 @@ proc add_buffer {prefix items} {
 proc build_levels {prefix items} {
     set levels 0
     while {[llength $items] > $::fanout_limit} {
-        set items [lmap group [split_groups $items $::fanout_limit] {add_buffer $prefix $group}]
+        set items [lmap group [cluster_groups $items $::fanout_limit] {add_buffer $prefix $group}]
         incr levels
     }
     return [list $items $levels]
@@ -157,20 +256,29 @@ proc build_clock_tree {clock_port prefix} {
         if {[llength $sinks] == 0} {
             error "clock gate [$gate getName] drives no register"
         }
-        set leaves [lmap group [split_groups $sinks $fanout_limit] {add_buffer ${prefix}_leaf $group}]
+        set leaves [lmap group [leaf_groups $sinks $fanout_limit] {add_buffer ${prefix}_leaf $group}]
         lassign [build_levels ${prefix}_branch $leaves] tops levels
         set level [expr {$levels + 2}]
 
         # The gate drives a single buffer, since its own drive is that of a
-        # buf_1 and its load limit 0.3 pF.
+        # buf_1 and its load limit 0.3 pF. The buffer stands beside the gate,
+        # so that the gate never drives a long wire.
         if {[llength $tops] > 1} {
-            set tops [list [add_buffer ${prefix}_gated $tops]]
+            set tops [list [add_buffer ${prefix}_gated $tops [iterm_point [$gate findITerm GCLK]]]]
             incr level
         }
         # The gate stays where the pre-tree repair put it, at the centroid of
         # its registers (flow/repair.tcl), so that the enable wire that the
-        # repair sized for stays as it was.
+        # repair sized for stays as it was. A lone buffer below it that stands
+        # away from it is moved beside it and sized again.
         set iterm [lindex $tops 0 2]
+        lassign [iterm_point [$gate findITerm GCLK]] gate_x gate_y
+        if {[distance [lindex $tops 0] [list $gate_x $gate_y]] > 20.0} {
+            set top [$iterm getInst]
+            set loads [lmap load [net_loads [[$top findITerm X] getNet]] {sink_item $load}]
+            place_at $top $gate_x $gate_y
+            $top swapMaster [[ord::get_db] findMaster [buffer_for $loads $gate_x $gate_y]]
+        }
         $iterm disconnect
         $iterm connect $gated_net
         lappend orphans($level) [sink_item [$gate findITerm CLK]]
@@ -178,7 +286,7 @@ proc build_clock_tree {clock_port prefix} {
 
     # Free registers
     if {[llength $free]} {
-        set orphans(1) [lmap group [split_groups $free $fanout_limit] {add_buffer ${prefix}_leaf $group}]
+        set orphans(1) [lmap group [leaf_groups $free $fanout_limit] {add_buffer ${prefix}_leaf $group}]
     }
 
     # Levels above
@@ -199,7 +307,7 @@ proc build_clock_tree {clock_port prefix} {
         }
         # Upper levels keep one load free for an SRAM clock tap
         set limit [expr {$level >= 2 ? $::upper_fanout : $fanout_limit}]
-        foreach group [split_groups $items $limit] {
+        foreach group [cluster_groups $items $limit] {
             if {[llength $group] == 0} continue
             lappend orphans([expr {$level + 1}]) [add_buffer ${prefix}_level[expr {$level + 1}] $group]
         }
@@ -233,7 +341,58 @@ proc build_clock_tree {clock_port prefix} {
     set iterm [lindex $current 2]
     $iterm disconnect
     $iterm connect $root_net
+    place_parents $clock_port $prefix
     return $level
+}
+
+# Parents between their input and their loads
+# Each branch and level buffer, from the top down, moves to the median of
+# its loads and its own driver, which gives the least wire from the driver
+# through it to its loads. At the centroid of its loads alone a parent far
+# from its driver made the loads near the driver's side go out and back.
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set middle [expr {$count / 2}]
+    if {$count % 2} {
+        return [lindex $values $middle]
+    }
+    return [expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}]
+}
+
+proc place_parents {clock_port prefix} {
+    global block
+    set queue [list [[$block findBTerm $clock_port] getNet]]
+    set moved 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver_point ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver_point [iterm_point $iterm]
+            }
+        }
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq "sg13g2_slgcp_1"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+                continue
+            }
+            if {![string match sg13g2_buf_* $master]} continue
+            set output [[$inst findITerm X] getNet]
+            lappend queue $output
+            if {$driver_point eq "" || ![regexp "^${prefix}_(branch|level\\d+)_\\d+\$" [$inst getName]]} continue
+            set loads [lmap load [net_loads $output] {sink_item $load}]
+            set x [median [concat [lmap load $loads {lindex $load 0}] [lindex $driver_point 0]]]
+            set y [median [concat [lmap load $loads {lindex $load 1}] [lindex $driver_point 1]]]
+            place_at $inst $x $y
+            $inst swapMaster [[ord::get_db] findMaster [buffer_for $loads $x $y]]
+            incr moved
+        }
+    }
+    return $moved
 }
 
 # Slow-corner rise arrival of clk or axi_clk at a pin, in ns

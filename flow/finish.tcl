@@ -50,12 +50,13 @@ exec klayout -zz \
     -rd tech_file=$final_dir/dcr_bank.lyt \
     -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# Report
-set report [open build/flow/finish.txt w]
+# Report, beside the final folder, so that the ECO's fill keeps its own
+set report_path [file dirname $final_dir]/finish.txt
+set report [open $report_path w]
 puts $report "final database  $final_dir/dcr_bank.odb"
 puts $report "netlist         $final_dir/dcr_bank.v"
 puts $report "DEF             $final_dir/dcr_bank.def"
 puts $report "GDS             $final_dir/dcr_bank.gds"
 close $report
-tee -file build/flow/finish.txt -append -quiet {report_design_area}
-puts [exec cat build/flow/finish.txt]
+tee -file $report_path -append -quiet {report_design_area}
+puts [exec cat $report_path]

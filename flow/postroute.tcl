@@ -6,6 +6,7 @@ source flow/open.tcl
 set report_file build/flow/postroute.txt
 set prefix postroute
 source flow/routed_edit.tcl
+source flow/fanout_report.tcl
 set report [open $report_file w]
 puts $report "input $stage_input"
 close $report
@@ -32,7 +33,8 @@ proc report_figures {title} {
     }
     puts $report "hold cells [llength $hold_cells], on paths with less than 0.3 ns of setup slack $tight"
     close $report
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 100 >> $::report_file
+    report_check_types -max_slew -max_capacitance -violators -max_count 100 >> $::report_file
+    report_fanout_violators $::report_file
 }
 
 estimate_parasitics -placement

@@ -227,22 +227,31 @@ The kit limits every fanout to 8, clock nets included, so the register count set
 number of levels. The tree is built from the registers up:
 
 #. The registers behind each clock gate are cut into groups of at most 8 by repeated
-   halving across the wider side of their bounding box, and each group gets a leaf buffer
-   at its centroid. The free registers of the domain are cut the same way.
-#. The leaf buffers of one gate are grouped again, 8 at most, until at most 8 remain. The
-   gate drives them through one buffer at their centroid, because the gate cell has the
-   drive of a ``sg13g2_buf_1`` and a load limit of 0.3 pF. The gate itself stands at the
-   centroid of its registers, where the placement stage's timing repair put it (see
-   below). A gate with k
+   halving across the wider side of their bounding box. Halving cuts by count, so a
+   group at the edge of a cut can take registers from two separate clumps. A few rounds
+   then move each register to a nearer group that has room, or swap it with a register
+   of that group where both come nearer to their groups, for a gain over 5 um. A group
+   whose registers still lie more than 100 um apart along either axis is cut there. Each
+   group gets a leaf buffer at its centroid. The free registers of the domain, the spare
+   flops among them, are grouped the same way.
+#. The leaf buffers of one gate are grouped again (halving and the same refinement), 8
+   at most, until at most 8 remain. The gate drives them through one buffer beside its
+   output, because the gate cell has the drive of a ``sg13g2_buf_1`` and a load limit of
+   0.3 pF and must never drive a long wire. The gate itself stands at the centroid of its
+   registers, where the placement stage's timing repair put it (see below). A gate with k
    levels of buffers below its own buffer therefore stands at level k + 2, counting the
    leaf buffers as level 1.
 #. Level by level, every node that has no parent yet (free leaf buffers at level 1, each
    gate at its own level, and the buffers of the level below) is grouped with the others
-   of its level and gets a parent buffer at the group's centroid. From level 3 up a group
-   holds at most 7, so that every upper net has a load free for an SRAM tap. The level with
-   a single node is the top.
+   of its level and gets a parent buffer. From level 3 up a group holds at most 7, so that
+   every upper net has a load free for an SRAM tap. The level with a single node is the
+   top.
 #. The top is fed from the port through a trunk of ``sg13g2_buf_16`` repeaters at most
    600 um apart.
+#. From the top down, every branch and level buffer moves to the median of its loads and
+   its own driver and is sized again there. That gives the least wire from the driver
+   through the buffer to its loads. At the centroid of its loads alone a parent far from
+   its driver made the loads on the driver's side go out and back.
 
 A gate thus takes the place of one buffer on its registers' path. Each buffer starts as
 the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose load (the inputs it
@@ -312,6 +321,20 @@ tree stage reports the worst setup slack from a register to a gate enable before
 repair (build/flow/cts_gates.txt). The test controls also reach the enables, but the flow
 times them as functional inputs at 40% of the period, while sign-off holds them constant in
 ``func`` mode and shift runs at 40 ns, so they are left out of that figure.
+
+Release 1.2 changed the grouping and the placement of the parents where the routed tree of
+release 1.1 showed its causes (runs/clock_tree.rst). The only register clock pins over
+150 ps at the slow corner in the 1.1 kit-update ECO database, on the updated kit's
+extraction, hung on two leaves that joined separate clumps of registers
+(``clk_tree_leaf_679`` read 0.077 ns at the tree stage and 0.188 ns there), because
+placement estimates underrate such long leaf wires. Those pins drew the ECO's slew
+buffers, which clock a register early, so the target is every register clock pin at most
+150 ps at the slow corner there, and the cut at 100 um serves it. A tighter slew bound of
+0.12 ns at the tree stage was tried and cost spread and hold cells. A register cut off
+from its clump gets a small leaf of its own and arrives early, which the balancing after
+routing evens out with its delay buffers. On 1.1's placement the tree stage went from
+0.366 to 0.339 ns of ``clk`` spread, from 1.923 to 1.844 ns of mean arrival and from 217 to
+129 ps on the worst clock pin at the slow corner (estimates on placement parasitics).
 
 SRAM clock taps
 ~~~~~~~~~~~~~~~

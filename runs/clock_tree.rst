@@ -372,3 +372,67 @@ parasitics, read a ``clk`` spread of 0.418 ns (1.740 to 2.159 ns) against the fo
 build's 0.366 ns (1.753 to 2.119 ns), with the worst enable before repair at +0.359 ns
 and setup +0.09 ns after the stage's repair. Since the tree stage was worse, routing was
 stopped and the change was not committed.
+
+Release 1.2: the tree builder at its causes
+-------------------------------------------
+
+The trials below changed ``flow/clock_tree.tcl`` one cause at a time and were each run
+through the tree stage (``flow/cts.tcl``, four threads, 320 to 413 s) on release 1.1's
+pre-tree database, which has no spare cells. Each was timed by ``scripts/clock_report.tcl``
+at the slow and typical corners on placement parasitics, and its clock power estimated by
+``scripts/clock_power_estimate.tcl`` with the activity of release 1.1's sign-off power run
+(196,083 names applied). Trial 0 is the 1.1 builder and gave 1.1's tree stage again. These
+are estimates for comparing trees; nothing here was routed.
+
+To find what the slew target needs, every register clock pin of 1.1's tree stage was
+compared with the same pin in 1.1's kit-update ECO database (updated kit, extracted, slow
+corner). The median ratio is 1.04 and the 99th percentile 1.25. The only pins over 150 ps
+there hung on two leaves that joined separate clumps of registers, ``clk_tree_leaf_679``
+(0.077 ns at the tree stage, 0.188 ns in the ECO database) and ``clk_tree_leaf_59``
+(0.084 and 0.182 ns): placement estimates underrate such long leaf wires.
+
+=======================================  ======  ======  =============  ============  =======================  =====  ======  =====  =====
+Trial (tree stage)                       Spread  Mean    Earliest,      Worst slew    clk buffers 1/2/4/8/16   Power  Enable  Setup  Hold
+                                         ns      ns      latest ns      slow/typ ps                            mW     ns      ns     cells
+=======================================  ======  ======  =============  ============  =======================  =====  ======  =====  =====
+0: builder of 1.1                        0.366   1.923   1.753, 2.119   217 / 199     6/93/529/112/61          5.947  +0.370  +0.10  100
+2: groups refined after halving          0.355   1.930   1.761, 2.116   251 / 236     6/83/559/101/52          5.683  +0.321  +0.10  99
+3: 2, leaves at most 200 um across       0.458   1.946   1.744, 2.202   130 / 87      35/110/580/82/41         5.554  +0.314  +0.01  116
+4: 2, buffer beside each gate            0.337   1.908   1.753, 2.089   251 / 236     6/83/559/101/52          5.671  +0.321  +0.10  111
+5: 4, leaves cut at 100 um gaps          0.320   1.909   1.753, 2.073   129 / 87      35/100/566/95/43         5.622  +0.271  +0.10  107
+6: 4, parents at the median              0.285   1.833   1.686, 1.971   251 / 236     6/83/557/105/50          5.620  +0.256  +0.11  104
+7: 6, leaves cut at 100 um gaps (kept)   0.339   1.844   1.681, 2.020   129 / 86      35/100/562/102/40        5.565  +0.206  +0.10  102
+8: 7, tree slew bound 0.12 ns            0.367   1.825   1.673, 2.040   116 / 83      32/72/553/136/46         5.692  +0.197  +0.10  128
+9: 7, leaves cut at 200 um gaps          0.369   1.833   1.684, 2.053   129 / 86      11/92/561/103/44         5.575  +0.254  +0.08  99
+10: 9, with 74 stand-in spare flops      0.363   1.839   1.700, 2.062   132 / 100     11/93/553/116/49         6.120  +0.265  +0.07  100
+=======================================  ======  ======  =============  ============  =======================  =====  ======  =====  =====
+
+Spread, mean and slew are at the slow corner. Enable is the worst setup slack from a
+register to a clock gate enable before the stage's repair (always ``u_issue_gate``),
+setup the stage's WNS after its repair. No trial put a delay-only buffer in the ``clk``
+tree.
+
+- Refining the groups after halving (trial 2) fixed ``channel_s5[4]``, which had been
+  798 um from its leaf, and took 0.26 mW, but could not help where the nearer leaf was
+  full.
+- A gate that drives a long wire is slow: in trial 2 the history gate drove a ``buf_16``
+  101 um away, a stage of 0.319 to 0.351 ns. With the buffer beside the gate the worst gate
+  stage is 0.257 ns.
+- Parents at the median of their loads and their driver gave the largest gain, 0.052 ns of
+  spread and 0.075 ns of mean (trial 6).
+- Cutting leaves at 100 um gaps removes every pin over 150 ps (worst 129 ps at slow), at
+  the cost of lone-register leaves (``sg13g2_buf_1``, a 0.116 ns stage) that arrive early,
+  about 0.05 ns of spread at this stage (trial 7 against 6). The routed balancing's delay
+  buffers aim at that early side. A gap of 200 um was not better (trial 9), and a tighter
+  slew bound of 0.12 ns (trial 8) cost spread and 26 hold cells.
+- Trial 10 put 74 flops on the root net on a 170 um lattice, as stand-ins for the spares:
+  the builder took them all, the worst pin read 132 ps and the estimate rose by about
+  0.55 mW.
+- Differences between close variants of about 0.03 ns (trials 7 and 9) are within what
+  small changes in grouping move, so they are not read as causes.
+- Not tried: feeding the history and op gates from a lighter net. They still hang 780 to
+  910 um from ``clk_tree_level5_792``, the most loaded upper net, where the late tail of
+  the west sits.
+
+Trial 7's builder was kept. Trial 6 alone gave the narrowest tree stage, but left the two
+leaves whose pins went over 150 ps in the ECO database.

@@ -30,6 +30,12 @@ set delay_budget [expr {50 - [llength [get_cells -quiet sram_clock_delay_*]]}]
 set ::delay_index 0
 set database $stage_input
 set violations 0
+
+# Each pass's database is kept apart, and the one whose extraction reads the
+# narrowest spread is the stage's result: in the first build of release 1.2
+# the third pass's two resizes and its reroute took the spread from 0.365 to
+# 0.399 ns, and the stage had kept the last.
+set results {}
 for {set pass 0} {$pass < 3} {incr pass} {
     extract $database build/flow/clock_balance_$pass
     save_state
@@ -42,6 +48,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             set report [open $report_file a]
             puts $report [format "pass %d: clk spread %.3f ns at the slow corner, extracted" $pass $spread]
             close $report
+            lappend results [list $spread $database $violations]
         }
         incr resized $round_resized
         incr inserted $round_inserted
@@ -55,7 +62,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         break
     }
     set violations [legalize_and_route 0]
-    set database build/flow/balanced.odb
+    set database build/flow/balanced_[expr {$pass + 1}].odb
     write_db $database
 }
 if {$pass == 3} {
@@ -64,12 +71,28 @@ if {$pass == 3} {
     set report [open $report_file a]
     puts $report [format "after pass 2: clk spread %.3f ns at the slow corner, extracted" $spread]
     close $report
+    lappend results [list $spread $database $violations]
 }
-if {$database ne "build/flow/balanced.odb"} {
-    write_db build/flow/balanced.odb
+lassign [lindex [lsort -real -index 0 $results] 0] spread database violations
+file copy -force $database build/flow/balanced.odb
+set report [open $report_file a]
+puts $report [format "kept %s, clk spread %.3f ns" $database $spread]
+close $report
+
+# Delay buffers of the kept database
+set kept [odb::dbDatabase_create]
+odb::read_db $kept build/flow/balanced.odb
+set balancing 0
+set taps 0
+foreach inst [[[$kept getChip] getBlock] getInsts] {
+    if {[string match clk_tree_delay_* [$inst getName]]} {
+        incr balancing
+    } elseif {[string match sram_clock_delay_* [$inst getName]]} {
+        incr taps
+    }
 }
 set report [open $report_file a]
-puts $report "delay buffers in the clk tree: [llength [get_cells -quiet clk_tree_delay_*]] of the balancing, [llength [get_cells -quiet sram_clock_delay_*]] of the SRAM taps"
+puts $report "delay buffers in the clk tree: $balancing of the balancing, $taps of the SRAM taps"
 close $report
 puts [exec cat $report_file]
 if {$violations > 0} {

@@ -86,8 +86,9 @@ top_supply_layer = "TopMetal1"
 figure = "bench_throughput_mrps"
 min = 59.0
 
+# Every uncontended record, in whichever run measures it
 [[goal]]
-figure = "bench_latency_cycles"
+figure = "bench_max_latency_cycles"
 max = 24
 
 # Power on the workload, after release 1.0

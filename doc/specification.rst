@@ -673,12 +673,12 @@ eco_spares_check`` on the kit-update ECO database against the frozen one.
 Revisions
 ---------
 
-Three databases are built from one frozen design. The frozen database and the kit-update
-ECO database carry revision 1. The metal-only ECO on the kit-update ECO database carries
-revision 2, in which flag 1 (``rec_data`` bit 58, set by the classifier on the first
-record after a network path switchover) restarts the channel as flag 0 does, and
-``IDENT`` reads 0x4443_5202. The interface document (Revisions) gives the rule, and the
-intake and issue document (Intake rules) the restart case.
+Three databases come from one frozen design. The frozen database and the kit-update ECO
+database carry revision 1. A metal-only ECO on the kit-update ECO database is to carry
+revision 2, and no script builds it yet. In revision 2 flag 1 (``rec_data`` bit 58, set by
+the classifier on the first record after a network path switchover) restarts the channel
+as flag 0 does, and ``IDENT`` reads 0x4443_5202. The interface document (Revisions) gives
+the rule, and the intake and issue document (Intake rules) the restart case.
 
 The kit-update ECO database is the one the chip is made from, so revision 2 must not need
 new base layers. It is built from the spare cells (Spare cells) by rewiring alone: no

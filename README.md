@@ -14,22 +14,11 @@ The six SRAM strips line the north and south edges with `u_win_ram0` in the west
 records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
 pins come in through the two south corridors.
 
-**Status: release 1.1.** Both databases are signed off, each on its own kit, by
-`signoff run --release` at commit d4c4358 (runs/release_1_1.rst, release note in
-RELEASE.md). `make signoff` from a fresh clone of commit 6747d76, with an empty build,
-ended in SIGNOFF PASS on both databases, goals and `lock` included; d4c4358 differs from it
-only in the two files that it wrote (runs/signoff.csv and eco/changed_instances.txt) and in
-documents. Release 1.1 brings the workload power to 29.616 mW on the frozen database and
-30.236 mW on the ECO database (goal at most 40.0 mW; 1.0: 49.219 and 50.145 mW), with a clock network of
-6.319 mW (1.0: 24.457 mW) and 307 hold cells (1.0: 1,902), and holds every target of
-release 1.0. The frozen design is signed off on the installed kit; the kit-update ECO on
-it is signed off on the updated kit, with no banned cell left and 1.004% of the cells
-changed. The project's aim of a 0.30 ns `clk` spread is not met (Open items).
-What changed: eleven new clock gates, a designed clock tree without leaf padding
-(`flow/clock_tree.tcl`) balanced again after routing (`flow/clock_balance.tcl`), the
-gates' enables met before the tree, narrower hold margins, downsizing after routing with a
-check on the updated kit, and the SRAM collision check armed by reset (specification,
-Clock gates, Clock tree, Closure after the tree).
+**Status.** Release 1.1, commit d4c4358, is the signed-off hand-off: both databases passed
+`signoff run --release`, each on its own kit (runs/release_1_1.rst, RELEASE.md). The commits
+after it carry work that no sign-off run has passed yet: the spare cells and tree changes of
+release 1.2, and revision 2 as a patch in eco/, which has no layout and no sign-off
+(tb/pending). Every figure below is release 1.1's.
 
 Releases 1.0 and 1.0.1 build from their own commits, 773459c and 69d480e: check one out
 and run `make signoff`, then the release runs below. Their sign-off configurations include
@@ -146,9 +135,8 @@ None of these stops sign-off; each is a project aim or a limit of what was check
   corner (`u_issue.entry[4][7]`), a margin of 1.4 ps to the limit; the frozen design has
   142.0 ps. The ECO's slew stage left that pin and two others, which failed its screen of
   0.2 ns of hold at every input.
-- The flow's own fanout reports count the router's antenna diodes as loads and list a few
+- In release 1.1 the flow's own fanout reports count the router's antenna diodes as loads and list a few
   drivers over 8; sign-off, which leaves diodes out, reads at most 6 (runs/release_1_1.rst).
-  The ECO's fill stage writes its report over build/flow/finish.txt, the frozen design's.
 - Three mutants survive and have no test, because none of them changes an output
   (runs/mutant_survivors.rst).
 - `scripts/clock_power_estimate.tcl` puts the 1.1 tree-stage clock network at 0.241 of

@@ -20,11 +20,13 @@ after it carry work that no sign-off run has passed yet: the spare cells and tre
 release 1.2, and revision 2 as a patch in eco/, which has no layout and no sign-off
 (tb/pending). Every figure below is release 1.1's.
 
-Releases 1.0 and 1.0.1 build from their own commits, 773459c and 69d480e: check one out
-and run `make signoff`, then the release runs below. Their sign-off configurations include
-their own copy of the locked limits, so since the limits gained the power goal their `lock`
-check fails on `signoff/dcr_bank.limits.toml` (seen with `--only lock` at 69d480e on both
-configurations). Their other checks were not run again.
+Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
+check one out and run `make signoff`, then the release runs below. Their sign-off
+configurations include their own copy of the locked limits, which has changed since each
+release (the power goal came after 1.0.1, and the latency goal's figure became
+`bench_max_latency_cycles` after 1.1), so their `lock` check now fails on
+`signoff/dcr_bank.limits.toml` (seen with `--only lock` on both configurations at 69d480e
+and at d4c4358). Their other checks were not run again.
 
 ## Targets and results
 

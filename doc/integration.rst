@@ -13,12 +13,14 @@ kit-update ECO starts from it and is signed off on the updated kit, which bans
 sg13g2_mux4_1, sg13g2_nor4_1, sg13g2_nor4_2, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1
 and has 12% more wire capacitance on Metal1 to Metal5. The ECO moves no pin or macro, so
 both databases have the same outline, pins and supply straps. Its changed instances, with
-old and new master, are listed in eco/changed_instances.txt.
+old and new master, are listed in eco/changed_instances.txt. The databases handed over are
+those of release 1.1, built by ``make signoff`` from a fresh clone and signed off by the
+release runs at commit d4c4358, and the figures in these notes come from that build.
 
 The frozen flow kept the banned cells out of its repairs before the update applied. Its
 tree, routing and placement repairs never choose the two shorter delay gates, and its
-post-route repair never chooses any of the five. All 194 banned instances of the frozen
-database (181 sg13g2_nor4_1 and 13 sg13g2_nor4_2) therefore come from synthesis, and its
+post-route repair never chooses any of the five. All 189 banned instances of the frozen
+database (183 sg13g2_nor4_1 and 6 sg13g2_nor4_2) therefore come from synthesis, and its
 hold repair used buffers and the longest delay gate, sg13g2_dlygate4sd3_1, which the update
 keeps. A chip team that repairs the frozen database itself should keep the same five cells
 out, or the update will have more to replace.
@@ -61,9 +63,9 @@ from the clock arrival at a reference register near the mean of the tree. The vi
 it from the clock edge at the clock pin instead, so each file belongs to one corner. Its
 header names the reference register of each clock and gives that register's late and early
 clock arrival, which are added to every ``-max`` and ``-min`` input delay and taken from
-every output delay. For example, at the slow corner the ``clk`` reference arrives at
-2.997 ns late and 2.712 ns early, so ``rec_valid`` gets 3.4 + 2.997 = 6.397 ns as its
-``-max`` input delay and 2.712 ns as its ``-min``. Timing is then the same as at sign-off.
+every output delay. For example, ``rec_valid`` gets 3.4 ns plus the late arrival of the
+``clk`` reference as its ``-max`` input delay and the early arrival as its ``-min``. Timing
+is then the same as at sign-off.
 
 The Liberty models are written one corner per session, because with several corners loaded
 the fast model took the slow corner's clock-to-output times. Each is written from its own
@@ -86,41 +88,13 @@ the block, on any unknown command or warning, and on any port or endpoint that
 wrapper with the view SDC and compares the worst setup and hold slack through every data
 port with a full timing run of the database at that corner with the sign-off constraints.
 It fails where the two differ by more than 2% of the full run's data arrival time. Both
-checks passed on both databases. The worst difference of any port is 14 ps, or 0.98% of its
-arrival time (``rec_valid`` hold at the fast corner, frozen design). One port of each
-interface, the one with the largest difference:
-
-===================  ======  ====================  ===========  ===========  ==========  ======
-Interface            Check   Port                  Full run     Model        Difference  ECO
-===================  ======  ====================  ===========  ===========  ==========  ======
-records in           slow    ``rec_valid``         +0.920 ns    +0.933 ns    +0.13%      +0.14%
-                     setup
-``rec_ready``        slow    ``rec_ready``         +3.654 ns    +3.645 ns    -0.23%      -0.24%
-                     setup
-frequency words      slow    ``freq_word[29]``     +3.474 ns    +3.464 ns    -0.28%      -0.29%
-                     setup
-AXI in               slow    ``s_axi_wdata[5]``    +7.096 ns    +7.074 ns    -0.19%      -0.18%
-                     setup
-AXI out              slow    ``s_axi_rdata[24]``   +8.339 ns    +8.348 ns    +0.24%      +0.24%
-                     setup
-records in           fast    ``rec_valid``         +0.084 ns    +0.070 ns    -0.98%      -0.94%
-                     hold
-``rec_ready``        fast    ``rec_ready``         +0.318 ns    +0.331 ns    +0.81%      +0.77%
-                     hold
-frequency words      fast    ``freq_channel[5]``   +0.154 ns    +0.166 ns    +0.90%      +0.86%
-                     hold
-AXI in               fast    ``s_axi_wdata[5]``    +0.389 ns    +0.398 ns    +0.55%      +0.69%
-                     hold
-AXI out              fast    ``s_axi_rdata[30]``   +0.207 ns    +0.204 ns    -0.21%      -0.20%
-                     hold
-===================  ======  ====================  ===========  ===========  ==========  ======
-
-The slack figures and ports are the frozen design's, and the last column gives the ECO's
-difference for the same interface and check (its port can differ). A positive difference
-means that the model is optimistic. At the fast corner the model's hold slack on the
-outputs is up to 13 ps larger than the full run's, because the model's clock-to-output arc
-is the nominal late path and the chip's early derate scales it, where the full run takes the
-early path.
+checks passed on both databases. At every data port the models are within 12.6 ps, or
+0.51% of the arrival time, of the frozen database and within 13.0 ps, or 0.51%, of the ECO
+database. The check writes each port's figures to ``work/model_check_slow.txt`` and
+``work/model_check_fast.txt`` in the views folder. At the fast corner the model's hold
+slack on the outputs can be larger than the full run's, because the model's
+clock-to-output arc is the nominal late path and the chip's early derate scales it, where
+the full run takes the early path.
 
 Pins
 ----
@@ -161,18 +135,17 @@ pins must be within the 0.25 ns setup and 0.05 ns hold uncertainty that the bloc
 constraints carry, or the chip's timing must include the block's crossing paths. In scan
 shift both clocks run at 40 ns.
 
-The ECO database has the frozen design's clock trees with a few changes, each listed in
-eco/changed_instances.txt. Three leaf buffers are a buf_16. 59 ``clk`` registers of the
-prediction, the intake's history words, the issue pool and the reciprocal seed take their
-clock through one more sg13g2_buf_4 on their leaf (``eco_skew_*``, 31 buffers). They are
-the capture registers of the paths that the updated kit's wires slowed. Two more registers
-(``u_intake.history_word[1][12]``, ``u_intake.write_timestamp[3]``) have a buf_4 beside their
-clock pin (``eco_clock_slew_*``) for the 150 ps slew limit. None of these registers is on a
-port path, so the port timing below holds for both databases. The clock report of each
-database (``make clock_report``, ``make eco_clock_report``) gives the arrivals and the
-spread by corner. Its clock power line is ``report_power`` at the default activity, which
-toggles far more than the workload does, so the workload figures under Supply are the ones
-to plan with.
+The ECO database has the frozen design's clock trees with one change, listed in
+eco/changed_instances.txt. Its clock-pin slew stage put an sg13g2_buf_4
+(``eco_clock_slew_027787``) beside the clock pin of ``u_issue.entry[5][8]``, which had
+166.9 ps of slew at the slow corner. That register of the issue pool now takes its clock
+at 2.457 ns at the slow corner, 0.51 ns after the mean ``clk`` arrival of 1.947 ns. It is
+on no port path, since sign-off puts every register on a port path of the ECO database
+within 0.179 ns of the mean at the slow corner, so the port timing below holds for both
+databases. The clock report of each database (``make clock_report``,
+``make eco_clock_report``) gives the arrivals and the spread by corner. Its clock power
+line is ``report_power`` at the default activity, which toggles far more than the workload
+does, so the workload figures under Supply are the ones to plan with.
 
 Resets
 ------
@@ -219,21 +192,22 @@ The specification allows a static drop of 3% per rail (36 mV at 1.2 V) from the 
 supply to any cell in the block. The drop in the block's grid and the drop in the chip's
 grid above it add, so the two levels share that figure. The block's part was measured by
 sign-off from feed points on its TopMetal1 straps, with ideal supplies there, at the typical
-corner and with the power that the block draws on the testbench's workload (49.2 mW in the
-release run of the frozen design, about 41 mA). Of that, sign-off puts 24.5 mW in the clock
-network, 13.5 mW in the registers, 7.1 mW in the other logic and 4.2 mW in the SRAMs. The
-ECO draws 50.1 mW. What is left of the 3% belongs to the chip's grid, from its
-supply to those feed points.
+corner and with the power that the block draws on the testbench's workload (29.616 mW in
+the release run of the frozen design, about 25 mA). Of that, sign-off puts 6.319 mW in the
+clock network, 12.364 mW in the registers, 6.763 mW in the other logic, hold cells and
+ports, and 4.171 mW in the SRAMs. The ECO draws 30.236 mW. What is left of the 3% belongs
+to the chip's grid, from its supply to those feed points.
 
-=======  ==================================  ===================  =====================
-Rail     Block's drop from its feed points   Left for the chip    Run
-=======  ==================================  ===================  =====================
-``VDD``  1.07 mV (0.09%)                     34.93 mV (2.91%)     release 1.0
-``VSS``  1.49 mV (0.12%)                     34.51 mV (2.88%)     release 1.0
-=======  ==================================  ===================  =====================
+=======  ===============  ==================================  ===================
+Rail     Database         Block's drop from its feed points   Left for the chip
+=======  ===============  ==================================  ===================
+``VSS``  frozen           2.06 mV (0.17%)                     33.94 mV (2.83%)
+``VSS``  kit-update ECO   2.29 mV (0.19%)                     33.71 mV (2.81%)
+``VDD``  both             not recorded                        not recorded
+=======  ===============  ==================================  ===================
 
-These are the frozen design's figures (runs/release_1_0.rst). The ECO's drop is 1.08 mV
-on ``VDD`` and 1.58 mV (0.13%) on ``VSS``.
+These are the figures of the release runs of 1.1, whose ``VDD`` drop is not in the
+project's records.
 
 Every TopMetal1 strap is fed at y = 50, 150 and so on to 1450 um from the die's lower edge,
 which makes 15 points on each strap and 465 for each rail. These points stand for TopMetal2
@@ -248,10 +222,10 @@ block's figures above hold only for such a grid. The chip must therefore provide
 
 As an example, a TopMetal2 strap 2 um wide (0.0145 ohm per square), fed at the block's west
 and east edges and taking one fifteenth of the block's current evenly along its 2419 um,
-drops about 4.8 mV at its middle. That leaves about 30 mV of each rail's share for the
-chip's grid outside the block. Fewer straps, or straps further apart, raise the block's own
-drop above the table, and the block must then be analysed again with the chip's feed
-points.
+drops about 3.7 mV at its middle with the ECO's 25 mA. That leaves about 30 mV of the
+``VSS`` share for the chip's grid outside the block. Fewer straps, or straps further
+apart, raise the block's own drop above the table, and the block must then be analysed
+again with the chip's feed points.
 
 Scan
 ----

@@ -181,8 +181,11 @@ taken effect, so a read issued after the response returns the new value.
 A register access other than a channel word takes one cycle. A read whose address was
 taken at edge n has ``s_axi_rvalid`` and its data from edge n + 1. A write whose address
 and data are both held after edge n has ``s_axi_bvalid`` from edge n + 1, and a profile
-register has its new value from that same edge. With ``s_axi_bready`` and
-``s_axi_rready`` held at 1, a register write or read therefore completes every three
+register has its new value from that same edge. These are the times of an idle slave. An
+access that waits behind another one starts at the edge after the other's response, and a
+register access is answered at that edge. So when a read and a write both wait, the write
+starts first and the read at the edge after the write's response. With ``s_axi_bready``
+and ``s_axi_rready`` held at 1, a register write or read therefore completes every three
 cycles. A channel word access takes longer, because it passes through the core (see
 Channel words).
 
@@ -213,7 +216,7 @@ Responses and byte strobes
      - DECERR, no effect
    * - 0x800 to 0xFFF, core ready
      - OKAY
-     - OKAY with ``s_axi_wstrb`` = 0xF, otherwise SLVERR and not performed
+     - OKAY with ``s_axi_wstrb`` = 0xF, otherwise SLVERR at once and not performed
    * - 0x800 to 0xFFF, core not ready
      - SLVERR, not performed
      - SLVERR, not performed
@@ -269,6 +272,13 @@ Bits      ``STATUS`` field    Meaning
                               channel access
 31:2      reserved            0
 ========  ==================  =================================================
+
+Bit 1 is the core's busy or acknowledge, which no port shows, and a read of
+``STATUS`` is never performed during a channel access. A ``STATUS`` read answered at the
+edge after the OKAY response of a channel access reads 1 in bit 1, because the core drops
+busy at the second ``clk`` edge after the request falls, and a later read reads 0. After an
+AXI reset alone bit 1 reads 1 until the core has finished a command that it had taken
+(AXI reset alone).
 
 Profiles
 ~~~~~~~~
@@ -363,11 +373,14 @@ Words of records that were already in the filter may still leave at edges 1 and 
 release the intake writes every one of the 512 context words (reset values as in the
 channel word table, so every channel is disabled), and ``rec_ready`` rises only after the
 last of them, at edge 514 counted from the release (Intake and issue, section Reset and
-sweep). ``STATUS`` bit 0 rises at the same edge. Until then every channel word access is
-answered SLVERR and not performed, while ``IDENT``, ``CONFIG``, ``STATUS`` and the
-profiles stay usable as normal. Profile values and channel state and covariance words are
-not touched, and a channel's state is initialized again from its profile by its first
-record after it is enabled.
+sweep). ``STATUS`` bit 0 rises at the same edge, which need not be an ``axi_clk`` edge.
+The slave takes core ready as it is just before the ``axi_clk`` edge at which it would
+start a channel access, so an access that would start after edge 3 and no later than
+edge 514 is answered SLVERR at that edge and not performed, while ``IDENT``, ``CONFIG``,
+``STATUS`` and the profiles stay usable as normal. A channel access in progress when core
+ready falls at edge 3 is answered SLVERR at the first ``axi_clk`` edge after it. Profile
+values and channel state and covariance words are not touched, and a channel's state is
+initialized again from its profile by its first record after it is enabled.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~

@@ -456,23 +456,23 @@ and what is left for the chip. The drop analysis feeds the grid where the chip's
 straps would cross the TopMetal1 straps, which we take as every TopMetal1 strap at a 100 um
 pitch from 50 um above the die's lower edge (465 points for each rail, generated into
 signoff/dcr_bank_power.toml by ``scripts/power_sources.tcl``). In the release run of
-the frozen design (runs/release_1_0.rst) the block drew 49.2 mW on the testbench's workload
-at the typical corner, and the worst rail (``VSS``) dropped 1.49 mV (0.12%). Sign-off splits
-the power as follows:
+release 1.1's frozen design (runs/release_1_1.rst) the block drew 29.6 mW on the testbench's
+workload at the typical corner, and the worst rail (``VSS``) dropped 2.06 mV (0.17%).
+Sign-off splits the power as follows:
 
 ==================================  ========
 Part                                Power
 ==================================  ========
-clock network                       24.5 mW
-registers                           13.5 mW
-other logic                         7.1 mW
+clock network                       6.3 mW
+registers                           12.4 mW
+other logic                         6.8 mW
 SRAMs                               4.2 mW
-total on the workload               49.2 mW
+total on the workload               29.6 mW
 ==================================  ========
 
 Note that ``report_power`` at its default activity, as the clock report prints it, gives
-46.5 mW of clock power alone at the typical corner, because it toggles every net far more
-often than the workload does.
+several times the workload's clock power at the typical corner, because it toggles every
+net far more often than the workload does.
 
 Closure after the tree
 ----------------------
@@ -571,8 +571,8 @@ all three corners and are marked ``dont_use``, so that no repair can choose one.
 remove them, because sign-off reads the synthesized netlist through the same Liberty as the
 reference for equivalence and gate simulation, and that netlist contains 200 of them (188
 ``sg13g2_nor4_1``, 6 ``sg13g2_nor4_2`` and 6 delay gates). The ECO also has to time the
-frozen database, with its 194 banned instances, before it replaces them. Sign-off therefore does not flag a banned instance, and the ECO's own check counts
-them. The cells stay in the LEF and GDS views, which the frozen database needs.
+frozen database, with its banned instances, before it replaces them. Sign-off therefore
+does not flag a banned instance, and the ECO's own check counts them. The cells stay in the LEF and GDS views, which the frozen database needs.
 
 In the layer RC the capacitance of Metal1 to Metal5 is multiplied by 1.12, and so are the
 signal and clock wire averages of ``set_wire_rc``, which come from the same fit over the
@@ -598,10 +598,9 @@ that the ECO has fewer instances to replace. The tree, routing and placement rep
 (``flow/cts.tcl``, ``flow/route.tcl``, ``flow/repair.tcl``) never choose the two shorter
 delay gates, and the post-route repair (``flow/postroute.tcl``) never chooses any of the
 five. Hold repair therefore built its delays from buffers and the longest delay gate,
-``sg13g2_dlygate4sd3_1``, of which the signed-off frozen database holds 1,902.
-Synthesis was left as it was, so every one of the 194 banned instances in the signed-off
-frozen database (181 ``sg13g2_nor4_1`` and 13 ``sg13g2_nor4_2``) comes from the
-synthesized netlist, and none from a repair. Without that restriction every short delay
+``sg13g2_dlygate4sd3_1``. Synthesis was left as it was, so every banned instance in the
+signed-off frozen database (189 in release 1.1: 183 ``sg13g2_nor4_1`` and 6
+``sg13g2_nor4_2``) comes from the synthesized netlist, and none from a repair. Without that restriction every short delay
 gate that hold repair placed would have been one more instance for the ECO to replace.
 
 Spare cells
@@ -647,9 +646,10 @@ still beyond 135 um of every island gets an island of its own. The rows outside 
 strips and corridors cover about 2.1 mm2, and one island per 2 x 135^2 um2 is about 58
 islands; the band's edges along the strips need more. One more island stands at the west
 record pins, so that a newly read record input can take its spare buffer as port buffer
-(sign-off wants a buffer between every port and its logic). The placement of release 1.2
-has 82 islands and 1,066 spare cells, 1.8% of the placed cells and 14,134 um2, with every
-logic cell within 128 um of a spare (runs/spares.rst).
+(sign-off wants a buffer between every port and its logic). On release 1.1's netlist the
+placement stage placed 82 islands and 1,066 spare cells, 1.77% of the 60,117 placed cells
+and 14,134 um2, with every logic cell within 128 um of a spare (run record Spare cell
+placement).
 
 Each spare flop is a sink of the clock tree of the domain whose registers are the
 majority within 135 um of its island (``axi_clk`` next to ``axi_regs``, ``clk`` elsewhere),

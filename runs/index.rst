@@ -12,7 +12,7 @@ sign-off figure. Area is standard-cell area without the SRAMs.
 
 Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst, postroute_repair.rst,
 closure_pass.rst, eco_start.rst, eco_first.rst, mutant_survivors.rst, clean_signoff.rst, eco_signoff.rst,
-release_1_0.rst, release_1_0_1.rst, power_by_cause.rst, clock_tree.rst, release_1_1.rst.
+release_1_0.rst, release_1_0_1.rst, power_by_cause.rst, clock_tree.rst, release_1_1.rst, spares.rst.
 
 RTL freeze
 ----------

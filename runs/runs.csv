@@ -22,3 +22,4 @@ clock_tree second build (1.1 RTL),5a246b1 with the SRAM feed buffers,tree stage 
 1.1 Steiner-sized trial,4ac67fa,postroute,-0.008 (extracted),-0.01,+0.063,none,0,n/a
 release_1_1 frozen,d4c4358 (built from 6747d76),release run (installed kit),+0.177,0.00,+0.062,none,0,880138
 release_1_1 ECO,d4c4358 (built from 6747d76),release run (updated kit),+0.230,0.00,+0.049,none,0,882746
+spares placement (1.1 netlist),eb8fe61,placement,not recorded,not recorded,n/a (ideal clocks),n/a,n/a,not recorded

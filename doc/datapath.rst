@@ -78,8 +78,11 @@ Bits       Name   Meaning
 =========  =====  ==========================================================
 
 The write-back keeps the larger of m00 and m11 normalized with its leading one at bit 16,
-and k follows the ratio p11/p00 (see Renormalization). A settled filter with a
-measurement noise of 1 tick^2 and a frequency noise of 1e-12 has k = 9.
+and k is chosen so that the leading ones of m00 and m11 are at most one bit apart, as far as
+0 to 15 allows (see Renormalization). A settled filter with a measurement noise of 1 tick^2
+and a frequency noise of 1e-12 has k = 9 or 10. Since k cannot go below 0, a p11 far above
+p00 leaves m00 with few bits. That happens for one record after a restart whose init_var
+is far above meas_noise (see Accuracy).
 
 Prediction
 ----------
@@ -105,16 +108,22 @@ The covariance terms are formed with G = 6 guard bits, in units of 2^(E - 56 - G
 A is at most 38 bits, B 31 bits signed and C 31 bits. The innovation variance is
 S = A + Ra (42 bits), in the units of A.
 
-The predicted block is renormalized so that the larger of A and C has its leading one at
-bit 22. With L the position of the leading one of (A | C)::
+Before the block is renormalized the scale moves by d, so that C, now in units of
+2^(E - 56 - 2(k + d) - G), has its leading one next to that of A. With La and Lc the
+positions of the leading ones of A and C (0 for zero)::
 
+    d   = floor((La - Lc) / 2), limited so that 0 <= k + d <= 15
+    L   = max(La, Lc + 2d)
     a00 = align(A, 22 - L, 24, 22)
-    a01 = align(B, 22 - L, 24, 22)
-    a11 = align(C, 22 - L, 24, 22)
+    a01 = align(B, 22 - L + d, 24, 22)
+    a11 = align(C, 22 - L + 2d, 24, 22)
     Ep  = E + L - 22
+    kp  = k + d
 
-The 24-bit words a00, a01 and a11 keep six guard bits. The products use their upper 18 bits
-p00 = floor(a00 / 64) and p01 = floor(a01 / 64).
+The 24-bit words a00, a01 and a11 keep six guard bits, and the larger of a00 and a11 has its
+leading one at bit 22. The update works at the scale kp. The products use the upper 18 bits
+p00 = floor(a00 / 64) and p01 = floor(a01 / 64). After a long gap A grows by up to g^2
+against C, and without the scale step a11 would keep only the top few bits of p11'.
 
 Innovation
 ----------
@@ -130,7 +139,7 @@ Only timestamp bits 19:0 (15:0 for a released record) take part.
 Reciprocal and gains
 --------------------
 
-S is normalized to s in [2^16, 2^17) with Ls the position of its leading one,
+S is normalized to s in [2^16, 2^17) with Ls the position of its leading one (0 for zero),
 s = align(S, 16 - Ls, 18, 16) with bit 16 forced to one (S = 0 gives s = 2^16). Bits 15:9
 of s select a seed r0 from a 128-entry table, r0 = 256 x floor((2^18 + m) / 2m) with
 m = 257 + 2 x index, which is 2^17/s at the middle of the interval with nine significant
@@ -150,25 +159,18 @@ The gain mantissas and their common shift are::
     g1 = floor(p01 * r / 2^17)               (18x18 product)
     T  = Ls - L + 16
 
-so that k0 = p00'/S = g0 x 2^-T and k1 = p01'/S = g1 x 2^(-T - k) per interval. T is 16
+so that k0 = p00'/S = g0 x 2^-T and k1 = p01'/S = g1 x 2^(-T - kp) per interval. T is 16
 or a little more for a settled filter.
 
 Update
 ------
 
-The five update products and the new state are::
+The phase and the deviation take the gains directly::
 
     phase_step = align(g0 * y, 20 - T, 40, 20)              (k0 y, units 2^-20 ticks)
-    freq_step  = floor((align(g1 * y, 29 - T - k, 35, 29) + 1) / 2)   (k1 y, units 2^-28)
-    drop00     = align(g0 * p00, 6 - T, 26, 6)              (k0 p00')
-    drop01     = align(g0 * p01, 6 - T, 26, 6)              (k0 p01')
-    drop11     = align(g1 * p01, 6 - T, 26, 6)              (k1 p01')
-
+    freq_step  = floor((align(g1 * y, 29 - T - kp, 35, 29) + 1) / 2)   (k1 y, units 2^-28)
     phase_new  = floor((phase_pred + phase_step + ts[7:0]) / 2^8) mod 2^32
     dev_new    = deviation + freq_step, saturated to 32 bits
-    v00        = max(0, a00 - drop00)
-    v01        = a01 - drop01, saturated to 26 bits
-    v11        = max(0, a11 - drop11)
 
 The low byte of the timestamp dithers the rounding of the phase to 20.12. Without it, the
 fraction of g x (nominal + deviation) below 2^-12 ticks is lost in the same direction on
@@ -176,32 +178,79 @@ every record, and the filter settles with a deviation that is off by up to 2^-13
 interval (8 LSB of the frequency word). The measurement noise makes the low byte spread
 evenly.
 
+The covariance update has two forms for each term. Subtracting the correction from the
+predicted term keeps full precision where the correction is small, as in a settled filter.
+It cancels where the measurement removes most of the term, as in the first records after a
+restart or a burst of losses, and there a form without the difference is used. Each result
+v carries an exponent e in bits against the units of the predicted block at the scale kp.
+
+For p00 and p01 the choice is k0 above one half, that is A > Ra. Below it::
+
+    v00 = max(0, a00 - align(g0 * p00, 6 - T, 26, 6))       (p00' - k0 p00')
+    v01 = a01 - align(g0 * p01, 6 - T, 26, 6), saturated to 26 bits
+    e0  = 0
+
+and above it, with rm = align(Ra, 16 - Lr, 18, 16) the measurement noise normalized (Lr the
+position of its leading one, 0 for zero)::
+
+    v00 = floor(g0 * rm / 2^10)                              (k0 R)
+    v01 = floor(g1 * rm / 2^10)                              (k1 R)
+    e0  = Lr - Ls
+
+For p11 the form without the difference is (p11 (p00 + g q_phase + R) - p01^2) / S + g q_freq,
+with p00, p01 and p11 the block before the prediction (the stored one, or the initial values).
+The square of m01 is exact, and the bracket is normalized like rm::
+
+    Z  = max(0, m00 * 2^6 + Qp + Ra)                         (units of A)
+    z  = align(Z, 16 - Lz, 18, 16)                           (Lz its leading one, 0 for zero)
+    W  = max(0, m11 * z - align(m01 * m01, 22 - Lz, 37, 22))
+    w  = align(W, 16 - Lw, 18, 16)                           (Lw its leading one, 0 for zero)
+    x  = Lw + Lz - Ls - 33
+    c  = max(x, Lq - 23)                                     (Lq the leading one of Qf, 0 for zero)
+
+w r 2^(x - 10) is the quotient in the units of C, and c is an exponent at which both it and
+Qf fit in 24 bits. This form is taken when k0 is above one half and the leading ones put
+the quotient below half of p11', that is Lw + Lz <= Ls + Lc + 8. Then::
+
+    v11 = align(w * r, x - c - 10, 26, 6) + align(Qf, -c, 26, 23)
+    e1  = c + 22 - L + 2d
+
+and otherwise::
+
+    v11 = max(0, a11 - align(g1 * p01, 6 - T, 26, 6))       (p11' - k1 p01')
+    e1  = 0
+
+With these choices a difference loses at most one bit to cancellation in p00 and p01 and
+three in p11. A form without the difference is used only where the measurement removes at
+least half of the term, so its rounding does not build up over records. A restart or gap
+reset takes the subtracting forms with every product forced to zero, so the write-back is
+the predicted block.
+
 Renormalization
 ---------------
 
-With l00 and l11 the leading-one positions of v00 and v11 (0 for zero) and
-lu = max(l00, l11), the block is shifted up by u = 22 - lu. The scale moves by one step
-at most:
+With l00 and l11 the leading-one positions of v00 and v11 (0 for zero), their levels are
+h00 = l00 + e0 and h11 = l11 + e1. The scale moves as far as the levels ask, in one record::
 
-- k + 1 when l11 + 2 < lu and k < 15 (p11 is more than four times below the block)
-- k - 1 when l00 + 2 < lu and k > 0 (p00 is the small term)
-- unchanged otherwise
+    step = floor((h00 - h11) / 2), limited so that 0 <= kp + step <= 15
+    step = 15 - kp if v11 is zero, -kp if only v00 is zero, 0 if both are
+    top  = max(h00, h11 + 2 step), counting only non-zero terms (h00 if both are zero)
 
-The step is applied after the shift, with saturation of p01 to 26 bits at each step::
+The terms are aligned to the new block and rounded::
 
-    n00  = v00 * 2^u
-    n01  = v01 * 2^u, saturated
-    n11  = v11 * 2^u
-    n01  = 2 n01 (saturated) and n11 = 4 n11      for k + 1
-    n01  = floor(n01 / 2) and n11 = floor(n11 / 4)  for k - 1
+    n00  = align(v00, 22 + e0 - top, 25, 24)
+    n01  = align(v01, 22 + e0 + step - top, 26, 25)
+    n11  = align(v11, 22 + e1 + 2 step - top, 25, 24)
     m00  = min(floor((n00 + 32) / 64), 2^17 - 1)
     m01  = floor((n01 + 32) / 64), saturated to 18 bits
     m11  = min(floor((n11 + 32) / 64), 2^17 - 1)
-    E'   = Ep - u, limited to 0 to 63
+    E'   = Ep + top - 22, limited to 0 to 63
+    k'   = kp + step
 
-An exponent below 0 or above 63 is held at the limit, which scales the stored covariance
-(by at least 2 up or down). That needs p00 below about 2^-40 or above 2^23 ticks^2, far
-outside any usable profile.
+The larger of m00 and m11 has its leading one at bit 16, and the other is at most one bit
+lower unless the scale is at a limit. An exponent below 0 or above 63 is held at the limit,
+which scales the stored covariance (by at least 2 up or down). That needs p00 below about
+2^-40 or above 2^23 ticks^2, far outside any usable profile.
 
 Frequency word
 --------------
@@ -214,7 +263,7 @@ Restart and gap reset
 ---------------------
 
 A restart (``issue_restart``) and a gap reset (``issue_gap_reset``) skip the update. The
-record passes the pipeline with g = 0 and all five update products forced to zero, so the
+record passes the pipeline with g = 0 and all update products forced to zero, so the
 write-back is the initial state after renormalization.
 
 =================  =====================================  =====================================
@@ -229,7 +278,8 @@ frequency word     nominal                                nominal + deviation
 =================  =====================================  =====================================
 
 So p00 = init_var ticks^2 and p11 = init_var ticks^2 per interval^2 at scale k = 0, and
-p01 = 0. A released record carries only 16 timestamp bits, so after its gap reset the
+p01 = 0, except that an odd mantissa loses its last bit and an exponent of 63 is held, which
+gives init_var / 2. A released record carries only 16 timestamp bits, so after its gap reset the
 phase bits 19:16 are those of the old phase, and the next in-order record can see a
 saturated error if they are wrong.
 
@@ -250,40 +300,45 @@ Cycle   Work
 6       state from SRAM, history or initial values, g x m01, g x m11, phase + g x nominal,
         noise shift amounts
 7       g x deviation, g^2 m11 as g x (g m11), noise alignment, terms scaled by k, B
-8       predicted phase, A, C and S with the noise (one carry-save tree for A and S)
-9       phase error y and the dither, clamps at zero, leading ones of S and of A or C
-10      normalization of s and the block, seed table
-11      s x seed (first Newton product)
-12      seed x e with r0 and the rounding added, giving r
-13, 14  g0 = p00 r (13, 14), g1 = p01 r (14, 15)
-15, 16  g0 y, g0 p00, g0 p01 (15, 16), g1 y, g1 p01 (16, 17)
+8       predicted phase, A, C, S and Z with the noise (one carry-save tree for A and S)
+9       phase error y and the dither, clamps at zero, leading ones of S, A, C, Z, Ra and
+        Qf, scale step d and L, choice of the forms for p00 and p01
+10      normalization of s, the block, rm and z, seed table
+11      s x seed (first Newton product), m11 z (11, 12)
+12      seed x e with r0 and the rounding added, giving r, m01 m01 (12, 13)
+13, 14  g0 = p00 r (13, 14), g1 = p01 r (14, 15), W (14)
+15      g0 y and the v00 product (15, 16), leading one and normalization of W, exponent c,
+        choice of the form for p11
+16      g1 y, the v01 product and the v11 product (16, 17)
 17      alignment of the k0 products
-18      phase_new, v00, v01, alignment of the k1 products
-19      dev_new, v11, leading one of v00
-20      leading one of v11, shift amount and scale step
-21      shift with the scale step, rounding, frequency word and packing into the
-        write-back and output registers
+18      phase_new, v00, alignment of the k1 products and of Qf
+19      dev_new, v01, v11, levels h00 and h11
+20      scale step, top and the three shift amounts
+21      shifts, rounding, frequency word and packing into the write-back and output
+        registers
 ======  ==================================================================================
 
 The seed is a 9-bit number times 2^8, so both Newton products are 9 x 18 bits and take one
 cycle each. The second adds r0 and the rounding constant in its carry-save tree, since
-r = floor((seed x e + seed x 2^24 + 2^15) / 2^16). The gains and the five update products use
-two-stage 18 x 18 multipliers (``mult18``). Products that share a ``mult18`` sit in distinct
-cycles within a window of ``ISSUE_INTERVAL`` cycles. Since records are at least that far
-apart, two records never meet on one multiplier, and the schedule above is the same at
-every interval.
+r = floor((seed x e + seed x 2^24 + 2^15) / 2^16). The gains, the update products and the two
+products of the p11 numerator use two-stage 18 x 18 multipliers (``mult18``). Products that
+share a ``mult18`` sit in distinct cycles within a window of ``ISSUE_INTERVAL`` cycles. Since
+records are at least that far apart, two records never meet on one multiplier, and the
+schedule above is the same at every interval.
 
 ==============  ===========  ==================================================================
 Interval        Multipliers  Sharing
 ==============  ===========  ==================================================================
-1               7            none
-2               4            {g0, g1}, {g0 y, g1 y}, {g0 p00, g1 p01}, {g0 p01}
-3               3            {g0, g1, g0 y}, {g0 p00, g1 y}, {g0 p01, g1 p01}
+1               9            none
+2               5            {m11 z, m01 m01}, {g0, g1}, {g0 y, g1 y}, {v00, v01}, {v11}
+3               4            {m11 z, m01 m01, g0}, {g1, g0 y, g1 y}, {v00, v01}, {v11}
 ==============  ===========  ==================================================================
 
-The seven products fall in cycles 13 to 16, three of them in cycle 15, so seven divided by
-the interval, rounded up, is also the least number that the rule allows. The two Newton
-products have their own small multipliers at every interval.
+The nine products fall in cycles 11 to 16, three of them in cycle 16. At interval 3 the
+three multipliers that take those can hold nothing before cycle 14, so four is the least
+number that the rule allows there, as five is at interval 2. Each of the v00, v01 and v11
+products selects its operands by the chosen form. The two Newton products have their own
+small multipliers at every interval.
 
 Fields that wait two or more cycles for their use (channel, nominal interval, deviation,
 predicted phase, innovation, p00, p01, p11, shift amounts and several prediction terms) are
@@ -308,11 +363,14 @@ Word widths
 
 The widths follow from the normalized inputs. Stored mantissas are below 2^17, so with
 g < 2^6 and g^2 < 2^12 the terms of A are below 2^23, 2^30 and 2^35, and Qp saturates at
-2^37, which bounds A below 2^38. B is below 2^23 + 2^29 and C below 2^23 + 2^30. The
-leading one of A or C is at most at bit 37, so the block shift is between -22 and 15, and
-T lies between -21 and 57. The gains are at most 2^17 because p00 and r are. Since
-k0 = g0 2^-T is at most 1 (up to the rounding of S and r), g0 is zero whenever T is negative,
-which is why the left shifts of the update products can be limited as above.
+2^37, which bounds A below 2^38. B is below 2^23 + 2^29, C below 2^23 + 2^30 and Z below
+2^42. L is at most 37 and never below Lc + 2d, so no term of the block is shifted left by
+more than 22, and T lies between -21 and 57. The gains are at most 2^17 because p00 and r
+are. Since k0 = g0 2^-T is at most 1 (up to the rounding of S and r), g0 is zero whenever T
+is negative, which is why the left shifts of the update products can be limited as above.
+The products g0 rm, g1 rm and w r are below 2^34, so the forms without a difference give
+words below 2^24 (2^25 for v11 with Qf). The exponents e0 and e1 lie between -74 and 95 and
+the shift amounts of the renormalization within 10 bits.
 
 Worked example
 --------------
@@ -331,20 +389,23 @@ predicted phase                 27,262,976,000                   26,000.0 ticks 
 phase error y                   26,001 - 26,000 = 1              1 tick
 A, B, C                         8,388,608, 4,194,304, 4,194,304  p00' = 2, p01' = p11' = 1
 Ra, S                           4,194,304, 12,582,912            R = 1, S = 3
-L, Ls, T, Ep                    23, 23, 16, 41
+La, Lc, d, L                    23, 22, 0, 23
+Ls, T, Ep, kp                   23, 16, 41, 0
 a00, a01, a11                   4,194,304, 2,097,152, 2,097,152
 s, r                            98,304, 87,380                   1.5, 2^17/1.5 = 87,381.3
 g0, g1                          43,690, 21,845                   k0 = 0.66666, k1 = 0.33333
 phase_step                      699,040                          0.66666 ticks
 freq_step                       89,477,120                       0.33333 ticks/interval
-drop00, drop01, drop11          2,796,160, 1,398,080, 699,040
-v00, v01, v11                   1,398,144, 699,072, 1,398,112
-u, scale step, E'               2, 0, 39
-m00, m01, m11                   87,384, 43,692, 87,382           2/3, 1/3, 2/3
+Lr, rm, e0                      22, 65,536, -1                   A > Ra, so k0 R and k1 R
+v00, v01                        2,796,160, 1,398,080             k0 R = 2/3, k1 R = 1/3
+Z, Lz, W, Lw                    8,388,608, 23, 2^32, 32          Lw + Lz > Ls + Lc + 8
+v11, e1                         2,097,152 - 699,040, 0           p11' - k1 p01' = 2/3
+h00, h11, step, top, E'         20, 20, 0, 20, 39
+m00, m01, m11                   87,380, 43,690, 87,382           2/3, 1/3, 2/3
 ==============================  ===============================  =========================
 
 The write-back is phase 0x0659_0AAB (26,000.667), deviation 0x0555_5000 (0.33333) and
-covariance 0x09D5_5562_AAB1_5558, and the word is 0x61A8_5555 (25,000.33333). The exact
+covariance 0x09D5_5562_AAA9_5554, and the word is 0x61A8_5555 (25,000.33333). The exact
 filter gives k0 = 2/3, k1 = 1/3 and p00 = 2/3, p01 = 1/3, p11 = 2/3.
 
 Accuracy
@@ -352,23 +413,56 @@ Accuracy
 
 ``model/convergence.py`` runs the fixed-point filter beside a double-precision Kalman
 filter on the same integer timestamps, with the phase error rounded to whole ticks in
-both. The true interval is 25,000.005 ticks with a random walk of the given frequency
-noise, and the measurement noise is 1 tick^2. It fails when the frequency word's error
-against the true interval in the second half of the run is more than 10% (plus one LSB)
-above the double-precision filter's, or when p11 departs by more than 10% from the
-double-precision p11 after the first 16 records, or reaches zero.
+both. The criterion is that the frequency word's rms error against the true interval in the
+second half of the run is at most 10% (plus one LSB) above the double-precision filter's,
+and that p11 stays within 10% of the double-precision p11 after the first 16 records and
+never reaches zero.
+
+Two long runs from a restart with init_var = 1 hold the settled filter. The true interval
+is 25,000.005 ticks with a random walk of the given frequency noise, and the measurement
+noise is 1 tick^2.
 
 ==============================  ================  ================  ==================
 Run                             Word error (rms)  Double (rms)      p11 ratio (worst)
 ==============================  ================  ================  ==================
-q_freq 1e-12, 200,000 records   2.60 LSB          2.58 LSB          1.006
-q_freq 1e-6, 50,000 records     447.8 LSB         447.3 LSB         1.000
+q_freq 1e-12, 200,000 records   2.60 LSB          2.58 LSB          1.004
+q_freq 1e-6, 50,000 records     447.6 LSB         447.3 LSB         1.000
 ==============================  ================  ================  ==================
 
 The final words were 25,000.005035 (true 25,000.005032) and p11 settled at 1.42e-9 with
-k = 9 in the slow run. With ``--self-test`` the frequency state is rounded to 16.16 after
+k = 10 in the slow run. With ``--self-test`` the frequency state is rounded to 16.16 after
 every record, the old format. The slow run then fails with 9.9 LSB against 2.6 LSB, because
 its gain k1 of about 1e-6 moves the deviation by less than half an LSB of 2^-16.
+
+The restart runs take 600 records at 25,000.5 ticks per interval, with a random walk of
+q_freq and a measurement noise of meas_noise, and one gap of 2 to 63 intervals before record 1, 2 or 3 after the restart
+(record 0). Four profiles (meas_noise, init_var, q_freq) run every gap at each place, 187
+runs each, and a grid of 51 more (meas_noise 0.01 to 10^4, init_var 0.01 to 10^6 but at most
+10^4 meas_noise, q_freq 10^-12 to 10^-8, some with q_phase 1) runs twelve gaps. Over so few
+records the word error of a single run depends on where the two filters round a predicted
+phase differently, so the word criterion is applied to the rms over the runs of a profile,
+and the p11 criterion to every run.
+
+==========================  =====  ================  ================  ==================
+Profile                     Runs   Word error (rms)  Double (rms)      p11 ratio (worst)
+==========================  =====  ================  ================  ==================
+(1, 10^4, 10^-12)           187    18.9 LSB          18.9 LSB          1.001
+(100, 10^4, 10^-10)         187    264.8 LSB         264.5 LSB         1.001
+(10^4, 10^6, 10^-10)        187    2,685 LSB         2,651 LSB         1.001
+(1, 1, 10^-12)              187    17.7 LSB          17.7 LSB          1.001
+(0.01, 100, 10^-8)          34     118.0 LSB         118.2 LSB         1.229
+==========================  =====  ================  ================  ==================
+
+Every other profile of the grid stays within 1.021 for p11 and within 6% for the word. The
+last row misses the p11 criterion. Its init_var is 10^4 times meas_noise, so after record 1
+p11 is about 5,000 times p00, and with k at 0 m00 keeps only five bits. A burst right after
+that record leaves p11 up to 23% off, and the error decays over about 100 records. The scale
+cannot go below 0 in the covariance word, so this is a limit of the format.
+
+A single run can still miss the word criterion where the measurement noise is 10 ticks or
+more. The deviation is then driven to its limit of 8 ticks per interval in the first
+records, which the double-precision filter does not have. With (10^4, 10^6, 10^-10) and a
+gap of 48 before record 1, for example, the word error is 2,292 LSB against 1,460 LSB.
 
 Verification
 ------------
@@ -379,4 +473,7 @@ write-backs and words with the model. The stream covers restarts, gap resets, re
 records, gaps of 1 to 63, phase and timestamp wraps at 2^16, 2^20, 2^24 and 2^32 ticks,
 saturated phase errors, forwards from each history depth that the interval allows and
 records at exactly ``ISSUE_INTERVAL`` spacing, with profiles that include random and
-unnormalized fields. A second run at interval 2 with one wrong expected word must fail.
+unnormalized fields. Eight channels run restarts followed by a gap of 2 to 63 before record
+1, 2 or 3, with the profiles of the restart runs above, and the generator counts the records
+that take the forms k0 R and k1 R, the direct form of p11 and a scale move of two or more.
+A second run at interval 2 with one wrong expected word must fail.

@@ -135,17 +135,45 @@ def step(phase, freq, cov, timestamp, released, restart, gap, gap_reset,
     else:
         innovation = saturate(signed(timestamp - phase_int, 20), 18)
 
-    # Innovation variance and block renormalization
+    # Innovation variance and block renormalization. The scale moves so that
+    # p11' has its leading one next to that of p00'.
     variance = sum00 + noise_meas
     variance_lead = lead(variance)
-    block_lead = lead(sum00 | sum11)
-    block_shift = block_lead - 22
-    a00 = align(sum00, -block_shift, 24, 22)
-    a01 = align(sum01, -block_shift, 24, 22)
-    a11 = align(sum11, -block_shift, 24, 22)
-    exponent_pred = exponent + block_shift
-    gain_shift = variance_lead - block_shift - GUARD
+    lead_a = lead(sum00)
+    lead_c = lead(sum11)
+    scale_step = max(-scale, min(15 - scale, (lead_a - lead_c) >> 1))
+    block_lead = max(lead_a, lead_c + 2 * scale_step)
+    a00 = align(sum00, 22 - block_lead, 24, 22)
+    a01 = align(sum01, 22 - block_lead + scale_step, 24, 22)
+    a11 = align(sum11, 22 - block_lead + 2 * scale_step, 24, 22)
+    exponent_pred = exponent + block_lead - 22
+    scale_pred = scale + scale_step
+    gain_shift = variance_lead - block_lead + 16
     s_mantissa = align(variance, 16 - variance_lead, 18, 16) | (1 << 16)
+
+    # Measurement noise normalized for the forms k0 R and k1 R, which replace
+    # p00' - k0 p00' and p01' - k0 p01' when k0 is above one half
+    noise_lead = lead(noise_meas)
+    noise_mantissa = align(noise_meas, 16 - noise_lead, 18, 16)
+    noise_form = sum00 > noise_meas and not init
+    noise_exponent = noise_lead - variance_lead
+
+    # p11 without the cancellation, from the stored block:
+    # p11 after the update = (p11 (p00 + g q_phase + R) - p01^2) / S + g q_freq.
+    # It is taken where the leading ones put the result below half of p11'.
+    zero_gap = max(0, (m00 << GUARD) + noise_phase + noise_meas)
+    zero_lead = lead(zero_gap)
+    zero_shift = zero_lead - 16
+    zero_mantissa = align(zero_gap, 16 - zero_lead, 18, 16)
+    product_zero = m11 * zero_mantissa
+    square01 = align(m01 * m01, GUARD - zero_shift, 37, 22)
+    numerator = max(0, product_zero - square01)
+    numerator_lead = lead(numerator)
+    numerator_mantissa = align(numerator, 16 - numerator_lead, 18, 16)
+    numerator_exponent = numerator_lead - 16 + zero_shift - variance_lead - 1
+    freq_lead = lead(noise_freq)
+    common_exponent = max(numerator_exponent, freq_lead - 23)
+    direct_form = noise_form and numerator_lead + zero_shift + 8 <= variance_lead + lead_c
 
     # Reciprocal and gains
     r1 = reciprocal(s_mantissa)
@@ -156,51 +184,77 @@ def step(phase, freq, cov, timestamp, released, restart, gap, gap_reset,
 
     # Update products
     phase_step = align(gain0 * innovation, 20 - gain_shift, 40, 20)
-    freq_step = (align(gain1 * innovation, 29 - gain_shift - scale, 35, 29) + 1) >> 1
-    drop00 = align(gain0 * p00, GUARD - gain_shift, 26, 6)
-    drop01 = align(gain0 * p01, GUARD - gain_shift, 26, 6)
-    drop11 = align(gain1 * p01, GUARD - gain_shift, 26, 6)
+    freq_step = (align(gain1 * innovation, 29 - gain_shift - scale_pred, 35, 29) + 1) >> 1
+    if noise_form:
+        product00 = gain0 * noise_mantissa
+        product01 = gain1 * noise_mantissa
+        part00 = align(product00, -10, 26, 6)
+        part01 = align(product01, -10, 26, 6)
+    else:
+        product00 = gain0 * p00
+        product01 = gain0 * p01
+        part00 = align(product00, GUARD - gain_shift, 26, 6)
+        part01 = align(product01, GUARD - gain_shift, 26, 6)
+    if direct_form:
+        product11 = numerator_mantissa * r1
+        part11 = align(product11, numerator_exponent - common_exponent - 10, 26, 6)
+    else:
+        product11 = gain1 * p01
+        part11 = align(product11, GUARD - gain_shift, 26, 6)
+    freq_aligned = align(noise_freq, -common_exponent, 26, 23)
     if init:
         phase_step = 0
         freq_step = 0
-        drop00 = 0
-        drop01 = 0
-        drop11 = 0
+        part00 = 0
+        part01 = 0
+        part11 = 0
 
     # State update
     # The timestamp's low byte dithers the rounding to 20.12, so that a
     # constant fraction of the increment does not bias the frequency.
     phase_new = mask((phase_pred + phase_step + mask(timestamp, 8)) >> 8, 32)
     deviation_new = saturate(deviation + freq_step, 32)
-    value00 = max(a00 - drop00, 0)
-    value01 = saturate(a01 - drop01, 26)
-    value11 = max(a11 - drop11, 0)
+    if noise_form:
+        value00 = part00
+        value01 = part01
+        exponent00 = noise_exponent
+    else:
+        value00 = max(a00 - part00, 0)
+        value01 = saturate(a01 - part01, 26)
+        exponent00 = 0
+    if direct_form:
+        value11 = part11 + freq_aligned
+        exponent11 = common_exponent + 22 - block_lead + 2 * scale_step
+    else:
+        value11 = max(a11 - part11, 0)
+        exponent11 = 0
 
-    # Update renormalization and scale
-    lead00 = lead(value00)
-    lead11 = lead(value11)
-    update_lead = max(lead00, lead11)
-    update_shift = 22 - update_lead
-    adjust = 0
-    if lead11 + 2 < update_lead and scale < 15:
-        adjust = 1
-    elif lead00 + 2 < update_lead and scale > 0:
-        adjust = -1
-    scale = scale + adjust
-    n00 = value00 << update_shift
-    n01 = saturate(value01 << update_shift, 26)
-    n11 = value11 << update_shift
-    if adjust > 0:
-        n01 = saturate(n01 * 2, 26)
-        n11 = n11 * 4
-    elif adjust < 0:
-        n01 = n01 >> 1
-        n11 = n11 >> 2
-    exponent_new = exponent_pred - update_shift
+    # Update renormalization. The scale moves as far as the leading ones of
+    # p00 and p11 ask, within 0 to 15.
+    level00 = lead(value00) + exponent00
+    level11 = lead(value11) + exponent11
+    if value00 == 0 and value11 == 0:
+        adjust = 0
+    elif value11 == 0:
+        adjust = 15 - scale_pred
+    elif value00 == 0:
+        adjust = -scale_pred
+    else:
+        adjust = max(-scale_pred, min(15 - scale_pred, (level00 - level11) >> 1))
+    if value00 == 0 and value11 != 0:
+        top = level11 + 2 * adjust
+    elif value11 == 0:
+        top = level00
+    else:
+        top = max(level00, level11 + 2 * adjust)
+    scale = scale_pred + adjust
+    n00 = align(value00, 22 + exponent00 - top, 25, 24)
+    n01 = align(value01, 22 + exponent00 + adjust - top, 26, 25)
+    n11 = align(value11, 22 + exponent11 + 2 * adjust - top, 25, 24)
     m00 = min((n00 + (1 << (GUARD - 1))) >> GUARD, MANTISSA_MAX)
     m01 = saturate((n01 + (1 << (GUARD - 1))) >> GUARD, 18)
     m11 = min((n11 + (1 << (GUARD - 1))) >> GUARD, MANTISSA_MAX)
-    exponent_new = max(0, min(63, exponent_new))
+    exponent_new = max(0, min(63, exponent_pred + top - 22))
 
     cov_new = pack_cov(m00, m01, m11, exponent_new, scale)
     word = mask(nominal + ((deviation_new + (1 << 11)) >> 12), 32)

@@ -159,9 +159,17 @@ module filter
 
     assign {channel_s21, nominal_s21} = record_tap[0];
 
-    stage_delay #(.WIDTH(1), .FIRST(STATE_USE), .LAST(STATE_USE + 11)) u_init_align (
+    logic init_s10;
+
+    stage_delay #(.WIDTH(1), .FIRST(STATE_USE), .LAST(STATE_USE + 4)) u_init_operands (
         .stage_clock (stage_clock),
         .data_in     (init_s6),
+        .data_out    (init_s10)
+    );
+
+    stage_delay #(.WIDTH(1), .FIRST(STATE_USE + 4), .LAST(STATE_USE + 11)) u_init_align (
+        .stage_clock (stage_clock),
+        .data_in     (init_s10),
         .data_out    (init_s17)
     );
 
@@ -233,6 +241,17 @@ module filter
     logic signed [7:0]  exponent_s10;
     logic signed [7:0]  gain_shift_s10;
     logic [3:0]         scale_s10;
+    logic signed [17:0] stored_m01_s6;
+    logic signed [17:0] stored_m11_s6;
+    logic               noise_form_s10;
+    logic [16:0]        noise_mantissa_s10;
+    logic signed [7:0]  noise_exponent_s10;
+    logic [16:0]        zero_mantissa_s10;
+    logic [5:0]         zero_lead_s10;
+    logic [5:0]         lead_c_s10;
+    logic [29:0]        noise_freq_s10;
+    logic [4:0]         freq_lead_s10;
+    logic signed [7:0]  block_offset_s10;
     logic signed [17:0] reciprocal_s13;
 
     innovation #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_innovation (
@@ -272,7 +291,18 @@ module filter
         .p11_s10           (p11_s10),
         .predicted_exponent_s10 (exponent_s10),
         .gain_shift_s10    (gain_shift_s10),
-        .scale_s10         (scale_s10)
+        .scale_s10         (scale_s10),
+        .stored_m01_s6     (stored_m01_s6),
+        .stored_m11_s6     (stored_m11_s6),
+        .noise_form_s10    (noise_form_s10),
+        .noise_mantissa_s10 (noise_mantissa_s10),
+        .noise_exponent_s10 (noise_exponent_s10),
+        .zero_mantissa_s10 (zero_mantissa_s10),
+        .zero_lead_s10     (zero_lead_s10),
+        .lead_c_s10        (lead_c_s10),
+        .noise_freq_s10    (noise_freq_s10),
+        .freq_lead_s10     (freq_lead_s10),
+        .block_offset_s10  (block_offset_s10)
     );
 
     reciprocal u_reciprocal (
@@ -293,7 +323,10 @@ module filter
         .forward_phase     (forward_phase),
         .forward_freq      (forward_freq),
         .forward_cov       (forward_cov),
+        .stored_m01_s6     (stored_m01_s6),
+        .stored_m11_s6     (stored_m11_s6),
         .phase_dithered_s9 (phase_dithered_s9),
+        .init_s10          (init_s10),
         .innovation_s10    (innovation_s10),
         .p00_s10           (p00_s10),
         .p01_s10           (p01_s10),
@@ -301,6 +334,16 @@ module filter
         .exponent_s10      (exponent_s10),
         .gain_shift_s10    (gain_shift_s10),
         .scale_s10         (scale_s10),
+        .variance_lead_s10 (variance_lead_s10),
+        .noise_form_s10    (noise_form_s10),
+        .noise_mantissa_s10 (noise_mantissa_s10),
+        .noise_exponent_s10 (noise_exponent_s10),
+        .zero_mantissa_s10 (zero_mantissa_s10),
+        .zero_lead_s10     (zero_lead_s10),
+        .lead_c_s10        (lead_c_s10),
+        .noise_freq_s10    (noise_freq_s10),
+        .freq_lead_s10     (freq_lead_s10),
+        .block_offset_s10  (block_offset_s10),
         .reciprocal_s13    (reciprocal_s13),
         .init_s17          (init_s17),
         .init_s18          (init_s18),

@@ -1,9 +1,11 @@
 // Covariance prediction over the gap and block renormalization
 // The three terms are propagated with their scale k in guard-extended units
 // of the block exponent, the process noise is aligned to each term, and the
-// innovation variance S = p00' + R is formed for the reciprocal. The
-// predicted block is then renormalized so that the larger of p00' and p11'
-// has its leading one at bit 22 of a 24-bit mantissa.
+// innovation variance S = p00' + R is formed for the reciprocal. The scale
+// then moves so that p11' has its leading one next to that of p00', and the
+// block is renormalized so that the larger has its leading one at bit 22 of a
+// 24-bit mantissa. R and p00 + g q_phase + R are normalized beside it for the
+// update's forms without a difference.
 module prediction
     import dcr_pkg::*;
 #(
@@ -37,7 +39,22 @@ module prediction
     output logic [22:0]        p11_s10,
     output logic signed [7:0]  predicted_exponent_s10,
     output logic signed [7:0]  gain_shift_s10,
-    output logic [3:0]         scale_s10
+    output logic [3:0]         scale_s10,
+
+    // Stored mantissas for the numerator of p11, cycle 6
+    output logic signed [17:0] stored_m01_s6,
+    output logic signed [17:0] stored_m11_s6,
+
+    // Cycle 10: operands of the cancellation-free forms
+    output logic               noise_form_s10,
+    output logic [16:0]        noise_mantissa_s10,
+    output logic signed [7:0]  noise_exponent_s10,
+    output logic [16:0]        zero_mantissa_s10,
+    output logic [5:0]         zero_lead_s10,
+    output logic [5:0]         lead_c_s10,
+    output logic [29:0]        noise_freq_s10,
+    output logic [4:0]         freq_lead_s10,
+    output logic signed [7:0]  block_offset_s10
 );
 
     localparam int NOISE     = STATE_READ + 1;
@@ -102,6 +119,8 @@ module prediction
     assign m11 = cov_s6[53:36];
     assign exponent = cov_s6[59:54];
     assign scale = cov_s6[63:60];
+    assign stored_m01_s6 = m01;
+    assign stored_m11_s6 = m11;
 
     gap_multiply #(.GAP_WIDTH(6), .VALUE_WIDTH(18), .PRODUCT_WIDTH(24), .SIGNED_VALUE(1'b1)) u_gap_m01 (
         .gap     (gap_s6),
@@ -128,7 +147,7 @@ module prediction
     logic [17:0]        meas_mantissa_s7;
     logic signed [7:0]  meas_amount_s7;
     logic [35:0]        diagonal_tap [1];
-    logic [9:0]         exponent_tap [2];
+    logic [9:0]         exponent_tap [3];
     logic [5:0]         exponent_s7;
     logic [3:0]         scale_s7;
 
@@ -145,7 +164,7 @@ module prediction
         .data_out    (diagonal_tap)
     );
 
-    record_store #(.WIDTH(10), .FIRST(GAP), .TAPS(2), .TAP0(TERMS), .TAP1(NORMALIZE),
+    record_store #(.WIDTH(10), .FIRST(GAP), .TAPS(3), .TAP0(TERMS), .TAP1(LEADS), .TAP2(NORMALIZE),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_exponent (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -270,73 +289,146 @@ module prediction
     assign sum11 = 32'($signed({m11_s8, 6'd0})) + 32'(noise_freq_s8);
     assign variance_sum = carry_s + sum_s;
 
+    // p00 + g q_phase + R, the variance without the gap terms
+    logic signed [43:0] zero_sum;
+
+    assign zero_sum = 44'($signed({m00_s8, 6'd0})) + 44'(noise_phase_s8) + 44'(noise_meas_s8);
+
     // Sums held for the leading ones and the normalization
-    logic [153:0]       sums_tap [2];
+    logic [227:0]       sums_tap [2];
     logic signed [38:0] sum00_raw [2];
     logic signed [31:0] sum11_raw [2];
     logic [41:0]        variance_raw [2];
     logic [40:0]        noise_meas_raw [2];
+    logic signed [43:0] zero_raw [2];
+    logic [29:0]        noise_freq_raw [2];
     logic [37:0]        sum00_clamped [2];
     logic [30:0]        sum11_clamped [2];
     logic [41:0]        variance_clamped [2];
+    logic [42:0]        zero_clamped [2];
 
-    record_store #(.WIDTH(154), .FIRST(SUMS), .TAPS(2), .TAP0(LEADS), .TAP1(NORMALIZE),
+    record_store #(.WIDTH(228), .FIRST(SUMS), .TAPS(2), .TAP0(LEADS), .TAP1(NORMALIZE),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_sums (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .stage_valid (stage_valid),
-        .data_in     ({noise_meas_s8, variance_sum, sum11, sum00}),
+        .data_in     ({noise_freq_s8, zero_sum, noise_meas_s8, variance_sum, sum11, sum00}),
         .data_out    (sums_tap)
     );
 
     for (genvar tap = 0; tap < 2; tap++) begin : g_clamp
-        assign {noise_meas_raw[tap], variance_raw[tap], sum11_raw[tap], sum00_raw[tap]} = sums_tap[tap];
+        assign {noise_freq_raw[tap], zero_raw[tap], noise_meas_raw[tap], variance_raw[tap],
+                sum11_raw[tap], sum00_raw[tap]} = sums_tap[tap];
         assign sum00_clamped[tap] = sum00_raw[tap][38] ? '0 : sum00_raw[tap][37:0];
         assign sum11_clamped[tap] = sum11_raw[tap][31] ? '0 : sum11_raw[tap][30:0];
         assign variance_clamped[tap] = sum00_raw[tap][38] ? 42'(noise_meas_raw[tap]) : variance_raw[tap];
+        assign zero_clamped[tap] = zero_raw[tap][43] ? '0 : zero_raw[tap][42:0];
     end
 
     // Leading ones
     logic [5:0] variance_lead;
-    logic [5:0] block_lead;
+    logic [5:0] lead_a;
+    logic [5:0] lead_c;
+    logic [5:0] zero_lead;
+    logic [5:0] noise_lead;
+    logic [4:0] freq_lead;
 
     leading_one #(.WIDTH(42), .POSITION_WIDTH(6)) u_variance_lead (
         .value    (variance_clamped[0]),
         .position (variance_lead)
     );
 
-    leading_one #(.WIDTH(38), .POSITION_WIDTH(6)) u_block_lead (
-        .value    (sum00_clamped[0] | 38'(sum11_clamped[0])),
-        .position (block_lead)
+    leading_one #(.WIDTH(38), .POSITION_WIDTH(6)) u_lead_a (
+        .value    (sum00_clamped[0]),
+        .position (lead_a)
     );
+
+    leading_one #(.WIDTH(31), .POSITION_WIDTH(6)) u_lead_c (
+        .value    (sum11_clamped[0]),
+        .position (lead_c)
+    );
+
+    leading_one #(.WIDTH(43), .POSITION_WIDTH(6)) u_zero_lead (
+        .value    (zero_clamped[0]),
+        .position (zero_lead)
+    );
+
+    leading_one #(.WIDTH(41), .POSITION_WIDTH(6)) u_noise_lead (
+        .value    (noise_meas_raw[0]),
+        .position (noise_lead)
+    );
+
+    leading_one #(.WIDTH(30), .POSITION_WIDTH(5)) u_freq_lead (
+        .value    (noise_freq_raw[0]),
+        .position (freq_lead)
+    );
+
+    // Scale step, floor((lead_a - lead_c) / 2) within 0 to 15 for the new scale
+    logic [3:0]        scale_s9;
+    logic signed [6:0] lead_difference;
+    logic signed [5:0] half_difference;
+    logic signed [5:0] scale_step;
+    logic [6:0]        scaled_lead_c;
+    logic [5:0]        block_lead;
+
+    assign scale_s9 = exponent_tap[1][3:0];
+    assign lead_difference = $signed({1'b0, lead_a}) - $signed({1'b0, lead_c});
+    assign half_difference = 6'(lead_difference >>> 1);
+
+    always_comb begin
+        if (half_difference < -$signed({2'b0, scale_s9})) begin
+            scale_step = -$signed({2'b0, scale_s9});
+        end else if (half_difference > 6'sd15 - $signed({2'b0, scale_s9})) begin
+            scale_step = 6'sd15 - $signed({2'b0, scale_s9});
+        end else begin
+            scale_step = half_difference;
+        end
+    end
+
+    assign scaled_lead_c = 7'($signed({1'b0, lead_c}) + (scale_step <<< 1));
+    assign block_lead = ($signed(scaled_lead_c) > $signed({1'b0, lead_a})) ? scaled_lead_c[5:0] : lead_a;
 
     logic [37:0]        sum00_s10;
     logic signed [30:0] sum01_s10;
     logic [30:0]        sum11_s10;
     logic [5:0]         block_lead_s10;
+    logic signed [5:0]  scale_step_s10;
+    logic [5:0]         noise_lead_s10;
     logic [5:0]         exponent_s10;
+    logic [3:0]         stored_scale_s10;
 
     assign sum00_s10 = sum00_clamped[1];
     assign sum11_s10 = sum11_clamped[1];
     assign variance_s10 = variance_clamped[1];
     assign sum01_s10 = sum01_tap[0];
-    assign {exponent_s10, scale_s10} = exponent_tap[1];
+    assign noise_freq_s10 = noise_freq_raw[1];
+    assign {exponent_s10, stored_scale_s10} = exponent_tap[2];
 
     always_ff @(posedge stage_clock[LEADS]) begin
         variance_lead_s10 <= variance_lead;
         block_lead_s10 <= block_lead;
+        scale_step_s10 <= scale_step;
+        lead_c_s10 <= lead_c;
+        zero_lead_s10 <= zero_lead;
+        noise_lead_s10 <= noise_lead;
+        freq_lead_s10 <= freq_lead;
+        noise_form_s10 <= 41'(sum00_clamped[0]) > noise_meas_raw[0];
     end
 
-    // Block renormalization
+    // Block renormalization, p01' and p11' shifted further by the scale step
+    logic [5:0]         shift01;
+    logic [5:0]         shift11;
     logic [59:0]        wide00;
     logic signed [52:0] wide01;
     logic [52:0]        wide11;
     logic signed [23:0] saturated01;
 
+    assign shift01 = 6'($signed({1'b0, block_lead_s10}) - scale_step_s10);
+    assign shift11 = 6'($signed({1'b0, block_lead_s10}) - (scale_step_s10 <<< 1));
     assign wide00 = {sum00_s10, 22'd0} >> block_lead_s10;
-    assign wide01 = $signed({sum01_s10, 22'd0}) >>> block_lead_s10;
-    assign wide11 = {sum11_s10, 22'd0} >> block_lead_s10;
+    assign wide01 = $signed({sum01_s10, 22'd0}) >>> shift01;
+    assign wide11 = {sum11_s10, 22'd0} >> shift11;
 
     always_comb begin
         if (wide01[52:23] == '0 || wide01[52:23] == '1) begin
@@ -353,5 +445,27 @@ module prediction
     assign p11_s10 = wide11[22:0];
     assign predicted_exponent_s10 = $signed({2'b0, exponent_s10}) + $signed({2'b0, block_lead_s10}) - 8'sd22;
     assign gain_shift_s10 = $signed({2'b0, variance_lead_s10}) - $signed({2'b0, block_lead_s10}) + 8'sd16;
+    assign scale_s10 = 4'($signed({2'b0, stored_scale_s10}) + scale_step_s10);
+    assign block_offset_s10 = 8'sd22 - $signed({2'b0, block_lead_s10}) + 8'(scale_step_s10 <<< 1);
+
+    // Operands of the cancellation-free forms, normalized to [2^16, 2^17)
+    logic signed [17:0] noise_normalized;
+    logic signed [17:0] zero_normalized;
+
+    align_shift #(.IN_WIDTH(42), .OUT_WIDTH(18), .SHIFT_WIDTH(8), .MAX_LEFT(16)) u_noise_normalize (
+        .value  ({1'b0, noise_meas_raw[1]}),
+        .amount ({2'b0, noise_lead_s10}),
+        .result (noise_normalized)
+    );
+
+    align_shift #(.IN_WIDTH(44), .OUT_WIDTH(18), .SHIFT_WIDTH(8), .MAX_LEFT(16)) u_zero_normalize (
+        .value  ({1'b0, zero_clamped[1]}),
+        .amount ({2'b0, zero_lead_s10}),
+        .result (zero_normalized)
+    );
+
+    assign noise_mantissa_s10 = noise_normalized[16:0];
+    assign zero_mantissa_s10 = zero_normalized[16:0];
+    assign noise_exponent_s10 = $signed({2'b0, noise_lead_s10}) - $signed({2'b0, variance_lead_s10});
 
 endmodule

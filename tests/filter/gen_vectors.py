@@ -30,6 +30,11 @@ def make_profiles(generator):
              meas_noise=model.encode(0.25), init_var=model.encode(5000.0),
              nominal=(700 << 16) | 0x1234),
     ]
+    # Restart and loss-burst profiles
+    for meas_noise, init_var, q_freq in ((1.0, 1e4, 1e-12), (100.0, 1e4, 1e-10), (1e4, 1e6, 1e-10)):
+        profiles.append(dict(q_phase=0, q_freq=model.encode(q_freq),
+                             meas_noise=model.encode(meas_noise),
+                             init_var=model.encode(init_var), nominal=25000 << 16))
     # Random fields, including unnormalized and extreme ones
     for _ in range(5):
         fields = {}
@@ -38,6 +43,20 @@ def make_profiles(generator):
         fields["nominal"] = generator.randrange(1 << 32)
         profiles.append(fields)
     return profiles
+
+
+BURST_PROFILES = (0, 3, 4, 5)
+BURST_NOISE = {0: 1.0, 3: 1.0, 4: 10.0, 5: 100.0}
+
+
+def burst_script(generator):
+    """A restart, then a gap of 2 to 63 before record 1, 2 or 3 of it."""
+    position = generator.choice([1, 2, 3])
+    gap = generator.choice([63, 48, generator.randrange(2, 64)])
+    script = [(True, 1)]
+    for index in range(1, generator.randrange(8, 24)):
+        script.append((False, gap if index == position else 1))
+    return script
 
 
 def warm_state(generator, profile):
@@ -71,6 +90,12 @@ def main():
     channel_profile = {channel: generator.randrange(len(profiles)) for channel in active}
     channel_profile[active[0]] = 0
     channel_profile[active[1]] = 1
+    # Channels that run restarts followed by loss bursts
+    bursting = [channel for channel in range(5, CHANNELS, 41)][:8]
+    for index, channel in enumerate(bursting):
+        channel_profile[channel] = BURST_PROFILES[index % len(BURST_PROFILES)]
+    scripts = {channel: [] for channel in bursting}
+    true_clock = {channel: 0.0 for channel in bursting}
 
     # Initial SRAM contents
     memory = {"phase": [0] * CHANNELS, "freq": [0] * CHANNELS, "cov": [0] * CHANNELS}
@@ -85,8 +110,9 @@ def main():
     for index, channel in enumerate(active):
         true_time[channel] = offsets[index % 4] + generator.randrange(1000)
     state = {channel: (memory["phase"][channel], memory["freq"][channel],
-                       memory["cov"][channel]) for channel in active}
+                       memory["cov"][channel]) for channel in active + bursting}
     started = {channel: False for channel in active}
+    counts = {"k0 R forms": 0, "direct p11": 0, "scale moves of 2 or more": 0, "bursts": 0}
 
     issues = []
     expected = []
@@ -99,7 +125,7 @@ def main():
             cycle += interval
         else:
             cycle += interval + generator.randrange(1, 6)
-        ready = [channel for channel in active
+        ready = [channel for channel in active + bursting
                  if channel not in last_issue or cycle - last_issue[channel] >= STATE_WRITE - STATE_USE]
         if not ready:
             continue
@@ -113,28 +139,48 @@ def main():
         profile = profiles[channel_profile[channel]]
         forward = channel in last_issue and cycle - last_issue[channel] <= STATE_WRITE - STATE_READ
 
-        # Record kind
-        choice = generator.random()
-        restart = (not started[channel] and generator.random() < 0.5) or choice < 0.02
-        gap_reset = not restart and choice < 0.05
-        released = not restart and generator.random() < 0.2
-        gap = generator.choice([1, 1, 1, 1, 2, 3, 7, 63]) if generator.random() < 0.9 \
-            else generator.randrange(1, 64)
-        interval_ticks = (profile["nominal"] >> 16) or 1
-        true_time[channel] += gap * interval_ticks
-        jitter = generator.randrange(-2, 3)
-        if generator.random() < 0.02:
-            jitter = generator.choice([1 << 19, -(1 << 19), 150000, -150000])
-        timestamp = (true_time[channel] + jitter) & 0xFFFFFFFF
-        if released:
-            timestamp = (generator.randrange(1 << 16) << 16) | (timestamp & 0xFFFF)
-        if restart:
-            forward = False
-        started[channel] = True
+        if channel in scripts:
+            # Restart and loss-burst sequence, 25,000.5 ticks per interval
+            if not scripts[channel]:
+                scripts[channel] = burst_script(generator)
+            restart, gap = scripts[channel].pop(0)
+            gap_reset = False
+            released = False
+            if restart:
+                true_clock[channel] = generator.randrange(1 << 32)
+                forward = False
+            elif gap > 1:
+                counts["bursts"] += 1
+            true_clock[channel] += gap * 25000.5
+            deviation = generator.gauss(0.0, 1.0) * BURST_NOISE[channel_profile[channel]]
+            timestamp = int(round(true_clock[channel] + deviation)) & 0xFFFFFFFF
+        else:
+            # Record kind
+            choice = generator.random()
+            restart = (not started[channel] and generator.random() < 0.5) or choice < 0.02
+            gap_reset = not restart and choice < 0.05
+            released = not restart and generator.random() < 0.2
+            gap = generator.choice([1, 1, 1, 1, 2, 3, 7, 63]) if generator.random() < 0.9 \
+                else generator.randrange(1, 64)
+            interval_ticks = (profile["nominal"] >> 16) or 1
+            true_time[channel] += gap * interval_ticks
+            jitter = generator.randrange(-2, 3)
+            if generator.random() < 0.02:
+                jitter = generator.choice([1 << 19, -(1 << 19), 150000, -150000])
+            timestamp = (true_time[channel] + jitter) & 0xFFFFFFFF
+            if released:
+                timestamp = (generator.randrange(1 << 16) << 16) | (timestamp & 0xFFFF)
+            if restart:
+                forward = False
+            started[channel] = True
 
         phase, freq, cov = state[channel]
+        trace = {}
         new_phase, new_freq, new_cov, word = model.step(
-            phase, freq, cov, timestamp, released, restart, gap, gap_reset, **profile)
+            phase, freq, cov, timestamp, released, restart, gap, gap_reset, trace=trace, **profile)
+        counts["k0 R forms"] += int(trace["noise_form"])
+        counts["direct p11"] += int(trace["direct_form"])
+        counts["scale moves of 2 or more"] += int(abs(trace["adjust"]) >= 2 or abs(trace["scale_step"]) >= 2)
         state[channel] = (new_phase, new_freq, new_cov)
         if forward:
             newer = sum(1 for record in issues
@@ -159,7 +205,8 @@ def main():
         with open(os.path.join(arguments.output, name + ".hex"), "w") as handle:
             for word in words:
                 handle.write(f"{word:x}\n")
-    print(f"interval {interval}: {len(issues)} records, forward depths {sorted(forward_depths)}")
+    print(f"interval {interval}: {len(issues)} records, forward depths {sorted(forward_depths)}, "
+          + ", ".join(f"{name} {count}" for name, count in counts.items()))
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Build and run the filter testbench at each issue interval."""
 
+import argparse
 import os
 import subprocess
 import sys
@@ -29,7 +30,8 @@ SOURCES = [
 
 def build(interval):
     folder = os.path.join(BUILD, f"sim_i{interval}")
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+    os.makedirs(folder, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "filter_tb", f"-GISSUE_INTERVAL={interval}",
                "--Mdir", folder, "-o", "filter_tb"]
     command += [os.path.join(ROOT, source) for source in SOURCES]
@@ -54,9 +56,15 @@ def run(binary, interval, corrupt):
 
 
 def main():
+    global BUILD
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=BUILD, help="folder for the simulators and vectors")
+    parser.add_argument("--intervals", default="1,2,3")
+    arguments = parser.parse_args()
+    BUILD = os.path.abspath(arguments.build)
     passed = 0
     failed = 0
-    for interval in (1, 2, 3):
+    for interval in [int(value) for value in arguments.intervals.split(",")]:
         binary = build(interval)
         if run(binary, interval, False):
             passed += 1

@@ -139,25 +139,29 @@ only the stored records that it discards.
 Pending pool and issue
 ----------------------
 
-``issue`` keeps a pool of six entries, one record each, in decision order. A decision's
-group is held in a register for one cycle (cycle 4) and then appended to the pool in
-issue order, which keeps the pool's insertion logic out of the decision cycle. In every
-cycle that the issue interval allows, the pick takes the oldest pool entry that is
+``issue`` keeps a pool of records in decision order, one record per entry. It has 14, 14
+or 6 entries at an ``ISSUE_INTERVAL`` of 1, 2 or 3, which section Record port derives. A
+decision's group is held in a register for one cycle (cycle 4) and then appended to the
+pool in issue order, which keeps the pool's insertion logic out of the decision cycle. In
+every cycle that the issue interval allows, the pick takes the oldest pool entry that is
 eligible, and only if there is none, the new decision's first record:
 
 * An entry is eligible if no older entry has its channel, its window data have arrived,
   and its channel's last issue is at least W - U cycles back (below).
-* The new record may issue at once if it is in order or a restart, no entry of its
-  channel is pending in the pool or in the held group, and the same spacing rule holds.
-  Its group then joins the pool without it. An overflow record always goes through the
-  pool, one cycle later than an in-order record at best, since it is rare and its
-  classification is the slowest part of the decision.
+* The new decision's first record may issue at once if it is the decided record itself,
+  no entry of its channel is pending in the pool or in the held group, and the same
+  spacing rule holds. That is the case for a restart, an in-order record and an overflow
+  whose window is empty. The record takes the group's first gap and gap reset with it,
+  and the rest of its group joins the pool. An overflow that releases stored records
+  begins its group with them, so its own record always goes through the pool.
 
 Within a channel the records therefore issue in decision order, and a channel that waits
 never blocks another. Issue happens at most once every ``ISSUE_INTERVAL`` cycles.
 ``issue_valid`` is 1 in cycle 4 for a record that issues at once, which leaves the
-latency of the specification's budget. A held group is not yet eligible in cycle 4, so a
-record that joins the pool can issue at cycle 6 at the earliest.
+latency of the specification's budget. An overflow alone in its group therefore issues in
+cycle 4 like an in-order record, at any distance and with or without a gap reset. A held
+group is not yet eligible in cycle 4, so a record that joins the pool can issue at cycle
+6 at the earliest.
 
 A released record's timestamp is read from the window at cycle 4 of its decision and
 written into its entry at cycle 6, so a group that begins with a released record issues at
@@ -198,14 +202,55 @@ cycles. It is also 0 while a channel request waits to be taken, so that a comman
 free cycle even at an interval of 1, and until the sweep has ended.
 
 Because ``rec_ready`` is registered and decisions come three cycles after the port
-register, up to n records can reach the pool before a low ``rec_ready`` takes effect,
-where n counts the records in cycles 0 to 3, the one being accepted, and one more. Each of
-them adds itself and at most four records from the window, and together they can release
-no more records than the windows of all channels hold (S, kept as a count in the intake).
-``rec_ready`` is therefore 1 in the next cycle only if the free entries of the pool, with
-the held group counted as taken, are at least n + min(S, 4n) (review case R3). In-order
-traffic has S = 0 and needs at most n entries. Adjacent swaps on many channels at one
-record every three cycles keep about two entries in use and are never held back.
+register, the records in cycles 0 to 3, the one being accepted and the next one can all
+reach the pool before a low ``rec_ready`` takes effect. A record adds itself and at most
+the stored records of its own channel. The records of one channel together add no more
+than their number plus what the channel holds now, because a record that is stored adds
+nothing when it arrives and one more record to release later. ``rec_ready`` is therefore
+1 in the next cycle only if the free entries of the pool, with the held group counted as
+taken, are at least n + min(S, R) (review case R3). Here n counts those records, S is the
+number of stored records of all channels (a count updated at each decision, so it includes
+the decision in cycle 3, and cleared by a core reset like the counts below), and R charges
+each record with what its channel may release:
+
+================================  ==========================================================
+Record                            Charge
+================================  ==========================================================
+cycle 3                           the stored records of its channel, from the context word
+cycles 0 to 2                     L if its channel's bit is set, otherwise 0
+being accepted, and the next one  L, since its channel is not known yet
+================================  ==========================================================
+
+L is the largest number of stored records that any one channel holds. The intake keeps a
+bit per channel, set while the channel holds stored records, which is written with the
+context word (the sweep clears it), and counts the channels that hold at least 1, 2, 3 and
+4 records, from which L follows. A record reads its channel's bit in cycle 0. The bit and
+the counts show a decision from the cycle after its context write, so a record is also
+charged L when an op of its channel is in cycles 1 to 4, and L includes the count written
+in cycle 4. Every channel with stored records is then charged at least once with at
+least what it holds, and every record with at least one entry, so no group ever finds the
+pool without room and the context pipeline never waits.
+
+The pool is sized so that the port keeps the interval's rate while the records in flight
+belong to channels that hold nothing, whatever the other channels hold. At interval 2 the
+ready that follows an accept sees two records in flight and the next one, which may
+release four (1 + 1 + 5 = 7 entries). At interval 3 it sees one record and the next one
+(1 + 5 = 6), and at interval 1 four records and two of unknown channel (4 + 2 x 5 = 14).
+At interval 2 the pool has 14 entries all the same, for the swaps below. For example, at
+interval 2 with five channels that each hold one early record and one channel that holds
+four, in-order records of 48 other channels are taken at one every two cycles.
+
+A swap of adjacent sequence numbers (e + 1 before e) parks one record, then issues two.
+When n channels' pairs overlap in the stream, for example e + 1 of n channels and then e
+of each, the n in-order records issue 2n records in 3n cycles, which leaves n/2 records
+beyond the issue slots at interval 2 and n at interval 3. The port takes such swaps at the
+classifier's rate of one record every three cycles, with many channels interleaved, at
+interval 1 for any n, at interval 2 for n up to 16 (the pool of 14 holds the n/2 records
+and the ready rule's own need), and at interval 3 for n up to 2. Beyond that the pool
+fills and ``rec_ready`` holds the port back, so with 16 channels at interval 3 the port
+takes 0.23 records per cycle. At every interval each channel's records must also be at
+least 16 cycles apart, the channel's burst rate, so four channels interleaved in this way
+are limited to one record every four cycles.
 
 Register commands
 -----------------
@@ -258,7 +303,8 @@ Signal                     Width  Meaning
 ``decide_profile``         3      profile number from the context
 ``decide_timestamp``       32     the record's own timestamp
 ``decide_restart``         1      the record restarts the channel
-``decide_direct``          1      the record is in order or a restart and may issue at once
+``decide_direct``          1      the group begins with the record itself (restart, in order,
+                                  or overflow with an empty window), which may issue at once
 ``decide_lanes``           3      records in the group, 1 to 5, in issue order
 ``decide_lane_window``     5      bit l: record l comes from the window
 ``decide_lane_slot``       10     window slot of record l, bits 2l+1 to 2l
@@ -271,8 +317,8 @@ Model checking
 --------------
 
 Two Murphi models cover the protocol before the RTL, and ``make model`` runs them with
-rumur (``scripts/run_models.sh``, four threads, C compiled with -O2 -mcx16, five minutes
-each at most).
+rumur (``scripts/run_models.sh``, four threads unless ``MODEL_THREADS`` sets another
+number, C compiled with -O2 -mcx16, five minutes each at most).
 
 ``model/reorder.m`` has one channel at message level. A sender numbers its records, a
 network reorders and duplicates them, and a skipped number stands for a lost record. The
@@ -285,23 +331,26 @@ the channel's restart, and that a slot is never owned by two records.
 ``model/pipeline.m`` has two channels, one rule per clock cycle. It holds the port
 register, the context stages with their write history, the context, window and state
 SRAMs with their two-cycle reads, the held group, the pool with its age counters, the
-issue history, the state pipeline to W + 2, the ``rec_ready`` rule, and the command
-handshake with a request that may fall early. Data are version numbers, so that a stale read shows. It checks that
+issue history, the state pipeline to W + 2, the ``rec_ready`` rule with the channel bits,
+the level counts and the port record's lookup, and the command handshake with a request
+that may fall early. Data are version numbers, so that a stale read shows. It checks that
 no SRAM address is read and written in one cycle, that every context and state use sees
 the newest write, that window data arrive for the right entry, that a channel's records
 issue in decision order, that every entry's age matches the issue history, that the pool
-never overflows, that an acknowledge belongs to the request that is up, and that every
-run can finish.
+never overflows, that the channel bits and level counts match the context SRAM, that an
+acknowledge belongs to the request that is up, and that every run can finish.
 
 ======================  ==========================================  =========  =======
 Run                     Sizes                                       States     Seconds
 ======================  ==========================================  =========  =======
-``reorder``             sequence modulo 16, network of 3, 2 copies  683,296    8
-``pipeline``            W from ``dcr_pkg``, 3 records, 1 command    3,724,428  73
-``pipeline_short``      W = 10, 4 records, 1 command                7,784,418  149
-``pipeline_pool``       W = 10, 4 records, pool of 3                251,077    4
-``pipeline_interval1``  interval 1, W = 10, 4 records, pool of 3    479,015    7
+``reorder``             sequence modulo 16, network of 3, 2 copies  683,296    19
+``pipeline``            W from ``dcr_pkg``, 3 records, 1 command    3,256,524  157
+``pipeline_short``      W = 10, 4 records, 1 command                5,771,116  276
+``pipeline_pool``       W = 10, 4 records, pool of 3                186,423    8
+``pipeline_interval1``  interval 1, W = 10, 4 records, pool of 3    355,069    15
 ======================  ==========================================  =========  =======
+
+The seconds were measured with two threads (``MODEL_THREADS=2``).
 
 What the models had to decide, and what they leave out:
 
@@ -320,8 +369,9 @@ What the models had to decide, and what they leave out:
 * The pipeline model does not compute sequence numbers. Each decision picks its outcome
   among those that the channel's window allows (drop, store, in order with a release of
   some stored records, overflow, restart). The window has two slots, so a group has at
-  most three records, and the pool has four entries (three in the overflow run), so that
-  four or five records can fill it.
+  most three records and L is at most 2, and the pool has four entries (three in the
+  pool and interval 1 runs), so that four or five records can fill it. The pool sizes of
+  the RTL follow from the same rule and are covered by the unit test.
 * The pipeline model runs at an interval of 2 with commands, which are inserted in the
   gaps and so give the d = 1 and d = 2 context cases, and at an interval of 1 without
   commands in a smaller run. An interval of 3 is not modeled.
@@ -346,6 +396,9 @@ new record not held by a pending entry of its channel  out of decision order    
 ``rec_ready`` without the stored count                 pool overflow                       full windows released at the port's rate
 scoreboard limit one cycle short                       forward finds no write-back         same channel at d = W - U - 1 and W - U
 held group not counted as pending (interval 1)         out of decision order               overflow, then the channel's next record in the following cycle
+port lookup without the op in the write stage          pool overflow                       random reordering on two channels
+port lookup without the ops ahead of it                held group does not fit the pool    random reordering on two channels (interval 1)
+L without the count written in the write stage         pool overflow                       single loss followed by a full window
 =====================================================  ==================================  ===============================================================
 
 Unit test
@@ -361,5 +414,17 @@ duplicates and late records, holes in the window, R2, an overflow with holes and
 above 63, R1, releases of five on two channels at the port's rate, adjacent swaps on 64
 channels at one record per three cycles (no wait allowed) and at the full rate, R5 in
 mid-traffic, disable and enable with stored records, and commands between records of the
-same channel. ``ISSUE_INTERVAL`` selects the interval, and all three pass.
-``+inject=1`` adds a wrong expectation to the channel 7 case, and the test then fails.
+same channel. Further runs check rates and issue cycles:
+
+* overflows alone in their group at distances 5, 10, 62, 63, 1000 and 32767, each of which
+  must issue in cycle 4, as must the in-order record after each and the closing restart
+* in-order records of 48 channels offered in every cycle, with one record parked in each
+  of five other channels and then four more in a sixth, taken at the interval's rate
+* swaps repeated on 4 to 64 channels and swaps in groups of 1 to 16 channels, at one
+  record every three cycles, against the rates of section Record port
+* 6,000 records of random distance on four channels at the full rate, and 6,000 on two
+  channels with random spacing, against the reference and the pool's occupancy
+
+``ISSUE_INTERVAL`` selects the interval, and all three pass. ``POOL_ENTRIES`` overrides
+the pool size. ``+inject=1`` adds a wrong expectation to the channel 7 case, and the test
+then fails.

@@ -128,7 +128,9 @@ port takes a record at most every other cycle, 59 million records per second. It
 0 while the core is in reset, during the context sweep that follows, while a channel
 command waits to enter the context pipeline, and while the pending pool cannot take every
 record that could still arrive before ``rec_ready`` falls (Intake and issue, section
-Record port). Outside a core reset,
+Record port). While nothing waits in the pending pool, records of channels that hold no
+early records are taken at that rate whatever the other channels hold. Outside a core
+reset,
 every record taken either issues to the filter or is dropped by an intake rule (late or
 duplicate, disabled channel, second copy of an early record, stored at a restart).
 
@@ -148,9 +150,9 @@ every cycle. Updates come at most once every ``ISSUE_INTERVAL`` cycles.
 The word is the channel's frequency in timestamp ticks per packet interval, 16.16
 unsigned, formed as the profile's nominal interval plus the channel's frequency deviation
 rounded to 2^-16 (Filter datapath, section Frequency word). Counting the cycle after the
-accepting edge as cycle 0, a record that is not held back by the same-channel scoreboard
-or the pending pool gives its word with ``freq_valid`` in cycle ``STATE_WRITE`` + 1, which
-is at most 24.
+accepting edge as cycle 0, a restart, an in-order record, or an overflow of a channel
+whose window is empty, gives its word with ``freq_valid`` in cycle ``STATE_WRITE`` + 1
+(23) when neither the same-channel scoreboard nor the pending pool holds it back.
 
 Register interface
 ------------------

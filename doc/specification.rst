@@ -47,11 +47,17 @@ Issue interval
 --------------
 
 The parameter ``ISSUE_INTERVAL`` (1 to 3, default 2) is the least number of cycles between
-two issued records. It sets how many of the seven gain and update products of one record
-share a ``mult18`` (7, 4 or 3 units, derived in the datapath document) and the record
-port's peak rate, 118 MHz divided by the interval. At 2 the block takes 59.0 million records per second, against the classifier's
-39.3 million (one record every three cycles). The spare slots drain reorder releases and
-register commands. The interval was chosen by trial synthesis, recorded in runs/.
+two issued records. It sets how many of the nine gain and update products of one record
+share a ``mult18`` (9, 5 or 4 units, derived in the datapath document) and the record
+port's peak rate, 118 MHz divided by the interval. At 2 the block takes 59.0 million
+records per second, against the classifier's 39.3 million (one record every three
+cycles). The spare slots drain reorder releases and register commands. While nothing
+waits in the pending pool, the port keeps its peak rate for records of channels that hold
+no early records, however many the other channels hold. At 2, swaps of adjacent sequence
+numbers of one channel, with many channels interleaved, are taken at the classifier's rate
+while the swapped pairs of up to 16 channels overlap in the stream, and more slowly when
+more overlap (Intake and issue, section Record port). The interval was chosen by trial
+synthesis, recorded in runs/.
 
 Pipeline and cycle budget
 -------------------------
@@ -62,9 +68,9 @@ register.
 ========  ================================================================
 Cycle     Work
 ========  ================================================================
-1, 2      context and window addresses to the SRAMs, access, capture
-3         context forward, sequence check, decision, context write-back
-4         issue, state and covariance read addresses
+1, 2      context address to the SRAM, access, capture
+3         context forward, sequence check, decision
+4         issue, state and covariance read addresses, context write, window store or read
 5         SRAM access and capture, gap products
 6         forward select from the write-back history, gap products
 7 to 21   prediction, reciprocal, gains and update (datapath document)
@@ -72,8 +78,9 @@ Cycle     Work
 23        frequency port register
 ========  ================================================================
 
-A record that issues at once therefore leaves the block 23 cycles after it entered, one
-cycle inside the limit. The bench measures this as ``FIGURE latency_cycles``. The datapath
+A record that issues at once (a restart, an in-order record, or an overflow of a channel
+whose window is empty) therefore leaves the block 23 cycles after it entered, one cycle
+inside the limit. The bench measures this as ``FIGURE latency_cycles``. The datapath
 document gives the exact stage of each product.
 
 Each stage has a budget derived from the slow corner (1.08 V, 125 C):

@@ -57,6 +57,7 @@ type
     command: boolean;
     ch:      chan_t;
     read:    boolean;
+    parked:  boolean;
     id:      0..COMMANDS;
   end;
 
@@ -66,6 +67,7 @@ type
     command: boolean;
     ch:      chan_t;
     value:   context_t;
+    before:  stored_t;
     store:   boolean;
     release: boolean;
     id:      0..COMMANDS;
@@ -125,6 +127,11 @@ type
     ctx_mem:    array [chan_t] of context_t;
     stored_sum: 0..CHANNELS*WINDOW;
 
+    -- channels with stored records, and channels holding at least k, both
+    -- written with the context word
+    parked:      array [chan_t] of boolean;
+    level_count: array [1..WINDOW] of 0..CHANNELS;
+
     -- window read capture, valid three cycles after the decision
     win_read: array [1..2] of window_read_t;
 
@@ -168,6 +175,7 @@ begin
   undefine o.command;
   undefine o.ch;
   undefine o.read;
+  undefine o.parked;
   undefine o.id;
 end;
 
@@ -177,6 +185,7 @@ begin
   undefine w.command;
   undefine w.ch;
   undefine w.value;
+  undefine w.before;
   undefine w.store;
   undefine w.release;
   undefine w.id;
@@ -245,19 +254,34 @@ begin
   return n;
 end;
 
-function records_in_flight(s: design_t): 0..CONTEXT_USE+1;
-var n: 0..CONTEXT_USE+1;
+-- most records that one channel holds, the write stage's channel included
+function level(s: design_t): stored_t;
+var m: stored_t;
 begin
-  n := 0;
-  if s.port_valid then
-    n := n + 1;
-  end;
-  for k := CONTEXT_READ to CONTEXT_USE do
-    if s.op[k].valid & !s.op[k].command then
-      n := n + 1;
+  m := 0;
+  for k := 1 to WINDOW do
+    if s.level_count[k] > 0 then
+      m := k;
     end;
   end;
-  return n;
+  if s.wr[CONTEXT_WRITE].valid & s.wr[CONTEXT_WRITE].value.stored > m then
+    m := s.wr[CONTEXT_WRITE].value.stored;
+  end;
+  return m;
+end;
+
+-- a record at the port may find stored records of its channel
+function port_parked(s: design_t): boolean;
+begin
+  if s.parked[s.port_ch] then
+    return true;
+  end;
+  for k := CONTEXT_READ to CONTEXT_USE do
+    if s.op[k].valid & s.op[k].ch = s.port_ch then
+      return true;
+    end;
+  end;
+  return s.wr[CONTEXT_WRITE].valid & s.wr[CONTEXT_WRITE].ch = s.port_ch;
 end;
 
 function idle(s: design_t): boolean;
@@ -302,6 +326,45 @@ begin
   return ctx_ghost[s.op[CONTEXT_USE].ch];
 end;
 
+-- pool entries that the undecided records and the next one may take
+function need(s: design_t; accept: boolean): 0..(CONTEXT_USE+3)*(WINDOW+1);
+var n: 0..CONTEXT_USE+3;
+var releases: 0..(CONTEXT_USE+3)*WINDOW;
+var m: stored_t;
+var at_use: context_t;
+begin
+  m := level(s);
+  n := 1;
+  releases := m;
+  if accept then
+    n := n + 1;
+    releases := releases + m;
+  end;
+  if s.port_valid then
+    n := n + 1;
+    if port_parked(s) then
+      releases := releases + m;
+    end;
+  end;
+  for k := CONTEXT_READ to CONTEXT_USE - 1 do
+    if s.op[k].valid & !s.op[k].command then
+      n := n + 1;
+      if s.op[k].parked then
+        releases := releases + m;
+      end;
+    end;
+  end;
+  if s.op[CONTEXT_USE].valid & !s.op[CONTEXT_USE].command then
+    n := n + 1;
+    at_use := context_at_use(s);
+    releases := releases + at_use.stored;
+  end;
+  if releases > s.stored_sum then
+    releases := s.stored_sum;
+  end;
+  return n + releases;
+end;
+
 function outcome_allowed(s: design_t; outcome: outcome_t; released: stored_t): boolean;
 var value: context_t;
 begin
@@ -344,6 +407,12 @@ begin
     issue_ghost[c] := 0;
   end;
   d.stored_sum := 0;
+  for c: chan_t do
+    d.parked[c] := false;
+  end;
+  for k := 1 to WINDOW do
+    d.level_count[k] := 0;
+  end;
   for k := 1 to 2 do
     d.win_read[k].valid := false;
     undefine d.win_read[k].ch;
@@ -404,8 +473,6 @@ var order_base: ver_t;
 var dist: age_t;
 var count: 0..POOL;
 var free_now: 0..POOL;
-var n: 0..CONTEXT_USE+2;
-var need: 0..(CONTEXT_USE+2)*(WINDOW+1);
 var accept: boolean;
 var take_command: boolean;
 var wb_match: boolean;
@@ -453,6 +520,7 @@ begin
         new_value.stored := 0;
         lanes := 1 + released;
         window_lanes := released;
+        direct := released = 0;
       elsif outcome = RESTART then
         new_value.stored := 0;
         lanes := 1;
@@ -668,6 +736,14 @@ begin
   end;
   if s.wr[CONTEXT_WRITE].valid then
     d.ctx_mem[s.wr[CONTEXT_WRITE].ch] := s.wr[CONTEXT_WRITE].value;
+    d.parked[s.wr[CONTEXT_WRITE].ch] := s.wr[CONTEXT_WRITE].value.stored > 0;
+    for k := 1 to WINDOW do
+      if s.wr[CONTEXT_WRITE].value.stored >= k & s.wr[CONTEXT_WRITE].before < k then
+        d.level_count[k] := s.level_count[k] + 1;
+      elsif s.wr[CONTEXT_WRITE].value.stored < k & s.wr[CONTEXT_WRITE].before >= k then
+        d.level_count[k] := s.level_count[k] - 1;
+      end;
+    end;
   end;
 
   -- context write and history
@@ -680,6 +756,7 @@ begin
     d.wr[CONTEXT_WRITE].command := s.op[CONTEXT_USE].command;
     d.wr[CONTEXT_WRITE].ch := s.op[CONTEXT_USE].ch;
     d.wr[CONTEXT_WRITE].value := new_value;
+    d.wr[CONTEXT_WRITE].before := value.stored;
     d.wr[CONTEXT_WRITE].store := !s.op[CONTEXT_USE].command & outcome = STORE;
     d.wr[CONTEXT_WRITE].release := window_lanes > 0;
     d.wr[CONTEXT_WRITE].id := s.op[CONTEXT_USE].id;
@@ -697,6 +774,7 @@ begin
     d.op[CONTEXT_READ].command := !s.port_valid;
     if s.port_valid then
       d.op[CONTEXT_READ].ch := s.port_ch;
+      d.op[CONTEXT_READ].parked := port_parked(s);
       d.op[CONTEXT_READ].id := 0;
     else
       d.op[CONTEXT_READ].ch := req_ch;
@@ -721,21 +799,12 @@ begin
 
   -- registered ready: spacing, waiting request, pool room
   free_now := pool_free(s);
-  n := records_in_flight(s) + 1;
-  if accept then
-    n := n + 1;
-  end;
-  if s.stored_sum < WINDOW * n then
-    need := n + s.stored_sum;
-  else
-    need := n * (WINDOW + 1);
-  end;
   if accept then
     d.hold := ISSUE_INTERVAL - 1;
   elsif s.hold > 0 then
     d.hold := s.hold - 1;
   end;
-  d.rec_ready := d.hold = 0 & !(req & !s.busy & !s.ack) & free_now >= need;
+  d.rec_ready := d.hold = 0 & !(req & !s.busy & !s.ack) & free_now >= need(s, accept);
 
   -- command handshake, core side
   if take_command then
@@ -772,6 +841,12 @@ end;
 
 invariant "stored count matches the contexts"
   d.stored_sum = ctx_ghost[0].stored + ctx_ghost[1].stored;
+
+invariant "channel bits and level counts match the context SRAM"
+  forall c: chan_t do d.parked[c] = (d.ctx_mem[c].stored > 0) end
+  & forall k: 1..WINDOW do
+      d.level_count[k] = (d.ctx_mem[0].stored >= k ? 1 : 0) + (d.ctx_mem[1].stored >= k ? 1 : 0)
+    end;
 
 -- a finished run starts again, so that only a stuck design has no way on
 rule "finished"

@@ -368,7 +368,7 @@ module intake
     assign decide_profile   = profile;
     assign decide_timestamp = use_op.timestamp;
     assign decide_restart   = is_restart;
-    assign decide_direct    = is_restart | is_in_order;
+    assign decide_direct    = is_restart | is_in_order | (is_overflow & slot_valid == 4'd0);
     assign decide_lanes     = lanes;
     assign decide_lane_window    = lane_window;
     assign decide_lane_gap_reset = lane_gap_reset;
@@ -483,6 +483,7 @@ module intake
     // Context write and its history
     logic        write_store;
     logic        write_release;
+    logic [2:0]  write_stored_before;
     logic [1:0]  write_slot;
     logic [15:0] write_timestamp;
     logic        history_moving;
@@ -522,6 +523,7 @@ module intake
     always_ff @(posedge history_clock) begin
         history_channel[WRITE] <= use_op.channel;
         history_word[WRITE]    <= context_new;
+        write_stored_before    <= stored_count;
         write_slot             <= use_op.number[1:0];
         write_timestamp        <= use_op.timestamp[15:0];
         for (int stage = WRITE + 1; stage <= LAST; stage++) begin
@@ -554,6 +556,92 @@ module intake
     assign ctx_write_address = sweep_active ? sweep_channel : history_channel[WRITE];
     assign ctx_write_data    = sweep_active ? 32'd0 : history_word[WRITE];
     assign ctx_write_mask    = 32'hFFFF_FFFF;
+
+    // Channels with stored records: one bit per context word, written with it
+    // The sweep clears every bit, so the bits need no reset.
+    localparam int GROUPS      = 16;
+    localparam int GROUP_BITS  = $clog2(GROUPS);
+    localparam int GROUP_SIZE  = CHANNELS / GROUPS;
+    localparam int MEMBER_BITS = CHANNEL_BITS - GROUP_BITS;
+
+    logic [CHANNELS-1:0] parked;
+    logic                parked_written;
+
+    assign parked_written = ctx_write_data[15:12] != 4'd0;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_parked
+        logic group_clock;
+
+        clock_gate u_parked_gate (
+            .clk         (clk),
+            .enable      (ctx_write_enable && ctx_write_address[CHANNEL_BITS-1:MEMBER_BITS] == GROUP_BITS'(g)),
+            .test_enable (scan_en),
+            .gated_clk   (group_clock)
+        );
+
+        always_ff @(posedge group_clock) begin
+            for (int m = 0; m < GROUP_SIZE; m++) begin
+                if (ctx_write_address[MEMBER_BITS-1:0] == MEMBER_BITS'(m)) begin
+                    parked[g*GROUP_SIZE+m] <= parked_written;
+                end
+            end
+        end
+    end
+
+    // A record may find stored records of its channel if its bit is set, or if
+    // an op of its channel is ahead of it or in the write stage, whose result
+    // the bit does not show yet
+    logic port_parked;
+    logic op_parked [READ:USE-1];
+
+    assign port_parked = parked[port_channel] || !entry_read
+                         || (history_valid[WRITE] && history_channel[WRITE] == port_channel);
+
+    always_ff @(posedge op_clock) begin
+        op_parked[READ] <= port_parked;
+        for (int stage = READ + 1; stage < USE; stage++) begin
+            op_parked[stage] <= op_parked[stage-1];
+        end
+    end
+
+    // Channels holding at least k stored records, k = 1 to 4, counted at the context write
+    logic [CHANNEL_BITS:0] level_count [1:SLOTS];
+    logic [2:0]            write_stored_after;
+
+    always_comb begin
+        write_stored_after = 3'd0;
+        for (int i = 0; i < SLOTS; i++) begin
+            write_stored_after = write_stored_after + 3'(history_word[WRITE][12+i]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int k = 1; k <= SLOTS; k++) begin
+                level_count[k] <= '0;
+            end
+        end else if (history_valid[WRITE]) begin
+            for (int k = 1; k <= SLOTS; k++) begin
+                level_count[k] <= level_count[k] + (CHANNEL_BITS + 1)'(write_stored_after >= 3'(k))
+                                  - (CHANNEL_BITS + 1)'(write_stored_before >= 3'(k));
+            end
+        end
+    end
+
+    // Most records that any one channel holds, the write stage's channel included
+    logic [2:0] level;
+
+    always_comb begin
+        level = 3'd0;
+        for (int k = 1; k <= SLOTS; k++) begin
+            if (level_count[k] != '0) begin
+                level = 3'(k);
+            end
+        end
+        if (history_valid[WRITE] && write_stored_after > level) begin
+            level = write_stored_after;
+        end
+    end
 
     // Window store and release read, both from CONTEXT_WRITE
     assign win0_write_enable = write_store & !write_slot[1];
@@ -615,7 +703,13 @@ module intake
     logic [HOLD_BITS-1:0] hold;
     logic [HOLD_BITS-1:0] hold_new;
     logic [3:0]           in_flight;
-    logic [5:0]           need;
+    logic [5:0]           releases;
+    logic [5:0]           need [0:2];
+    logic [2:0]           fits;
+    logic [2:0]           fits_more;
+    logic                 port_charged;
+    logic                 room;
+    logic                 room_accepting;
 
     always_comb begin
         if (accept) begin
@@ -627,18 +721,46 @@ module intake
         end
     end
 
-    // Each record in flight adds itself and at most what the windows hold, four at most
+    // Each record not yet decided adds itself and what its channel may release:
+    // the exact count at the decision, none for a channel known to hold nothing,
+    // and otherwise the most that any channel holds. The next record and one
+    // being accepted are of unknown channels. Together they release no more
+    // than the windows hold.
     always_comb begin
-        in_flight = 4'd1 + 4'(port_valid) + 4'(accept);
-        for (int stage = READ; stage <= USE; stage++) begin
-            in_flight = in_flight + 4'(op_valid[stage] & !op[stage].command);
+        in_flight = 4'd1 + 4'(port_valid);
+        releases  = 6'(level);
+        for (int stage = READ; stage < USE; stage++) begin
+            if (op_valid[stage] && !op[stage].command) begin
+                in_flight = in_flight + 4'd1;
+                releases  = releases + (op_parked[stage] ? 6'(level) : 6'd0);
+            end
         end
-        if (stored_total < 12'(SLOTS) * 12'(in_flight)) begin
-            need = 6'(in_flight) + 6'(stored_total);
-        end else begin
-            need = 6'(in_flight) * 6'(SLOTS + 1);
+        if (use_record) begin
+            in_flight = in_flight + 4'd1;
+            releases  = releases + 6'(stored_count);
         end
     end
+
+    // The port record's lookup and rec_valid come late, so they only select
+    // among the outcomes: need[k] adds k more channels of unknown contents
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            if (12'(releases) + 12'(k) * 12'(level) > stored_total) begin
+                need[k] = 6'(in_flight) + 6'(stored_total);
+            end else begin
+                need[k] = 6'(in_flight) + releases + 6'(k) * 6'(level);
+            end
+        end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_room
+        assign fits[k]      = 6'(pool_free) >= need[k];
+        assign fits_more[k] = 6'(pool_free) > need[k];
+    end
+
+    assign port_charged   = port_valid && port_parked;
+    assign room           = port_charged ? fits[1] : fits[0];
+    assign room_accepting = port_charged ? fits_more[2] : fits_more[1];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -646,7 +768,8 @@ module intake
             rec_ready <= 1'b0;
         end else begin
             hold      <= hold_new;
-            rec_ready <= (core_ready | sweep_last) && hold_new == '0 && !command_waiting && 6'(pool_free) >= need;
+            rec_ready <= (core_ready | sweep_last) && hold_new == '0 && !command_waiting
+                         && (accept ? room_accepting : room);
         end
     end
 

@@ -4,15 +4,15 @@
 // order. A decision's group is held in a register for one cycle and then joins
 // the pool. Each cycle the oldest eligible entry issues: it is the oldest
 // pending entry of its channel, its window data has arrived, and its channel's
-// last issue is far enough back for the state write-back. Otherwise an in-order
-// or restart record from the intake issues directly. Every entry counts the
-// cycles since its channel last issued, which also tells whether the state comes
-// from the SRAM or from the write-back history.
+// last issue is far enough back for the state write-back. Otherwise a new
+// decision whose group begins with its own record issues that record directly.
+// Every entry counts the cycles since its channel last issued, which also tells
+// whether the state comes from the SRAM or from the write-back history.
 module issue
     import dcr_pkg::*;
 #(
     parameter int ISSUE_INTERVAL = 2,
-    parameter int POOL_ENTRIES   = 6
+    parameter int POOL_ENTRIES   = (ISSUE_INTERVAL == 1) ? 14 : (ISSUE_INTERVAL == 2) ? 14 : 6
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -195,7 +195,7 @@ module issue
     assign held_count = held_valid ? held_lanes - 3'(held_skip) : 3'd0;
     assign pool_free  = 4'(POOL_ENTRIES) - 4'(count) - 4'(held_count);
 
-    // An in-order or restart record issues directly when nothing older is eligible
+    // A group that begins with its own record issues it directly when nothing older is eligible
     logic   take_new;
     entry_t direct_entry;
 
@@ -208,8 +208,8 @@ module issue
         direct_entry.timestamp = decide_timestamp;
         direct_entry.released  = 1'b0;
         direct_entry.restart   = decide_restart;
-        direct_entry.gap       = decide_restart ? 6'd0 : 6'd1;
-        direct_entry.gap_reset = 1'b0;
+        direct_entry.gap       = decide_lane_gap[5:0];
+        direct_entry.gap_reset = decide_lane_gap_reset[0];
         direct_entry.slot      = 2'd0;
         direct_entry.pending   = 2'd0;
         direct_entry.age       = decide_age;

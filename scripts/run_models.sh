@@ -4,7 +4,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 mkdir -p "$out"
 

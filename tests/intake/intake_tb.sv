@@ -5,7 +5,7 @@ module intake_tb;
     import dcr_pkg::*;
 
     parameter int ISSUE_INTERVAL = 2;
-    parameter int POOL_ENTRIES   = 6;
+    parameter int POOL_ENTRIES   = (ISSUE_INTERVAL == 1) ? 14 : (ISSUE_INTERVAL == 2) ? 7 : 6;
 
     localparam int WAIT_LIMIT    = STATE_WRITE - STATE_USE;
     localparam int FORWARD_LIMIT = STATE_WRITE - STATE_READ;
@@ -147,6 +147,7 @@ module intake_tb;
         logic       restart;
         int         gap;
         int         profile;
+        int         deadline;
     } expected_t;
 
     expected_t expected_issue [CHANNELS][$];
@@ -160,6 +161,11 @@ module intake_tb;
     int          ref_loss        [CHANNELS];
     int          ref_profile     [CHANNELS];
     int          pending_total = 0;
+
+    // Issue cycle limit of the records accepted now: port register cycle plus
+    // the limit, or -1 for none
+    int          latency_limit = -1;
+    int          latency_deadline = -1;
 
     function automatic void add_loss(int ch, int n);
         ref_loss[ch] = (ref_loss[ch] + n > 127) ? 127 : ref_loss[ch] + n;
@@ -188,6 +194,7 @@ module intake_tb;
         e.restart   = restart;
         e.gap       = gap;
         e.profile   = ref_profile[ch];
+        e.deadline  = latency_deadline;
         expected_issue[ch].push_back(e);
         pending_total++;
     endfunction
@@ -279,6 +286,7 @@ module intake_tb;
                 ref_command(int'(chan_channel), chan_write, chan_subtract, chan_wdata);
             end
             if (rec_valid && rec_ready) begin
+                latency_deadline = (latency_limit < 0) ? -1 : cycle + 1 + latency_limit;
                 ref_record(int'(rec_data[56:48]), int'(rec_data[47:32]), rec_data[31:0], rec_data[57]);
             end
         end
@@ -332,6 +340,10 @@ module intake_tb;
                 end else if (issue_gap_reset || int'(issue_gap) != e.gap) begin
                     fail($sformatf("channel %0d record %0d: gap %0d reset %0d, expected %0d",
                                    ch, e.number, issue_gap, issue_gap_reset, e.gap));
+                end
+                if (e.deadline >= 0 && cycle > e.deadline) begin
+                    fail($sformatf("channel %0d record %0d issues at cycle %0d, limit %0d",
+                                   ch, e.number, cycle - e.deadline + latency_limit, latency_limit));
                 end
                 if ({issue_nominal, issue_init_var, issue_meas_noise, issue_q_freq, issue_q_phase} != fields) begin
                     fail($sformatf("channel %0d record %0d: profile fields of another profile", ch, e.number));
@@ -463,6 +475,49 @@ module intake_tb;
 
     function automatic logic [31:0] stamp(int ch, int number);
         return {7'(ch), 9'd0, 16'(number)} ^ 32'h0123_4567;
+    endfunction
+
+    // In-order records over channels 0 to 47, offered in every cycle; the port
+    // must take them at one every `interval` cycles
+    task automatic port_rate(string name, int records, int interval, int slack);
+        int first;
+        int elapsed;
+        first = cycle;
+        for (int k = 0; k < records; k++) begin
+            automatic int c = k % 48;
+            send(c, next_number[c], stamp(c, next_number[c]));
+            next_number[c] = (next_number[c] + 1) & 16'hFFFF;
+        end
+        elapsed = cycle - first;
+        $display("%s: %0d records in %0d cycles", name, records, elapsed);
+        if (elapsed > records * interval + slack) begin
+            fail($sformatf("%s: %0d records took %0d cycles, limit %0d", name, records, elapsed,
+                           records * interval + slack));
+        end
+    endtask
+
+    // Cycles that swaps at one record every three cycles may take. A channel
+    // takes one record per WAIT_LIMIT cycles, so repeated swaps on n channels run at
+    // n records per WAIT_LIMIT cycles when 3n is less. In a group of n swaps
+    // the earlier records each issue two, which at interval 2 and 3 leaves up
+    // to n/2 and n records to the pool, so there the limits are the design's
+    // figures as built.
+    function automatic int repeated_swap_limit(int n, int records);
+        if (3 * n < WAIT_LIMIT) begin
+            return records * WAIT_LIMIT / n + 16;
+        end
+        case (ISSUE_INTERVAL)
+            1:       return records * 3 + 8;
+            2:       return records * 3 * (n <= 16 ? 120 : 129) / 100;
+            default: return records * 3 * (n <= 8 ? 132 : 152) / 100;
+        endcase
+    endfunction
+
+    function automatic int swap_group_limit(int n, int records);
+        if (n <= 2 || ISSUE_INTERVAL == 1) begin
+            return records * 3 + 8;
+        end
+        return (ISSUE_INTERVAL == 2) ? records * 3 * 121 / 100 : records * 3 * 145 / 100;
     endfunction
 
     // Case runs
@@ -681,6 +736,151 @@ module intake_tb;
             end
         join
         drain("commands with records");
+
+        // Overflow with an empty window issues in cycle 4, gap reset included
+        send(60, 1000, stamp(60, 1000), 1'b1);
+        drain("overflow latency restart");
+        latency_limit = 4;
+        begin
+            automatic int e = 1001;
+            automatic int distances [6] = '{5, 10, 62, 63, 1000, 32767};
+            foreach (distances[k]) begin
+                idle(30);
+                send(60, (e + distances[k]) & 16'hFFFF, stamp(60, e + distances[k]));
+                e = (e + distances[k] + 1) & 16'hFFFF;
+                idle(30);
+                send(60, e, stamp(60, e));
+                e = (e + 1) & 16'hFFFF;
+            end
+            idle(30);
+            send(60, 7, stamp(60, 7), 1'b1);
+        end
+        drain("overflow latency");
+        latency_limit = -1;
+
+        // Records parked in five windows, in-order traffic on 48 other channels offered every cycle
+        for (int c = 0; c < 64; c++) begin
+            next_number[c] = (c * 311 + 5000) & 16'hFFFF;
+            send(c, next_number[c], stamp(c, next_number[c]), 1'b1);
+            next_number[c] = (next_number[c] + 1) & 16'hFFFF;
+        end
+        drain("parked records, restarts");
+        for (int round = 0; round < 2; round++) begin
+            for (int c = 56; c < 61; c++) begin
+                send(c, (next_number[c] + 1) & 16'hFFFF, stamp(c, next_number[c] + 1));
+            end
+            idle(20);
+            port_rate("five records parked", 480, ISSUE_INTERVAL, 1);
+
+            // Four more in one full window
+            for (int k = 1; k <= 4; k++) begin
+                send(62, (next_number[62] + k) & 16'hFFFF, stamp(62, next_number[62] + k));
+            end
+            idle(20);
+            port_rate("nine records parked", 480, ISSUE_INTERVAL, 1);
+            send(62, next_number[62], stamp(62, next_number[62]));
+            next_number[62] = (next_number[62] + 5) & 16'hFFFF;
+            for (int c = 56; c < 61; c++) begin
+                send(c, next_number[c], stamp(c, next_number[c]));
+                next_number[c] = (next_number[c] + 2) & 16'hFFFF;
+            end
+            drain("parked records");
+        end
+
+        // Swaps on n channels, the later record of each and then the earlier, repeated on the same channels
+        for (int n = 4; n <= 64; n = n * 2) begin
+            wait_cycles = 0;
+            start_cycle = cycle;
+            for (int round = 0; round < ((n < 32) ? 256 / n : 8); round++) begin
+                for (int c = 0; c < n; c++) begin
+                    send_spaced(c, (next_number[c] + 1) & 16'hFFFF, stamp(c, next_number[c] + 1), 3);
+                end
+                for (int c = 0; c < n; c++) begin
+                    send_spaced(c, next_number[c], stamp(c, next_number[c]), 3);
+                    next_number[c] = (next_number[c] + 2) & 16'hFFFF;
+                end
+            end
+            begin
+                automatic int records = 2 * n * ((n < 32) ? 256 / n : 8);
+                $display("repeated swaps on %0d channels: %0d records in %0d cycles, %0d waiting", n,
+                         records, cycle - start_cycle, wait_cycles);
+                if (cycle - start_cycle > repeated_swap_limit(n, records)) begin
+                    fail($sformatf("repeated swaps on %0d channels: %0d cycles, limit %0d", n, cycle - start_cycle,
+                                   repeated_swap_limit(n, records)));
+                end
+            end
+            drain("repeated swaps");
+        end
+
+        // Swaps in groups of n channels, each group on other channels of the 64, one record every three cycles
+        for (int n = 1; n <= 16; n = n * 2) begin
+            wait_cycles = 0;
+            start_cycle = cycle;
+            for (int group = 0; group < 512 / (2 * n); group++) begin
+                for (int k = 0; k < n; k++) begin
+                    automatic int c = (group * n + k) % 64;
+                    send_spaced(c, (next_number[c] + 1) & 16'hFFFF, stamp(c, next_number[c] + 1), 3);
+                end
+                for (int k = 0; k < n; k++) begin
+                    automatic int c = (group * n + k) % 64;
+                    send_spaced(c, next_number[c], stamp(c, next_number[c]), 3);
+                    next_number[c] = (next_number[c] + 2) & 16'hFFFF;
+                end
+            end
+            $display("swap groups of %0d channels: 512 records in %0d cycles, %0d waiting", n,
+                     cycle - start_cycle, wait_cycles);
+            if (cycle - start_cycle > swap_group_limit(n, 512)) begin
+                fail($sformatf("swap groups of %0d channels: %0d cycles, limit %0d", n, cycle - start_cycle,
+                               swap_group_limit(n, 512)));
+            end
+            drain("swap groups");
+        end
+
+        // Random reordering on four channels at the full rate: the pool must never overflow
+        for (int k = 0; k < 6000; k++) begin
+            automatic int c = $urandom_range(0, 3);
+            automatic int r = $urandom_range(0, 99);
+            automatic int offset;
+            if (r < 50) begin
+                offset = 0;
+            end else if (r < 80) begin
+                offset = $urandom_range(1, 4);
+            end else if (r < 92) begin
+                offset = $urandom_range(5, 70);
+            end else begin
+                offset = -$urandom_range(1, 3);
+            end
+            begin
+                automatic int number = (ref_expected[c] + offset) & 16'hFFFF;
+                send(c, number, stamp(c, number), r == 99);
+            end
+        end
+        drain("random reordering");
+
+        // The same on two channels with random spacing
+        for (int k = 0; k < 6000; k++) begin
+            automatic int c = $urandom_range(0, 1);
+            automatic int r = $urandom_range(0, 99);
+            automatic int offset;
+            if (r < 45) begin
+                offset = 0;
+            end else if (r < 85) begin
+                offset = $urandom_range(1, 4);
+            end else if (r < 95) begin
+                offset = $urandom_range(5, 70);
+            end else begin
+                offset = -$urandom_range(1, 3);
+            end
+            begin
+                automatic int number = (ref_expected[c] + offset) & 16'hFFFF;
+                send(c, number, stamp(c, number), r == 99);
+                idle($urandom_range(0, 3));
+            end
+        end
+        drain("random reordering, two channels");
+        for (int c = 0; c < 4; c++) begin
+            next_number[c] = (ref_expected[c] + 5) & 16'hFFFF;
+        end
 
         // Every channel word as the reference has it
         for (int c = 0; c < 64; c++) begin

@@ -8,8 +8,8 @@ interval=${ISSUE_INTERVAL:-2}
 sram=${PDK_ROOT:?PDK_ROOT not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    -DFUNCTIONAL -GISSUE_INTERVAL="$interval" -GPOOL_ENTRIES="${POOL_ENTRIES:-6}" --top-module intake_tb -Mdir "$out/obj_$interval" \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    -DFUNCTIONAL -GISSUE_INTERVAL="$interval" ${POOL_ENTRIES:+-GPOOL_ENTRIES=$POOL_ENTRIES} --top-module intake_tb -Mdir "$out/obj_$interval" \
     "$root/rtl/dcr_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sram_2p_512x32.sv" \
     "$root/rtl/intake.sv" "$root/rtl/issue.sv" \
     "$root/tests/intake/sg13g2_slgcp_1.v" \

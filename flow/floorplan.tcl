@@ -1,4 +1,4 @@
-# Outline from the synthesized netlist
+# Outline and tracks
 
 set stage_input build/flow/synth/dcr_bank.odb
 source flow/open.tcl
@@ -27,32 +27,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core for 53% utilization in a 1.6:1 die
-# The margins are 40 um rounded up to the site grid (84 sites and 11 rows),
-# so that cells, rows and tracks share one grid from the die origin.
-set utilization 0.53
-set aspect 1.6
+# Outline fixed at RTL freeze
+# The core gave 53% for the synthesized cells and macros of the frozen
+# netlist, in a 1.6:1 die, on whole rows and sites. The sign-off goals hold
+# the die to it, so a later netlist fills the same core further and the
+# report gives its utilization. The margins are 40 um rounded up to the site
+# grid (84 sites and 11 rows), so that cells, rows and tracks share one grid
+# from the die origin.
 set site_width 0.48
 set row_height 3.78
 set margin_x 40.32
 set margin_y 41.58
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set stretch [expr {$aspect * 2 * $margin_y - 2 * $margin_x}]
-set exact_height [expr {(-$stretch + sqrt($stretch * $stretch + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-
-# Whole rows and sites: of the two row counts around the exact height, the
-# one nearer the target area is taken.
-set best_error {}
-foreach rows [list [expr {floor($exact_height / $row_height)}] [expr {ceil($exact_height / $row_height)}]] {
-    set height [expr {$rows * $row_height}]
-    set width [expr {round(($aspect * ($height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
-    set error [expr {abs($width * $height - $core_target)}]
-    if {$best_error eq {} || $error < $best_error} {
-        set best_error $error
-        set core_height $height
-        set core_width $width
-    }
-}
+set core_width [expr {4872 * $site_width}]
+set core_height [expr {378 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

@@ -8,33 +8,19 @@
  module dcr_bank_tb;
  
      // Script operations
-@@ -48,6 +48,10 @@
+@@ -50,7 +50,10 @@
+     localparam int QUIET_CYCLES  = 200;
      localparam int REPORT_LIMIT  = 20;
      localparam int LATENCY_LIMIT = 24;
- 
+-    localparam string CASE_DIRECTORY = "tests/cases/";
++
 +    // Revision 2
 +    localparam string CASE_DIRECTORY = "build/revision2/tests/cases/";
 +    localparam logic [31:0] IDENT_VALUE = 32'h4443_5202;
-+
+ 
      // Clocks and resets
      real period_ns;
-     real half_ns;
-@@ -299,11 +303,11 @@
-         for (int index = 0; index < EXPECT_SIZE; index++) begin
-             expected[index] = '1;
-         end
--        path = {"tests/cases/", test_name, "_rec.hex"};
-+        path = {CASE_DIRECTORY, test_name, "_rec.hex"};
-         $readmemh(path, record_script);
--        path = {"tests/cases/", test_name, "_axi.hex"};
-+        path = {CASE_DIRECTORY, test_name, "_axi.hex"};
-         $readmemh(path, axi_script);
--        path = {"tests/cases/", test_name, "_freq.hex"};
-+        path = {CASE_DIRECTORY, test_name, "_freq.hex"};
-         $readmemh(path, expected);
-         if (record_script[0][255:248] != OP_HEADER) begin
-             fail({"no header line in the record script of test ", test_name});
-@@ -580,6 +584,7 @@
+@@ -701,6 +704,7 @@
      // driver's inputs for the next edge are set and the outputs of the last
      // edge have settled. The issue interval is taken from CONFIG once read.
      int          issue_interval;
@@ -42,7 +28,7 @@
      longint      last_word_edge;
      logic [8:0]  previous_freq_channel;
      logic [31:0] previous_freq_word;
-@@ -950,6 +955,12 @@
+@@ -1071,6 +1075,12 @@
          if (!aborted && response == 2'b00 && entry[171:160] == 12'h004) begin
              issue_interval = int'(data[23:20]);
          end
@@ -55,7 +41,7 @@
          if (!aborted && (data & entry[127:96]) != (entry[159:128] & entry[127:96])) begin
              fail($sformatf("read of %03h (operation %0d): %08h, expected %08h under mask %08h",
                             entry[171:160], position, data, entry[159:128], entry[127:96]));
-@@ -1084,6 +1095,7 @@
+@@ -1209,6 +1219,7 @@
          latency_min = 0;
          latency_samples = 0;
          issue_interval = 0;
@@ -63,9 +49,9 @@
          last_word_edge = 0;
          previous_freq_channel = '0;
          previous_freq_word = '0;
-@@ -1163,6 +1175,9 @@
-                                paced_spacing, span, paced_last_index - paced_first_index + 1));
-             end
+@@ -1291,6 +1302,9 @@
+         for (int index = 0; index < accuracy_count; index++) begin
+             check_accuracy(index);
          end
 +        if (ident_reads == 0) begin
 +            fail("IDENT was not read");

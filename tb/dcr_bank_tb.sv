@@ -33,10 +33,13 @@ module dcr_bank_tb;
     localparam int MARK_LATENCY_END   = 4;
     localparam int MARK_PACED_START   = 5;
     localparam int MARK_PACED_END     = 6;
+    localparam int MARK_CHECK_START   = 7;
+    localparam int MARK_CHECK_END     = 8;
 
     localparam int SCRIPT_SIZE   = 16384;
     localparam int EXPECT_SIZE   = 16384;
     localparam int RECORD_SIZE   = 16384;
+    localparam int ACCURACY_SIZE = 16;
     localparam int CHANNELS      = 512;
     localparam int HISTORY       = 1 << 16;
     // rec_ready rises at edge 514 after the release, edge 1 being the first
@@ -47,6 +50,7 @@ module dcr_bank_tb;
     localparam int QUIET_CYCLES  = 200;
     localparam int REPORT_LIMIT  = 20;
     localparam int LATENCY_LIMIT = 24;
+    localparam string CASE_DIRECTORY = "tests/cases/";
 
     // Clocks and resets
     real period_ns;
@@ -139,6 +143,13 @@ module dcr_bank_tb;
     string test_name;
     longint max_cycles = 0;
 
+    // Double-precision reference of the accuracy runs, one entry per channel
+    logic [191:0] accuracy [ACCURACY_SIZE];
+    int accuracy_count;
+    int accuracy_entry [CHANNELS];
+    real accuracy_sum [ACCURACY_SIZE];
+    int accuracy_seen [ACCURACY_SIZE];
+
     // Progress counters, read by the wait conditions
     longint cycle = 0;
     longint axi_cycle = 0;
@@ -171,6 +182,10 @@ module dcr_bank_tb;
     int paced_first_index;
     int paced_last_index;
     int paced_spacing;
+    int check_first_index;
+    int check_minimum;
+    int check_phases;
+    longint steady_edge;
     bit latency_phase;
     int latency_max;
     int latency_min;
@@ -299,11 +314,11 @@ module dcr_bank_tb;
         for (int index = 0; index < EXPECT_SIZE; index++) begin
             expected[index] = '1;
         end
-        path = {"tests/cases/", test_name, "_rec.hex"};
+        path = {CASE_DIRECTORY, test_name, "_rec.hex"};
         $readmemh(path, record_script);
-        path = {"tests/cases/", test_name, "_axi.hex"};
+        path = {CASE_DIRECTORY, test_name, "_axi.hex"};
         $readmemh(path, axi_script);
-        path = {"tests/cases/", test_name, "_freq.hex"};
+        path = {CASE_DIRECTORY, test_name, "_freq.hex"};
         $readmemh(path, expected);
         if (record_script[0][255:248] != OP_HEADER) begin
             fail({"no header line in the record script of test ", test_name});
@@ -311,6 +326,32 @@ module dcr_bank_tb;
             return;
         end
         max_cycles = longint'(record_script[0][191:160]);
+
+        // The header gives the number of accuracy entries, so that a missing
+        // or short reference file fails the run
+        for (int index = 0; index < ACCURACY_SIZE; index++) begin
+            accuracy[index] = '1;
+            accuracy_sum[index] = 0.0;
+            accuracy_seen[index] = 0;
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            accuracy_entry[channel] = -1;
+        end
+        accuracy_count = 0;
+        if (record_script[0][159:128] != '0) begin
+            path = {CASE_DIRECTORY, test_name, "_acc.hex"};
+            $readmemh(path, accuracy);
+            while (accuracy_count < ACCURACY_SIZE && accuracy[accuracy_count] != '1) begin
+                accuracy_entry[int'(accuracy[accuracy_count][8:0])] = accuracy_count;
+                accuracy_count++;
+            end
+            if (accuracy_count != int'(record_script[0][159:128])) begin
+                fail($sformatf("%0d accuracy entries read from %s, %0d expected", accuracy_count, path,
+                               record_script[0][159:128]));
+                finish_run();
+                return;
+            end
+        end
 
         // Expected words are sorted by channel, then by order within it
         expected_count = 0;
@@ -421,11 +462,18 @@ module dcr_bank_tb;
     // With between set, the record is offered only for a rising clk edge
     // that is not a rising axi_clk edge, so that register accesses can be
     // placed at a known edge after it.
+    // With steady set, the spacing counts from the last steady record's own
+    // slot and not from the edge that took it, as at a source that queues
+    // its records, so a record held back is followed by others at once.
     task automatic present_record(input logic [63:0] data, input int spacing, input bit decoy,
-                                  input bit between);
-        longint previous_edge;
-        previous_edge = records_accepted > 0 ? accept_edge[records_accepted - 1] : -1000;
-        while (cycle + 1 < previous_edge + spacing) begin
+                                  input bit between, input bit steady);
+        longint earliest_edge;
+        if (steady) begin
+            earliest_edge = steady_edge;
+        end else begin
+            earliest_edge = records_accepted > 0 ? accept_edge[records_accepted - 1] + spacing : -1000;
+        end
+        while (cycle + 1 < earliest_edge) begin
             rec_valid = decoy && !rec_ready;
             rec_data = data ^ 64'h0201_0000_8000_5A5A;
             @(negedge clk);
@@ -443,6 +491,9 @@ module dcr_bank_tb;
         if (records_accepted < RECORD_SIZE) begin
             accept_edge[records_accepted] = cycle + 1;
             latency_record[records_accepted] = latency_phase;
+        end
+        if (steady) begin
+            steady_edge = (steady_edge < 0 ? cycle + 1 : steady_edge) + spacing;
         end
         records_accepted++;
         @(negedge clk);
@@ -473,7 +524,7 @@ module dcr_bank_tb;
             end
             case (entry[255:248])
                 OP_RECORD: begin
-                    present_record(entry[63:0], int'(entry[191:160]), entry[128], entry[129]);
+                    present_record(entry[63:0], int'(entry[191:160]), entry[128], entry[129], entry[130]);
                 end
                 OP_WAIT: begin
                 end
@@ -488,6 +539,12 @@ module dcr_bank_tb;
                             paced_spacing = int'(entry[159:128]);
                         end
                         MARK_PACED_END:     paced_last_index = records_accepted - 1;
+                        MARK_CHECK_START: begin
+                            check_first_index = records_accepted;
+                            check_minimum = int'(entry[159:128]);
+                            steady_edge = -1;
+                        end
+                        MARK_CHECK_END:     check_rate(check_first_index, records_accepted - 1, check_minimum);
                         default:            fail("unknown marker in the record script");
                     endcase
                 end
@@ -550,6 +607,9 @@ module dcr_bank_tb;
             fail($sformatf("channel %0d: word %0d (record %0d) is %08h, expected %08h",
                            channel, position - channel_start[channel], record_index, word, word_entry[95:64]));
         end
+        if (accuracy_entry[channel] >= 0) begin
+            add_error(accuracy_entry[channel], position - channel_start[channel], word);
+        end
         if (accept_edge[record_index] < 0) begin
             fail($sformatf("channel %0d: word for record %0d before the record was taken", channel, record_index));
         end else if (latency_record[record_index]) begin
@@ -573,6 +633,67 @@ module dcr_bank_tb;
         end
         channel_position[channel] = position + 1;
         outputs_seen++;
+    endtask
+
+    // Error of a word against the true interval, in units of 2^-16 ticks,
+    // for the words of an accuracy entry's range
+    task automatic add_error(input int index, input int number, input logic [31:0] word);
+        int first;
+        real error;
+        first = int'(accuracy[index][63:48]);
+        if (number < first || number >= first + int'(accuracy[index][47:32])) begin
+            return;
+        end
+        error = (real'(longint'({word, 16'h0000})) - real'(longint'(accuracy[index][127:64]))) / 65536.0;
+        accuracy_sum[index] += error * error;
+        accuracy_seen[index]++;
+    endtask
+
+    task automatic check_accuracy(input int index);
+        int channel;
+        int first;
+        int count;
+        real error;
+        real reference;
+        real limit;
+        channel = int'(accuracy[index][8:0]);
+        first = int'(accuracy[index][63:48]);
+        count = int'(accuracy[index][47:32]);
+        if (accuracy_seen[index] != count || count == 0) begin
+            fail($sformatf("channel %0d: %0d of %0d words for the accuracy check", channel, accuracy_seen[index],
+                           count));
+            return;
+        end
+        error = $sqrt(accuracy_sum[index] / real'(count));
+        reference = real'(accuracy[index][159:128]) / 65536.0;
+        limit = real'(accuracy[index][191:160]) / 65536.0;
+        $display("accuracy, channel %0d: word error %.2f LSB rms over words %0d to %0d", channel, error, first,
+                 first + count - 1);
+        $display("accuracy, channel %0d: double precision %.2f LSB rms, limit %.2f LSB", channel, reference, limit);
+        if (error > limit) begin
+            fail($sformatf("channel %0d: word error %.2f LSB rms, above the limit of %.2f LSB", channel, error,
+                           limit));
+        end
+    endtask
+
+    // Accepted records per cycle between the first and the last record of a
+    // phase, against a minimum in thousandths
+    task automatic check_rate(input int first, input int last, input int minimum);
+        longint span;
+        real rate;
+        check_phases++;
+        if (first < 0 || last <= first || last >= RECORD_SIZE) begin
+            fail($sformatf("rate phase %0d holds records %0d to %0d", check_phases, first, last));
+            return;
+        end
+        span = accept_edge[last] - accept_edge[first];
+        rate = real'(last - first) / real'(span);
+        $display("rate phase %0d: %0d records in %0d cycles, %.3f per cycle, minimum %.3f", check_phases,
+                 last - first + 1, span, rate, real'(minimum) / 1000.0);
+        if (rate * 1000.0 < real'(minimum)) begin
+            fail($sformatf("rate phase %0d took %.3f records per cycle, below %.3f", check_phases, rate,
+                           real'(minimum) / 1000.0));
+        end
     endtask
 
     // Monitor
@@ -1079,6 +1200,10 @@ module dcr_bank_tb;
         paced_first_index = -1;
         paced_last_index = -1;
         paced_spacing = 0;
+        check_first_index = -1;
+        check_minimum = 0;
+        check_phases = 0;
+        steady_edge = -1;
         latency_phase = 1'b0;
         latency_max = 0;
         latency_min = 0;
@@ -1162,6 +1287,9 @@ module dcr_bank_tb;
                 fail($sformatf("records offered at one per %0d cycles were held back (%0d cycles for %0d records)",
                                paced_spacing, span, paced_last_index - paced_first_index + 1));
             end
+        end
+        for (int index = 0; index < accuracy_count; index++) begin
+            check_accuracy(index);
         end
         $display("%0d records taken, %0d AXI operations, %0d cycles", records_accepted, axi_done, cycle);
         finish_run();

@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import math
 import os
 import random
 import sys
@@ -52,6 +53,8 @@ MARK_LATENCY_START = 3
 MARK_LATENCY_END = 4
 MARK_PACED_START = 5
 MARK_PACED_END = 6
+MARK_CHECK_START = 7
+MARK_CHECK_END = 8
 
 # Reset reference edges
 EDGE_AXI_RISE = 0
@@ -79,6 +82,16 @@ LATENCY_LIMIT = 24
 POOL_LATENCY = 25
 
 TICKS = 1 << 32
+
+# Least records per cycle that the port must take in a rate phase: the
+# interval's rate less 0.01, and the classifier's one in three
+INTERVAL_RATE = 1.0 / bank.ISSUE_INTERVAL - 0.01
+CLASSIFIER_RATE = 0.33
+
+# Accuracy criterion of the filter datapath: the word's rms error against the
+# true interval within 10% plus one LSB of the double-precision filter's
+ACCURACY_RATIO = 1.1
+FREQ_LSB = 2.0 ** -16
 
 
 def entry(op, wait=(WAIT_NONE, 0), delay=0, arg0=0, arg1=0, arg2=0, arg3=0, data=0):
@@ -110,7 +123,7 @@ class Case:
         self.watchdog = watchdog
         self.revision = revision
         self.model = bank.Bank(revision)
-        self.record_lines = [entry(OP_HEADER, arg0=watchdog)]
+        self.record_lines = []
         self.axi_lines = []
         self.words = []
         self.records = 0
@@ -120,6 +133,7 @@ class Case:
         self.core_resets = 0
         self.axi_resets = 0
         self.decoys = 0
+        self.accuracy = []
 
     # Waits
 
@@ -139,18 +153,20 @@ class Case:
     # Records
 
     def record(self, channel, sequence, timestamp, restart=False, spacing=0, wait=(WAIT_NONE, 0), delay=0,
-               flags=0, deadlines=(), between=False):
+               flags=0, deadlines=(), between=False, steady=False):
         """One record; with deadlines, its words must come within that many cycles of the edge
         that takes it, the last deadline standing for every further word. With between, it is
-        taken at a rising clk edge that is not a rising axi_clk edge."""
+        taken at a rising clk edge that is not a rising axi_clk edge. With steady, the spacing
+        counts from the slot of the last steady record since a rate mark, not from the edge
+        that took it."""
         index = self.records
         if self.decoys:
             # Ignored flag bits vary too
             flags |= (index * 37) << DECOY_SHIFT[self.revision]
         data = bank.record_word(channel, sequence, timestamp, restart, flags)
         self.records += 1
-        self.record_lines.append(entry(OP_RECORD, wait, delay, arg0=spacing, arg1=self.decoys | (between << 1),
-                                       data=data))
+        self.record_lines.append(entry(OP_RECORD, wait, delay, arg0=spacing,
+                                       arg1=self.decoys | (between << 1) | (steady << 2), data=data))
         for number, (word_channel, word) in enumerate(self.model.take_record(data)):
             deadline = deadlines[min(number, len(deadlines) - 1)] if deadlines else 0
             self.words.append((word_channel, self.epoch, word, index, deadline))
@@ -162,6 +178,12 @@ class Case:
 
     def mark(self, marker, spacing=0):
         self.record_lines.append(entry(OP_MARK, arg0=marker, arg1=spacing))
+
+    def check_rate(self, records, minimum):
+        """The records that records() sends must be taken at no less than minimum records per cycle"""
+        self.mark(MARK_CHECK_START, round(minimum * 1000))
+        records()
+        self.mark(MARK_CHECK_END)
 
     def core_reset(self, low_cycles, reference, offset_ps, wait=(WAIT_NONE, 0), delay=0, start=0, window=64):
         """Words of records taken within window cycles before the reset may be missing"""
@@ -261,10 +283,13 @@ class Case:
         words = sorted(self.words, key=lambda item: item[0])
         lines = [(epoch << 112) | (channel << 96) | (word << 64) | (index << 32) | deadline
                  for channel, epoch, word, index, deadline in words]
-        dump(os.path.join(directory, self.name + "_rec.hex"), self.record_lines + [entry(OP_END)], 64)
+        header = entry(OP_HEADER, arg0=self.watchdog, arg1=len(self.accuracy))
+        dump(os.path.join(directory, self.name + "_rec.hex"), [header] + self.record_lines + [entry(OP_END)], 64)
         dump(os.path.join(directory, self.name + "_axi.hex"), self.axi_lines + [entry(OP_END)], 64)
         dump(os.path.join(directory, self.name + "_freq.hex"), lines, 32)
-        return len(self.record_lines), len(self.axi_lines), len(words)
+        if self.accuracy:
+            dump(os.path.join(directory, self.name + "_acc.hex"), self.accuracy, 48)
+        return len(self.record_lines) + 1, len(self.axi_lines), len(words)
 
 
 class Stream:
@@ -505,13 +530,31 @@ def case_reorder(revision):
         stream = rng.choice(list(streams.values()))
         send_order(case, stream, rng.choice(patterns))
 
+    # Overflow records alone in the block, each with its channel's window
+    # empty, below and above the gap reset. Their worst latency is the run's
+    # latency figure.
+    case.mark(MARK_LATENCY_START)
+    gap_resets = set()
+    for stream, distance in zip(list(streams.values())[22:], [5, 6, 10, 31, 61, 62, 63, 64, 1000, 32767]):
+        in_step(case, stream)
+        if case.model.contexts[stream.channel].stored():
+            raise AssertionError("reorder: channel %d has records in its window" % stream.channel)
+        stream.skip(distance)
+        sequence, timestamp = stream.next()
+        case.record(stream.channel, sequence, timestamp, wait=case.after_words(), delay=40,
+                    deadlines=(LATENCY_LIMIT,))
+        gap_resets.add(case.model.issued[-1].gap_reset)
+    case.mark(MARK_LATENCY_END)
+    if gap_resets != {False, True}:
+        raise AssertionError("reorder: the overflow records do not cover both sides of the gap reset")
+
     read_channels(case, list(channels), wait=case.after_records(), delay=40)
     return case
 
 
 def case_restart(revision):
     rng = random.Random(404)
-    case = Case("restart", 30000, revision)
+    case = Case("restart", 60000, revision)
     channels = {channel: channel % bank.PROFILES for channel in range(200, 224)}
     setup(case, channels)
     wait = case.after_accesses()
@@ -564,7 +607,109 @@ def case_restart(revision):
     read_channels(case, channels, wait=case.after_records(), delay=30)
     if revision >= 2:
         switchovers(case, rng)
+    loss_bursts(case, random.Random(2727))
     return case
+
+
+def decode(value):
+    mantissa, exponent = datapath.field(value)
+    return mantissa * 2.0 ** (exponent - datapath.BIAS)
+
+
+def double_words(fields, packets):
+    """Words of a double-precision Kalman filter, the first packet a restart
+
+    Packets are (packet number, timestamp) with the timestamps unwrapped.
+    The phase error is rounded to whole ticks, as in the fixed-point filter.
+    """
+    q_phase, q_freq, meas_noise, init_var = (decode(fields[name])
+                                             for name in ("q_phase", "q_freq", "meas_noise", "init_var"))
+    nominal = fields["nominal"] / 65536.0
+    number, phase = packets[0]
+    deviation = 0.0
+    p00, p01, p11 = init_var, 0.0, init_var
+    words = [nominal]
+    for next_number, timestamp in packets[1:]:
+        gap = next_number - number
+        number = next_number
+        phase += gap * (nominal + deviation)
+        p00 += 2 * gap * p01 + gap * gap * p11 + gap * q_phase
+        p01 += gap * p11
+        p11 += gap * q_freq
+        variance = p00 + meas_noise
+        gain0 = p00 / variance
+        gain1 = p01 / variance
+        error = timestamp - math.floor(phase + 0.5)
+        phase += gain0 * error
+        deviation += gain1 * error
+        p11 -= gain1 * p01
+        p01 -= gain0 * p01
+        p00 -= gain0 * p00
+        words.append(nominal + deviation)
+    return words
+
+
+def rms_error(words, truth):
+    return math.sqrt(sum((word - truth) ** 2 for word in words) / len(words))
+
+
+def loss_bursts(case, rng, records=600):
+    """A restart, then a burst of losses, then records in order, against a double-precision filter
+
+    The true interval is 25,000.5 ticks and the timestamps carry Gaussian
+    noise of 1 tick. Each channel's words in the second half of its run are
+    held to the filter datapath's accuracy criterion by the testbench.
+    """
+    profiles = {4: profile_fields(25000.0, 0.0, 1e-12, 1.0, 1e4),
+                5: profile_fields(25000.0, 0.0, 1e-10, 100.0, 1e4),
+                6: profile_fields(25000.0, 0.0, 1e-10, 1e4, 1e6),
+                0: PROFILE_SET[0]}
+    runs = {160: (4, 63), 161: (4, 32), 162: (4, 12), 163: (5, 63), 164: (6, 48), 165: (0, 63)}
+    truth = 25000.5
+    wait = case.after_words()
+    for profile in (4, 5, 6):
+        write_profile(case, profile, profiles[profile], wait=wait, delay=40)
+        wait = (WAIT_NONE, 0)
+    if case.model.profiles[0] != [PROFILE_SET[0][name] for name in bank.PROFILE_FIELDS]:
+        raise AssertionError("restart: profile 0 has changed")
+    for channel, (profile, _) in runs.items():
+        case.write(channel_address(channel), bank.channel_word(True, profile))
+
+    # Record 1 restarts at packet 0, record 2 overflows at packet gap
+    packets = {}
+    for channel, (_, gap) in runs.items():
+        origin = rng.randrange(TICKS)
+        numbers = [0] + list(range(gap, gap + records - 1))
+        packets[channel] = [(number, origin if number == 0 else round(origin + number * truth + rng.gauss(0.0, 1.0)))
+                            for number in numbers]
+    first_sequence = {channel: rng.randrange(1 << 16) for channel in runs}
+    words = {channel: [] for channel in runs}
+    if any(word[0] in runs for word in case.words):
+        raise AssertionError("restart: a loss-burst channel has words before its run")
+    wait = case.after_accesses()
+    for position in range(records):
+        for channel in runs:
+            number, timestamp = packets[channel][position]
+            first = len(case.words)
+            case.record(channel, first_sequence[channel] + number, timestamp % TICKS, restart=position == 0,
+                        wait=wait)
+            wait = (WAIT_NONE, 0)
+            words[channel] += [word for _, _, word, _, _ in case.words[first:]]
+
+    # Second half of each run, as the accuracy criterion takes it
+    for channel, (profile, gap) in runs.items():
+        if len(words[channel]) != records:
+            raise AssertionError("restart: channel %d gave %d words" % (channel, len(words[channel])))
+        first = records // 2 + 1
+        reference = double_words(profiles[profile], packets[channel])[first:]
+        fixed = [word * FREQ_LSB for word in words[channel][first:]]
+        double_rms = rms_error(reference, truth) / FREQ_LSB
+        fixed_rms = rms_error(fixed, truth) / FREQ_LSB
+        limit = ACCURACY_RATIO * double_rms + 1.0
+        print("restart: channel %d, profile %d, gap %d: model %.2f LSB rms, double precision %.2f LSB, limit %.2f LSB"
+              % (channel, profile, gap, fixed_rms, double_rms, limit))
+        case.accuracy.append((int(limit * 65536) << 160) | (round(double_rms * 65536) << 128)
+                             | (round(truth * TICKS) << 64) | (first << 48) | (len(fixed) << 32) | channel)
 
 
 def record_as(case, reference, channel, sequence, timestamp, restart=False, flags=0, **options):
@@ -858,9 +1003,22 @@ def case_wraps(revision):
     return case
 
 
+def interleaved_swaps(case, streams, rounds):
+    """Packet e + 1 of every stream, then e of every stream, and so on, one record every three cycles
+
+    The records are offered at a steady rate, so that a record held back
+    is made up for by the next ones, as a source with a queue would.
+    """
+    for _ in range(rounds):
+        pairs = [(stream.next(), stream.next()) for stream in streams]
+        for offset in (1, 0):
+            for stream, pair in zip(streams, pairs):
+                case.record(stream.channel, *pair[offset], spacing=3, steady=True)
+
+
 def case_holdpool(revision):
     rng = random.Random(707)
-    case = Case("holdpool", 40000, revision)
+    case = Case("holdpool", 60000, revision)
     channels = {channel: channel % bank.PROFILES for channel in range(0, 64)}
     setup(case, channels)
     streams = {channel: Stream(rng, channel, nominal_ticks(profile)) for channel, profile in channels.items()}
@@ -924,6 +1082,35 @@ def case_holdpool(revision):
         send_order(case, streams[first], order)
         streams[second].skip(5)
         send_order(case, streams[second], [0], deadlines=(POOL_LATENCY,))
+
+    # Records parked in the windows of channels 48 to 63, first one on each
+    # of five channels and then 30 more on eleven others, while in-order
+    # records of channels 0 to 47 are offered in every cycle. The port keeps
+    # the interval's rate, since none of the records in flight can release.
+    movers = Traffic(rng, None, [streams[channel] for channel in range(48)])
+    missing = {}
+    for parked in [{48: 1, 49: 1, 50: 1, 51: 1, 52: 1},
+                   {53: 4, 54: 3, 55: 2, 56: 1, 57: 4, 58: 4, 59: 2, 60: 3, 61: 1, 62: 4, 63: 2}]:
+        case.pause(case.after_words(), delay=40)
+        for channel, count in parked.items():
+            in_step(case, streams[channel])
+            packets = [streams[channel].next() for _ in range(count + 1)]
+            for sequence, timestamp in packets[1:]:
+                case.record(channel, sequence, timestamp)
+            missing[channel] = packets[0]
+        case.check_rate(lambda: movers.send(case, 1000), INTERVAL_RATE)
+    for channel, (sequence, timestamp) in missing.items():
+        case.record(channel, sequence, timestamp)
+
+    # Swaps of adjacent packets on 16 and on 8 channels, interleaved so that
+    # the pair of a channel is 16 or 8 records apart, at one record every
+    # three cycles. With fewer channels the offered rate would exceed the
+    # burst rate of a channel.
+    for group in [range(16), range(16, 24)]:
+        case.pause(case.after_words(), delay=40)
+        case.check_rate(lambda: interleaved_swaps(case, [streams[channel] for channel in group], 38),
+                        CLASSIFIER_RATE)
+
     case.pause(case.after_words(), delay=40)
     read_channels(case, list(channels)[:16], wait=case.after_records(), delay=40)
     return case

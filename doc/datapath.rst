@@ -459,6 +459,16 @@ p11 is about 5,000 times p00, and with k at 0 m00 keeps only five bits. A burst 
 that record leaves p11 up to 23% off, and the error decays over about 100 records. The scale
 cannot go below 0 in the covariance word, so this is a limit of the format.
 
+Profiles beyond the grid miss the criterion for the same reason, and the model runs of the
+repair's review show three. With meas_noise 1, init_var 10^6 and q_freq 10^-12, record 1
+writes m00 = m01 = 0 and the word error is 80.3 LSB against 5.6 LSB, with a p11 ratio of
+3.95. With meas_noise 0.01 and init_var 10^6, p11 reaches zero (24.0 against 7.8 LSB).
+With meas_noise 0, q_phase 0 and init_var 1, the process noise of record 2 aligns to 0 at
+the prior's exponent, the whole block is written as 0 and the word stays about one tick
+per interval off (65,536 against 3.4 LSB over 3,000 records). The criterion therefore
+holds for init_var up to 10^4 times meas_noise, and for a measurement noise of at least
+0.01 tick^2.
+
 A single run can still miss the word criterion where the measurement noise is 10 ticks or
 more. The deviation is then driven to its limit of 8 ticks per interval in the first
 records, which the double-precision filter does not have. With (10^4, 10^6, 10^-10) and a

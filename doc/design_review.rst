@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed twice before design work, the power job of release 1.1 and its
 clocking change once each, and the spare cell and metal ECO job of release 1.2 and its
-functional change (revision 2) once each, every time by reading them against the requirements and
-working concrete cases through them. Every finding below had a failing
-case, and the plan was changed. The last column names the bench run (``+test=NAME``), model
-or flow run that covers the finding.
+functional change (revision 2) once each, and the repairs of record latency, port rate and
+filter accuracy once, every time by reading them against the requirements and working
+concrete cases through them. Every finding below had a failing case, and the plan was
+changed. The last column names the bench run (``+test=NAME``), model or flow run that
+covers the finding.
 
 First review
 ------------
@@ -55,18 +56,20 @@ S1    With measurement noise 1 tick^2 and frequency noise     high      Frequenc
       1e-12, k1 is about 1e-6. A frequency error of 0.005               interval in 4.28, phase in 20.12. The 16.16 word is formed  filter unit test
       ticks per interval gives corrections of 5e-6, which               at the output.
       round to zero in 16.16. The word never converges.
-S2    With the same noise, p11 is 0.09 LSB of the shared      high      A 4-bit scale k stores p01 times 2^k and p11 times 2^2k,    convergence model,
-      exponent. It collapses to 0 or sticks, and the                    adjusted at renormalization.                                filter unit test
-      programmed frequency noise has no effect.
+S2    With the same noise, p11 is 0.09 LSB of the shared      high      A 4-bit scale k stores p01 times 2^k and p11 times 2^2k,    ``restart`` (restart and
+      exponent. It collapses to 0 or sticks, and the                    moved as far as the leading ones ask in one record, and     loss-burst accuracy),
+      programmed frequency noise has no effect.                         the update takes forms without a cancelling difference.     convergence model, filter
+                                                                                                                                    unit test
 S3    Channel 7 records 10, 11, 13, 12 at cycles 0, 3, 6, 9.  high      Decided records and release groups enter an in-order        ``holdpool``, pipeline model
       11 waits at issue while the group 12, 13 is formed,               pending pool. The oldest eligible entry issues, and an
       and both pass the scoreboard at once.                             entry is eligible only with no older entry of its channel.
 S4    ``axi_aresetn`` falling asynchronously reaches the      high      Both edges of each reset are synchronized through two       ``core_reset``,
       synchronously reset crossing flops through their                  flops, every flop is reset synchronously from the result,   ``axi_reset``
       data inputs inside their setup window.                            and the clock gates are open during reset.
-S5    Adjacent swaps on many channels at one record per       medium    The pending pool holds several channels' groups and         ``holdpool``
-      three cycles. The single release engine serves one                interleaves them, each waiting only for its own channel.
-      channel at a time and issue falls to 16.9 million/s.
+S5    Adjacent swaps on many channels at one record per       medium    The pending pool holds several channels' groups and         ``holdpool`` (rate phases of
+      three cycles. The single release engine serves one                interleaves them, each waiting only for its own channel,    16 and 8 interleaved
+      channel at a time and issue falls to 16.9 million/s.              and the port holds back only for what the records in        channels' swaps), intake
+                                                                        flight can release.                                         unit test
 ====  ======================================================  ========  ==========================================================  ============================
 
 After freeze
@@ -223,4 +226,34 @@ V6    The specification's Revisions section referred to a     low       The sect
 V7    Nothing named the reference netlist of revision 2's     low       The specification names the synthesis of the patched RTL    dcr_bank_metal_eco equiv and
       equivalence check, and the unit tests read the                    as reference and says the unit tests are not run on         rtl
       revision 1 RTL.                                                   revision 2.
+====  ======================================================  ========  ==========================================================  ============================
+
+Repairs of latency, port rate and filter accuracy
+-------------------------------------------------
+
+One reviewer, with the requirements and the repaired specification, intake, datapath and
+interface documents, worked cases through the hold-back rule, the pool, the direct issue
+of an overflow and the new update forms, partly by hand and partly on the reference model.
+No case let a group find the pool without room. The findings:
+
+====  ======================================================  ========  ==========================================================  ============================
+ID    Failing case                                            Severity  Fix                                                         Covered by
+====  ======================================================  ========  ==========================================================  ============================
+D1    The repairs add about a third to the synthesized cell   high      The outline stays as fixed at RTL freeze, which the         floorplan check (listed
+      area, so the outline derived at 53% no longer holds              sign-off goals hold, and the floorplan script keeps it.     miss), layout run
+      the design and the Sizes, scan and power figures are              The utilization is a listed miss, and the figures come
+      stale.                                                            from the new layout.
+D2    init_var 10^6 with meas_noise 1 writes m00 = m01 = 0    medium    None in the format: the scale cannot go below 0. The        convergence model (listed
+      after record 1 (word 80.3 against 5.6 LSB), and                   datapath document states the profiles for which the         miss)
+      meas_noise 0 writes the whole block as 0.                         criterion holds.
+D3    The pool of 14 at interval 2 was not derived; the       low       The intake document derives it from swaps of up to 16       ``holdpool``
+      ready rule alone needs 7.                                         overlapping channels.
+D4    Three back-to-back records of an idle channel, with     low       The rate claim is limited to channels with no record in     none (text)
+      three other channels holding four each, need 15                   the four cycles before.
+      entries, so the port holds back.
+D5    When S includes a decision, and what a core reset       low       The intake document says S includes the decision in cycle   ``core_reset``
+      does to S and the counts, were not stated.                        3 and a core reset clears S and the counts.
+D6    The specification's cycle table put the context write   low       Both are aligned with the intake document.                  none (text)
+      at cycle 3, and the interface's latency sentence read
+      as if all three record kinds needed an empty window.
 ====  ======================================================  ========  ==========================================================  ============================

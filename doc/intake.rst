@@ -232,13 +232,14 @@ least what it holds, and every record with at least one entry, so no group ever 
 pool without room and the context pipeline never waits.
 
 The pool is sized so that the port keeps the interval's rate while the records in flight
-belong to channels that hold nothing, whatever the other channels hold. At interval 2 the
-ready that follows an accept sees two records in flight and the next one, which may
-release four (1 + 1 + 5 = 7 entries). At interval 3 it sees one record and the next one
-(1 + 5 = 6), and at interval 1 four records and two of unknown channel (4 + 2 x 5 = 14).
-At interval 2 the pool has 14 entries all the same, for the swaps below. For example, at
-interval 2 with five channels that each hold one early record and one channel that holds
-four, in-order records of 48 other channels are taken at one every two cycles.
+belong to channels that hold nothing and had no record in the four cycles before, whatever
+the other channels hold. At interval 2 the ready that follows an accept sees two records
+in flight and the next one, which may release four (1 + 1 + 5 = 7 entries). At interval 3
+it sees one record and the next one (1 + 5 = 6), and at interval 1 four records and two of
+unknown channel (4 + 2 x 5 = 14). At interval 2 the pool has 14 entries all the same, for
+the swaps below. For example, at interval 2 with five channels that each hold one early
+record and one channel that holds four, in-order records of 48 other channels are taken at
+one every two cycles.
 
 A swap of adjacent sequence numbers (e + 1 before e) parks one record, then issues two.
 When n channels' pairs overlap in the stream, for example e + 1 of n channels and then e

@@ -50,14 +50,14 @@ The parameter ``ISSUE_INTERVAL`` (1 to 3, default 2) is the least number of cycl
 two issued records. It sets how many of the nine gain and update products of one record
 share a ``mult18`` (9, 5 or 4 units, derived in the datapath document) and the record
 port's peak rate, 118 MHz divided by the interval. At 2 the block takes 59.0 million
-records per second, against the classifier's 39.3 million (one record every three
-cycles). The spare slots drain reorder releases and register commands. While nothing
-waits in the pending pool, the port keeps its peak rate for records of channels that hold
-no early records, however many the other channels hold. At 2, swaps of adjacent sequence
-numbers of one channel, with many channels interleaved, are taken at the classifier's rate
-while the swapped pairs of up to 16 channels overlap in the stream, and more slowly when
-more overlap (Intake and issue, section Record port). The interval was chosen by trial
-synthesis, recorded in runs/.
+records per second, against the classifier's 39.3 million (one record every three cycles).
+The spare slots drain reorder releases and register commands. While nothing waits in the
+pending pool, the port keeps its peak rate for records of channels that hold no early
+records and had no record in the four cycles before, however many the other channels hold.
+At 2, swaps of adjacent sequence numbers of one channel, with many channels interleaved,
+are taken at the classifier's rate while the swapped pairs of up to 16 channels overlap in
+the stream, and more slowly when more overlap (Intake and issue, section Record port). The
+interval was chosen by trial synthesis, recorded in runs/.
 
 Pipeline and cycle budget
 -------------------------

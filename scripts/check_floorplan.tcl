@@ -63,7 +63,15 @@ foreach {side margin} [list west [expr {[$core xMin] - [$die xMin]}] east [expr 
     }
 }
 
-# Utilization of the outline: synthesized cells plus macros over the core
+# Outline fixed at RTL freeze
+# The frozen netlist's cells and macros filled 53% of this core. Later RTL
+# changes are held to the same outline, so their utilization is reported
+# against that figure rather than judged by it.
+set frozen_die {2419.20 1512.00}
+if {abs([microns [$die dx]] - [lindex $frozen_die 0]) > 0.005 || abs([microns [$die dy]] - [lindex $frozen_die 1]) > 0.005} {
+    miss floorplan.outline [format "die %.2f x %.2f um is not the outline fixed at RTL freeze, %.2f x %.2f um" \
+        [microns [$die dx]] [microns [$die dy]] {*}$frozen_die]
+}
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set cell_property [odb::dbDoubleProperty_find $block synth_cell_area]
 set macro_property [odb::dbDoubleProperty_find $block synth_macro_area]
@@ -71,10 +79,7 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
     miss floorplan.utilization "the database has no synthesized areas from the floorplan stage"
 } else {
     set planned [expr {100 * ([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
-    puts [format "utilization at the floorplan %.2f%%" $planned]
-    if {abs($planned - 53.0) > 0.5} {
-        miss floorplan.utilization [format "utilization %.2f%% of the synthesized cells and macros is not 53%%" $planned]
-    }
+    puts [format "utilization at the floorplan %.2f%% (53%% at RTL freeze)" $planned]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {

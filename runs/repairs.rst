@@ -1,0 +1,79 @@
+Repairs: overflow latency, record port rate and filter accuracy
+===============================================================
+
+Three defects of the design as released in 1.1 broke the requirements at every issue
+interval and in revision 2. None of the bench's runs showed them, because each run's cases
+stayed clear of the failing input. We wrote a test for each from the specification first,
+saw it fail on the 1.1 RTL and model, then mended the RTL, the model and the documents
+together, and the tests passed.
+
+Overflow latency
+----------------
+
+An overflow record whose window is empty (distance 5 to 32767, gap reset or not) was decided
+in cycle 3 as a group of one, went into the held-group register in cycle 4, joined the pool
+at its end, was picked in cycle 5 and issued in cycle 6, so its word left at cycle 25, one
+over the limit. The intake's direct path took restarts and in-order records only, and the
+direct entry of ``issue`` had no place for a gap reset. Now a decision whose group begins
+with its own record issues it in cycle 4, with lane 0's gap and gap reset in the direct
+entry. Picking the held group a cycle earlier would have given cycle 24, at the limit, and
+one more input to the pool's pick, which was already the longest path of ``issue``.
+
+Record port rate
+----------------
+
+``rec_ready`` asked for n + min(S, 4n) free pool entries, with S the stored records of all
+channels together. From five parked records on, that was 5n of the pool's six entries, so a
+record was taken only with the context pipeline empty. The rule now charges each record in
+flight with what its own channel may release: the exact count at the decision, L for a
+record whose channel's bit is set or whose channel has an op ahead of it, L for the two
+records of unknown channel, where L is the most that any channel holds (a bit per channel
+written with the context word, and counts of the channels holding 1 to 4 records). Swaps of
+16 interleaved channels at interval 2 also need the pool to hold eight records beyond the
+issue slots, so the pool has 14 entries at interval 2 (6 before). The Murphi pipeline model
+follows the new rule and checks that the bits and counts match the context words.
+
+Filter after a restart and a loss burst
+---------------------------------------
+
+After a long first gap p00' is about g^2 p11, the predicted block was normalized to it, and
+p11' kept only a few bits. k1 p01' then cancelled almost all of it, v11 rounded to 0, and
+the scale k moved by one step a record, so p11 never regained its bits: p11 was 0 from
+record 2 to at least record 17 and the word's rms error over records 300 to 600 was about
+1,000 LSB against 22 for a double-precision filter. The scale now moves as far as the
+leading ones ask in one record, and the update takes p00 and p01 as k0 R and k1 R and p11 in
+a form without the difference when the leading ones show that it would cancel. The formats,
+the SRAM words and the word's cycle are unchanged. The update has nine products, on 9, 5 or
+4 multipliers at intervals 1, 2 and 3.
+
+Before and after
+----------------
+
+Bench figures from ``signoff run signoff/dcr_bank.toml --only design,bench`` with the new
+bench, on the 1.1 RTL and model (commit c238b0e) and on the repaired ones (commit 4ab1a1b
+with the bench of the following commit). Model figures from ``model/convergence.py``.
+
+=============================================  ===================  ===================
+Figure                                         1.1                  Repaired
+=============================================  ===================  ===================
+worst overflow latency (``reorder``)           25 cycles            23 cycles
+input A, 5 and 35 parked (``holdpool``)        0.167 per cycle      0.500 per cycle
+input B, 16 and 8 channels (``holdpool``)      0.132, 0.163         0.333, 0.333
+restart accuracy, six runs (``restart``)       6,565 to 33,820 LSB  10.22 to 34.84 LSB,
+                                                                    each within its limit
+restart profiles of the grid failing           45 of 55             1 of 55
+filter unit test, new vectors                  about 3,830 of 4000  4000 of 4000
+                                               fail                 pass
+synthesized cells and macros in the core       53.0%                60.5%
+=============================================  ===================  ===================
+
+The profile that still fails, (meas_noise 0.01, init_var 100, q_freq 1e-8), reaches a p11
+ratio of 1.229 after a burst right after the first record, and the review of the repairs
+found more beyond the grid (design review, D2). The scale cannot go below 0 in the
+covariance word, so these stay open (tb/pending, filter.accuracy).
+
+By trial syntheses at interval 2 (logic cells plus flops, each against the one before),
+the update's forms and fifth multiplier cost about 8,500 cells, the hold-back rule with
+its 512 channel bits about 3,700 and the pool's growth from 7 to 14 entries about 4,400.
+The outline is fixed at RTL freeze, so the repaired netlist fills 60.5% of the core at the
+floorplan and 66.8% as placed, against 53% (tb/pending, floorplan.utilization).

@@ -70,10 +70,11 @@ synthesized cells and macros in the core       53.0%                60.5%
 The profile that still fails, (meas_noise 0.01, init_var 100, q_freq 1e-8), reaches a p11
 ratio of 1.229 after a burst right after the first record, and the review of the repairs
 found more beyond the grid (design review, D2). The scale cannot go below 0 in the
-covariance word, so these stay open (tb/pending, filter.accuracy).
+covariance word, so these stay open (datapath document, Accuracy).
 
 By trial syntheses at interval 2 (logic cells plus flops, each against the one before),
 the update's forms and fifth multiplier cost about 8,500 cells, the hold-back rule with
 its 512 channel bits about 3,700 and the pool's growth from 7 to 14 entries about 4,400.
 The outline is fixed at RTL freeze, so the repaired netlist fills 60.5% of the core at the
-floorplan and 66.8% as placed, against 53% (tb/pending, floorplan.utilization).
+floorplan and 66.8% as placed, against 53%. The floorplan check now holds the die to the
+frozen outline and reports the utilization.

@@ -380,36 +380,57 @@ module intake
 
     // Loss count: additions saturate at 127, then a subtract stops at 0
     logic       command_disable;
-    logic       loss_large;
-    logic [7:0] loss_added;
-    logic [8:0] loss_sum;
-    logic [6:0] loss_saturated;
+    logic       command_subtract;
     logic [6:0] subtract_count;
+    logic [9:0] overflow_sum;
+    logic [9:0] overflow_total;
+    logic [9:0] restart_sum;
+    logic       loss_large;
+    logic [9:0] loss_sum;
+    logic [6:0] record_loss;
+    logic [6:0] command_loss;
+    logic [6:0] command_result;
     logic [6:0] loss_new;
 
-    assign command_disable = use_command & use_op.write & !use_op.timestamp[0];
-    assign subtract_count  = use_op.timestamp[22:16];
+    assign command_disable  = use_command & use_op.write & !use_op.timestamp[0];
+    assign command_subtract = use_command & use_op.write & use_op.subtract;
+    assign subtract_count   = use_op.timestamp[22:16];
+
+    // Overflow: loss + distance[7:0] - stored records, formed beside the
+    // distance as one sum of four operands, with 256 added back where the low
+    // byte of the subtraction borrows. This keeps the distance's carry chain
+    // out of the count, which closes the context write in the decision cycle.
+    assign overflow_sum   = 10'(loss) + 10'(use_op.number[7:0]) - 10'(expected[7:0]) - 10'(stored_count);
+    assign overflow_total = (use_op.number[7:0] < expected[7:0]) ? overflow_sum + 10'd256 : overflow_sum;
+    assign restart_sum    = 10'(loss) + 10'(stored_count);
 
     // An overflow of 256 or more saturates whatever the window held
     always_comb begin
-        loss_added = 8'd0;
+        loss_sum   = 10'(loss);
         loss_large = 1'b0;
-        if (is_restart | command_disable) begin
-            loss_added = 8'(stored_count);
+        if (is_restart) begin
+            loss_sum = restart_sum;
         end
         if (is_overflow) begin
-            loss_added = distance[7:0] - 8'(stored_count);
+            loss_sum   = overflow_total;
             loss_large = distance[15:8] != 8'd0;
         end
     end
 
-    assign loss_sum       = 9'(loss) + 9'(loss_added);
-    assign loss_saturated = (loss_large || loss_sum > 9'd127) ? 7'd127 : loss_sum[6:0];
+    assign record_loss = (loss_large || loss_sum > 10'd127) ? 7'd127 : loss_sum[6:0];
+
+    // Commands take no record's distance, so their count is formed apart
+    assign command_loss   = (command_disable && restart_sum > 10'd127) ? 7'd127 :
+                            command_disable ? restart_sum[6:0] : loss;
+    assign command_result = (command_loss > subtract_count) ? command_loss - subtract_count : 7'd0;
 
     always_comb begin
-        loss_new = loss_saturated;
-        if (use_command && use_op.write && use_op.subtract) begin
-            loss_new = (loss_saturated > subtract_count) ? loss_saturated - subtract_count : 7'd0;
+        loss_new = record_loss;
+        if (command_disable) begin
+            loss_new = command_loss;
+        end
+        if (command_subtract) begin
+            loss_new = command_result;
         end
     end
 

@@ -1,118 +1,71 @@
-Surviving mutants of the closure pass
-=====================================
+Surviving mutants after the repairs
+===================================
 
-``signoff run signoff/dcr_bank.toml --only design,bench,coverage,mutants`` on commit 63b1b06
-drew the same three survivors as the closure pass, and the bars passed at 28 of 30 and 19 of
-20::
+``signoff run signoff/dcr_bank.toml --only design,bench,coverage,mutants`` on the repaired RTL
+caught 22 of 30 in the draw over all modules (85% needed) and 14 of 20 in control logic. We
+added one test, and the draw over all modules now catches 23 of 30. The check still fails.
 
-   note: survivor 0 (all): rtl/mult18.sv:107: u_filter.u_update.g_unit[0].u_mult.valid1 stuck at 1
-   note: survivor 24 (all): bit 3 of the value after 'if (is_in_order) begin' stuck at 0 in 'or',
-         in the logic of u_intake.decide_lane_window (Yosys's $or, pin A, bit 4 of 5)
-   note: survivor 100 (control): rtl/issue.sv:380: 'issue_now & !chosen_forward' stuck at 1 in
-         'issue_now & !chosen_forward & !chosen.restart', in the logic of u_issue.state_read_enable
+=========  ============================  ============================
+Draw       Before                        After
+=========  ============================  ============================
+all        22 of 30                      23 of 30
+control    14 of 20                      14 of 20
+=========  ============================  ============================
 
-Each was worked through against the RTL to find the input that shows it at a port. There is
-none. The three change no output in any cycle, so no check on the ports can catch them, and
-we added none. The tool's proofs of all three ended without a result under their 20 s limit
-(empty logs in mutants/proofs).
+Caught
+------
 
-Survivor 0
-----------
+Survivor 28 forces bit 2 of the leading-one position in ``u_update.u_lead11`` to 0 when the
+updated p11 value has its leading one at bit 14, so its level is 4 too low and the
+renormalization moves the scale too far. That value comes up in the first records after a
+restart with a large initial variance and a small measurement noise. The restart run now ends
+with eight such channels (profile 7 rewritten to nominal 2048 ticks, q_freq 7.7e-12, R 0.155,
+init_var 5.14e5, 24 records each with random gaps). With the mutant the run stops at once::
 
-``valid1`` only opens the clock gate of the product register, so with it stuck at 1 the
-register loads the sum of the two carry-save rows in every cycle, not only in the cycle
-after an operand. The rows themselves still load only on ``in_valid`` or in reset, so the
-register takes a value that the good design would not hold only at the first edge after a
-core reset, and only when the synchronized reset lasted one or two cycles while unit 0 held
-a record (three or more cycles of reset clear the rows first). That value is never used. A
-record reads the unit's product in cycles 15 and 16, when the register holds the gain that
-the same record loaded two cycles before, in both designs. Between records, the products go
-only into registers that load on a valid stage or in reset. What they load in reset never
-reaches a port, because ``freq_word`` is held at 0 in reset, the SRAM writes wait for
-``wb_valid`` and the write-back history is marked invalid.
+   BENCH FAIL: channel 235: word 4 (record 3870) is 07ffcab9, expected 07ffcc29 (cycle 13951)
 
-Survivor 24
------------
+No output without a record
+--------------------------
 
-The mutant is not in the in-order group. Yosys builds the overflow branch as a chain of ORs
-that starts from the in-order branch's lane bits, and the mutant forces bit 4 of that start
-value to 0. The chain's result is selected only when ``is_overflow`` is 1, where
-``is_in_order`` is 0, since one needs a distance of 0 and the other a distance above 4, so
-the forced bit is already 0. The in-order release of five, where the unforced bit is 1, is
-sent 43 times by the reorder run (pattern ``[1, 2, 3, 4, 0]``) and is not changed by the
-mutant. A SAT check in Yosys on the sign-off's mutated netlist, with every register and
-macro output free, proved that the in-order lane bits (``_2888_``, lanes 4 to 1) are 0
-whenever the overflow select (``_4352_``) is 1, and found lane 4 set without an overflow::
+Survivors 19, 26 and 96 change one term of the head test in ``issue``, for entry pairs (2, 13),
+(2, 6) and (0, 12). The pool is always packed from entry 0, since the pick closes its gap and
+new lanes are appended at the count. So survivor 26 (valid bit of entry 2 taken as 1) changes
+nothing while entry 6 is valid, and survivor 19 (valid bit inverted) and survivor 96 (channel
+compare taken as 0) change the pick only if the younger entry is eligible while the older
+entry of the same channel is not. Entries of one channel share their age, because every issue
+of the channel sets them all to 2 and new lanes take the channel's age from the issue history.
+So the older entry can only be held by its window data, which is pending for two cycles after
+it joins. Ten or more entries would have to join behind it within those two cycles, and at
+most one group of up to five lanes joins per decision.
 
-   sat -set \_4352_ 1 -prove \_2888_[3] 0       SAT proof finished - no model found: SUCCESS!
-   sat -set \_4352_ 1 -prove \_2888_ 4'b0000    SAT proof finished - no model found: SUCCESS!
-   sat -set \_4352_ 0 -set \_2888_[3] 1         SAT solving finished - model found
+Survivor 24 and survivor 0 are as found at the closure pass. Survivor 24 forces a lane bit of
+the in-order group in a branch that is selected only for an overflow, where that bit is
+already 0. Survivor 0 opens the product register gate of multiplier 0 in every cycle. The
+register then holds a new value only at the first edge after a core reset of one or two
+synchronized cycles, and no record uses it.
 
-Survivor 100
-------------
+Survivor 104 reads the phase, frequency and covariance SRAMs in cycles in which no record uses
+the data. Only the macro's collision assertion, which sign-off leaves out, shows it.
 
-The mutant reads the phase, frequency and covariance SRAMs in almost every cycle (all but
-those after a restart is chosen), at the address of the last issued record. A record uses
-read data only in its cycle 6, after its own read in cycle 4, which the good design also
-performs. The extra read of cycle 5 reaches the capture register a cycle later. Forwarded
-records mask the read data and restarts do not use it. The extra reads do meet write-backs
-on the same address, which the macro does not resolve. The macro's model returns the old
-word and keeps the write, so the ports don't change, but the collision assertion in
-``sram_2p_512x32`` fires. With the mutant applied to a copy of rtl/issue.sv, the testbench
-stops in its first run::
-
-   [16325000] %Error: sram_2p_512x32.sv:58: Assertion failed in dcr_bank_tb.dut.u_phase_ram:
-   read and write of address 0 in one cycle
-
-Sign-off reads the RTL without assertions for its mutants, so the assertion can't count
-there. A checker bound in the testbench to every SRAM macro, armed once the bench's reset has
-acted, caught the mutant in all twelve runs of a sign-off mutants run on 63b1b06 (20 of 20 in
-control logic), and passed on the unchanged design from zero, all-ones and random starts.
-The same run failed the ``design`` check, which doesn't let the bench reach inside the
-design::
-
-   fail bench/inside: 1 places where the bench reaches inside the design:
-        tb/dcr_bank_tb.sv:136 bind RM_IHPSG13_2P_512x32_c2_bm_bist
-
-So the checker was not kept, and survivor 100 stays a survivor. Note also that the wrapper's
-assertion is not armed by reset. From an all-ones start it fires at the first edge
-(``u_ctx_ram``, address 511), which sign-off does not see because its RTL bench starts from
-zeros.
-
-For release 1.1 the wrapper's check is armed by the wrapper's first reset. From the
-all-ones start (``+verilator+rand+reset+1``) all twelve runs then pass without the check
-firing, and with survivor 100 applied to a scratch copy of rtl/issue.sv the check still
-fires in all twelve runs from the zero and the all-ones start, in the workload at
-16,325,000 ps as above.
-
-Runs
+Open
 ----
 
-Every bench run was repeated on the sign-off's mutant netlist with each survivor on and off,
-through a copy of the testbench that also printed every output port at each edge of either
-clock. The port traces matched in all twelve runs. The internal counts show that each mutant
-was active.
+Survivor 18 makes entry 9 wait until entry 11 is valid. It shows as a later word when the
+pool holds 10 or 11 entries, entries 0 to 8 are waiting for their channels' spacing and entry
+9 is eligible, for example a record whose channel issued 8 cycles before it behind releases of
+four, three and two. No run builds that state with a deadline on the word yet.
 
-==========  ======================  ======================  ======================
-Run         Unit 0 product gate     Phase SRAM reads        Phase SRAM collisions
-            open (cycles)
-==========  ======================  ======================  ======================
-workload    5,270 / 9,731           2,565 / 9,655           1 / 132
-reorder     4,392 / 14,556          732 / 14,480            1 / 934
-spacing     772 / 7,447             215 / 7,395             1 / 230
-core_reset  1,584 / 10,430          555 / 10,138            1 / 17
-==========  ======================  ======================  ======================
+Survivor 1 adds 1 to the leading one of g q_freq at bit 18. It shows only in the direct form
+of p11 with a numerator exponent of -5 or less. A search of 20,000 random restart runs of 24
+records on a copy of the model with the same change found no changed word.
 
-Each entry gives the count without a mutant and then with survivor 0 (first column) or
-survivor 100 (the others). A collision is a read and a write of one address in one cycle.
+Survivor 20 updates the counts of channels holding stored records in every cycle, so after a
+release of four followed by a pause every count is wrong and the level stays at 4. The rule
+only charges what the windows hold, so with the pool empty the port still runs at the
+interval's rate (we tried 16 channels with one parked record each, at 0.500 with and without
+the mutant). It needs a rate phase with the pool nearly full.
 
-The one collision without a mutant comes from the all-ones start, before reset acts. With
-survivor 0 the sequence of product values was the same as without it in every run, and
-survivor 24 changed no internal count. A further run with twelve core resets in traffic at
-the port's full rate, each as short as the testbench applies them (108 cycles of
-synchronized reset in 13 resets), gave the same port trace for all three.
-
-Not run: a sequential proof of survivors 0 and 100, and a core reset of one or two
-synchronized cycles, the only case in which survivor 0 changes its product register. The
-testbench holds a core reset for at least four edges. The trace harness and the SAT script
-ran on netlists whose net names change with each draw, so they are not kept.
+Survivors 92, 98, 103 and 110 write the per-channel parked bits wrongly. A wrong 0 lets the
+port take a record that may release into a pool that has no room for it, and a wrong 1 slows
+the port. The same 16-channel phase did not show them, and no run yet fills the pool while
+parked channels and others share a group of 32 channels.

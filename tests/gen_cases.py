@@ -608,7 +608,31 @@ def case_restart(revision):
     if revision >= 2:
         switchovers(case, rng)
     loss_bursts(case, random.Random(2727))
+    small_noise_restarts(case, random.Random(11))
     return case
+
+
+def small_noise_restarts(case, rng, records=24):
+    """Restarts with a large initial variance and a small measurement noise
+
+    The updated p11 of the first records after the restart then has its
+    leading one low in the block, which the renormalization must place.
+    """
+    fields = profile_fields(2048.0, 0.0, 7.7e-12, 0.155, 5.14e5)
+    write_profile(case, 7, fields, wait=case.after_words(), delay=40)
+    channels = range(232, 240)
+    for channel in channels:
+        case.write(channel_address(channel), bank.channel_word(True, 7))
+    wait = case.after_accesses()
+    for channel in channels:
+        stream = Stream(rng, channel, 2048.0 * (1 + rng.uniform(-1e-4, 1e-4)), drift=0.0, jitter=1)
+        stream.sequence = rng.randrange(1 << 16)
+        sequence, timestamp = stream.next()
+        case.record(channel, sequence, timestamp, restart=True, wait=wait)
+        wait = (WAIT_NONE, 0)
+        for _ in range(records - 1):
+            stream.skip(rng.choice([0, 0, 0, 0, 1, 2, rng.randrange(1, 63)]))
+            case.record(channel, *stream.next())
 
 
 def decode(value):

@@ -299,8 +299,10 @@ Cycle   Work
 5       g x nominal, g x Mqp, g x Mqf, history match against the history of cycle 6
 6       state from SRAM, history or initial values, g x m01, g x m11, phase + g x nominal,
         noise shift amounts
-7       g x deviation, g^2 m11 as g x (g m11), noise alignment, terms scaled by k, B
-8       predicted phase, A, C, S and Z with the noise (one carry-save tree for A and S)
+7       g x deviation, g^2 m11 as g x (g m11), noise alignment, g m01 and g m11 scaled
+        by k, B
+8       g^2 m11 scaled by 2k, predicted phase, A, C, S and Z with the noise (one
+        carry-save tree for A and S)
 9       phase error y and the dither, clamps at zero, leading ones of S, A, C, Z, Ra and
         Qf, scale step d and L, choice of the forms for p00 and p01
 10      normalization of s, the block, rm and z, seed table

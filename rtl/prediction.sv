@@ -147,12 +147,14 @@ module prediction
     logic [17:0]        meas_mantissa_s7;
     logic signed [7:0]  meas_amount_s7;
     logic [35:0]        diagonal_tap [1];
-    logic [9:0]         exponent_tap [3];
+    logic [9:0]         exponent_tap [4];
     logic [5:0]         exponent_s7;
     logic [3:0]         scale_s7;
+    logic [3:0]         scale_s8;
 
     assign {gap_q_freq_s7, gap_q_phase_s7} = gap_noise_tap[0];
     assign {exponent_s7, scale_s7} = exponent_tap[0];
+    assign scale_s8 = exponent_tap[1][3:0];
 
     record_store #(.WIDTH(36), .FIRST(GAP), .TAPS(1), .TAP0(SUMS),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_diagonal (
@@ -164,7 +166,7 @@ module prediction
         .data_out    (diagonal_tap)
     );
 
-    record_store #(.WIDTH(10), .FIRST(GAP), .TAPS(3), .TAP0(TERMS), .TAP1(LEADS), .TAP2(NORMALIZE),
+    record_store #(.WIDTH(10), .FIRST(GAP), .TAPS(4), .TAP0(TERMS), .TAP1(SUMS), .TAP2(LEADS), .TAP3(NORMALIZE),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_exponent (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -216,7 +218,6 @@ module prediction
     // gap is applied as a second gap product, since g^2 m11 = g (g m11).
     logic signed [29:0] gap_square_m11;
     logic signed [30:0] term01;
-    logic signed [35:0] term11;
     logic signed [29:0] term01_cross;
     logic signed [30:0] sum01;
 
@@ -228,13 +229,13 @@ module prediction
     );
 
     assign term01 = $signed({gap_m01_s7, 6'd0}) >>> scale_s7;
-    assign term11 = $signed({gap_square_m11, 6'd0}) >>> {scale_s7, 1'b0};
     assign term01_cross = $signed({gap_m11_s7, 6'd0}) >>> scale_s7;
     assign sum01 = 31'($signed({m01_s7, 6'd0})) + 31'(term01_cross);
 
     logic signed [17:0] m00_s8;
     logic signed [17:0] m11_s8;
     logic signed [30:0] term01_s8;
+    logic signed [29:0] square11_s8;
     logic signed [35:0] term11_s8;
     logic [36:0]        noise_phase_s8;
     logic [29:0]        noise_freq_s8;
@@ -245,11 +246,15 @@ module prediction
 
     always_ff @(posedge stage_clock[TERMS]) begin
         term01_s8 <= term01;
-        term11_s8 <= term11;
+        square11_s8 <= gap_square_m11;
         noise_phase_s8 <= noise_phase[36:0];
         noise_freq_s8 <= noise_freq[29:0];
         noise_meas_s8 <= noise_meas[40:0];
     end
+
+    // The square's scale shift runs in the cycle of the sums, since the gap
+    // product and the shift together missed the cycle after placement.
+    assign term11_s8 = $signed({square11_s8, 6'd0}) >>> {scale_s8, 1'b0};
 
     record_store #(.WIDTH(31), .FIRST(TERMS), .TAPS(1), .TAP0(NORMALIZE),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_sum01 (
@@ -372,7 +377,7 @@ module prediction
     logic [6:0]        scaled_lead_c;
     logic [5:0]        block_lead;
 
-    assign scale_s9 = exponent_tap[1][3:0];
+    assign scale_s9 = exponent_tap[2][3:0];
     assign lead_difference = $signed({1'b0, lead_a}) - $signed({1'b0, lead_c});
     assign half_difference = 6'(lead_difference >>> 1);
 
@@ -403,7 +408,7 @@ module prediction
     assign variance_s10 = variance_clamped[1];
     assign sum01_s10 = sum01_tap[0];
     assign noise_freq_s10 = noise_freq_raw[1];
-    assign {exponent_s10, stored_scale_s10} = exponent_tap[2];
+    assign {exponent_s10, stored_scale_s10} = exponent_tap[3];
 
     always_ff @(posedge stage_clock[LEADS]) begin
         variance_lead_s10 <= variance_lead;

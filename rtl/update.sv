@@ -800,9 +800,25 @@ module update
     logic signed [10:0] exponent_shifted;
     logic [43:0]        word_sum;
 
-    assign rounded00 = 19'((25'(norm00) + 25'd32) >> 6);
-    assign rounded11 = 19'((25'(norm11) + 25'd32) >> 6);
-    assign rounded01 = 21'((27'(norm01) + 27'sd32) >>> 6);
+    // Round half up: the bits above the sixth plus bit 5, with each sum bit's
+    // carry taken as a prefix AND of the bits below it, so that the carry
+    // does not ripple through the cycle that follows the shifters.
+    function automatic logic [20:0] round_half_up(logic [20:0] upper, logic half);
+        logic [20:0] ones;
+        logic [20:0] below;
+        ones = upper;
+        for (int span = 1; span < 21; span = span * 2) begin
+            for (int i = 20; i >= span; i--) begin
+                ones[i] = ones[i] & ones[i-span];
+            end
+        end
+        below = {ones[19:0], 1'b1};
+        return upper ^ ({21{half}} & below);
+    endfunction
+
+    assign rounded00 = 19'(round_half_up(21'(norm00[24:6]), norm00[5]));
+    assign rounded11 = 19'(round_half_up(21'(norm11[24:6]), norm11[5]));
+    assign rounded01 = round_half_up(21'($signed(norm01[25:6])), norm01[5]);
     assign m00 = (rounded00[18:17] != 2'b00) ? 18'h1FFFF : rounded00[17:0];
     assign m11 = (rounded11[18:17] != 2'b00) ? 18'h1FFFF : rounded11[17:0];
     assign exponent_shifted = 11'(exponent_s21) + 11'(top_s21) - 11'sd22;

@@ -23,3 +23,7 @@ clock_tree second build (1.1 RTL),5a246b1 with the SRAM feed buffers,tree stage 
 release_1_1 frozen,d4c4358 (built from 6747d76),release run (installed kit),+0.177,0.00,+0.062,none,0,880138
 release_1_1 ECO,d4c4358 (built from 6747d76),release run (updated kit),+0.230,0.00,+0.049,none,0,882746
 spares placement (1.1 netlist),eb8fe61,placement,not recorded,not recorded,n/a (ideal clocks),n/a,n/a,not recorded
+repairs trial: filter only (die derived at 53%),2059e6e,timing repair (ideal clocks),-0.07,n/a,n/a (ideal clocks),n/a,n/a,1015830
+repairs trial: pool of 14 (die derived at 53%),b09cbb2,timing repair (ideal clocks),-1.12,-7.11,n/a (ideal clocks),n/a,n/a,1196227
+repairs first layout,4ab1a1b,global route (stopped in detailed routing),-1.28,-92.78,+0.01,none,n/a,1190237
+repairs first layout with a pool of 7,4ab1a1b with the pool of 7,tree (stopped in detailed routing),-0.62,-5.12,+0.05,not routed,n/a,1095223

@@ -181,7 +181,10 @@ allows, and the chains of one domain differ in length by at most one flop. With 
 (801 or 802 flops) and two serve ``axi_clk`` (581 or 582). Five and three would give
 ``clk`` chains of 963 flops, and seven and one an ``axi_clk`` chain of 1,163. Release 1.1
 adds seven ``read_done`` flops to ``clk``, and its placed netlist has six ``clk`` chains of
-803 or 804 flops and two ``axi_clk`` chains of 581 or 582 (floorplan check).
+803 or 804 flops and two ``axi_clk`` chains of 581 or 582 (floorplan check). The repairs
+after 1.1 bring ``clk`` to 6,774 scan flops, and six chains of 1,129 flops with two of 581
+or 582 are still the shortest split (floorplan check of the repaired design's first
+layout).
 
 Clock gates
 ~~~~~~~~~~~
@@ -214,10 +217,11 @@ In release 1.0 these banks drew 2.09 mW, their own power plus their share of the
 buffers that drive them. The macro holds its read data until its next read, so a capture
 register that is not clocked after a cycle without a read keeps the word that it would
 have loaded again. The largest free-running banks stay as they are. The issue pool
-(``u_issue.entry``, 300 flops, 2.0 mW) has no load enable, because its age counters run in
-every entry, and the issue history (153 flops) shifts in 74% of the cycles. The held group
-of the issue unit (87 flops) loads in 27% of the cycles, but its only enable is a late
-decision signal that a gate ahead of the registers would have to meet earlier.
+(``u_issue.entry``, 300 flops and 2.0 mW in release 1.0, about 700 flops with the pool of
+14 entries) has no load enable, because its age counters run in every entry, and the issue
+history (153 flops) shifts in 74% of the cycles. The held group of the issue unit (87
+flops) loads in 27% of the cycles, but its only enable is a late decision signal that a
+gate ahead of the registers would have to meet earlier.
 
 Clock tree
 ~~~~~~~~~~

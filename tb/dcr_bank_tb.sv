@@ -427,12 +427,21 @@ module dcr_bank_tb;
         core_resets_asserted++;
         core_reset_fall_edge = cycle + 1;
         drop_window = longint'(entry[31:0]);
+
+        // With no low cycles the input is low across exactly one rising
+        // edge, the shortest reset that the synchronizer passes on
+        if (low_cycles == 0) begin
+            #(period_ns);
+            rst_n = 1'b1;
+        end
         repeat (4) @(posedge clk);
         @(negedge clk);
         switch_epoch();
-        repeat (low_cycles) @(negedge clk);
-        wait_reset_time(reference, offset_ps);
-        rst_n = 1'b1;
+        if (low_cycles != 0) begin
+            repeat (low_cycles) @(negedge clk);
+            wait_reset_time(reference, offset_ps);
+            rst_n = 1'b1;
+        end
         core_resets_released++;
     endtask
 
@@ -736,8 +745,10 @@ module dcr_bank_tb;
 
     task automatic check_core_port();
         longint last_accept;
-        if (cycle >= 2 && rst_n_at_edge[cycle - 1] && !rst_n_at_edge[cycle - 2]) begin
-            core_release_edge = cycle;
+        // The release edge is taken once the logic has left reset, two
+        // edges on, because a pulse of one cycle resets it after its release
+        if (cycle >= 4 && core_in_reset(cycle - 1) && !core_in_reset(cycle)) begin
+            core_release_edge = cycle - 2;
         end
         if (core_in_reset(cycle)) begin
             if (freq_valid || freq_channel != '0 || freq_word != '0) begin

@@ -1135,6 +1135,22 @@ def case_holdpool(revision):
         case.check_rate(lambda: interleaved_swaps(case, [streams[channel] for channel in group], 38),
                         CLASSIFIER_RATE)
 
+    # Channel 27 sends again six cycles after its last record, while the
+    # releases of channels 24 and 26 wait for their spacing in the pool. It
+    # becomes the sixth entry and the only eligible one, so it waits for
+    # nothing but the ten cycles left of its own spacing.
+    case.pause(case.after_words(), delay=40)
+    heads = {}
+    for channel, count in ((24, 4), (26, 1)):
+        packets = [streams[channel].next() for _ in range(count + 1)]
+        heads[channel] = packets[0]
+        for sequence, timestamp in packets[1:]:
+            case.record(channel, sequence, timestamp)
+    send_order(case, streams[27], [0])
+    for channel, packet in heads.items():
+        case.record(channel, *packet)
+    send_order(case, streams[27], [0], deadlines=(LATENCY_LIMIT + 10,))
+
     case.pause(case.after_words(), delay=40)
     read_channels(case, list(channels)[:16], wait=case.after_records(), delay=40)
     return case
@@ -1348,6 +1364,91 @@ def case_core_reset(revision):
         sequence = rng.randrange(1 << 16)
         case.record(channel, sequence, rng.randrange(TICKS))
     read_channels(case, list(channels) + [100], wait=case.after_records(), delay=30)
+
+    # A reset pulse of one cycle just as channel 192 stores its fourth record.
+    # The counts of channels that hold one to four records must restart from
+    # 0, which the port's rate then shows: sixteen channels hold one record
+    # each and take late records, and the room kept in the pool for their
+    # releases lets the port run at the interval's rate only if no channel
+    # is counted with more than one.
+    pulsed = {channel: channel % bank.PROFILES for channel in range(192, 209)}
+    wait = case.after_records()
+    for channel, profile in pulsed.items():
+        case.write(channel_address(channel), bank.channel_word(True, profile), wait=wait, delay=30)
+        wait = (WAIT_NONE, 0)
+    streams = [Stream(rng, channel, nominal_ticks(profile)) for channel, profile in pulsed.items()]
+    case.record(streams[0].channel, *streams[0].next(), wait=case.after_accesses())
+    packets = [streams[0].next() for _ in range(5)]
+    for sequence, timestamp in packets[1:4]:
+        case.record(streams[0].channel, sequence, timestamp)
+    case.pause(case.after_words(), delay=20)
+    fourth = case.record(streams[0].channel, *packets[4], between=True)
+    case.core_reset(0, EDGE_AXI_FALL, -150, wait=case.after_record_edge(fourth, 1))
+
+    case.wait_ready(wait=(WAIT_CORE_RELEASED, case.core_resets))
+    for channel, profile in pulsed.items():
+        case.write(channel_address(channel), bank.channel_word(True, profile))
+    wait = case.after_accesses()
+    late = {}
+    missing = {}
+    for stream in streams[1:]:
+        late[stream.channel] = stream.next()
+        case.record(stream.channel, *late[stream.channel], wait=wait)
+        wait = (WAIT_NONE, 0)
+        missing[stream.channel] = stream.next()
+        case.record(stream.channel, *stream.next())
+
+    def late_records():
+        for _ in range(12):
+            for channel, packet in late.items():
+                case.record(channel, *packet)
+
+    case.check_rate(late_records, INTERVAL_RATE)
+    for channel, packet in missing.items():
+        case.record(channel, *packet)
+    read_channels(case, list(pulsed), wait=case.after_records(), delay=30)
+
+    # Four channels hold four records each and take late records, in turn
+    # with in-order records of eight channels that hold none. The port keeps
+    # room for four releases per holder's record, so it runs at the
+    # interval's rate only if no other channel is taken as holding records.
+    # Channel 92 follows a holder of its group of 32 and channel 213 holders
+    # of its own, and channel 460 is the last channel that the registers
+    # access, since cycles without an op carry that channel.
+    holders = [80, 194, 200, 201]
+    movers = [92, 213, 48, 240, 241, 242, 243, 460]
+    wait = case.after_records()
+    for channel in holders + movers:
+        case.write(channel_address(channel), bank.channel_word(True, channel % bank.PROFILES), wait=wait,
+                   delay=30)
+        wait = (WAIT_NONE, 0)
+    holder_streams = {channel: Stream(rng, channel, nominal_ticks(channel % bank.PROFILES)) for channel in holders}
+    mover_streams = {channel: Stream(rng, channel, nominal_ticks(channel % bank.PROFILES)) for channel in movers}
+    wait = case.after_accesses()
+    late = {}
+    missing = {}
+    for channel, stream in holder_streams.items():
+        late[channel] = stream.next()
+        case.record(channel, *late[channel], restart=True, wait=wait)
+        wait = (WAIT_NONE, 0)
+        missing[channel] = stream.next()
+        for _ in range(4):
+            case.record(channel, *stream.next())
+    for channel, stream in mover_streams.items():
+        case.record(channel, *stream.next(), restart=True)
+    case.pause(case.after_words(), delay=20)
+
+    def alternate():
+        for number in range(40):
+            holder = holders[number % len(holders)]
+            mover = movers[number % len(movers)]
+            case.record(holder, *late[holder])
+            case.record(mover, *mover_streams[mover].next())
+
+    case.check_rate(alternate, INTERVAL_RATE)
+    for channel, packet in missing.items():
+        case.record(channel, *packet)
+    read_channels(case, holders, wait=case.after_records(), delay=30)
     return case
 
 

@@ -27,3 +27,4 @@ repairs trial: filter only (die derived at 53%),2059e6e,timing repair (ideal clo
 repairs trial: pool of 14 (die derived at 53%),b09cbb2,timing repair (ideal clocks),-1.12,-7.11,n/a (ideal clocks),n/a,n/a,1196227
 repairs first layout,4ab1a1b,global route (stopped in detailed routing),-1.28,-92.78,+0.01,none,n/a,1190237
 repairs first layout with a pool of 7,4ab1a1b with the pool of 7,tree (stopped in detailed routing),-0.62,-5.12,+0.05,not routed,n/a,1095223
+repairs second layout (loss count beside the distance),adacdf7,global route (stopped in detailed routing),-1.20,-509.47,+0.08,none,n/a,1187100

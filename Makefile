@@ -60,6 +60,7 @@ check: place
 # Spare cells: placed as specified, and left as placed by every later stage
 .PHONY: spares_check eco_spares_check
 spares_check: finish
+	mkdir -p build/spares
 	env DATABASE=$(BUILD)/placed.odb REPORT=build/spares/placed.txt $(OPENROAD) scripts/check_spares.tcl
 	env DATABASE=$(BUILD)/final/dcr_bank.odb REFERENCE=$(BUILD)/placed.odb REPORT=build/spares/frozen.txt \
 	    $(OPENROAD) scripts/check_spares.tcl

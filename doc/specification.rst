@@ -649,21 +649,21 @@ The flop is not, because the tree builder has to connect it.
 
 A spare gate must sit close to the logic that it joins, so that its new wires stay short:
 every logic cell has an island within 150 um, Manhattan. The islands stand on a staggered
-lattice, rows of islands 135 um apart with islands 270 um apart along a row and every other
-row shifted by 135 um. A diamond of radius 135 um around each lattice point then covers the
-plane, and the other 15 um take up the spread of an island's 13 cells once legalized
-(about 10 um). The lattice starts at the core's lower-left corner, half a row up. A
-lattice point with no logic cell within 135 um is dropped, which takes out the points over
-the strips, and one that falls on a keep-out (an SRAM halo or a corridor) or off the rows
-moves to the nearest place on the rows within half the radius. A logic cell that is then
-still beyond 135 um of every island gets an island of its own. The rows outside the
-strips and corridors cover about 2.1 mm2, and one island per 2 x 135^2 um2 is about 58
-islands; the band's edges along the strips need more. One more island stands at the west
-record pins, so that a newly read record input can take its spare buffer as port buffer
-(sign-off wants a buffer between every port and its logic). On release 1.1's netlist the
-placement stage placed 82 islands and 1,066 spare cells, 1.77% of the 60,117 placed cells
-and 14,134 um2, with every logic cell within 128 um of a spare (run record Spare cell
-placement).
+lattice, rows of islands 135 um apart with islands 270 um apart along a row and every
+other row shifted by 135 um. A diamond of radius 135 um around each lattice point then
+covers the plane, and the other 15 um take up the spread of an island's 13 cells once
+legalized (about 10 um). The lattice starts at the core's lower-left corner, half a row
+up. A lattice point with no logic cell within 135 um is dropped, which takes out the
+points over the strips, and one that falls on a keep-out (an SRAM halo or a corridor) or
+off the rows moves to the nearest place on the rows within half the radius. A logic cell
+that is then still beyond 135 um of every island gets an island of its own. The rows
+outside the strips and corridors cover about 2.1 mm2, and one island per 2 x 135^2 um2 is
+about 58 islands; the band's edges along the strips need more. One more island stands at
+the west record pins, so that a newly read record input can take its spare buffer as port
+buffer (sign-off wants a buffer between every port and its logic). In the layout of the
+repaired design the placement stage placed 92 islands and 1,196 spare cells, 1.43% of the
+83,849 placed cells and 15,858 um2, with every logic cell within 126.1 um of a spare (run
+record Spare cell placement).
 
 Each spare flop is a sink of the clock tree of the domain whose registers are the
 majority within 135 um of its island (``axi_clk`` next to ``axi_regs``, ``clk`` elsewhere),

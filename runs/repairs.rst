@@ -78,3 +78,58 @@ its 512 channel bits about 3,700 and the pool's growth from 7 to 14 entries abou
 The outline is fixed at RTL freeze, so the repaired netlist fills 60.5% of the core at the
 floorplan and 66.8% as placed, against 53%. The floorplan check now holds the die to the
 frozen outline and reports the utilization.
+
+Layouts of the repaired design
+------------------------------
+
+The outline is fixed at RTL freeze, so every layout of the repaired netlist holds the same
+die (2419.20 x 1512.00 um). Four layouts were started; each was stopped once the next one
+had a cause to test, and the last was finished and judged by sign-off.
+
+==============================================  ========  ==========  ============  =========
+Layout                                          Commit    Tree stage  Global route  Extracted
+==============================================  ========  ==========  ============  =========
+first, pool of 14                               4ab1a1b   -0.52 ns    -1.28 ns      stopped
+first, pool of 7                                4ab1a1b   -0.62 ns    stopped       stopped
+second, loss count beside the distance          adacdf7   -0.41 ns    -1.20 ns      stopped
+third, shift and rounding moved                 644b192   -0.62 ns    -1.34 ns      -0.67 ns
+==============================================  ========  ==========  ============  =========
+
+At the tree stage of the first layout the worst paths were the scaled square term of the
+prediction (``term11_s8``, -0.72 ns), the write-back's rounding (``wb_cov``, -0.35 ns) and the
+context write's loss count (``history_word``, -0.33 ns; -0.60 ns with the pool of 7). Each
+had about 8.2 ns of logic, and each was captured 0.3 to 0.6 ns earlier than it was
+launched, since the tree's ``clk`` spread was about 0.55 ns. The second layout formed the
+loss count beside the distance (proved equal by Yosys), and the context write left the list.
+The third moved the square term's scale shift into the cycle of the sums and took the
+rounding's carries as prefix ANDs. The sums then became the worst path (-0.67 ns at the
+tree stage), because the shift amount now comes from a tap of the exponent store, a read
+through its multiplexer, and the rounding change gave ``wb_cov`` nothing measurable (-0.56
+ns), because its shifter, not its increment, holds most of the cycle.
+
+The third layout routed with no global-route overflow and no detailed-route violation
+(68 minutes), at 69% utilization as placed after repair. Balancing took the extracted ``clk``
+spread from 0.662 to 0.553 ns in three passes (38 minutes), and the post-route stage read
+-1.141 ns of setup before its repair and -0.929 ns (TNS -11.64 ns) after it, hold +0.043
+ns, both extracted as sign-off extracts. The extracted figure after routing, -0.67 ns, came
+from the routing stage's own extraction; which of balancing and that difference in
+extraction cost the 0.47 ns was not measured.
+
+Lines from build/flow/postroute.txt of that build:
+
+::
+
+   after, extracted as at sign-off
+   setup WNS -0.929 ns, TNS -11.64 ns
+   hold WNS 0.043 ns, TNS 0.00 ns
+   u_filter.u_prediction.u_sums.g_file.entry_data[8]$_DFF_P_/D   9.74   10.67   -0.93 (VIOLATED)
+   u_filter.u_update.wb_cov[27]$_DFF_P_/D                        9.82   10.58   -0.76 (VIOLATED)
+   u_filter.u_innovation.gap_nominal_s6[10]$_DFF_P_/D            9.54   10.25   -0.71 (VIOLATED)
+
+@@SIGNOFF@@
+
+What would close it, in the order we would try it: take the square term's shift amount from
+a register of its own in the cycle of the sums instead of the exponent store's tap, split
+the write-back's normalization shift over the two cycles before it, and cut the tree's
+spread between the filter's stages, which costs every one of these paths 0.3 to 0.6 ns.
+None of these was built in this run.

@@ -35,6 +35,22 @@ for the kit-update ECO database, was not run, because this run ended at placemen
 tree, routing, the view and scan checks and sign-off have not seen this database.
 
 The build's logs were not kept, so the figures above are those of its stage report as
-read at the time, and no report lines can be quoted here. They will be measured again on
-the next layout, by the placement stage's ``spare cells:`` line and the report of
-``make spares_check``.
+read at the time, and no report lines can be quoted here.
+
+The layout of the repaired design (commit 644b192, runs/repairs.rst) measured them again
+with ``make spares_check``, on the placed and the final frozen databases. Its larger
+netlist fills more of the rows, so the lattice gets 92 islands, and every island is
+still where placement put it after the tree, routing and repair:
+
+::
+
+   database build/flow/placed.odb
+   islands 92, spare cells 1196 (1.43% of 83849 placed cells), area 15858 um2
+   worst distance from a logic cell to a spare: 126.1 um (72990 logic cells)
+   SPARES PASS
+   database build/flow/final/dcr_bank.odb
+   islands 92, spare cells 1196 (0.62% of 193413 placed cells), area 15858 um2
+   worst distance from a logic cell to a spare: 126.1 um (76884 logic cells)
+   SPARES PASS
+
+The final database's count of placed cells includes the filler cells.

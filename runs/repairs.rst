@@ -126,7 +126,51 @@ Lines from build/flow/postroute.txt of that build:
    u_filter.u_update.wb_cov[27]$_DFF_P_/D                        9.82   10.58   -0.76 (VIOLATED)
    u_filter.u_innovation.gap_nominal_s6[10]$_DFF_P_/D            9.54   10.25   -0.71 (VIOLATED)
 
-@@SIGNOFF@@
+``make signoff`` then ran from a fresh clone (commit 445d0b0 for the frozen database, whose
+flow, RTL and constraints are 644b192's; 7117b5f for the ECO, which adds only pending rows),
+with build/ linked to that build's folder, so that only the checks and the sign-off runs
+were new. The frozen database's run ended in SIGNOFF FAIL: 26 checks passed, ``slack`` and
+``goals`` failed and ``mutants`` stayed open.
+
+::
+
+   FAIL  slack        29 of 30 items passed, 152 s
+           fail setup/func/slow_1p08V_125C: -0.92936 ns (at least 0), u_filter.u_prediction.u_exponent.g_file.g_tap[1].read_pointer$_SDFFE_PN0P_/Q to u_filter.u_prediction.u_sums.g_file.entry_data[8]$_DFF_P_/D; 46 of 16488 endpoints miss, by 11.64 ns in all
+   PASS  drc          3 of 3 items passed, 3120 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail power_mw: 40.703 (at most 40)
+
+===============================  ===================  ======================
+Figure                           Release 1.1 frozen   Repaired, frozen
+===============================  ===================  ======================
+setup, slow corner               +0.177 ns            -0.929 ns
+hold, fast corner                +0.062 ns            +0.054 ns
+power on the workload            29.616 mW            40.703 mW
+clock network power              6.319 mW             10.531 mW
+clk spread, slow corner          0.421 ns             0.536 ns
+cells counted by ``size``        46,482               63,816
+cell area                        880,138 um2          1,248,549 um2
+IR drop, worst rail              2.06 mV              0.877 mV
+DRC markers, LVS                 0, clean             0, clean
+===============================  ===================  ======================
+
+The kit-update ECO on that database replaced 332 ``sg13g2_nor4_1`` and 14
+``sg13g2_nor4_2`` and changed 1.679% of the cells (894 added, 346 removed, 237 resized;
+``ECO CHECK PASS``). Its repair took setup on the updated kit from -1.145 to -0.933 ns
+(TNS -59.74 to -23.63 ns) and left hold at +0.045 ns; the clock-pin slew stage raised the
+``clk`` spread at the slow corner to 0.712 ns. Its sign-off run, on the updated kit, read:
+
+::
+
+   OPEN  slack        29 of 30 items passed, 135 s
+           fail setup/func/slow_1p08V_125C: -0.9332 ns (at least 0), ... 132 of 16488 endpoints miss, by 23.63 ns in all
+   PASS  frozen       4 of 4 items passed, 346 s
+
+A run of its ``power``, ``ir`` and ``goals`` checks alone, started beside it to have the
+figure early, read ``fail power_mw: 42.043 (at most 40)`` and an IR drop of 0.877 mV.
+
+LVS came out clean. Its DRC run had not ended when this record was written, so the ECO
+database has no DRC verdict here.
 
 What would close it, in the order we would try it: take the square term's shift amount from
 a register of its own in the cycle of the sums instead of the exponent store's tap, split

@@ -7,64 +7,70 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Routed design](runs/release_1_1_frozen.png)
+![Routed design](runs/repairs_frozen.png)
 
-The picture is the routed frozen design of release 1.1 (runs/release_1_1.rst).
-The six SRAM strips line the north and south edges with `u_win_ram0` in the west column,
+The picture is the routed frozen database of the repaired design (runs/repairs.rst). The
+six SRAM strips line the north and south edges with `u_win_ram0` in the west column,
 records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
 pins come in through the two south corridors.
 
-**Status.** Release 1.1, commit d4c4358, is the signed-off hand-off: both databases passed
-`signoff run --release`, each on its own kit (runs/release_1_1.rst, RELEASE.md). The commits
-after it carry work that no sign-off run has passed yet: the spare cells and tree changes of
-release 1.2, and revision 2 as a patch in eco/, which has no layout and no sign-off
-(tb/pending). Every figure below is release 1.1's.
+**Status.** Release 1.1, commit d4c4358, is the last signed-off hand-off: both databases
+passed `signoff run --release`, each on its own kit (runs/release_1_1.rst, RELEASE.md).
+Three defects were found in it since: an overflow record's word leaves at cycle 25, records
+parked in reorder windows throttle the record port, and the filter loses p11 after a
+restart and a loss burst. The later commits repair all three (runs/repairs.rst). They also
+carry the spare cells and tree changes of release 1.2, and revision 2 as a patch in eco/,
+which has no layout and no sign-off.
+
+The repaired design is laid out from commit 644b192 and judged by `make signoff` from a
+fresh clone, at commit 445d0b0 for the frozen database and 7117b5f for the kit-update ECO
+database, whose flow, RTL and constraints are 644b192's (the commits between add bench
+cases, pending rows and documents). It is not signed off. The frozen database's run ended
+in SIGNOFF FAIL: setup misses by 0.929 ns at the slow corner and the workload power is
+40.703 mW against the goal of 40.0 mW, while 26 checks passed, DRC and LVS among them. On
+the updated kit the ECO database misses setup by 0.933 ns and draws 42.043 mW, with no
+banned cell left and 1.679% of the cells changed; LVS is clean and its DRC run had not
+ended when these figures were taken. Each miss stands in tb/pending with its figure.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
-check one out and run `make signoff`, then the release runs below. Their sign-off
-configurations include their own copy of the locked limits, which has changed since each
-release (the power goal came after 1.0.1, and the latency goal's figure became
+check one out and run `make signoff`, then the release runs. Their sign-off configurations
+include their own copy of the locked limits, which has changed since each release (the
+power goal came after 1.0.1, and the latency goal's figure became
 `bench_max_latency_cycles` after 1.1), so their `lock` check now fails on
 `signoff/dcr_bank.limits.toml` (seen with `--only lock` on both configurations at 69d480e
 and at d4c4358). Their other checks were not run again.
 
 ## Targets and results
 
-Each 1.1 figure comes from the release run of its database at commit d4c4358
-(runs/release_1_1.rst), and each 1.0 figure from the release run of 69d480e
-(runs/release_1_0_1.rst), which gave the same figures as release 1.0 at commit 773459c,
-unless the row names another source. Rows marked "this release" are the power job's own
-targets.
+Release 1.1 figures come from the release runs at commit d4c4358 (runs/release_1_1.rst);
+release 1.0's are in runs/release_1_0.rst. The repaired design's come from the sign-off
+runs of `make signoff` above unless the row names another source. Bold figures miss their
+target.
 
-| Target | Specification | 1.0 frozen | 1.1 frozen | 1.0 ECO | 1.1 ECO |
+| Target | Specification | 1.1 frozen | 1.1 ECO | Repaired frozen | Repaired ECO |
 |---|---|---|---|---|---|
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.174 ns | +0.177 ns | +0.060 ns | +0.230 ns |
-| hold, every corner | >= 0 | +0.074 ns (fast) | +0.062 ns (fast) | +0.048 ns (fast) | +0.049 ns (fast) |
-| AXI clock setup | 59 MHz, synchronous to `clk` | met (`slack`) | met | met | met |
-| uncertainty, OCV | 0.25 ns setup, 50 ps hold, 5% derate | in every SDC, checked by `sdc` | same SDC | same SDC | same SDC |
-| port budgets, port skew | records 3.4 ns, words 4.2 ns, AXI 7.6 ns; skew at most 0.5 ns | checked by `sdc`; port registers within 0.169 ns of the mean clock (slow) | within 0.171 ns | within 0.185 ns | within 0.179 ns |
-| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 114.2 ps (`clocks`, `electrical`) | 142.0 ps | 111.5 ps | 148.6 ps |
-| throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (bench, run `workload`) | 59.004, 23 | 59.004, 23 | 59.004, 23 |
-| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um (3,657,830 um2, 1.600), 53.06% | same die, 53.00% (`make check`) | unchanged (`frozen`) | unchanged |
-| corridors | >= 60 um | 141.04 um (`make check`) | 141.04 um | unchanged | unchanged |
-| scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 802 or 803 flops (clk), 2 of 581 or 582 (axi_clk); shift simulation passes | 6 of 803 or 804, 2 of 581 or 582; passes | same chains; passes | same chains; passes |
-| static IR drop | 3% per rail | 0.12% (VSS 1.49 mV) | 0.17% (VSS 2.06 mV) | 0.13% (VSS 1.58 mV) | 0.19% (VSS 2.29 mV) |
-| power on the workload | at most 40.0 mW (goal) | 49.219 mW | 29.616 mW | 50.145 mW | 30.236 mW |
-| clock network power | at most 16.3 mW (this release) | 24.457 mW | 6.319 mW | 25.002 mW | 6.571 mW |
-| registers, other logic, SRAMs | (figures only) | 13.482, 7.109, 4.171 mW | 12.364, 6.763, 4.171 mW | 13.517, 7.454, 4.172 mW | 12.416, 7.077, 4.172 mW |
-| `clk` mean arrival, slow | below 2.855 ns (this release) | 2.855 ns | 1.879 ns | not recorded | 1.947 ns |
-| `clk` spread, slow (`clock_skew_ns`) | 0.30 ns (aim) | 0.438 ns | 0.421 ns (missed) | 0.552 ns | 0.643 ns (missed; one register, Open items) |
-| delay-only buffers in the `clk` tree | at most 50 (this release) | 98 and 1,877 padding | 10 | | 10 |
-| gate enables at the tree stage before repair | met (this release) | -0.28 ns | +0.370 ns | | |
-| hold cells | fewer (this release) | 1,902 | 307 | 1,902 | 307 |
-| antenna | ratio <= 200 | no net over | no net over | no net over | no net over |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `routing` and `make check` | same | checked by `routing` | same |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| cells | at most 128,000 | 46,606 counted by `size` (cell area 1,024,993 um2) | 46,482 (880,138 um2; 62,121 placed) | 46,606 (1,028,660 um2) | 46,482 (882,746 um2; 62,366 placed) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked by `make views`: every SDC stands alone; models within 14 ps (0.98%) of the database at every data port | within 12.6 ps (0.51%) | built and checked by `make eco_views`: within 14 ps (0.94%) | within 13.0 ps (0.51%) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass (`coverage`, `mutants`) | lines 98.7%, branches 95.6%; 28 of 30, 19 of 20 | pass, same RTL | same RTL as 1.1 frozen |
-| banned cells, changed cells | none left; at most 10% changed | not applicable | not applicable | 0 left (`scripts/check_eco.tcl`); 491 added, 194 removed, 16 resized; 1.045% | 0 left; 428 added, 189 removed, 7 resized; 1.004% |
-| useful-skew clock buffers of the ECO | (record) | | | 61 | 0 |
+| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: `slack`, `goals` (power) fail, `mutants` open | no: `slack`, `goals` (power) and `mutants` miss (listed); DRC not finished |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | **-0.929 ns** (46 endpoints, -11.64 ns in all) | **-0.933 ns** (132 endpoints, -23.63 ns in all) |
+| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.054 ns (fast) | +0.045 ns (the ECO's post-route stage) |
+| uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC |
+| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.186 ns | `clocks` passes |
+| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.3 ps (`clocks`, `electrical` pass) | 89.6 ps (`clocks`, `electrical` pass) |
+| throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
+| record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`) | same RTL |
+| filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases; open for init_var above 10^4 meas_noise (runs/repairs.rst) | same RTL |
+| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **60.47%** at the floorplan (`make check`) | unchanged (`frozen`) |
+| scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 6 of 1,128 or 1,129 (clk), 2 of 581 or 582; shift simulation passes | same chains |
+| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.07% (0.877 mV) | 0.07% (0.877 mV) |
+| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | **40.703 mW** | **42.043 mW** (run of `power`, `ir` and `goals` alone) |
+| clock network power | (figure) | 6.319 mW | 6.571 mW | 10.531 mW | 11.358 mW |
+| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 1.994 ns, 0.536 ns | 2.084 ns, 0.712 ns |
+| hold cells | (figure) | 307 | 307 | 234 | not counted |
+| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | `antenna`, `routing` pass; LVS clean; DRC not finished |
+| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 63,816 (cell area 1,248,549 um2; 87,969 placed) | same count by `size` (`size` passes) |
+| spare cells | every logic cell within 150 um of an island | none | none | 92 islands, 1,196 cells, worst 126.1 um (`make spares_check`) | unchanged, worst 126.1 um (`make eco_spares_check`) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.86% (`make views`) | built (`make eco_views`) |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | 98.5% and 96.2%; **25 of 30**, 18 of 20 | same RTL |
+| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left (`ECO CHECK PASS`); 894 added, 346 removed, 237 resized; 1.679% |
 
 ## Layout of the repository
 
@@ -76,7 +82,7 @@ targets.
 | tests/ | generated bench cases (`tests/cases`, from `tests/gen_cases.py`) and unit tests of the filter, intake and registers |
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
-| eco/ | the kit-update ECO's stages and the generated list of its changed instances |
+| eco/ | the kit-update ECO's stages, the generated list of its changed instances, and revision 2 as patches of the RTL and the bench (`make revision2`) |
 | scripts/ | floorplan and scan check, view checks, scan shift and four-state reset simulations, clock report, feed points, cell counts |
 | signoff/ | sign-off configuration, locked limits and feed points |
 | doc/ | specification, interface, intake and datapath documents, integration notes, design review |
@@ -111,42 +117,35 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 Each flow stage saves a database under build/flow and runs again only when the content of its
 inputs changes. Thread counts are pinned (8 through placement and for the post-route repair and
 the ECO, 4 for the tree, routing, balancing, fill and views) so that runs repeat exactly. On
-this machine the 1.1 release build took 1 minute for synthesis, 3 for placement, 6 for the
-tree, 40 for routing, 15 for the balancing stage, 12 for the post-route stage and 24 for the
-ECO's stages, and the two `signoff` runs 67 and 46 minutes side by side, 44 of them DRC
-(runs/release_1_1.rst). The block is flat, so there is no lower level and no flat-timing
-step of our own.
+this machine the repaired design's build took 2 minutes for synthesis, 6 for placement, 13
+for the tree, 68 for routing, 38 for the balancing stage, 23 for the post-route stage and
+about 41 for the ECO's stages, and the frozen database's `signoff` run 53 minutes, 52 of them
+DRC (stage logs of the build). The block is flat, so there is no lower level and no
+flat-timing step of our own.
 
 ## Open items
 
-None of these stops sign-off; each is a project aim or a limit of what was checked.
-
-- The `clk` spread at the slow corner is 0.421 ns in the 1.1 frozen design (1.0: 0.438 ns),
-  against the project's aim of 0.30 ns. Routing takes the tree from 0.37 ns to 0.62 ns and
-  the balancing stage brings it back to 0.43 ns. The 191 registers that arrive after 2.0 ns
-  all sit in the west of the core, below one heavily loaded level-4 buffer and one clock
-  gate, behind leaves and parents that are already `sg13g2_buf_16`; some of the tree's
-  clusters there join two separate groups of registers (runs/clock_tree.rst, Where the
-  `clk` spread comes from). A trial that cut the clusters at gaps made the tree stage worse
-  and was not kept. Sign-off's port skew passes.
-- In the 1.1 ECO database the spread is 0.643 ns (1.0: 0.552 ns) because of one register,
-  `u_issue.entry[5][8]`, which the ECO's clock-pin slew stage put behind its own
-  `sg13g2_buf_4`; without it the spread is 0.448 ns (clock report's arrivals). Its leaf
-  drives registers 290 um apart, one of the clusters above.
-- The worst register clock-pin slew of the 1.1 ECO database is 148.6 ps at the typical
-  corner (`u_issue.entry[4][7]`), a margin of 1.4 ps to the limit; the frozen design has
-  142.0 ps. The ECO's slew stage left that pin and two others, which failed its screen of
-  0.2 ns of hold at every input.
-- In release 1.1 the flow's own fanout reports count the router's antenna diodes as loads and list a few
-  drivers over 8; sign-off, which leaves diodes out, reads at most 6 (runs/release_1_1.rst).
-- Three mutants survive and have no test, because none of them changes an output
-  (runs/mutant_survivors.rst).
-- `scripts/clock_power_estimate.tcl` puts the 1.1 tree-stage clock network at 0.241 of
-  release 1.0's (5.947 against 24.662 mW, an estimate on placement parasitics with the
-  activity of a recorded 1.1 sign-off run applied to both, since 1.0's own activity file
-  was lost with the earlier machine); sign-off's ratio on the routed databases is 0.258
-  (runs/clock_tree.rst).
+- Setup at the slow corner misses by 0.929 ns on the frozen database (46 endpoints) and by
+  about as much on the ECO's. The worst paths are the prediction's sums, whose square term's
+  shift amount comes through a tap of the exponent store, the update's write-back
+  normalization, the innovation's gap product and the issue pool's pick; the `clk` spread
+  of 0.536 ns costs each of them 0.3 to 0.6 ns more. runs/repairs.rst gives the paths of each
+  layout and the fixes not yet built.
+- The workload power is 40.703 mW on the frozen database against the goal of 40.0 mW
+  (release 1.1: 29.616 mW); the clock network draws 10.531 mW. No cut by cause was run.
+- The repaired netlist fills 60.47% of the outline fixed at RTL freeze at the floorplan,
+  against 53%, and 68.9% as placed. The floorplan check holds the die to the frozen outline
+  and reports the utilization.
+- The filter's accuracy criterion holds for init_var up to 10^4 times meas_noise and a
+  measurement noise of at least 0.01 tick^2, not for every normalized profile (datapath
+  document, Accuracy).
+- At interval 2 the port takes interleaved swaps at the classifier's rate while the pairs of
+  up to 16 channels overlap, and at interval 3 up to 2 (intake and issue document, Record
+  port).
+- 25 of 30 mutants over all modules are caught, against 26 needed; the five survivors
+  change no output by reasoning that is not a proof (runs/mutant_survivors.rst).
+- The `clk` spread misses the project's aim of 0.30 ns in every database so far.
+- Revision 2 has no layout and no sign-off: no metal-only ECO script exists yet.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
   boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell
-  delays). The release runs leave out the kit's extra DRC rules for a design of over 10,000
-  cells; the ECO's recorded run ran them with 0 markers (runs/release_1_0.rst).
+  delays).

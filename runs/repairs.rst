@@ -169,8 +169,9 @@ The kit-update ECO on that database replaced 332 ``sg13g2_nor4_1`` and 14
 A run of its ``power``, ``ir`` and ``goals`` checks alone, started beside it to have the
 figure early, read ``fail power_mw: 42.043 (at most 40)`` and an IR drop of 0.877 mV.
 
-LVS came out clean. Its DRC run had not ended when this record was written, so the ECO
-database has no DRC verdict here.
+It ended in SIGNOFF FAIL with 27 checks passed, DRC (0 markers) and LVS among them:
+setup and the power goal missed, and ``mutants`` failed because the run began before its
+pending row was written; with the rows now in tb/pending both stand open.
 
 What would close it, in the order we would try it: take the square term's shift amount from
 a register of its own in the cycle of the sums instead of the exponent store's tap, split

@@ -30,4 +30,4 @@ repairs first layout with a pool of 7,4ab1a1b with the pool of 7,tree (stopped i
 repairs second layout (loss count beside the distance),adacdf7,global route (stopped in detailed routing),-1.20,-509.47,+0.08,none,n/a,1187100
 repairs third layout,644b192,global route,-1.34,-354.97,+0.08,none,n/a,n/a
 repairs third layout frozen (signoff),644b192 (judged at 445d0b0),make signoff run (installed kit),-0.929,-11.64,+0.054,none,0,1248549
-repairs third layout ECO (signoff),644b192 (judged at 7117b5f),make signoff run (updated kit),-0.933,-23.63,+0.045 (ECO post-route stage),none,not finished,n/a
+repairs third layout ECO (signoff),644b192 (judged at 7117b5f),make signoff run (updated kit),-0.933,-23.63,+0.045,none,0,1256700

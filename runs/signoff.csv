@@ -17,18 +17,18 @@ dcr_bank,timed_endpoints,33173
 dcr_bank,wire_length_um,3.96722e+06
 dcr_bank_eco,bench_latency_cycles,23
 dcr_bank_eco,bench_throughput_mrps,59.004
-dcr_bank_eco,cell_area_um2,882746
+dcr_bank_eco,cell_area_um2,1.25665e+06
 dcr_bank_eco,core_area_um2,3.34143e+06
 dcr_bank_eco,die_area_um2,3.65783e+06
 dcr_bank_eco,die_aspect,1.6
-dcr_bank_eco,eco_changed_pct,1.00439
-dcr_bank_eco,excepted_endpoints,2926
+dcr_bank_eco,eco_changed_pct,1.67868
+dcr_bank_eco,excepted_endpoints,3152
 dcr_bank_eco,exceptions,12
-dcr_bank_eco,hold_slack_ns,0.049339
+dcr_bank_eco,hold_slack_ns,0.045044
 dcr_bank_eco,max_delays_ns,65.422
 dcr_bank_eco,period_ns,8.474
-dcr_bank_eco,power_mw,30.2358
-dcr_bank_eco,setup_slack_ns,0.230017
-dcr_bank_eco,synth_cells,96467
-dcr_bank_eco,timed_endpoints,25295
-dcr_bank_eco,wire_length_um,2.75037e+06
+dcr_bank_eco,power_mw,42.0427
+dcr_bank_eco,setup_slack_ns,-0.933203
+dcr_bank_eco,synth_cells,132468
+dcr_bank_eco,timed_endpoints,33174
+dcr_bank_eco,wire_length_um,3.97684e+06

@@ -29,8 +29,8 @@ cases, pending rows and documents). It is not signed off. The frozen database's 
 in SIGNOFF FAIL: setup misses by 0.929 ns at the slow corner and the workload power is
 40.703 mW against the goal of 40.0 mW, while 26 checks passed, DRC and LVS among them. On
 the updated kit the ECO database misses setup by 0.933 ns and draws 42.043 mW, with no
-banned cell left and 1.679% of the cells changed; LVS is clean and its DRC run had not
-ended when these figures were taken. Each miss stands in tb/pending with its figure.
+banned cell left and 1.679% of the cells changed; its run ended in SIGNOFF FAIL with 27
+checks passed, DRC and LVS among them. Each miss stands in tb/pending with its figure.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -49,7 +49,7 @@ target.
 
 | Target | Specification | 1.1 frozen | 1.1 ECO | Repaired frozen | Repaired ECO |
 |---|---|---|---|---|---|
-| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: `slack`, `goals` (power) fail, `mutants` open | no: `slack`, `goals` (power) and `mutants` miss (listed); DRC not finished |
+| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: `slack`, `goals` (power) fail, `mutants` open | no: `slack`, `goals` (power) and `mutants` miss (listed); 27 checks passed |
 | core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | **-0.929 ns** (46 endpoints, -11.64 ns in all) | **-0.933 ns** (132 endpoints, -23.63 ns in all) |
 | hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.054 ns (fast) | +0.045 ns (the ECO's post-route stage) |
 | uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC |
@@ -65,7 +65,7 @@ target.
 | clock network power | (figure) | 6.319 mW | 6.571 mW | 10.531 mW | 11.358 mW |
 | `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 1.994 ns, 0.536 ns | 2.084 ns, 0.712 ns |
 | hold cells | (figure) | 307 | 307 | 234 | not counted |
-| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | `antenna`, `routing` pass; LVS clean; DRC not finished |
+| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | pass: 0 DRC markers, LVS clean |
 | cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 63,816 (cell area 1,248,549 um2; 87,969 placed) | same count by `size` (`size` passes) |
 | spare cells | every logic cell within 150 um of an island | none | none | 92 islands, 1,196 cells, worst 126.1 um (`make spares_check`) | unchanged, worst 126.1 um (`make eco_spares_check`) |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.86% (`make views`) | built (`make eco_views`) |

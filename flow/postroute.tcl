@@ -132,7 +132,20 @@ if {[llength $hold_buffers]} {
 }
 
 # Setup on every failing endpoint, then hold without losing setup
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+# Sizing, pin swaps and cloning only, as in the route stage: with buffering
+# allowed, the first build of the repaired design strung up to 45 buf_1
+# rebuffer cells in a row on single paths (4.3 ns on a path with 3.5 ns of
+# slack without them) and ended 0.93 ns short at sign-off.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering
+set added_rebuffers 0
+foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]] && ![dict exists $::old_cells [$inst getName]]} {
+        incr added_rebuffers
+    }
+}
+set report [open $report_file a]
+puts $report "\nrebuffer cells added by this stage: $added_rebuffers"
+close $report
 set_dont_touch [port_nets]
 repair_timing -hold -hold_margin 0.05
 unset_dont_touch [port_nets]

@@ -103,8 +103,19 @@ module issue
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int k = 2; k <= FORWARD_LIMIT; k++) begin
+    // A history channel is read only beside its valid bit, so each stage is
+    // clocked only when the stage before it holds an issue
+    for (genvar k = 2; k <= FORWARD_LIMIT; k++) begin : g_history
+        logic history_clock;
+
+        clock_gate u_history_gate (
+            .clk         (clk),
+            .enable      (history_valid[k-1]),
+            .test_enable (scan_en),
+            .gated_clk   (history_clock)
+        );
+
+        always_ff @(posedge history_clock) begin
             history_channel[k] <= history_channel[k-1];
         end
     end
@@ -154,7 +165,6 @@ module issue
     always_comb begin
         logic head;
 
-        count                = '0;
         same_channel_pending = 1'b0;
         for (int i = 0; i < POOL_ENTRIES; i++) begin
             head = 1'b1;
@@ -166,9 +176,6 @@ module issue
             just_issued[i] = issue_valid && issue_channel == entry[i].channel;
             eligible[i]    = entry_valid[i] && head && entry[i].pending == 2'd0
                              && entry[i].age >= AGE_BITS'(WAIT_LIMIT) && !just_issued[i];
-            if (entry_valid[i]) begin
-                count = count + 1'b1;
-            end
             if (entry_valid[i] && entry[i].channel == decide_channel) begin
                 same_channel_pending = 1'b1;
             end
@@ -176,6 +183,20 @@ module issue
         if (held_valid && held_channel == decide_channel) begin
             same_channel_pending = 1'b1;
         end
+    end
+
+    // Valid entries counted by a tree of adders: counted one entry after the
+    // other, the chain of increments set the pool's critical path after routing
+    logic [COUNT_BITS-1:0] partial_count [0:2*POOL_ENTRIES-2];
+
+    always_comb begin
+        for (int i = 0; i < POOL_ENTRIES; i++) begin
+            partial_count[POOL_ENTRIES - 1 + i] = COUNT_BITS'(entry_valid[i]);
+        end
+        for (int k = POOL_ENTRIES - 2; k >= 0; k--) begin
+            partial_count[k] = partial_count[2*k + 1] + partial_count[2*k + 2];
+        end
+        count = partial_count[0];
     end
 
     always_comb begin
@@ -336,8 +357,30 @@ module issue
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < POOL_ENTRIES; i++) begin
+    // Entry clocks
+    // An entry takes a new value only if it or the entry above it is valid
+    // (it keeps, ages or closes the gap) or a held group is there to append
+    // (every lane needs held_valid); otherwise its next valid bit is 0 and its
+    // fields are read nowhere, so its clock stops. The enables come straight
+    // from registers. The workload never fills the pool.
+    for (genvar i = 0; i < POOL_ENTRIES; i++) begin : g_entry
+        logic entry_enable;
+        logic entry_clock;
+
+        if (i + 1 < POOL_ENTRIES) begin : g_inner
+            assign entry_enable = held_valid | entry_valid[i] | entry_valid[i+1];
+        end else begin : g_last
+            assign entry_enable = held_valid | entry_valid[i];
+        end
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_enable),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
             entry[i] <= next_entry[i];
         end
     end

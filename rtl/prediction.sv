@@ -147,14 +147,13 @@ module prediction
     logic [17:0]        meas_mantissa_s7;
     logic signed [7:0]  meas_amount_s7;
     logic [35:0]        diagonal_tap [1];
-    logic [9:0]         exponent_tap [4];
+    logic [9:0]         exponent_tap [3];
     logic [5:0]         exponent_s7;
     logic [3:0]         scale_s7;
     logic [3:0]         scale_s8;
 
     assign {gap_q_freq_s7, gap_q_phase_s7} = gap_noise_tap[0];
     assign {exponent_s7, scale_s7} = exponent_tap[0];
-    assign scale_s8 = exponent_tap[1][3:0];
 
     record_store #(.WIDTH(36), .FIRST(GAP), .TAPS(1), .TAP0(SUMS),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_diagonal (
@@ -166,7 +165,7 @@ module prediction
         .data_out    (diagonal_tap)
     );
 
-    record_store #(.WIDTH(10), .FIRST(GAP), .TAPS(4), .TAP0(TERMS), .TAP1(SUMS), .TAP2(LEADS), .TAP3(NORMALIZE),
+    record_store #(.WIDTH(10), .FIRST(GAP), .TAPS(3), .TAP0(TERMS), .TAP1(LEADS), .TAP2(NORMALIZE),
                    .ISSUE_INTERVAL(ISSUE_INTERVAL)) u_exponent (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -247,13 +246,16 @@ module prediction
     always_ff @(posedge stage_clock[TERMS]) begin
         term01_s8 <= term01;
         square11_s8 <= gap_square_m11;
+        scale_s8 <= scale_s7;
         noise_phase_s8 <= noise_phase[36:0];
         noise_freq_s8 <= noise_freq[29:0];
         noise_meas_s8 <= noise_meas[40:0];
     end
 
     // The square's scale shift runs in the cycle of the sums, since the gap
-    // product and the shift together missed the cycle after placement.
+    // product and the shift together missed the cycle after placement. Its
+    // amount comes from a register beside the square's, since through the
+    // exponent store's read pointer the path missed the cycle after routing.
     assign term11_s8 = $signed({square11_s8, 6'd0}) >>> {scale_s8, 1'b0};
 
     record_store #(.WIDTH(31), .FIRST(TERMS), .TAPS(1), .TAP0(NORMALIZE),
@@ -377,7 +379,7 @@ module prediction
     logic [6:0]        scaled_lead_c;
     logic [5:0]        block_lead;
 
-    assign scale_s9 = exponent_tap[2][3:0];
+    assign scale_s9 = exponent_tap[1][3:0];
     assign lead_difference = $signed({1'b0, lead_a}) - $signed({1'b0, lead_c});
     assign half_difference = 6'(lead_difference >>> 1);
 
@@ -408,7 +410,7 @@ module prediction
     assign variance_s10 = variance_clamped[1];
     assign sum01_s10 = sum01_tap[0];
     assign noise_freq_s10 = noise_freq_raw[1];
-    assign {exponent_s10, stored_scale_s10} = exponent_tap[3];
+    assign {exponent_s10, stored_scale_s10} = exponent_tap[2];
 
     always_ff @(posedge stage_clock[LEADS]) begin
         variance_lead_s10 <= variance_lead;

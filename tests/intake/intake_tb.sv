@@ -362,6 +362,15 @@ module intake_tb;
         end
     end
 
+    // A pool entry whose clock is stopped takes no record (rtl/issue.sv, entry clocks)
+    for (genvar i = 0; i < POOL_ENTRIES; i++) begin : g_entry_clock_check
+        always @(posedge clk) begin
+            if (rst_n && !u_issue.g_entry[i].entry_enable && u_issue.next_valid[i]) begin
+                fail($sformatf("pool entry %0d takes a record while its clock is stopped", i));
+            end
+        end
+    end
+
     // SRAM ports never read an address that the other port writes in the same cycle
     always @(posedge clk) begin
         if (ctx_read_enable && ctx_write_enable && ctx_read_address == ctx_write_address) begin

@@ -81,8 +81,11 @@ module issue
         logic [AGE_BITS-1:0]     age;
     } entry_t;
 
+    // The entries are a packed array, so that synthesis keeps each one as
+    // registers behind its own clock gate: written entry by entry under
+    // separate clocks, an unpacked array becomes a memory that it can't map.
     logic   entry_valid [0:POOL_ENTRIES-1];
-    entry_t entry       [0:POOL_ENTRIES-1];
+    entry_t [0:POOL_ENTRIES-1] entry;
 
     // Issue history: channel of the issue 1 to FORWARD_LIMIT cycles before the next one
     logic                    history_valid   [1:FORWARD_LIMIT];

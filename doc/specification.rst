@@ -213,6 +213,13 @@ AXI read response ``s_axi_r*``         35      3.8%    read address held, or res
 (``u_read_response_gate``)
 =====================================  ======  ======  =========================================
 
+The repairs brought the count to 182, and two banks of ``issue`` then took gates of their own,
+so there are 213 at interval 2. Each pending-pool entry (49 flops) has a gate that is open
+while the entry or the entry above it is valid, or while a held group waits to join. Each
+stage of the issue history (9 flops) is clocked only when the stage before it holds an issue.
+The workload never fills the pool, and in the first layout of the repaired design, where the
+entries were clocked in every cycle, they drew 3.53 mW of the 40.70 mW that sign-off measured.
+
 In release 1.0 these banks drew 2.09 mW, their own power plus their share of the clock
 buffers that drive them. The macro holds its read data until its next read, so a capture
 register that is not clocked after a cycle without a read keeps the word that it would
@@ -490,6 +497,12 @@ net far more often than the workload does.
 
 Closure after the tree
 ----------------------
+
+Setup repair after the tree, at global route and after routing sizes cells, swaps pins and
+clones gates, but inserts no buffers. With buffering allowed after routing, the first layout
+of the repaired design gained strings of up to 45 ``buf_1`` cells on single paths (4.3 ns
+on one that had 3.5 ns of slack without them) and missed setup by 0.929 ns at sign-off
+(runs/repairs.rst).
 
 Hold margins
 ~~~~~~~~~~~~

@@ -78,17 +78,38 @@ repair_design -slew_margin 10 -cap_margin 10
 # SRAM input slew
 # A few address nets reach u_win_ram0 around its strip, and repair_design
 # leaves their slew at the SRAM pins over the macro's limit of 0.6 ns, so
-# their driving buffers are upsized.
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew < 0.55} continue
-    set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$driver_pin eq ""} continue
-    set driver [get_cells -of_objects $driver_pin]
-    if {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
-        replace_cell $driver sg13g2_buf_16
+# their driving buffers are upsized. A logic cell that drives such a pin
+# gets a buf_8 beside it. The check runs again after the timing repairs,
+# which in the fourth layout of the repaired design left a nor2_1 driving
+# u_ctx_ram's B_DIN[6] at 0.602 ns after routing.
+set ::sram_buffer_index 0
+proc repair_sram_input_slew {threshold} {
+    set upsized 0
+    set inserted 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew < $threshold} continue
+        set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver_pin eq ""} continue
+        set driver [get_cells -of_objects $driver_pin]
+        if {[get_property $driver ref_name] eq "sg13g2_buf_16"} continue
+        if {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
+            replace_cell $driver sg13g2_buf_16
+            incr upsized
+        } else {
+            set location [[sta::sta_to_db_inst $driver] getLocation]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+                -location [list [expr {[lindex $location 0] / double($::dbu)}] [expr {[lindex $location 1] / double($::dbu)}]] \
+                -buffer_name eco_sram_buffer_$::sram_buffer_index -net_name eco_sram_net_$::sram_buffer_index
+            incr ::sram_buffer_index
+            incr inserted
+        }
     }
+    set report [open $::report_file a]
+    puts $report "\nSRAM inputs over $threshold ns: $upsized driving buffers made buf_16, $inserted buf_8 beside logic drivers"
+    close $report
 }
+repair_sram_input_slew 0.55
 
 # Clock drivers of slow register clock pins
 # A few leaf nets of the tree run long, and their register clock pins broke
@@ -182,6 +203,7 @@ puts $report [format "\ncells made smaller above the %.2f ns floor: %d steps of 
     $downsize_floor $downsized $cells_downsized $area_saved]
 close $report
 report_figures "after downsizing, extracted parasitics with placement estimates on changed nets"
+repair_sram_input_slew 0.50
 
 set violations [legalize_and_route 2]
 

@@ -17,7 +17,6 @@
     "rtl/reciprocal.sv",
     "rtl/record_store.sv",
     "rtl/reset_sync.sv",
-    "rtl/shift_clamp.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/stage_delay.sv",
     "rtl/update.sv",

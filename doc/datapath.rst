@@ -315,7 +315,7 @@ Cycle   Work
 17      alignment of the k0 products
 18      phase_new, v00, alignment of the k1 products and of Qf
 19      dev_new, v01, v11, levels h00 and h11
-20      scale step, top and the three shift amounts, each clamped to its shifter's range
+20      scale step, top and the three shift amounts
 21      shifts, rounding, frequency word and packing into the write-back and output
         registers
 ======  ==================================================================================

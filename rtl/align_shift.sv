@@ -1,14 +1,11 @@
 // Saturating shift: value times 2^(MAX_LEFT - amount), rounded down
 // A negative amount is a left shift beyond MAX_LEFT and saturates every
 // non-zero value. The caller forms the amount early, off the data path.
-// With CLAMPED_AMOUNT the amount comes as {too far left, clamped amount} from
-// a shift_clamp ahead of the caller's register.
 module align_shift #(
-    parameter int IN_WIDTH       = 24,
-    parameter int OUT_WIDTH      = 24,
-    parameter int SHIFT_WIDTH    = 8,
-    parameter int MAX_LEFT       = 23,
-    parameter bit CLAMPED_AMOUNT = 1'b0
+    parameter int IN_WIDTH    = 24,
+    parameter int OUT_WIDTH   = 24,
+    parameter int SHIFT_WIDTH = 8,
+    parameter int MAX_LEFT    = 23
 ) (
     input  logic signed [IN_WIDTH-1:0]    value,
     input  logic signed [SHIFT_WIDTH-1:0] amount,
@@ -25,16 +22,14 @@ module align_shift #(
     logic fits;
 
     assign wide = WIDE'(value) <<< MAX_LEFT;
+    assign too_far_left = amount < 0;
 
-    if (CLAMPED_AMOUNT) begin : g_clamped
-        assign too_far_left = amount[AMOUNT_WIDTH];
-        assign clamped = amount[AMOUNT_WIDTH-1:0];
-    end else begin : g_clamp
-        shift_clamp #(.SHIFT_WIDTH(SHIFT_WIDTH), .WIDE(WIDE)) u_clamp (
-            .amount       (amount),
-            .too_far_left (too_far_left),
-            .clamped      (clamped)
-        );
+    always_comb begin
+        if ((SHIFT_WIDTH + 2)'(amount) > (SHIFT_WIDTH + 2)'(WIDE)) begin
+            clamped = AMOUNT_WIDTH'(WIDE);
+        end else begin
+            clamped = AMOUNT_WIDTH'(amount);
+        end
     end
 
     assign shifted = too_far_left ? WIDE'(0) : wide >>> clamped;

@@ -745,50 +745,18 @@ module update
 
     assign top = at_low ? lowest_level11 : level00_s20;
 
-    // Renormalization shifts, clamped to the shifters' ranges before the
-    // register, since with the clamp behind it the write-back missed the
-    // cycle after routing (widths of u_norm00, u_norm01 and u_norm11 below)
-    logic signed [9:0] shift00;
-    logic signed [9:0] shift01;
-    logic signed [9:0] shift11;
-    logic [7:0]        clamped00;
-    logic [7:0]        clamped01;
-    logic [7:0]        clamped11;
-
-    assign shift00 = 10'sd2 + top - 10'(exponent00_s20);
-    assign shift01 = 10'sd3 + top - 10'(exponent00_s20) - adjust;
-    assign shift11 = 10'sd2 + top - 10'(exponent11_s20) - (adjust <<< 1);
-
-    shift_clamp #(.SHIFT_WIDTH(10), .WIDE(25 + 24)) u_clamp00 (
-        .amount       (shift00),
-        .too_far_left (clamped00[7]),
-        .clamped      (clamped00[6:0])
-    );
-
-    shift_clamp #(.SHIFT_WIDTH(10), .WIDE(26 + 25)) u_clamp01 (
-        .amount       (shift01),
-        .too_far_left (clamped01[7]),
-        .clamped      (clamped01[6:0])
-    );
-
-    shift_clamp #(.SHIFT_WIDTH(10), .WIDE(26 + 24)) u_clamp11 (
-        .amount       (shift11),
-        .too_far_left (clamped11[7]),
-        .clamped      (clamped11[6:0])
-    );
-
     logic signed [31:0] deviation_s21;
-    logic [7:0]         shift00_s21;
-    logic [7:0]         shift01_s21;
-    logic [7:0]         shift11_s21;
+    logic signed [9:0]  shift00_s21;
+    logic signed [9:0]  shift01_s21;
+    logic signed [9:0]  shift11_s21;
     logic signed [9:0]  top_s21;
     logic [3:0]         scale_new_s21;
 
     always_ff @(posedge stage_clock[LEADS]) begin
         deviation_s21 <= deviation_new;
-        shift00_s21 <= clamped00;
-        shift01_s21 <= clamped01;
-        shift11_s21 <= clamped11;
+        shift00_s21 <= 10'sd2 + top - 10'(exponent00_s20);
+        shift01_s21 <= 10'sd3 + top - 10'(exponent00_s20) - adjust;
+        shift11_s21 <= 10'sd2 + top - 10'(exponent11_s20) - (adjust <<< 1);
         top_s21 <= top;
         scale_new_s21 <= 4'(scale_s20 + adjust[3:0]);
     end
@@ -804,19 +772,19 @@ module update
     assign {value11_s21, value01_s21} = value_tap[0];
     assign exponent_s21 = exponent_tap[1][11:4];
 
-    align_shift #(.IN_WIDTH(25), .OUT_WIDTH(25), .SHIFT_WIDTH(8), .MAX_LEFT(24), .CLAMPED_AMOUNT(1'b1)) u_norm00 (
+    align_shift #(.IN_WIDTH(25), .OUT_WIDTH(25), .SHIFT_WIDTH(10), .MAX_LEFT(24)) u_norm00 (
         .value  ({1'b0, value00_tap[1]}),
         .amount (shift00_s21),
         .result (norm00)
     );
 
-    align_shift #(.IN_WIDTH(26), .OUT_WIDTH(26), .SHIFT_WIDTH(8), .MAX_LEFT(25), .CLAMPED_AMOUNT(1'b1)) u_norm01 (
+    align_shift #(.IN_WIDTH(26), .OUT_WIDTH(26), .SHIFT_WIDTH(10), .MAX_LEFT(25)) u_norm01 (
         .value  (value01_s21),
         .amount (shift01_s21),
         .result (norm01)
     );
 
-    align_shift #(.IN_WIDTH(26), .OUT_WIDTH(25), .SHIFT_WIDTH(8), .MAX_LEFT(24), .CLAMPED_AMOUNT(1'b1)) u_norm11 (
+    align_shift #(.IN_WIDTH(26), .OUT_WIDTH(25), .SHIFT_WIDTH(10), .MAX_LEFT(24)) u_norm11 (
         .value  ({1'b0, value11_s21}),
         .amount (shift11_s21),
         .result (norm11)

@@ -13,7 +13,6 @@ SOURCES = [
     "rtl/dcr_pkg.sv",
     "rtl/clock_gate.sv",
     "tests/filter/clock_gate_model.sv",
-    "rtl/shift_clamp.sv",
     "rtl/align_shift.sv",
     "rtl/leading_one.sv",
     "rtl/stage_delay.sv",

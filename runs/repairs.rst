@@ -173,8 +173,106 @@ It ended in SIGNOFF FAIL with 27 checks passed, DRC (0 markers) and LVS among th
 setup and the power goal missed, and ``mutants`` failed because the run began before its
 pending row was written; with the rows now in tb/pending both stand open.
 
-What would close it, in the order we would try it: take the square term's shift amount from
-a register of its own in the cycle of the sums instead of the exponent store's tap, split
-the write-back's normalization shift over the two cycles before it, and cut the tree's
-spread between the filter's stages, which costs every one of these paths 0.3 to 0.6 ns.
-None of these was built in this run.
+Fourth layout: chains, pool count and clock gates
+-------------------------------------------------
+
+The third layout's sign-off reports gave the causes. Its worst path ran through 45 ``buf_1``
+rebuffer cells in a row (4.3 ns), and the next two through 14 and 36. The post-route
+stage's setup repair had added 256 rebuffer cells (25 before it). On a copy of that
+database, with the 195 cells of such chains taken out and every net timed on placement
+estimates, the worst slack went from -1.38 to -0.73 ns, and the worst endpoints were then the
+pool entries behind the entry count, a chain of 14 increments, and the prediction's sums.
+Sign-off's power run put 17.05 of the 40.70 mW in the registers, and 3.53 mW of that in the
+686 registers of the pending pool, which the workload never fills but which were clocked in
+every cycle.
+
+The changes (commits 8e3af68 and bb477a5): each pool entry has a clock gate, open while the
+entry or the one above it is valid or a held group waits, and each stage of the issue
+history one that opens behind a valid stage; the entry count is a tree of adders; the
+square term's shift amount is registered beside the square; and the post-route setup repair
+sizes, swaps pins and clones, but inserts no buffers. Run alone on the third layout's
+balanced database, that post-route stage ended at -0.358 ns against -0.929 ns, with the
+write-back's ``wb_cov`` the worst. The fourth layout's first sign-off run then failed only
+``electrical``, on one SRAM pin::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_ctx_ram.u_macro/B_DIN[6] 0.6021 ns (at most 0.5952)
+
+A ``nor2_1`` drove it, and the post-route stage upsized only buffers on SRAM inputs. It now
+puts a ``buf_8`` beside a logic driver and checks again after its repairs (commit
+dcbd4f8). The run was stopped, and the post-route stage ran again with that change.
+
+A fifth layout took the renormalization's shift clamps in front of the stage register, for
+``wb_cov`` (commit fdc05b0). Its post-route stage ended at -0.202 ns on the prediction's
+sums (``u_sums`` ``entry_data[112]``, the top bit of the variance sum), so it was stopped
+and the change taken out again (commit 9b85ecb). The judged database is the fourth layout.
+
+====================================  ==========  ==========  ==========
+Stage, worst setup slack              Third       Fourth      Fifth
+====================================  ==========  ==========  ==========
+placement repair                      -0.56 ns    -0.42 ns    -0.17 ns
+tree stage                            -0.62 ns    -0.21 ns    -0.24 ns
+global route                          -1.34 ns    -0.99 ns    -1.36 ns
+after routing, the stage's extraction -0.67 ns    -0.16 ns    -0.07 ns
+``clk`` spread after balancing        0.553 ns    0.505 ns    0.396 ns
+post-route input, as sign-off         -1.141 ns   -0.400 ns   -0.566 ns
+post-route result, as sign-off        -0.929 ns   +0.133 ns   -0.202 ns
+post-route hold, as sign-off          +0.043 ns   +0.034 ns   +0.052 ns
+====================================  ==========  ==========  ==========
+
+Lines from build/flow/postroute.txt of the fourth layout::
+
+   SRAM inputs over 0.55 ns: 3 driving buffers made buf_16, 0 buf_8 beside logic drivers
+   rebuffer cells added by this stage: 0
+   SRAM inputs over 0.50 ns: 0 driving buffers made buf_16, 1 buf_8 beside logic drivers
+   after, extracted as at sign-off
+   setup WNS 0.133 ns, TNS 0.00 ns
+   hold WNS 0.034 ns, TNS 0.00 ns
+
+``make signoff`` ran from a fresh clone (the build of the fourth layout, with build/ linked
+to its folder; judged at commit 3110a51 for the frozen database and 96d9b5d for the ECO's,
+whose flow, RTL and constraints are those of bb477a5 and dcbd4f8). The frozen database's run
+ended in SIGNOFF OPEN: 28 checks passed, DRC (0 markers, 2,735 s) and LVS among them, and
+``mutants`` stayed open on its pending row (24 of 30).
+
+::
+
+   PASS  slack        30 of 30 items passed, 107 s
+   PASS  electrical   19 of 19 items passed, 104 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF OPEN dcr_bank (not signed off): 28 passed; open: mutants
+
+===============================  ===================  ==================  ==================
+Figure                           Release 1.1 frozen   Third layout        Fourth layout
+===============================  ===================  ==================  ==================
+setup, slow corner               +0.177 ns            -0.929 ns           +0.133 ns
+hold, fast corner                +0.062 ns            +0.054 ns           +0.034 ns
+power on the workload            29.616 mW            40.703 mW           33.169 mW
+clock network power              6.319 mW             10.531 mW           7.303 mW
+clk spread, slow corner          0.421 ns             0.536 ns            0.498 ns
+cells counted by ``size``        46,482               63,816              63,996
+cell area                        880,138 um2          1,248,549 um2       1,225,981 um2
+IR drop, worst rail              2.06 mV              0.877 mV            1.843 mV
+DRC markers, LVS                 0, clean             0, clean            0, clean
+===============================  ===================  ==================  ==================
+
+The kit-update ECO on the fourth layout replaced 279 ``sg13g2_nor4_1`` and 37
+``sg13g2_nor4_2`` and changed 1.327% of the cells (799 added, 316 removed, 42 resized;
+``ECO CHECK PASS``). On the updated kit the frozen database reads -0.207 ns (222 endpoints,
+``downsize_check``). The ECO's first stage took that to -0.049 ns and its repair stage ended at
+-0.062 ns after routing, with hold at +0.012 ns. The repair stage delays the clocks of the
+failing capture registers only where their own outputs keep 0.4 ns of setup slack and their
+inputs 0.2 ns of hold slack, and ``u_issue.entry[611]`` (0.175 ns at its outputs) and the
+next four pool entries in its report keep less. The clock-pin slew stage left the
+``clk`` spread at 0.617 ns at the slow corner. The ECO database's run read::
+
+   OPEN  slack        29 of 30 items passed, 134 s
+           fail setup/func/slow_1p08V_125C: -0.062474 ns (at least 0), u_issue.entry[556]$_DFFE_PP_/Q to u_issue.entry[611]$_DFFE_PP_/D; 9 of 16525 endpoints miss, by 0.2182 ns in all
+
+It ended in SIGNOFF OPEN with 28 checks passed, DRC (0 markers) and LVS among them, and
+``slack`` and ``mutants`` open on their pending rows. Its workload power is 33.974 mW, hold
++0.012 ns at the fast corner, the ``clk`` spread 0.617 ns and the IR drop 2.012 mV.
+
+What would close the ECO's setup: the ECO's repair stage could size the pool's pick logic on
+extracted parasitics for these few endpoints, or accept clock delays on registers whose
+outputs keep less than 0.4 ns, with their output paths repaired in the same stage. Neither
+was built in this run.

@@ -31,3 +31,11 @@ repairs second layout (loss count beside the distance),adacdf7,global route (sto
 repairs third layout,644b192,global route,-1.34,-354.97,+0.08,none,n/a,n/a
 repairs third layout frozen (signoff),644b192 (judged at 445d0b0),make signoff run (installed kit),-0.929,-11.64,+0.054,none,0,1248549
 repairs third layout ECO (signoff),644b192 (judged at 7117b5f),make signoff run (updated kit),-0.933,-23.63,+0.045,none,0,1256700
+repairs fourth layout,bb477a5,tree stage,-0.21,-0.40,+0.05,n/a,n/a,n/a
+repairs fourth layout,bb477a5,global route,-0.99,-26.40,+0.08,none,n/a,n/a
+repairs fourth layout,bb477a5 (post-route stage of dcbd4f8),post-route (extracted as at sign-off),+0.133,0.00,+0.034,none,0,n/a
+repairs fifth layout (shift clamps; stopped),fdc05b0,tree stage,-0.24,-0.88,+0.05,n/a,n/a,n/a
+repairs fifth layout (shift clamps; stopped),fdc05b0,global route,-1.36,-52.83,-0.08,none,n/a,n/a
+repairs fifth layout (shift clamps; stopped),fdc05b0 (post-route stage of dcbd4f8),post-route (extracted as at sign-off),-0.202,-0.54,+0.052,none,0,n/a
+repairs fourth layout frozen (signoff),bb477a5 with dcbd4f8's flow (judged at 3110a51),make signoff run (installed kit),+0.133,0.00,+0.034,none,0,1225981
+repairs fourth layout ECO (signoff),bb477a5 with dcbd4f8's flow (judged at 96d9b5d),make signoff run (updated kit),-0.062,-0.218,+0.012,none,0,1231675

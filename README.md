@@ -7,12 +7,12 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Routed design](runs/repairs_frozen.png)
+![Routed design](runs/repairs_fourth.png)
 
-The picture is the routed frozen database of the repaired design (runs/repairs.rst). The
-six SRAM strips line the north and south edges with `u_win_ram0` in the west column,
-records enter on the west edge, frequency words leave on the east edge, and the AXI and scan
-pins come in through the two south corridors.
+The picture is the routed frozen database of the repaired design's fourth layout
+(runs/repairs.rst). The six SRAM strips line the north and south edges with `u_win_ram0` in
+the west column, records enter on the west edge, frequency words leave on the east edge, and
+the AXI and scan pins come in through the two south corridors.
 
 **Status.** Release 1.1, commit d4c4358, is the last signed-off hand-off: both databases
 passed `signoff run --release`, each on its own kit (runs/release_1_1.rst, RELEASE.md).
@@ -22,15 +22,15 @@ restart and a loss burst. The later commits repair all three (runs/repairs.rst).
 carry the spare cells and tree changes of release 1.2, and revision 2 as a patch in eco/,
 which has no layout and no sign-off.
 
-The repaired design is laid out from commit 644b192 and judged by `make signoff` from a
-fresh clone, at commit 445d0b0 for the frozen database and 7117b5f for the kit-update ECO
-database, whose flow, RTL and constraints are 644b192's (the commits between add bench
-cases, pending rows and documents). It is not signed off. The frozen database's run ended
-in SIGNOFF FAIL: setup misses by 0.929 ns at the slow corner and the workload power is
-40.703 mW against the goal of 40.0 mW, while 26 checks passed, DRC and LVS among them. On
-the updated kit the ECO database misses setup by 0.933 ns and draws 42.043 mW, with no
-banned cell left and 1.679% of the cells changed; its run ended in SIGNOFF FAIL with 27
-checks passed, DRC and LVS among them. Each miss stands in tb/pending with its figure.
+The repaired design's fourth layout is built from the RTL of commit bb477a5 with the flow of
+commit dcbd4f8 and judged by `make signoff` from a fresh clone, at commit 3110a51 for the
+frozen database and 96d9b5d for the kit-update ECO database (the commits between change
+pending rows and documents). It is not signed off. The frozen database's run ended in
+SIGNOFF OPEN with 28 checks passed: setup +0.133 ns, hold +0.034 ns and a workload power of
+33.169 mW meet their targets, DRC and LVS are clean, and only `mutants` (24 of 30 caught,
+26 needed) stands open on its pending row. On the updated kit the ECO database misses setup
+by 0.062 ns on nine pool-entry endpoints, with no banned cell left and 1.327% of the cells
+changed. Its run ended in SIGNOFF OPEN with 28 checks passed, DRC, LVS and the power goal (33.974 mW) among them, and `slack` and `mutants` open on their pending rows. Each miss stands in tb/pending with its figure.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -44,33 +44,33 @@ and at d4c4358). Their other checks were not run again.
 
 Release 1.1 figures come from the release runs at commit d4c4358 (runs/release_1_1.rst);
 release 1.0's are in runs/release_1_0.rst. The repaired design's come from the sign-off
-runs of `make signoff` above unless the row names another source. Bold figures miss their
+runs of `make signoff` on its fourth layout above unless the row names another source. Bold figures miss their
 target.
 
 | Target | Specification | 1.1 frozen | 1.1 ECO | Repaired frozen | Repaired ECO |
 |---|---|---|---|---|---|
-| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: `slack`, `goals` (power) fail, `mutants` open | no: `slack`, `goals` (power) and `mutants` miss (listed); 27 checks passed |
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | **-0.929 ns** (46 endpoints, -11.64 ns in all) | **-0.933 ns** (132 endpoints, -23.63 ns in all) |
-| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.054 ns (fast) | +0.045 ns (the ECO's post-route stage) |
+| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `mutants` open (listed); 28 checks passed | no: SIGNOFF OPEN, `slack` and `mutants` open (listed); 28 checks passed |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | +0.133 ns | **-0.062 ns** (9 endpoints, -0.218 ns in all) |
+| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.034 ns (fast) | +0.012 ns (fast) |
 | uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC |
-| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.186 ns | `clocks` passes |
-| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.3 ps (`clocks`, `electrical` pass) | 89.6 ps (`clocks`, `electrical` pass) |
+| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.180 ns | `clocks` passes |
+| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 92.7 ps (`clocks`, `electrical` pass) | 94.8 ps (`clocks`, `electrical` pass) |
 | throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
 | record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`) | same RTL |
 | filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases; open for init_var above 10^4 meas_noise (runs/repairs.rst) | same RTL |
-| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **60.47%** at the floorplan (`make check`) | unchanged (`frozen`) |
+| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **60.47%** at the floorplan (`make check`), 68.3% as placed | unchanged (`frozen`) |
 | scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 6 of 1,128 or 1,129 (clk), 2 of 581 or 582; shift simulation passes | same chains |
-| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.07% (0.877 mV) | 0.07% (0.877 mV) |
-| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | **40.703 mW** | **42.043 mW** (run of `power`, `ir` and `goals` alone) |
-| clock network power | (figure) | 6.319 mW | 6.571 mW | 10.531 mW | 11.358 mW |
-| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 1.994 ns, 0.536 ns | 2.084 ns, 0.712 ns |
-| hold cells | (figure) | 307 | 307 | 234 | not counted |
+| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.15% (1.843 mV) | 0.17% (2.012 mV) |
+| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | 33.169 mW | 33.974 mW |
+| clock network power | (figure) | 6.319 mW | 6.571 mW | 7.303 mW | 7.598 mW |
+| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 1.851 ns, 0.498 ns | 1.923 ns, 0.617 ns |
+| hold cells | (figure) | 307 | 307 | 358 | not counted |
 | antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | pass: 0 DRC markers, LVS clean |
-| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 63,816 (cell area 1,248,549 um2; 87,969 placed) | same count by `size` (`size` passes) |
-| spare cells | every logic cell within 150 um of an island | none | none | 92 islands, 1,196 cells, worst 126.1 um (`make spares_check`) | unchanged, worst 126.1 um (`make eco_spares_check`) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.86% (`make views`) | built (`make eco_views`) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | 98.5% and 96.2%; **25 of 30**, 18 of 20 | same RTL |
-| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left (`ECO CHECK PASS`); 894 added, 346 removed, 237 resized; 1.679% |
+| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 63,996 (cell area 1,225,981 um2; 87,182 placed) | same count by `size` (`size` passes) |
+| spare cells | every logic cell within 150 um of an island | none | none | 90 islands, 1,170 cells, worst 127.1 um (`make spares_check`) | unchanged, worst 127.1 um (`make eco_spares_check`) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | built; models within 0.62% (`make eco_views`) |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | 98.5% and 96.1%; **24 of 30**, 18 of 20 | same RTL |
+| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left (`ECO CHECK PASS`); 799 added, 316 removed, 42 resized; 1.327% |
 
 ## Layout of the repository
 
@@ -117,24 +117,21 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 Each flow stage saves a database under build/flow and runs again only when the content of its
 inputs changes. Thread counts are pinned (8 through placement and for the post-route repair and
 the ECO, 4 for the tree, routing, balancing, fill and views) so that runs repeat exactly. On
-this machine the repaired design's build took 2 minutes for synthesis, 6 for placement, 13
-for the tree, 68 for routing, 38 for the balancing stage, 23 for the post-route stage and
-about 41 for the ECO's stages, and the frozen database's `signoff` run 53 minutes, 52 of them
-DRC (stage logs of the build). The block is flat, so there is no lower level and no
+this machine the fourth layout of the repaired design took 1 minute for synthesis, 5 for
+placement and its repair, 10 for the tree, 67 for routing, 33 for the balancing stage, 21
+for the post-route stage and 30 for the ECO's stages, and the frozen database's `signoff`
+run 46 minutes, DRC running alongside the rest for 46 of them (stage logs of the build). The block is flat, so there is no lower level and no
 flat-timing step of our own.
 
 ## Open items
 
-- Setup at the slow corner misses by 0.929 ns on the frozen database (46 endpoints) and by
-  about as much on the ECO's. The worst paths are the prediction's sums, whose square term's
-  shift amount comes through a tap of the exponent store, the update's write-back
-  normalization, the innovation's gap product and the issue pool's pick; the `clk` spread
-  of 0.536 ns costs each of them 0.3 to 0.6 ns more. runs/repairs.rst gives the paths of each
-  layout and the fixes not yet built.
-- The workload power is 40.703 mW on the frozen database against the goal of 40.0 mW
-  (release 1.1: 29.616 mW); the clock network draws 10.531 mW. No cut by cause was run.
+- The kit-update ECO database misses setup by 0.062 ns at the slow corner on the updated kit
+  (9 endpoints; the worst five are pool entries of `u_issue`). Its repair stage delays a
+  capture register's clock only where the register's own outputs keep 0.4 ns of setup slack
+  and its input 0.2 ns of hold slack, and these registers keep less (runs/repairs.rst). The
+  frozen database meets setup by 0.133 ns.
 - The repaired netlist fills 60.47% of the outline fixed at RTL freeze at the floorplan,
-  against 53%, and 68.9% as placed. The floorplan check holds the die to the frozen outline
+  against 53%, and 68.3% as placed. The floorplan check holds the die to the frozen outline
   and reports the utilization.
 - The filter's accuracy criterion holds for init_var up to 10^4 times meas_noise and a
   measurement noise of at least 0.01 tick^2, not for every normalized profile (datapath
@@ -142,8 +139,9 @@ flat-timing step of our own.
 - At interval 2 the port takes interleaved swaps at the classifier's rate while the pairs of
   up to 16 channels overlap, and at interval 3 up to 2 (intake and issue document, Record
   port).
-- 25 of 30 mutants over all modules are caught, against 26 needed; the five survivors
-  change no output by reasoning that is not a proof (runs/mutant_survivors.rst).
+- 24 of 30 mutants over all modules are caught, against 26 needed; the six survivors
+  change no output by reasoning that is not a proof, and one of them only holds a pool
+  entry's clock gate open (runs/mutant_survivors.rst).
 - The `clk` spread misses the project's aim of 0.30 ns in every database so far.
 - Revision 2 has no layout and no sign-off: no metal-only ECO script exists yet.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black

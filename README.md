@@ -22,15 +22,19 @@ restart and a loss burst. The later commits repair all three (runs/repairs.rst).
 carry the spare cells and tree changes of release 1.2, and revision 2 as a patch in eco/,
 which has no layout and no sign-off.
 
-The repaired design's fourth layout is built from the RTL of commit bb477a5 with the flow of
-commit dcbd4f8 and judged by `make signoff` from a fresh clone, at commit 3110a51 for the
-frozen database and 96d9b5d for the kit-update ECO database (the commits between change
-pending rows and documents). It is not signed off. The frozen database's run ended in
-SIGNOFF OPEN with 28 checks passed: setup +0.133 ns, hold +0.034 ns and a workload power of
-33.169 mW meet their targets, DRC and LVS are clean, and only `mutants` (24 of 30 caught,
-26 needed) stands open on its pending row. On the updated kit the ECO database misses setup
-by 0.062 ns on nine pool-entry endpoints, with no banned cell left and 1.327% of the cells
-changed. Its run ended in SIGNOFF OPEN with 28 checks passed, DRC, LVS and the power goal (33.974 mW) among them, and `slack` and `mutants` open on their pending rows. Each miss stands in tb/pending with its figure.
+The repaired design's fourth layout is built from the RTL of commit bb477a5 with the flow
+of commit dcbd4f8, which the current tree holds unchanged, and judged by `make signoff`
+from a fresh clone, at commit 3110a51 for the frozen database and 96d9b5d for the
+kit-update ECO database (the other commits between them change pending rows and documents,
+or add the fifth layout's RTL change and take it out again). It is not signed off. The
+frozen database's run ended in SIGNOFF OPEN with 28 checks passed: setup +0.133 ns, hold
++0.034 ns and a workload power of 33.169 mW meet their targets, DRC and LVS are clean, and
+only `mutants` (24 of 30 caught, 26 needed) stands open on its pending row. On the updated
+kit the ECO database misses setup by 0.062 ns on nine endpoints, the worst five of them
+pool entries, with no banned cell left and 1.327% of the cells changed. Its run ended in
+SIGNOFF OPEN with 28 checks passed, DRC, LVS and the power goal (33.974 mW) among them,
+and `slack` and `mutants` open on their pending rows. Each miss stands in tb/pending with
+its figure.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations

@@ -432,11 +432,12 @@ cells once the mapper's buffers are removed, so the core needs (1.0546 + 0.7170)
 gives H = 1512 um. The floorplan stage snaps the core to the placement sites, which makes
 the margins 40.32 um east and west and 41.58 um north and south. The result is a core of
 2338.56 x 1428.84 um in a die of 2419.20 x 1512.00 um, at 53.02% (trial placement record).
-The plan's own estimate of 0.55 mm2 of cells would have given a core of 2225 x 1361 um. The
-outline is fixed at RTL freeze from the frozen netlist, and the floorplan stage sets it by
-its row and site counts. The repairs of record latency, port rate and filter accuracy
-added cells after freeze (0.9659 mm2 synthesized), so the same core is now 60.5% full at
-the floorplan and 66.8% as placed, above the 53% of the target (runs/repairs.rst).
+The plan's own estimate of 0.55 mm2 of cells would have given a core of 2225 x 1361 um.
+The outline is fixed at RTL freeze from the frozen netlist, and the floorplan stage sets
+it by its row and site counts. The repairs of record latency, port rate and filter
+accuracy added cells after freeze, so in the fourth layout of the repaired design the same
+core is 60.58% full at the floorplan and 66.54% as placed (``make check``), above the 53%
+of the target. The floorplan check fails on it, and tb/pending lists the miss.
 
 ::
 

@@ -76,8 +76,9 @@ By trial syntheses at interval 2 (logic cells plus flops, each against the one b
 the update's forms and fifth multiplier cost about 8,500 cells, the hold-back rule with
 its 512 channel bits about 3,700 and the pool's growth from 7 to 14 entries about 4,400.
 The outline is fixed at RTL freeze, so the repaired netlist fills 60.5% of the core at the
-floorplan and 66.8% as placed, against 53%. The floorplan check now holds the die to the
-frozen outline and reports the utilization.
+floorplan and 66.8% as placed, against 53% (60.58% and 66.54% in the fourth layout below).
+The floorplan check holds the die to the frozen outline and fails on the utilization, a
+miss that tb/pending lists with its figure.
 
 Layouts of the repaired design
 ------------------------------
@@ -212,7 +213,7 @@ Stage, worst setup slack              Third       Fourth      Fifth
 placement repair                      -0.56 ns    -0.42 ns    -0.17 ns
 tree stage                            -0.62 ns    -0.21 ns    -0.24 ns
 global route                          -1.34 ns    -0.99 ns    -1.36 ns
-after routing, the stage's extraction -0.67 ns    -0.16 ns    -0.07 ns
+routed, the stage's own extraction    -0.67 ns    -0.16 ns    -0.07 ns
 ``clk`` spread after balancing        0.553 ns    0.505 ns    0.396 ns
 post-route input, as sign-off         -1.141 ns   -0.400 ns   -0.566 ns
 post-route result, as sign-off        -0.929 ns   +0.133 ns   -0.202 ns

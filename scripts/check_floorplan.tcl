@@ -63,10 +63,9 @@ foreach {side margin} [list west [expr {[$core xMin] - [$die xMin]}] east [expr 
     }
 }
 
-# Outline fixed at RTL freeze
-# The frozen netlist's cells and macros filled 53% of this core. Later RTL
-# changes are held to the same outline, so their utilization is reported
-# against that figure rather than judged by it.
+# Outline fixed at RTL freeze, and its utilization
+# The die must stay the frozen one, and the synthesized cells and macros must
+# fill 53% of its core, within half a point.
 set frozen_die {2419.20 1512.00}
 if {abs([microns [$die dx]] - [lindex $frozen_die 0]) > 0.005 || abs([microns [$die dy]] - [lindex $frozen_die 1]) > 0.005} {
     miss floorplan.outline [format "die %.2f x %.2f um is not the outline fixed at RTL freeze, %.2f x %.2f um" \
@@ -79,7 +78,10 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
     miss floorplan.utilization "the database has no synthesized areas from the floorplan stage"
 } else {
     set planned [expr {100 * ([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
-    puts [format "utilization at the floorplan %.2f%% (53%% at RTL freeze)" $planned]
+    puts [format "utilization at the floorplan %.2f%%" $planned]
+    if {abs($planned - 53.0) > 0.5} {
+        miss floorplan.utilization [format "utilization %.2f%% of the synthesized cells and macros is not 53%%" $planned]
+    }
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {

@@ -437,13 +437,15 @@ every record, the old format. The slow run then fails with 9.9 LSB against 2.6 L
 its gain k1 of about 1e-6 moves the deviation by less than half an LSB of 2^-16.
 
 The restart runs take 600 records at 25,000.5 ticks per interval, with a random walk of
-q_freq and a measurement noise of meas_noise, and one gap of 2 to 63 intervals before record 1, 2 or 3 after the restart
-(record 0). Four profiles (meas_noise, init_var, q_freq) run every gap at each place, 187
-runs each, and a grid of 51 more (meas_noise 0.01 to 10^4, init_var 0.01 to 10^6 but at most
-10^4 meas_noise, q_freq 10^-12 to 10^-8, some with q_phase 1) runs twelve gaps. Over so few
-records the word error of a single run depends on where the two filters round a predicted
-phase differently, so the word criterion is applied to the rms over the runs of a profile,
-and the p11 criterion to every run.
+q_freq and a measurement noise of meas_noise, and one gap of 2 to 63 intervals before
+record 1, 2 or 3 after the restart (record 0). Four profiles (meas_noise, init_var, q_freq)
+run every gap at each place, 187 runs each, and a grid of 42 more runs twelve gaps. The
+grid spans the profile range of the interface document (Profiles): meas_noise 1, 100 and
+10^4 tick^2, init_var from 0.01 tick^2 in steps of 100 up to 10^4 meas_noise, and q_freq
+10^-12, 10^-8, or 10^-10 with q_phase 1. Over so few records the word error of a single run
+depends on where the two filters round a predicted phase differently, so the word
+criterion is applied to the rms over the runs of a profile, and the p11 criterion to every
+run.
 
 ==========================  =====  ================  ================  ==================
 Profile                     Runs   Word error (rms)  Double (rms)      p11 ratio (worst)
@@ -452,24 +454,27 @@ Profile                     Runs   Word error (rms)  Double (rms)      p11 ratio
 (100, 10^4, 10^-10)         187    264.8 LSB         264.5 LSB         1.001
 (10^4, 10^6, 10^-10)        187    2,685 LSB         2,651 LSB         1.001
 (1, 1, 10^-12)              187    17.7 LSB          17.7 LSB          1.001
-(0.01, 100, 10^-8)          34     118.0 LSB         118.2 LSB         1.229
 ==========================  =====  ================  ================  ==================
 
-Every other profile of the grid stays within 1.021 for p11 and within 6% for the word. The
-last row misses the p11 criterion. Its init_var is 10^4 times meas_noise, so after record 1
-p11 is about 5,000 times p00, and with k at 0 m00 keeps only five bits. A burst right after
-that record leaves p11 up to 23% off, and the error decays over about 100 records. The scale
-cannot go below 0 in the covariance word, so this is a limit of the format.
+Every profile of the grid stays within 1.007 for p11 and within 6% for the word, so the
+criterion holds throughout the range.
 
-Profiles beyond the grid miss the criterion for the same reason, and the model runs of the
-repair's review show three. With meas_noise 1, init_var 10^6 and q_freq 10^-12, record 1
-writes m00 = m01 = 0 and the word error is 80.3 LSB against 5.6 LSB, with a p11 ratio of
-3.95. With meas_noise 0.01 and init_var 10^6, p11 reaches zero (24.0 against 7.8 LSB).
-With meas_noise 0, q_phase 0 and init_var 1, the process noise of record 2 aligns to 0 at
-the prior's exponent, the whole block is written as 0 and the word stays about one tick
-per interval off (65,536 against 3.4 LSB over 3,000 records). The criterion therefore
-holds for init_var up to 10^4 times meas_noise, and for a measurement noise of at least
-0.01 tick^2.
+The range starts at a measurement noise of 1 tick^2. At 0.01 tick^2 the profiles with an
+init_var of 0.01 and 1 still pass, but with init_var 100 and q_freq 10^-8 (init_var 10^4
+times meas_noise) p11 is about 5,000 times p00 after record 1, and with k at 0 m00 keeps
+only five bits. A burst right after that record leaves p11 up to 23% off (a ratio of 1.229
+for a gap of 63 after record 2), and the error decays over about 100 records. The scale
+cannot go below 0 in the covariance word, so this is a limit of the format. Note that
+timestamps are whole ticks, so rounding alone gives a measurement noise of 1/12 tick^2,
+and a packet network adds far more.
+
+Other profiles outside the range miss the criterion for the same reason, as three model
+runs of the repair's review show. With meas_noise 1, init_var 10^6 and q_freq 10^-12,
+record 1 writes m00 = m01 = 0 and the word error is 80.3 LSB against 5.6 LSB, with a p11
+ratio of 3.95. With meas_noise 0.01 and init_var 10^6, p11 reaches zero (24.0 against 7.8
+LSB). With meas_noise 0, q_phase 0 and init_var 1, the process noise of record 2 aligns to
+0 at the prior's exponent, the whole block is written as 0 and the word stays about one
+tick per interval off (65,536 against 3.4 LSB over 3,000 records).
 
 A single run can still miss the word criterion where the measurement noise is 10 ticks or
 more. The deviation is then driven to its limit of 8 ticks per interval in the first

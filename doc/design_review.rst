@@ -240,12 +240,13 @@ No case let a group find the pool without room. The findings:
 ID    Failing case                                            Severity  Fix                                                         Covered by
 ====  ======================================================  ========  ==========================================================  ============================
 D1    The repairs add about a third to the synthesized cell   high      The outline stays as fixed at RTL freeze, which the         floorplan check, layout run
-      area, so the outline derived at 53% no longer holds              sign-off goals hold, and the floorplan script keeps it.
+      area, so the outline derived at 53% no longer holds               sign-off goals hold, and the floorplan script keeps it.
       the design and the Sizes, scan and power figures are              The utilization above 53% is reported and stated as a
       stale.                                                            miss, and the figures come from the new layout.
-D2    init_var 10^6 with meas_noise 1 writes m00 = m01 = 0    medium    None in the format: the scale cannot go below 0. The        convergence model (a miss
-      after record 1 (word 80.3 against 5.6 LSB), and                   datapath document states the profiles for which the         that stays open)
-      meas_noise 0 writes the whole block as 0.                         criterion holds.
+D2    init_var 10^6 with meas_noise 1 writes m00 = m01 = 0    medium    None in the format: the scale cannot go below 0. The        convergence model, whose
+      after record 1 (word 80.3 against 5.6 LSB), and                   words are specified for meas_noise 1 to 10^4 tick^2 and     grid spans that range
+      meas_noise 0 writes the whole block as 0.                         init_var 0.01 tick^2 to 10^4 meas_noise (interface
+                                                                        document, Profiles), where the criterion holds.
 D3    The pool of 14 at interval 2 was not derived; the       low       The intake document derives it from swaps of up to 16       ``holdpool``
       ready rule alone needs 7.                                         overlapping channels.
 D4    Three back-to-back records of an idle channel, with     low       The rate claim is limited to channels with no record in     none (text)

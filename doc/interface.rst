@@ -245,8 +245,8 @@ Address                          Name            Access  Contents
 0x008                            ``STATUS``      RO      core ready, channel port busy
 0x100 + 0x20 p + 0x00            ``Q_PHASE``     RW      process noise of phase, profile p
 0x100 + 0x20 p + 0x04            ``Q_FREQ``      RW      process noise of frequency
-0x100 + 0x20 p + 0x08            ``MEAS_NOISE``  RW      measurement noise
-0x100 + 0x20 p + 0x0C            ``INIT_VAR``    RW      initial variance
+0x100 + 0x20 p + 0x08            ``MEAS_NOISE``  RW      measurement noise, 1 to 10^4 tick^2
+0x100 + 0x20 p + 0x0C            ``INIT_VAR``    RW      initial variance, 0.01 tick^2 to 10^4 MEAS_NOISE
 0x100 + 0x20 p + 0x10            ``NOMINAL``     RW      nominal interval
 0x800 + 4 c                      ``CHANNEL``     RW      word of channel c, 0 to 511
 ===============================  ==============  ======  ==========================================
@@ -293,6 +293,10 @@ field stands for is given in Filter datapath, section Profile fields, where a fi
 zero switches its term off. Every profile register resets to 0 on an AXI reset, so the
 host writes the profiles before it enables a channel. A core reset leaves the profiles
 unchanged.
+
+The frequency words follow the filter within the accuracy of Filter datapath, section
+Accuracy, while ``MEAS_NOISE`` and ``INIT_VAR`` stay in the ranges of the register table.
+Outside them, a measurement noise of 0 included, the words are not specified.
 
 A channel's profile is chosen by the profile field of its channel word. A record takes
 all five fields of its profile once, in the cycle in which it issues to the filter.

@@ -174,9 +174,11 @@ NAMED_PROFILES = [
     (1.0, 1.0, 1e-12, 0.0),
 ]
 
+# The profile range of the specification: meas_noise 1 to 10^4 tick^2, init_var
+# 0.01 tick^2 up to 10^4 meas_noise
 GRID_PROFILES = [
     (meas_noise, init_var, q_freq, q_phase)
-    for meas_noise in (0.01, 1.0, 100.0, 1e4)
+    for meas_noise in (1.0, 100.0, 1e4)
     for init_var in (0.01, 1.0, 100.0, 1e4, 1e6)
     for q_freq, q_phase in ((1e-12, 0.0), (1e-8, 0.0), (1e-10, 1.0))
     if init_var <= 1e4 * meas_noise

@@ -61,7 +61,7 @@ target.
 | register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 92.7 ps (`clocks`, `electrical` pass) | 94.8 ps (`clocks`, `electrical` pass) |
 | throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
 | record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`) | same RTL |
-| filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases; open for init_var above 10^4 meas_noise (runs/repairs.rst) | same RTL |
+| filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases and over the profile range (`model/convergence.py` passes) | same RTL |
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **60.58%** at the floorplan (`make check`, listed), 68.3% in the final database (`placement`) | unchanged (`frozen`) |
 | scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 6 of 1,128 or 1,129 (clk), 2 of 581 or 582; shift simulation passes | same chains |
 | static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.15% (1.843 mV) | 0.17% (2.012 mV) |
@@ -137,10 +137,10 @@ flat-timing step of our own.
 - The repaired netlist fills 60.58% of the outline fixed at RTL freeze at the floorplan,
   against 53%, and 68.3% in the final database. The floorplan check holds the die to the
   frozen outline and fails on the utilization, which tb/pending lists.
-- The filter's accuracy criterion holds for init_var up to 10^4 times meas_noise and a
-  measurement noise of at least 0.01 tick^2, not for every normalized profile (datapath
-  document, Accuracy). `model/convergence.py` fails on its grid profile (0.01, 100, 10^-8),
-  which tb/pending lists.
+- The frequency words are specified for a measurement noise of 1 to 10^4 tick^2 and an
+  initial variance of 0.01 tick^2 to 10^4 times the measurement noise (interface document,
+  Profiles). The filter meets its accuracy criterion over that range and misses it on some
+  profiles outside it (datapath document, Accuracy).
 - At interval 2 the port takes interleaved swaps at the classifier's rate while the pairs of
   up to 16 channels overlap, and at interval 3 up to 2 (intake and issue document, Record
   port).

@@ -1,21 +1,25 @@
 # Kit-update ECO, post-route repair on extracted parasitics
 #
 # The first stage (eco/eco.tcl) repairs the nets that it changes on placement
-# estimates. Routed and extracted, its result missed setup by 0.078 ns on the
-# prediction's term11 carry paths and the intake's history_word paths, long
-# chains whose NAND3 stages have no stronger size in the kit. Sizing and pin
-# swaps on extracted parasitics reached +0.091 ns before routing and -0.141 ns
-# after it, since every swap reroutes the nets of its cell.
+# estimates. Routed and extracted, its result misses setup on a few
+# endpoints. On release 1.0's ECO, sizing and pin swaps on extracted
+# parasitics reached +0.091 ns before routing and -0.141 ns after it, since
+# every changed cell reroutes its nets. So this stage works in two narrow
+# steps.
 #
-# The capture registers of those endpoints are clocked early (2.62 to 2.82 ns
-# at the slow corner against 3.0 ns at their launch registers), and their own
-# outputs have at least 0.58 ns of setup slack and their D pins at least
-# 0.26 ns of hold slack. So this stage delays their clocks instead: a buffer
-# on their leaf of the tree, as the tree stage's leaf balancing does, for the
-# registers whose D pins have less than 0.15 ns of setup slack. Each is
-# screened for the slack that the delay takes: at least 0.4 ns of setup at
-# its outputs and 0.2 ns of hold at its D pin. Only the clock pins and the
-# new buffers change, so few wires are routed again.
+# First, capture registers that are clocked early and whose own outputs have
+# setup slack to spare get a later clock: a buffer on their leaf of the tree,
+# as the tree stage's leaf balancing does, for the registers whose D pins have
+# less than 0.15 ns of setup slack. Each is screened for the slack that the
+# delay takes: at least 0.4 ns of setup at its outputs and 0.2 ns of hold at
+# its D pin. Only the clock pins and the new buffers change.
+#
+# The pool entries of u_issue fail that screen. Each entry both launches and
+# captures the pick and shift paths of the others, with less than 0.2 ns of
+# slack either way, so a clock delay would move the miss from one entry to
+# the next. The endpoints left are sized up instead, without buffers, clones
+# or pin swaps, which touches a few cells and leaves every other net as
+# routed.
 
 set input build/eco/route_eco.odb
 set eco_dir build/eco
@@ -114,7 +118,11 @@ dict for {leaf pins} $leaves {
 report_line "registers delayed: $delayed, on $index leaf nets, by one $skew_buffer each"
 report_figures "after the clock delays, extracted parasitics on unchanged nets"
 
-# Hold, only where the delays broke it
+# Sizing on the endpoints left
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+report_figures "after sizing, placement estimates on resized cells"
+
+# Hold, only where the edits broke it
 if {[sta::worst_slack_cmd min] < 0} {
     repair_hold
     report_figures "after hold repair"

@@ -140,7 +140,7 @@ Pending pool and issue
 ----------------------
 
 ``issue`` keeps a pool of records in decision order, one record per entry. It has 14, 14
-or 6 entries at an ``ISSUE_INTERVAL`` of 1, 2 or 3, which section Record port derives. A
+or 22 entries at an ``ISSUE_INTERVAL`` of 1, 2 or 3, which section Record port derives. A
 decision's group is held in a register for one cycle (cycle 4) and then appended to the
 pool in issue order, which keeps the pool's insertion logic out of the decision cycle. In
 every cycle that the issue interval allows, the pick takes the oldest pool entry that is
@@ -236,22 +236,33 @@ belong to channels that hold nothing and had no record in the four cycles before
 the other channels hold. At interval 2 the ready that follows an accept sees two records
 in flight and the next one, which may release four (1 + 1 + 5 = 7 entries). At interval 3
 it sees one record and the next one (1 + 5 = 6), and at interval 1 four records and two of
-unknown channel (4 + 2 x 5 = 14). At interval 2 the pool has 14 entries all the same, for
-the swaps below. For example, at interval 2 with five channels that each hold one early
-record and one channel that holds four, in-order records of 48 other channels are taken at
-one every two cycles.
+unknown channel (4 + 2 x 5 = 14). At intervals 2 and 3 the pool has more entries than
+that, for the swaps below. For example, at interval 2 with five channels that each hold one
+early record and one channel that holds four, in-order records of 48 other channels are
+taken at one every two cycles.
 
 A swap of adjacent sequence numbers (e + 1 before e) parks one record, then issues two.
 When n channels' pairs overlap in the stream, for example e + 1 of n channels and then e
 of each, the n in-order records issue 2n records in 3n cycles, which leaves n/2 records
-beyond the issue slots at interval 2 and n at interval 3. The port takes such swaps at the
-classifier's rate of one record every three cycles, with many channels interleaved, at
-interval 1 for any n, at interval 2 for n up to 16 (the pool of 14 holds the n/2 records
-and the ready rule's own need), and at interval 3 for n up to 2. Beyond that the pool
-fills and ``rec_ready`` holds the port back, so with 16 channels at interval 3 the port
-takes 0.23 records per cycle. At every interval each channel's records must also be at
-least 16 cycles apart, the channel's burst rate, so four channels interleaved in this way
-are limited to one record every four cycles.
+beyond the issue slots at interval 2 and n at interval 3. At interval 3 the issue slots
+come exactly at the classifier's rate, so the n records drain only while the next group's
+e + 1 records are being stored, and the pool must hold all of them beside the ready rule's
+own need. For n = 16 that is 16 + 6 = 22 entries, the pool at interval 3.
+
+The port takes such swaps at the classifier's rate of one record every three cycles, with
+many channels interleaved, at interval 1 for any n and at intervals 2 and 3 for n up to 16
+(at interval 2 the pool of 14 takes n = 16 at that rate in the intake unit test and in the
+bench's holdpool run). Beyond that the pool fills and ``rec_ready`` holds the port back.
+At every interval each channel's records must also be at least 16 cycles apart, the
+channel's burst rate, so four channels interleaved in this way are limited to one record
+every four cycles.
+
+Records that come in same-channel pairs (two consecutive sequence numbers of one channel,
+then two of the next) need room of their own. The second record of a pair is charged L,
+because its channel had an op three cycles before, and it then waits in the pool until 16
+cycles after the first record's issue. At interval 3, in-order pairs of 48 channels are
+taken at one record every three cycles while one channel, or four, hold four early records
+each.
 
 Register commands
 -----------------
@@ -311,7 +322,8 @@ Signal                     Width  Meaning
 ``decide_lane_slot``       10     window slot of record l, bits 2l+1 to 2l
 ``decide_lane_gap``        30     gap of record l, bits 6l+5 to 6l
 ``decide_lane_gap_reset``  5      bit l: record l has a gap above 63
-``pool_free``              4      free pool entries, less the held group (from issue)
+``pool_free``              4, 5   free pool entries, less the held group (from issue), 5 bits
+                                  at interval 3
 =========================  =====  ============================================================
 
 Model checking
@@ -423,6 +435,11 @@ same channel. Further runs check rates and issue cycles:
   of five other channels and then four more in a sixth, taken at the interval's rate
 * swaps repeated on 4 to 64 channels and swaps in groups of 1 to 16 channels, at one
   record every three cycles, against the rates of section Record port
+* the classifier's rate, from a source that makes one record due every three cycles and
+  holds it at the port until taken: swaps in groups of 4, 8 and 16 channels over 64
+  channels for 4,800 cycles each, and same-channel pairs of 48 channels beside one and
+  then four channels that hold four early records, for 3,000 cycles each. By the end of
+  each run the port must have taken every due record but the last.
 * 6,000 records of random distance on four channels at the full rate, and 6,000 on two
   channels with random spacing, against the reference and the pool's occupancy
 

@@ -54,10 +54,12 @@ records per second, against the classifier's 39.3 million (one record every thre
 The spare slots drain reorder releases and register commands. While nothing waits in the
 pending pool, the port keeps its peak rate for records of channels that hold no early
 records and had no record in the four cycles before, however many the other channels hold.
-At 2, swaps of adjacent sequence numbers of one channel, with many channels interleaved,
-are taken at the classifier's rate while the swapped pairs of up to 16 channels overlap in
-the stream, and more slowly when more overlap (Intake and issue, section Record port). The
-interval was chosen by trial synthesis, recorded in runs/.
+At 2 and 3, swaps of adjacent sequence numbers of one channel, with many channels
+interleaved, are taken at the classifier's rate while the swapped pairs of up to 16
+channels overlap in the stream, and more slowly when more overlap. At 3 the same holds for
+in-order records that come in same-channel pairs while other channels hold four early
+records each. For this the pending pool has 22 entries at 3 and 14 at 1 and 2 (Intake and
+issue, section Record port). The interval was chosen by trial synthesis, recorded in runs/.
 
 Pipeline and cycle budget
 -------------------------
@@ -559,11 +561,13 @@ clock gates                              131 (142 from release 1.1)
 total as placed, before the clock tree   60,004
 =======================================  ==============
 
-The filter is the largest part. One ``mult18`` is about 1,450 cells, the seven gap products
-500 to 1,000 each, the two Newton multipliers about 1,900 together, and the eight saturating
-shifters 300 to 430 each. Interval 1 adds about 2,000 logic cells and 2,000 flops, and
-interval 3 removes about 2,300 logic cells but misses the throughput goal
-(runs/trial_synthesis.rst).
+The filter is the largest part. One ``mult18`` is about 1,450 cells, the seven gap
+products 500 to 1,000 each, the two Newton multipliers about 1,900 together, and the eight
+saturating shifters 300 to 430 each. Interval 1 adds about 2,000 logic cells and 2,000
+flops, and interval 3 removed about 2,300 logic cells but misses the throughput goal
+(runs/trial_synthesis.rst). In the repaired RTL the pending pool has 22 entries at
+interval 3, whose pick compares every entry with all older ones, so interval 3 synthesizes
+to 58,967 logic cells against 55,854 at interval 2 (runs/pool_interval3.rst).
 
 At RTL freeze the ceiling was set from the trial netlist to 128,000 placed cells, twice the
 measured size, so that the clock tree, the repairs and the ECOs have room. The signed-off

@@ -94,6 +94,8 @@ module dcr_bank
 
 
     // Record intake, context and window memories
+    localparam int POOL_ENTRIES = pool_entries(ISSUE_INTERVAL);
+
     logic                    ctx_read_enable;
     logic [CHANNEL_BITS-1:0] ctx_read_address;
     logic [31:0]             ctx_read_data;
@@ -122,10 +124,11 @@ module dcr_bank
     logic [9:0]              decide_lane_slot;
     logic [29:0]             decide_lane_gap;
     logic [4:0]              decide_lane_gap_reset;
-    logic [3:0]              pool_free;
+    logic [$clog2(POOL_ENTRIES + 1)-1:0] pool_free;
 
     intake #(
-        .ISSUE_INTERVAL (ISSUE_INTERVAL)
+        .ISSUE_INTERVAL (ISSUE_INTERVAL),
+        .POOL_ENTRIES   (POOL_ENTRIES)
     ) u_intake (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
@@ -225,7 +228,8 @@ module dcr_bank
     logic [31:0]             issue_nominal;
 
     issue #(
-        .ISSUE_INTERVAL (ISSUE_INTERVAL)
+        .ISSUE_INTERVAL (ISSUE_INTERVAL),
+        .POOL_ENTRIES   (POOL_ENTRIES)
     ) u_issue (
         .clk                   (clk),
         .rst_n                 (core_rst_n),

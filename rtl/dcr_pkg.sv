@@ -14,4 +14,9 @@ package dcr_pkg;
     localparam int STATE_USE     = 6;
     localparam int STATE_WRITE   = 22;
 
+    // Pending pool entries by issue interval
+    function automatic int pool_entries(int interval);
+        return (interval == 3) ? 22 : 14;
+    endfunction
+
 endpackage

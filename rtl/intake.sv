@@ -10,7 +10,8 @@
 module intake
     import dcr_pkg::*;
 #(
-    parameter int ISSUE_INTERVAL = 2
+    parameter int ISSUE_INTERVAL = 2,
+    parameter int POOL_ENTRIES   = pool_entries(ISSUE_INTERVAL)
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -62,7 +63,7 @@ module intake
     output logic [9:0]              decide_lane_slot,
     output logic [29:0]             decide_lane_gap,
     output logic [4:0]              decide_lane_gap_reset,
-    input  logic [3:0]              pool_free
+    input  logic [$clog2(POOL_ENTRIES + 1)-1:0] pool_free
 );
 
     localparam int READ    = CONTEXT_READ;

@@ -12,7 +12,7 @@ module issue
     import dcr_pkg::*;
 #(
     parameter int ISSUE_INTERVAL = 2,
-    parameter int POOL_ENTRIES   = (ISSUE_INTERVAL == 1) ? 14 : (ISSUE_INTERVAL == 2) ? 14 : 6
+    parameter int POOL_ENTRIES   = pool_entries(ISSUE_INTERVAL)
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -30,7 +30,7 @@ module issue
     input  logic [9:0]              decide_lane_slot,
     input  logic [29:0]             decide_lane_gap,
     input  logic [4:0]              decide_lane_gap_reset,
-    output logic [3:0]              pool_free,
+    output logic [$clog2(POOL_ENTRIES + 1)-1:0] pool_free,
 
     // Window read data, three cycles after the decision
     input  logic [63:0]             window_read_data,
@@ -217,7 +217,7 @@ module issue
     logic [2:0] held_count;
 
     assign held_count = held_valid ? held_lanes - 3'(held_skip) : 3'd0;
-    assign pool_free  = 4'(POOL_ENTRIES) - 4'(count) - 4'(held_count);
+    assign pool_free  = COUNT_BITS'(POOL_ENTRIES) - count - COUNT_BITS'(held_count);
 
     // A group that begins with its own record issues it directly when nothing older is eligible
     logic   take_new;

@@ -13,7 +13,7 @@ sign-off figure. Area is standard-cell area without the SRAMs.
 Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst, postroute_repair.rst,
 closure_pass.rst, eco_start.rst, eco_first.rst, mutant_survivors.rst, clean_signoff.rst, eco_signoff.rst,
 release_1_0.rst, release_1_0_1.rst, power_by_cause.rst, clock_tree.rst, release_1_1.rst, spares.rst,
-repairs.rst.
+repairs.rst, pool_interval3.rst.
 
 RTL freeze
 ----------
@@ -26,4 +26,5 @@ die 2419.20 x 1512.00 um, 53.02%). After freeze the RTL changed twice: an assert
 synthesis ignores, and a keep attribute on the gap registers of the innovation and the
 prediction (commit e848b17, design review A1), which adds six flops and changes no function.
 After release 1.1 three repairs changed the intake, the issue pool and the filter's update
-(repairs.rst), inside the same outline.
+(repairs.rst), inside the same outline. The pool at interval 3 was then enlarged
+(pool_interval3.rst), which leaves the netlist at interval 2 as it was.

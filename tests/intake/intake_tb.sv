@@ -5,7 +5,7 @@ module intake_tb;
     import dcr_pkg::*;
 
     parameter int ISSUE_INTERVAL = 2;
-    parameter int POOL_ENTRIES   = (ISSUE_INTERVAL == 1) ? 14 : (ISSUE_INTERVAL == 2) ? 7 : 6;
+    parameter int POOL_ENTRIES   = pool_entries(ISSUE_INTERVAL);
 
     localparam int WAIT_LIMIT    = STATE_WRITE - STATE_USE;
     localparam int FORWARD_LIMIT = STATE_WRITE - STATE_READ;
@@ -55,7 +55,7 @@ module intake_tb;
     logic [9:0]              decide_lane_slot;
     logic [29:0]             decide_lane_gap;
     logic [4:0]              decide_lane_gap_reset;
-    logic [3:0]              pool_free;
+    logic [$clog2(POOL_ENTRIES + 1)-1:0] pool_free;
     logic [PROFILES*128-1:0] profile_table;
     logic                    issue_valid;
     logic [8:0]              issue_channel;
@@ -73,7 +73,7 @@ module intake_tb;
     logic                    state_read_enable;
     logic [8:0]              state_read_address;
 
-    intake #(.ISSUE_INTERVAL(ISSUE_INTERVAL)) u_intake (
+    intake #(.ISSUE_INTERVAL(ISSUE_INTERVAL), .POOL_ENTRIES(POOL_ENTRIES)) u_intake (
         .clk, .rst_n, .scan_en(1'b0),
         .rec_valid, .rec_ready, .rec_data,
         .chan_req, .chan_write, .chan_subtract, .chan_channel, .chan_wdata,
@@ -505,28 +505,64 @@ module intake_tb;
         end
     endtask
 
+    // Classifier at its own rate: the records in offer_channel and offer_number
+    // become due one every three cycles, and a due record waits at the port until
+    // taken. By the end of the run the port must have taken every due record but
+    // the last one. Records still due afterwards are sent, so no channel is left
+    // holding half a swap.
+    int offer_channel [$];
+    int offer_number  [$];
+
+    task automatic offer_run(string name, int cycles);
+        int due = 0;
+        int taken = 0;
+        int waiting = 0;
+        bit offering;
+        for (int t = 0; t < cycles; t++) begin
+            if (t % 3 == 0 && due < offer_channel.size()) begin
+                due++;
+            end
+            offering = taken < due;
+            if (offering) begin
+                rec_data  <= {6'd0, 1'b0, 9'(offer_channel[taken]), 16'(offer_number[taken]),
+                              stamp(offer_channel[taken], offer_number[taken])};
+                rec_valid <= 1'b1;
+            end else begin
+                rec_valid <= 1'b0;
+            end
+            tick();
+            if (accepted) begin
+                taken++;
+            end else if (offering) begin
+                waiting++;
+            end
+        end
+        rec_valid <= 1'b0;
+        $display("%s: %0d of %0d due records taken in %0d cycles (%0.3f per cycle), %0d cycles waiting",
+                 name, taken, due, cycles, real'(taken) / real'(cycles), waiting);
+        if (due - taken > 1) begin
+            fail($sformatf("%s: %0d of %0d due records taken", name, taken, due));
+        end
+        for (int k = taken; k < offer_channel.size(); k++) begin
+            send(offer_channel[k], offer_number[k], stamp(offer_channel[k], offer_number[k]));
+        end
+        offer_channel.delete();
+        offer_number.delete();
+    endtask
+
     // Cycles that swaps at one record every three cycles may take. A channel
     // takes one record per WAIT_LIMIT cycles, so repeated swaps on n channels run at
-    // n records per WAIT_LIMIT cycles when 3n is less. In a group of n swaps
-    // the earlier records each issue two, which at interval 2 and 3 leaves up
-    // to n/2 and n records to the pool, so there the limits are the design's
-    // figures as built.
+    // n records per WAIT_LIMIT cycles when 3n is less. Swaps of up to 16 channels
+    // overlapping run at the classifier's rate at every interval. With 32 and 64
+    // channels the limits at intervals 2 and 3 are the design's figures as built.
     function automatic int repeated_swap_limit(int n, int records);
         if (3 * n < WAIT_LIMIT) begin
             return records * WAIT_LIMIT / n + 16;
         end
-        case (ISSUE_INTERVAL)
-            1:       return records * 3 + 8;
-            2:       return records * 3 * (n <= 16 ? 120 : 129) / 100;
-            default: return records * 3 * (n <= 8 ? 132 : 152) / 100;
-        endcase
-    endfunction
-
-    function automatic int swap_group_limit(int n, int records);
-        if (n <= 2 || ISSUE_INTERVAL == 1) begin
+        if (n <= 16 || ISSUE_INTERVAL == 1) begin
             return records * 3 + 8;
         end
-        return (ISSUE_INTERVAL == 2) ? records * 3 * 121 / 100 : records * 3 * 145 / 100;
+        return records * 3 * ((ISSUE_INTERVAL == 2) ? 113 : 135) / 100;
     endfunction
 
     // Case runs
@@ -838,11 +874,61 @@ module intake_tb;
             end
             $display("swap groups of %0d channels: 512 records in %0d cycles, %0d waiting", n,
                      cycle - start_cycle, wait_cycles);
-            if (cycle - start_cycle > swap_group_limit(n, 512)) begin
+            if (cycle - start_cycle > 512 * 3 + 8) begin
                 fail($sformatf("swap groups of %0d channels: %0d cycles, limit %0d", n, cycle - start_cycle,
-                               swap_group_limit(n, 512)));
+                               512 * 3 + 8));
             end
             drain("swap groups");
+        end
+
+        // Classifier's rate with interleaved swaps: e + 1 of n channels, then e of the
+        // same n, the groups in turn over the 64 channels, 4,800 cycles for each n
+        for (int c = 0; c < 64; c++) begin
+            send(c, next_number[c], stamp(c, next_number[c]), 1'b1);
+            next_number[c] = (next_number[c] + 1) & 16'hFFFF;
+        end
+        drain("restarts before interleaved swaps");
+        for (int n = 4; n <= 16; n = n * 2) begin
+            for (int group = 0; offer_channel.size() < 1600; group++) begin
+                for (int k = 0; k < n; k++) begin
+                    automatic int c = (group * n + k) % 64;
+                    offer_channel.push_back(c);
+                    offer_number.push_back((next_number[c] + 1) & 16'hFFFF);
+                end
+                for (int k = 0; k < n; k++) begin
+                    automatic int c = (group * n + k) % 64;
+                    offer_channel.push_back(c);
+                    offer_number.push_back(next_number[c]);
+                    next_number[c] = (next_number[c] + 2) & 16'hFFFF;
+                end
+            end
+            offer_run($sformatf("interleaved swaps on %0d channels", n), 4800);
+            drain("interleaved swaps");
+        end
+
+        // Classifier's rate with same-channel pairs of 48 channels, beside one and
+        // then four other channels that each hold four early records
+        for (int parked = 1; parked <= 4; parked = parked + 3) begin
+            for (int c = 64 - parked; c < 64; c++) begin
+                for (int k = 1; k <= 4; k++) begin
+                    send(c, (next_number[c] + k) & 16'hFFFF, stamp(c, next_number[c] + k));
+                end
+            end
+            idle(20);
+            for (int pair = 0; pair < 500; pair++) begin
+                automatic int c = pair % 48;
+                offer_channel.push_back(c);
+                offer_number.push_back(next_number[c]);
+                offer_channel.push_back(c);
+                offer_number.push_back((next_number[c] + 1) & 16'hFFFF);
+                next_number[c] = (next_number[c] + 2) & 16'hFFFF;
+            end
+            offer_run($sformatf("same-channel pairs, %0d of the other channels holding four", parked), 3000);
+            for (int c = 64 - parked; c < 64; c++) begin
+                send(c, next_number[c], stamp(c, next_number[c]));
+                next_number[c] = (next_number[c] + 5) & 16'hFFFF;
+            end
+            drain("same-channel pairs");
         end
 
         // Random reordering on four channels at the full rate: the pool must never overflow

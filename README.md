@@ -141,9 +141,10 @@ flat-timing step of our own.
   initial variance of 0.01 tick^2 to 10^4 times the measurement noise (interface document,
   Profiles). The filter meets its accuracy criterion over that range and misses it on some
   profiles outside it (datapath document, Accuracy).
-- At interval 2 the port takes interleaved swaps at the classifier's rate while the pairs of
-  up to 16 channels overlap, and at interval 3 up to 2 (intake and issue document, Record
-  port).
+- At intervals 2 and 3 the port takes interleaved swaps at the classifier's rate while the
+  pairs of up to 16 channels overlap, and more slowly when more overlap (intake and issue
+  document, Record port). Interval 3, with its pool of 22 entries, is synthesized but has
+  no layout, so its timing is not known (runs/pool_interval3.rst).
 - 24 of 30 mutants over all modules are caught, against 26 needed; the six survivors
   change no output by reasoning that is not a proof, and one of them only holds a pool
   entry's clock gate open (runs/mutant_survivors.rst).

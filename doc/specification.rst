@@ -635,6 +635,16 @@ signed-off frozen database (189 in release 1.1: 183 ``sg13g2_nor4_1`` and 6
 ``sg13g2_nor4_2``) comes from the synthesized netlist, and none from a repair. Without that restriction every short delay
 gate that hold repair placed would have been one more instance for the ECO to replace.
 
+The ECO itself runs in four stages on the frozen final database. The first replaces the
+banned cells, repairs the changed nets on placement estimates and routes them
+(``eco/eco.tcl``). The second works on extraction with the updated kit's rules
+(``eco/repair.tcl``). It delays the clock of a failing capture register by a buffer on its
+leaf where the register keeps at least 0.4 ns of setup slack at its outputs and 0.2 ns of
+hold slack at its input, and then sizes up the endpoints left, without buffers, clones or
+pin swaps, so that few nets are routed again. The pool entries of ``u_issue`` need the
+sizing, because they launch and capture each other's paths. The last two stages repair
+register clock pin slew (``eco/clock_slew.tcl``) and add fill.
+
 Spare cells
 -----------
 

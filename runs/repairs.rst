@@ -280,7 +280,56 @@ It ended in SIGNOFF OPEN with 28 checks passed, DRC (0 markers) and LVS among th
 ``slack`` and ``mutants`` open on their pending rows. Its workload power is 33.974 mW, hold
 +0.012 ns at the fast corner, the ``clk`` spread 0.617 ns and the IR drop 2.012 mV.
 
-What would close the ECO's setup: the ECO's repair stage could size the pool's pick logic on
-extracted parasitics for these few endpoints, or accept clock delays on registers whose
-outputs keep less than 0.4 ns, with their output paths repaired in the same stage. Neither
-was built in this run.
+ECO repair with sizing
+----------------------
+
+The nine failing endpoints were pool entries of ``u_issue``. Timed on that ECO database
+with its own extraction (an OpenROAD session, not committed), the worst register behind
+each of the 14 entry clock gates kept at most 0.17 ns of setup slack at its D pin and at
+most 0.11 ns at its output, and the gates take their clock from four drivers of the tree,
+1.14 to 1.47 ns at the slow corner. The pool's pick and shift paths are short of slack in
+both directions, so no clock delay helps them. The repair stage now sizes up the endpoints
+left after its clock delays, with a 0.15 ns margin and without buffers, clones or pin
+swaps (commit d1e760d). Run on the previous ECO's routed database, a trial with pin swaps
+and a 0.1 ns margin resized 6 cells, swapped 4 and ended at +0.023 ns after routing, and
+sizing alone resized 15 cells and ended at +0.094 ns.
+
+Lines from build/eco/repair.txt of the ECO build::
+
+   registers delayed: 163, on 46 leaf nets, by one sg13g2_buf_4 each
+   after the clock delays, extracted parasitics on unchanged nets
+   setup WNS -0.037 ns, TNS -0.05 ns
+   after sizing, placement estimates on resized cells
+   setup WNS 0.034 ns, TNS 0.00 ns
+   cells kept in place 86452, nets rewired 132
+   after, extracted with the updated kit's rules
+   setup WNS 0.094 ns, TNS 0.00 ns
+   hold WNS 0.012 ns, TNS 0.00 ns
+
+``make signoff`` ran again from a fresh clone at commit 6d7e654, with build/ linked to the
+fourth layout's folder. Synthesis ran again, because the RTL's text had changed (the pool
+size at interval 3), and wrote the same database byte for byte, so the frozen design's
+stages kept their results and only the ECO's repair stage and the stages after it ran. Both
+runs ended in SIGNOFF OPEN with only ``mutants`` open (24 of 30, as before). The frozen
+database's figures are those above. The ECO database's run read::
+
+   PASS  slack        30 of 30 items passed, 190 s
+   PASS  frozen       4 of 4 items passed, 494 s
+   PASS  drc          3 of 3 items passed, 3205 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF OPEN dcr_bank_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+===============================  =====================  =====================
+ECO database, updated kit        Clock delays only      With sizing
+===============================  =====================  =====================
+setup, slow corner               -0.062 ns (9 misses)   +0.094 ns
+hold, fast corner                +0.012 ns              +0.012 ns
+power on the workload            33.974 mW              33.974 mW
+cells changed                    1.327% (42 resized)    1.343% (56 resized)
+DRC markers, LVS                 0, clean               0, clean
+===============================  =====================  =====================
+
+The worst setup path is now the update's ``level11_s20[7]``, from the p11 store's read
+pointer. The ``clk`` spread stays at 0.617 ns at the slow corner and the IR drop at
+2.012 mV. The sizing step resized 15 cells, and the change list's count of resized cells
+went from 42 to 56.

@@ -39,3 +39,6 @@ repairs fifth layout (shift clamps; stopped),fdc05b0,global route,-1.36,-52.83,-
 repairs fifth layout (shift clamps; stopped),fdc05b0 (post-route stage of dcbd4f8),post-route (extracted as at sign-off),-0.202,-0.54,+0.052,none,0,n/a
 repairs fourth layout frozen (signoff),bb477a5 with dcbd4f8's flow (judged at 3110a51),make signoff run (installed kit),+0.133,0.00,+0.034,none,0,1225981
 repairs fourth layout ECO (signoff),bb477a5 with dcbd4f8's flow (judged at 96d9b5d),make signoff run (updated kit),-0.062,-0.218,+0.012,none,0,1231675
+repairs fourth layout ECO repair trial (sizing and pin swaps; 0.1 ns margin),96d9b5d's routed ECO database with a trial stage script,ECO repair stage (extracted with the updated kit's rules),+0.023,0.00,+0.014,none,0,n/a
+repairs fourth layout ECO repair trial (sizing only; 0.15 ns margin),96d9b5d's routed ECO database with a trial stage script,ECO repair stage (extracted with the updated kit's rules),+0.094,0.00,+0.012,none,0,n/a
+repairs fourth layout ECO with sizing (signoff),bb477a5 with dcbd4f8's flow and d1e760d's ECO repair (judged at 6d7e654),make signoff run (updated kit),+0.094,0.00,+0.012,none,0,1231753

@@ -17,18 +17,18 @@ dcr_bank,timed_endpoints,33243
 dcr_bank,wire_length_um,3.90231e+06
 dcr_bank_eco,bench_latency_cycles,23
 dcr_bank_eco,bench_throughput_mrps,59.004
-dcr_bank_eco,cell_area_um2,1.23167e+06
+dcr_bank_eco,cell_area_um2,1.23175e+06
 dcr_bank_eco,core_area_um2,3.34143e+06
 dcr_bank_eco,die_area_um2,3.65783e+06
 dcr_bank_eco,die_aspect,1.6
-dcr_bank_eco,eco_changed_pct,1.32683
+dcr_bank_eco,eco_changed_pct,1.34289
 dcr_bank_eco,excepted_endpoints,3140
 dcr_bank_eco,exceptions,12
-dcr_bank_eco,hold_slack_ns,0.012048
+dcr_bank_eco,hold_slack_ns,0.012095
 dcr_bank_eco,max_delays_ns,65.422
 dcr_bank_eco,period_ns,8.474
-dcr_bank_eco,power_mw,33.9745
-dcr_bank_eco,setup_slack_ns,-0.062474
+dcr_bank_eco,power_mw,33.9739
+dcr_bank_eco,setup_slack_ns,0.094215
 dcr_bank_eco,synth_cells,132813
 dcr_bank_eco,timed_endpoints,33243
-dcr_bank_eco,wire_length_um,3.91479e+06
+dcr_bank_eco,wire_length_um,3.91482e+06

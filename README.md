@@ -23,18 +23,17 @@ carry the spare cells and tree changes of release 1.2, and revision 2 as a patch
 which has no layout and no sign-off.
 
 The repaired design's fourth layout is built from the RTL of commit bb477a5 with the flow
-of commit dcbd4f8, which the current tree holds unchanged, and judged by `make signoff`
-from a fresh clone, at commit 3110a51 for the frozen database and 96d9b5d for the
-kit-update ECO database (the other commits between them change pending rows and documents,
-or add the fifth layout's RTL change and take it out again). It is not signed off. The
-frozen database's run ended in SIGNOFF OPEN with 28 checks passed: setup +0.133 ns, hold
-+0.034 ns and a workload power of 33.169 mW meet their targets, DRC and LVS are clean, and
-only `mutants` (24 of 30 caught, 26 needed) stands open on its pending row. On the updated
-kit the ECO database misses setup by 0.062 ns on nine endpoints, the worst five of them
-pool entries, with no banned cell left and 1.327% of the cells changed. Its run ended in
-SIGNOFF OPEN with 28 checks passed, DRC, LVS and the power goal (33.974 mW) among them,
-and `slack` and `mutants` open on their pending rows. Each miss stands in tb/pending with
-its figure.
+of commit dcbd4f8, and its kit-update ECO with the repair stage of commit d1e760d. The
+current tree builds the same databases: its later RTL changes only the pool at interval 3,
+and synthesis at interval 2 writes the same netlist. Both were judged by `make signoff`
+from a fresh clone at commit 6d7e654, with build/ linked to the fourth layout's build
+folder, so stages whose inputs had not changed kept their results and were not rebuilt
+from an empty folder. Neither is signed off. Both runs ended in SIGNOFF OPEN with only
+`mutants` open on its pending row (24 of 30 caught, 26 needed; the six survivors change no
+output by reasoning that is not a proof). The frozen database passed 28 checks, with setup
++0.133 ns, hold +0.034 ns and a workload power of 33.169 mW, DRC and LVS clean. The ECO
+database passed 29 on the updated kit, with setup +0.094 ns, hold +0.012 ns, 33.974 mW, no
+banned cell left and 1.343% of the cells changed, DRC and LVS clean.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -48,13 +47,13 @@ and at d4c4358). Their other checks were not run again.
 
 Release 1.1 figures come from the release runs at commit d4c4358 (runs/release_1_1.rst);
 release 1.0's are in runs/release_1_0.rst. The repaired design's come from the sign-off
-runs of `make signoff` on its fourth layout above unless the row names another source. Bold figures miss their
-target.
+runs of `make signoff` at commit 6d7e654 on its fourth layout above unless the row names
+another source. Bold figures miss their target.
 
 | Target | Specification | 1.1 frozen | 1.1 ECO | Repaired frozen | Repaired ECO |
 |---|---|---|---|---|---|
-| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `mutants` open (listed); 28 checks passed | no: SIGNOFF OPEN, `slack` and `mutants` open (listed); 28 checks passed |
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | +0.133 ns | **-0.062 ns** (9 endpoints, -0.218 ns in all) |
+| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `mutants` open (listed); 28 checks passed | no: SIGNOFF OPEN, `mutants` open (listed); 29 checks passed |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | +0.133 ns | +0.094 ns |
 | hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.034 ns (fast) | +0.012 ns (fast) |
 | uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC |
 | port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.180 ns | `clocks` passes |
@@ -74,7 +73,7 @@ target.
 | spare cells | every logic cell within 150 um of an island | none | none | 90 islands, 1,170 cells, worst 127.1 um (`make spares_check`) | unchanged, worst 127.1 um (`make eco_spares_check`) |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | built; models within 0.62% (`make eco_views`) |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | 98.5% and 96.1%; **24 of 30**, 18 of 20 | same RTL |
-| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left (`ECO CHECK PASS`); 799 added, 316 removed, 42 resized; 1.327% |
+| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left (`ECO CHECK PASS`); 799 added, 316 removed, 56 resized; 1.343% |
 
 ## Layout of the repository
 
@@ -118,22 +117,18 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
 | `python3 model/convergence.py` | fixed-point filter against a double-precision filter |
 
-Each flow stage saves a database under build/flow and runs again only when the content of its
-inputs changes. Thread counts are pinned (8 through placement and for the post-route repair and
-the ECO, 4 for the tree, routing, balancing, fill and views) so that runs repeat exactly. On
-this machine the fourth layout of the repaired design took 1 minute for synthesis, 5 for
-placement and its repair, 10 for the tree, 67 for routing, 33 for the balancing stage, 21
-for the post-route stage and 30 for the ECO's stages, and the frozen database's `signoff`
-run 46 minutes, DRC running alongside the rest for 46 of them (stage logs of the build). The block is flat, so there is no lower level and no
-flat-timing step of our own.
+Each flow stage saves a database under build/flow and runs again only when the content of
+its inputs changes. Thread counts are pinned (8 through placement and for the post-route
+repair and the ECO, 4 for the tree, routing, balancing, fill and views) so that runs repeat
+exactly. On this machine the fourth layout of the repaired design took 1 minute for
+synthesis, 5 for placement and its repair, 10 for the tree, 67 for routing, 33 for the
+balancing stage, 21 for the post-route stage and 38 for the ECO's stages (13 of them for
+its repair stage), and each database's `signoff` run about an hour with both side by side,
+most of it DRC (3,228 s and 3,205 s at commit 6d7e654; stage logs of the build). The block
+is flat, so there is no lower level and no flat-timing step of our own.
 
 ## Open items
 
-- The kit-update ECO database misses setup by 0.062 ns at the slow corner on the updated kit
-  (9 endpoints; the worst five are pool entries of `u_issue`). Its repair stage delays a
-  capture register's clock only where the register's own outputs keep 0.4 ns of setup slack
-  and its input 0.2 ns of hold slack, and these registers keep less (runs/repairs.rst). The
-  frozen database meets setup by 0.133 ns.
 - The repaired netlist fills 60.58% of the outline fixed at RTL freeze at the floorplan,
   against 53%, and 68.3% in the final database. The floorplan check holds the die to the
   frozen outline and fails on the utilization, which tb/pending lists.

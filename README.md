@@ -115,6 +115,8 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `scripts/clock_power_estimate.tcl` | clock network power of a tree-stage database on a recorded workload activity (estimate, for comparing trees) |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
+| `ISSUE_INTERVAL=3 tests/intake/run.sh` | intake and issue against a reference of the intake rules, with the port's rates, at the given interval (1 to 3, default 2) |
+| `tests/registers/run.sh` | `axi_regs` and `freq_output` unit tests, then the same tests on broken copies of the RTL, each of which must fail |
 | `python3 model/convergence.py` | fixed-point filter against a double-precision filter |
 
 Each flow stage saves a database under build/flow and runs again only when the content of

@@ -329,6 +329,13 @@ cells changed                    1.327% (42 resized)    1.343% (56 resized)
 DRC markers, LVS                 0, clean               0, clean
 ===============================  =====================  =====================
 
+A rebuild from an empty build folder at commit 6d7e654 (``make signoff`` in another fresh
+clone) wrote every stage's database byte for byte as the judged build had, from synthesis
+through the tree, routing, balancing, the post-route stage and the ECO's three stages to
+both final databases and netlists, compared by sha256, and the same GDS but for the dates
+in its header. Its sign-off runs were started and had not ended when this record was
+written.
+
 The worst setup path is now the update's ``level11_s20[7]``, from the p11 store's read
 pointer. The ``clk`` spread stays at 0.617 ns at the slow corner and the IR drop at
 2.012 mV. The sizing step resized 15 cells, and the change list's count of resized cells

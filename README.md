@@ -27,13 +27,17 @@ of commit dcbd4f8, and its kit-update ECO with the repair stage of commit d1e760
 current tree builds the same databases: its later RTL changes only the pool at interval 3,
 and synthesis at interval 2 writes the same netlist. Both were judged by `make signoff`
 from a fresh clone at commit 6d7e654, with build/ linked to the fourth layout's build
-folder, so stages whose inputs had not changed kept their results and were not rebuilt
-from an empty folder. Neither is signed off. Both runs ended in SIGNOFF OPEN with only
-`mutants` open on its pending row (24 of 30 caught, 26 needed; the six survivors change no
-output by reasoning that is not a proof). The frozen database passed 28 checks, with setup
-+0.133 ns, hold +0.034 ns and a workload power of 33.169 mW, DRC and LVS clean. The ECO
-database passed 29 on the updated kit, with setup +0.094 ns, hold +0.012 ns, 33.974 mW, no
-banned cell left and 1.343% of the cells changed, DRC and LVS clean.
+folder, so stages whose inputs had not changed kept their results. A rebuild of every
+stage from an empty build folder at the same commit then wrote the same databases byte for
+byte, the final frozen and ECO databases and netlists among them (sha256 of each stage's
+database, GDS compared without its dates); its own sign-off runs had not ended when this
+was written. Neither database is signed off. The two sign-off runs of the judged build
+ended in SIGNOFF OPEN with only `mutants` open on its pending row (24 of 30 caught, 26
+needed; the six survivors change no output by reasoning that is not a proof). The frozen
+database passed 28 checks, with setup +0.133 ns, hold +0.034 ns and a workload power of
+33.169 mW, DRC and LVS clean. The ECO database passed 29 on the updated kit, with setup
++0.094 ns, hold +0.012 ns, 33.974 mW, no banned cell left and 1.343% of the cells changed,
+DRC and LVS clean.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations

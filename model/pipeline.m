@@ -57,7 +57,7 @@ type
     command: boolean;
     ch:      chan_t;
     read:    boolean;
-    parked:  boolean;
+    charge:  stored_t;
     id:      0..COMMANDS;
   end;
 
@@ -127,9 +127,9 @@ type
     ctx_mem:    array [chan_t] of context_t;
     stored_sum: 0..CHANNELS*WINDOW;
 
-    -- channels with stored records, and channels holding at least k, both
+    -- stored records of each channel, and channels holding at least k, both
     -- written with the context word
-    parked:      array [chan_t] of boolean;
+    holding:     array [chan_t] of stored_t;
     level_count: array [1..WINDOW] of 0..CHANNELS;
 
     -- window read capture, valid three cycles after the decision
@@ -175,7 +175,7 @@ begin
   undefine o.command;
   undefine o.ch;
   undefine o.read;
-  undefine o.parked;
+  undefine o.charge;
   undefine o.id;
 end;
 
@@ -270,18 +270,24 @@ begin
   return m;
 end;
 
--- a record at the port may find stored records of its channel
-function port_parked(s: design_t): boolean;
+-- charge of the port record: what its channel holds, one more for each op of
+-- its channel ahead of it, at most the window
+function port_charge(s: design_t): stored_t;
+var n: 0..WINDOW+CONTEXT_USE-CONTEXT_READ+1;
 begin
-  if s.parked[s.port_ch] then
-    return true;
+  n := s.holding[s.port_ch];
+  if s.wr[CONTEXT_WRITE].valid & s.wr[CONTEXT_WRITE].ch = s.port_ch then
+    n := s.wr[CONTEXT_WRITE].value.stored;
   end;
   for k := CONTEXT_READ to CONTEXT_USE do
     if s.op[k].valid & s.op[k].ch = s.port_ch then
-      return true;
+      n := n + 1;
     end;
   end;
-  return s.wr[CONTEXT_WRITE].valid & s.wr[CONTEXT_WRITE].ch = s.port_ch;
+  if n > WINDOW then
+    n := WINDOW;
+  end;
+  return n;
 end;
 
 function idle(s: design_t): boolean;
@@ -342,16 +348,12 @@ begin
   end;
   if s.port_valid then
     n := n + 1;
-    if port_parked(s) then
-      releases := releases + m;
-    end;
+    releases := releases + port_charge(s);
   end;
   for k := CONTEXT_READ to CONTEXT_USE - 1 do
     if s.op[k].valid & !s.op[k].command then
       n := n + 1;
-      if s.op[k].parked then
-        releases := releases + m;
-      end;
+      releases := releases + s.op[k].charge;
     end;
   end;
   if s.op[CONTEXT_USE].valid & !s.op[CONTEXT_USE].command then
@@ -408,7 +410,7 @@ begin
   end;
   d.stored_sum := 0;
   for c: chan_t do
-    d.parked[c] := false;
+    d.holding[c] := 0;
   end;
   for k := 1 to WINDOW do
     d.level_count[k] := 0;
@@ -736,7 +738,7 @@ begin
   end;
   if s.wr[CONTEXT_WRITE].valid then
     d.ctx_mem[s.wr[CONTEXT_WRITE].ch] := s.wr[CONTEXT_WRITE].value;
-    d.parked[s.wr[CONTEXT_WRITE].ch] := s.wr[CONTEXT_WRITE].value.stored > 0;
+    d.holding[s.wr[CONTEXT_WRITE].ch] := s.wr[CONTEXT_WRITE].value.stored;
     for k := 1 to WINDOW do
       if s.wr[CONTEXT_WRITE].value.stored >= k & s.wr[CONTEXT_WRITE].before < k then
         d.level_count[k] := s.level_count[k] + 1;
@@ -774,7 +776,7 @@ begin
     d.op[CONTEXT_READ].command := !s.port_valid;
     if s.port_valid then
       d.op[CONTEXT_READ].ch := s.port_ch;
-      d.op[CONTEXT_READ].parked := port_parked(s);
+      d.op[CONTEXT_READ].charge := port_charge(s);
       d.op[CONTEXT_READ].id := 0;
     else
       d.op[CONTEXT_READ].ch := req_ch;
@@ -842,8 +844,8 @@ end;
 invariant "stored count matches the contexts"
   d.stored_sum = ctx_ghost[0].stored + ctx_ghost[1].stored;
 
-invariant "channel bits and level counts match the context SRAM"
-  forall c: chan_t do d.parked[c] = (d.ctx_mem[c].stored > 0) end
+invariant "channel counts and level counts match the context SRAM"
+  forall c: chan_t do d.holding[c] = d.ctx_mem[c].stored end
   & forall k: 1..WINDOW do
       d.level_count[k] = (d.ctx_mem[0].stored >= k ? 1 : 0) + (d.ctx_mem[1].stored >= k ? 1 : 0)
     end;

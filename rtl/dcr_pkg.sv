@@ -16,7 +16,7 @@ package dcr_pkg;
 
     // Pending pool entries by issue interval
     function automatic int pool_entries(int interval);
-        return (interval == 3) ? 22 : 14;
+        return (interval == 1) ? 14 : (interval == 2) ? 18 : 26;
     endfunction
 
 endpackage

@@ -579,22 +579,31 @@ module intake
     assign ctx_write_data    = sweep_active ? 32'd0 : history_word[WRITE];
     assign ctx_write_mask    = 32'hFFFF_FFFF;
 
-    // Channels with stored records: one bit per context word, written with it
-    // The sweep clears every bit, so the bits need no reset.
+    // Stored records of each channel, written with the context word
+    // The counts are kept as three 512-bit planes, so that the port's lookup is
+    // three one-bit selects. The sweep clears every count, so they need no reset.
     localparam int GROUPS      = 16;
     localparam int GROUP_BITS  = $clog2(GROUPS);
     localparam int GROUP_SIZE  = CHANNELS / GROUPS;
     localparam int MEMBER_BITS = CHANNEL_BITS - GROUP_BITS;
 
-    logic [CHANNELS-1:0] parked;
-    logic                parked_written;
+    logic [2:0][CHANNELS-1:0] stored_bits;
+    logic [2:0]               write_stored_after;
+    logic [2:0]               stored_written;
 
-    assign parked_written = ctx_write_data[15:12] != 4'd0;
+    always_comb begin
+        write_stored_after = 3'd0;
+        for (int i = 0; i < SLOTS; i++) begin
+            write_stored_after = write_stored_after + 3'(history_word[WRITE][12+i]);
+        end
+    end
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_parked
+    assign stored_written = sweep_active ? 3'd0 : write_stored_after;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_stored
         logic group_clock;
 
-        clock_gate u_parked_gate (
+        clock_gate u_stored_gate (
             .clk         (clk),
             .enable      (ctx_write_enable && ctx_write_address[CHANNEL_BITS-1:MEMBER_BITS] == GROUP_BITS'(g)),
             .test_enable (scan_en),
@@ -604,38 +613,48 @@ module intake
         always_ff @(posedge group_clock) begin
             for (int m = 0; m < GROUP_SIZE; m++) begin
                 if (ctx_write_address[MEMBER_BITS-1:0] == MEMBER_BITS'(m)) begin
-                    parked[g*GROUP_SIZE+m] <= parked_written;
+                    for (int b = 0; b < 3; b++) begin
+                        stored_bits[b][g*GROUP_SIZE+m] <= stored_written[b];
+                    end
                 end
             end
         end
     end
 
-    // A record may find stored records of its channel if its bit is set, or if
-    // an op of its channel is ahead of it or in the write stage, whose result
-    // the bit does not show yet
-    logic port_parked;
-    logic op_parked [READ:USE-1];
+    // Charge of the port record: what its channel holds, from the context word
+    // in the write stage if that is its channel, plus one for each op of its
+    // channel ahead of it, since each of those may store one more record before
+    // this one is decided. The count shows a context write from the next cycle.
+    logic [2:0] port_base;
+    logic [2:0] port_ahead;
+    logic [2:0] port_charge;
+    logic [2:0] op_charge [READ:USE-1];
 
-    assign port_parked = parked[port_channel] || !entry_read
-                         || (history_valid[WRITE] && history_channel[WRITE] == port_channel);
+    always_comb begin
+        for (int b = 0; b < 3; b++) begin
+            port_base[b] = stored_bits[b][port_channel];
+        end
+        if (history_valid[WRITE] && history_channel[WRITE] == port_channel) begin
+            port_base = write_stored_after;
+        end
+        port_ahead = 3'd0;
+        for (int stage = READ; stage <= USE; stage++) begin
+            if (op_valid[stage] && op[stage].channel == port_channel) begin
+                port_ahead = port_ahead + 3'd1;
+            end
+        end
+        port_charge = (4'(port_base) + 4'(port_ahead) > 4'(SLOTS)) ? 3'(SLOTS) : port_base + port_ahead;
+    end
 
     always_ff @(posedge op_clock) begin
-        op_parked[READ] <= port_parked;
+        op_charge[READ] <= port_charge;
         for (int stage = READ + 1; stage < USE; stage++) begin
-            op_parked[stage] <= op_parked[stage-1];
+            op_charge[stage] <= op_charge[stage-1];
         end
     end
 
     // Channels holding at least k stored records, k = 1 to 4, counted at the context write
     logic [CHANNEL_BITS:0] level_count [1:SLOTS];
-    logic [2:0]            write_stored_after;
-
-    always_comb begin
-        write_stored_after = 3'd0;
-        for (int i = 0; i < SLOTS; i++) begin
-            write_stored_after = write_stored_after + 3'(history_word[WRITE][12+i]);
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -726,10 +745,11 @@ module intake
     logic [HOLD_BITS-1:0] hold_new;
     logic [3:0]           in_flight;
     logic [5:0]           releases;
-    logic [5:0]           need [0:2];
-    logic [2:0]           fits;
-    logic [2:0]           fits_more;
-    logic                 port_charged;
+    logic [5:0]           need           [0:SLOTS];
+    logic [5:0]           need_accepting [0:SLOTS];
+    logic [SLOTS:0]       fits;
+    logic [SLOTS:0]       fits_accepting;
+    logic [2:0]           port_selected;
     logic                 room;
     logic                 room_accepting;
 
@@ -744,17 +764,17 @@ module intake
     end
 
     // Each record not yet decided adds itself and what its channel may release:
-    // the exact count at the decision, none for a channel known to hold nothing,
-    // and otherwise the most that any channel holds. The next record and one
-    // being accepted are of unknown channels. Together they release no more
-    // than the windows hold.
+    // the exact count at the decision, and before it the charge found at the
+    // port. The next record and one being accepted are of unknown channels, so
+    // each is charged the most that any channel holds. Together the records
+    // release no more than the windows hold.
     always_comb begin
         in_flight = 4'd1 + 4'(port_valid);
         releases  = 6'(level);
         for (int stage = READ; stage < USE; stage++) begin
             if (op_valid[stage] && !op[stage].command) begin
                 in_flight = in_flight + 4'd1;
-                releases  = releases + (op_parked[stage] ? 6'(level) : 6'd0);
+                releases  = releases + 6'(op_charge[stage]);
             end
         end
         if (use_record) begin
@@ -763,26 +783,32 @@ module intake
         end
     end
 
-    // The port record's lookup and rec_valid come late, so they only select
-    // among the outcomes: need[k] adds k more channels of unknown contents
+    // The port record's charge and rec_valid come late, so they only select
+    // among the outcomes: need[c] for a port charge of c, and need_accepting[c]
+    // with a record being accepted as well
     always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            if (12'(releases) + 12'(k) * 12'(level) > stored_total) begin
-                need[k] = 6'(in_flight) + 6'(stored_total);
+        for (int c = 0; c <= SLOTS; c++) begin
+            if (12'(releases) + 12'(c) > stored_total) begin
+                need[c] = 6'(in_flight) + 6'(stored_total);
             end else begin
-                need[k] = 6'(in_flight) + releases + 6'(k) * 6'(level);
+                need[c] = 6'(in_flight) + releases + 6'(c);
+            end
+            if (12'(releases) + 12'(c) + 12'(level) > stored_total) begin
+                need_accepting[c] = 6'(in_flight) + 6'd1 + 6'(stored_total);
+            end else begin
+                need_accepting[c] = 6'(in_flight) + 6'd1 + releases + 6'(c) + 6'(level);
             end
         end
     end
 
-    for (genvar k = 0; k < 3; k++) begin : g_room
-        assign fits[k]      = 6'(pool_free) >= need[k];
-        assign fits_more[k] = 6'(pool_free) > need[k];
+    for (genvar c = 0; c <= SLOTS; c++) begin : g_room
+        assign fits[c]           = 6'(pool_free) >= need[c];
+        assign fits_accepting[c] = 6'(pool_free) >= need_accepting[c];
     end
 
-    assign port_charged   = port_valid && port_parked;
-    assign room           = port_charged ? fits[1] : fits[0];
-    assign room_accepting = port_charged ? fits_more[2] : fits_more[1];
+    assign port_selected  = port_valid ? port_charge : 3'd0;
+    assign room           = fits[port_selected];
+    assign room_accepting = fits_accepting[port_selected];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -508,12 +508,13 @@ module intake_tb;
     // Classifier at its own rate: the records in offer_channel and offer_number
     // become due one every three cycles, and a due record waits at the port until
     // taken. By the end of the run the port must have taken every due record but
-    // the last one. Records still due afterwards are sent, so no channel is left
-    // holding half a swap.
+    // the last one, or with take_when_due set, every record in the cycle it falls
+    // due. Records still due afterwards are sent, so no channel is left holding
+    // half a swap.
     int offer_channel [$];
     int offer_number  [$];
 
-    task automatic offer_run(string name, int cycles);
+    task automatic offer_run(string name, int cycles, bit take_when_due = 1'b0);
         int due = 0;
         int taken = 0;
         int waiting = 0;
@@ -540,7 +541,12 @@ module intake_tb;
         rec_valid <= 1'b0;
         $display("%s: %0d of %0d due records taken in %0d cycles (%0.3f per cycle), %0d cycles waiting",
                  name, taken, due, cycles, real'(taken) / real'(cycles), waiting);
-        if (due - taken > 1) begin
+        if (take_when_due) begin
+            if (waiting > 0) begin
+                fail($sformatf("%s: a due record waited in %0d cycles, limit 0 (%0d of %0d taken)", name, waiting,
+                               taken, due));
+            end
+        end else if (due - taken > 1) begin
             fail($sformatf("%s: %0d of %0d due records taken", name, taken, due));
         end
         for (int k = taken; k < offer_channel.size(); k++) begin
@@ -929,6 +935,50 @@ module intake_tb;
                 next_number[c] = (next_number[c] + 5) & 16'hFFFF;
             end
             drain("same-channel pairs");
+        end
+
+        // Every channel in order
+        for (int c = 0; c < 64; c++) begin
+            if (!ref_enable[c] || !ref_initialized[c] || stored(c) != 0 || next_number[c] != ref_expected[c]) begin
+                fail($sformatf("channel %0d expects %0d with %0d stored, bench has %0d", c, ref_expected[c],
+                               stored(c), next_number[c]));
+            end
+        end
+
+        // Classifier's rate with interleaved swaps of 16 and then 8 channels, the
+        // groups in turn over channels 0 to 59, beside one and then four channels
+        // that hold four early records each and send nothing more during the run
+        for (int parked = 1; parked <= 4; parked = parked + 3) begin
+            for (int n = 16; n >= 8; n = n / 2) begin
+                for (int c = 64 - parked; c < 64; c++) begin
+                    for (int k = 1; k <= 4; k++) begin
+                        send(c, (next_number[c] + k) & 16'hFFFF, stamp(c, next_number[c] + k));
+                    end
+                end
+                idle(20);
+                for (int group = 0; offer_channel.size() < 1600; group++) begin
+                    for (int k = 0; k < n; k++) begin
+                        automatic int c = (group * n + k) % 60;
+                        offer_channel.push_back(c);
+                        offer_number.push_back((next_number[c] + 1) & 16'hFFFF);
+                    end
+                    for (int k = 0; k < n; k++) begin
+                        automatic int c = (group * n + k) % 60;
+                        offer_channel.push_back(c);
+                        offer_number.push_back(next_number[c]);
+                        next_number[c] = (next_number[c] + 2) & 16'hFFFF;
+                    end
+                end
+                offer_run($sformatf("interleaved swaps on %0d channels, %0d of the other channels holding four",
+                                    n, parked), 4800, 1'b1);
+
+                // Release the held channels
+                for (int c = 64 - parked; c < 64; c++) begin
+                    send(c, next_number[c], stamp(c, next_number[c]));
+                    next_number[c] = (next_number[c] + 5) & 16'hFFFF;
+                end
+                drain("interleaved swaps beside held records");
+            end
         end
 
         // Random reordering on four channels at the full rate: the pool must never overflow

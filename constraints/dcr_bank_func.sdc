@@ -54,15 +54,15 @@ set_output_delay {*}$axi_clock -max 7.6 $axi_outputs
 set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 
 # Scan (south), 40% of the period
-# Chains 0 to 5 hold clk registers and chains 6 and 7 axi_clk registers.
+# Chains 0 to 6 hold clk registers and chain 7 the axi_clk registers.
 # scan_en and test_mode reach both domains and are timed against clk alone,
 # whose edges are also axi_clk's.
 set core_scan_delay [expr {0.4 * [get_property [get_clocks clk] period]}]
 set axi_scan_delay [expr {0.4 * [get_property [get_clocks axi_clk] period]}]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set axi_scan_in [get_ports {scan_in[6] scan_in[7]}]
-set axi_scan_out [get_ports {scan_out[6] scan_out[7]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set axi_scan_in [get_ports {scan_in[7]}]
+set axi_scan_out [get_ports {scan_out[7]}]
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max $core_scan_delay [concat $core_scan_in $scan_controls]
 set_input_delay {*}$core_clock -min 0.0 [concat $core_scan_in $scan_controls]

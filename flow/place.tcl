@@ -9,8 +9,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_placement -timing_driven -routability_driven -density 0.60
 
 # Scan chains
-# Chains 0 to 5 take the clk registers and chains 6 and 7 the axi_clk
-# registers, each chain within one domain so that none needs a lockup latch.
+# Chains 0 to 6 take the clk registers and chain 7 the axi_clk registers,
+# each chain within one domain so that none needs a lockup latch.
 # The first stage of a reset synchronizer is always followed by its second
 # stage, so that it feeds nothing but the next flop and never ends a chain.
 proc flop_units {clock} {
@@ -151,7 +151,7 @@ proc stitch_chain {index flops} {
 
 set report [open build/flow/scan_chains.txt w]
 set index 0
-foreach {clock count} {clk 6 axi_clk 2} {
+foreach {clock count} {clk 7 axi_clk 1} {
     foreach chain [order_chains [flop_units $clock] $count] {
         set length [stitch_chain $index $chain]
         puts $report "chain $index $clock $length flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"

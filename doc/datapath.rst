@@ -438,48 +438,71 @@ its gain k1 of about 1e-6 moves the deviation by less than half an LSB of 2^-16.
 
 The restart runs take 600 records at 25,000.5 ticks per interval, with a random walk of
 q_freq and a measurement noise of meas_noise, and one gap of 2 to 63 intervals before
-record 1, 2 or 3 after the restart (record 0). Four profiles (meas_noise, init_var, q_freq)
-run every gap at each place, 187 runs each, and a grid of 42 more runs twelve gaps. The
-grid spans the profile range of the interface document (Profiles): meas_noise 1, 100 and
-10^4 tick^2, init_var from 0.01 tick^2 in steps of 100 up to 10^4 meas_noise, and q_freq
-10^-12, 10^-8, or 10^-10 with q_phase 1. Over so few records the word error of a single run
-depends on where the two filters round a predicted phase differently, so the word
-criterion is applied to the rms over the runs of a profile, and the p11 criterion to every
-run.
+record 1, 2 or 3 after the restart (record 0). Every profile runs every gap at each
+place, 187 runs. Over so few records the word error of a single run depends on where the
+two filters round a predicted phase differently, so the word criterion is applied to the
+rms over the runs of a profile, and the p11 criterion to every run. Profiles are written
+(meas_noise, init_var, q_freq, q_phase) in the units of Profile fields.
 
-==========================  =====  ================  ================  ==================
-Profile                     Runs   Word error (rms)  Double (rms)      p11 ratio (worst)
-==========================  =====  ================  ================  ==================
-(1, 10^4, 10^-12)           187    18.9 LSB          18.9 LSB          1.001
-(100, 10^4, 10^-10)         187    264.8 LSB         264.5 LSB         1.001
-(10^4, 10^6, 10^-10)        187    2,685 LSB         2,651 LSB         1.001
-(1, 1, 10^-12)              187    17.7 LSB          17.7 LSB          1.001
-==========================  =====  ================  ================  ==================
+Four profiles are those of the testbench's restart run. The first lies above the profile
+range of the interface document (Profiles) by its init_var and the third by its
+meas_noise, and both meet the criterion all the same.
 
-Every profile of the grid stays within 1.007 for p11 and within 6% for the word, so the
-criterion holds throughout the range.
+==============================  =====  ================  ================  ==================
+Profile                         Runs   Word error (rms)  Double (rms)      p11 ratio (worst)
+==============================  =====  ================  ================  ==================
+(1, 10^4, 10^-12, 0)            187    18.9 LSB          18.9 LSB          1.001
+(100, 10^4, 10^-10, 0)          187    264.8 LSB         264.5 LSB         1.001
+(10^4, 10^6, 10^-10, 0)         187    2,685 LSB         2,651 LSB         1.001
+(1, 1, 10^-12, 0)               187    17.7 LSB          17.7 LSB          1.001
+==============================  =====  ================  ================  ==================
 
-The range starts at a measurement noise of 1 tick^2. At 0.01 tick^2 the profiles with an
-init_var of 0.01 and 1 still pass, but with init_var 100 and q_freq 10^-8 (init_var 10^4
-times meas_noise) p11 is about 5,000 times p00 after record 1, and with k at 0 m00 keeps
-only five bits. A burst right after that record leaves p11 up to 23% off (a ratio of 1.229
-for a gap of 63 after record 2), and the error decays over about 100 records. The scale
-cannot go below 0 in the covariance word, so this is a limit of the format. Note that
-timestamps are whole ticks, so rounding alone gives a measurement noise of 1/12 tick^2,
-and a packet network adds far more.
+A grid of 72 more profiles spans the range. It takes meas_noise 1, 100 and 10^3 tick^2,
+init_var 10^-4, 10^-2, 1 and 10^2 times meas_noise, q_freq 10^-14, 10^-10 and 10^-6 times
+meas_noise, and q_phase 0 or its upper limit (0.01, 1 and 1). That holds every corner of
+the range, and meas_noise 100 is where the limit of q_phase turns from 10^-2 meas_noise
+to 1. The worst word rms is 1.050 times the double-precision filter's, for
+(100, 10^4, 10^-8, 1), and the worst p11 ratio is 1.022, for (100, 10^4, 10^-4, 0) with a
+gap of 58 before record 2. The script prints both on its ``grid`` line and ends in PASS
+after about four minutes.
 
-Other profiles outside the range miss the criterion for the same reason, as three model
-runs of the repair's review show. With meas_noise 1, init_var 10^6 and q_freq 10^-12,
-record 1 writes m00 = m01 = 0 and the word error is 80.3 LSB against 5.6 LSB, with a p11
-ratio of 3.95. With meas_noise 0.01 and init_var 10^6, p11 reaches zero (24.0 against 7.8
-LSB). With meas_noise 0, q_phase 0 and init_var 1, the process noise of record 2 aligns to
-0 at the prior's exponent, the whole block is written as 0 and the word stays about one
-tick per interval off (65,536 against 3.4 LSB over 3,000 records).
+The filter's arithmetic scales with meas_noise, so profiles whose fields keep the same
+ratios to it give nearly the same p11 figures. Two limits of the covariance word act on
+those ratios:
 
-A single run can still miss the word criterion where the measurement noise is 10 ticks or
-more. The deviation is then driven to its limit of 8 ticks per interval in the first
-records, which the double-precision filter does not have. With (10^4, 10^6, 10^-10) and a
-gap of 48 before record 1, for example, the word error is 2,292 LSB against 1,460 LSB.
+- The block exponent follows the larger of p00 and p11, and k cannot go below 0. After
+  record 1, p11 is about init_var/2 while p00 is near meas_noise, so Qf is aligned to units
+  of about init_var x 2^-23 and g q_freq below that unit is lost. After a gap before
+  record 2 the new p11 is about 2 meas_noise/g^2 + g q_freq, and the lost part can be a
+  large share of it. With init_var 10^4 meas_noise and q_freq 10^-6 meas_noise, a gap of
+  63 leaves p11 20% low (a ratio of 1.205, the same at meas_noise 1, 100 and 10^4). The
+  miss begins near init_var 10^3 meas_noise (1.186), and at 10^2 meas_noise the worst is
+  1.022. At that ratio m00 keeps 11 bits after record 1. Far above the range, at
+  init_var 10^6 meas_noise, record 1 writes m00 = m01 = 0 (design review, D2).
+- Qp saturates at 2^37 units of A. Right after a restart the block is init_var, so a gap
+  before record 1 saturates Qp where g q_phase is above 2^15 to 2^16 times init_var,
+  depending on its mantissa. With q_phase 10^4 times init_var (100, 10^-2, 10^-10, 100), a
+  gap of 63 gives a p11 ratio of 1.12. In the range g q_phase is at most 6,300 init_var.
+
+The third limit is the deviation's, 8 ticks per interval, which the double-precision
+filter does not have. Where the measurement noise is large and init_var lets the first
+records move the deviation further than that, a run can reach the limit. The difference
+then decays over hundreds of records, and a q_phase above 1 tick^2 slows that further, so
+a few such runs decide a profile's rms. With (10^3, 10^5, 10^-9, 10) the word rms is
+2,164 LSB against 1,945 LSB, and 38 of its 187 runs are above the bound alone, each with
+the deviation at its limit. At a measurement noise of 10^4 tick^2 the outcome depends on
+the draw of the noise even with q_phase 0. For (10^4, 100, 10^-10, 0) the script's own
+seeds give 1.081 times the double-precision rms, and five other seed sets gave 1.040 to
+1.267, two of them above the bound. A single run at that noise can be far off, as
+(10^4, 10^6, 10^-10, 0) with a gap of 48 before record 1 shows at 2,292 LSB against
+1,460 LSB. Up to 10^3 tick^2 with q_phase at most 1, two other seed sets over the whole
+grid gave a worst word rms of 1.057 times the double-precision filter's.
+
+The range starts at a measurement noise of 1 tick^2. Timestamps are whole ticks, so
+rounding alone gives 1/12 tick^2, and a packet network adds far more. With meas_noise 0,
+q_phase 0 and init_var 1, the process noise of record 2 aligns to 0 at the prior's
+exponent, the whole block is written as 0 and the word stays about one tick per interval
+off (65,536 against 3.4 LSB over 3,000 records).
 
 Verification
 ------------

@@ -243,10 +243,10 @@ Address                          Name            Access  Contents
 0x000                            ``IDENT``       RO      identification and revision
 0x004                            ``CONFIG``      RO      sizes and issue interval
 0x008                            ``STATUS``      RO      core ready, channel port busy
-0x100 + 0x20 p + 0x00            ``Q_PHASE``     RW      process noise of phase, profile p
-0x100 + 0x20 p + 0x04            ``Q_FREQ``      RW      process noise of frequency
-0x100 + 0x20 p + 0x08            ``MEAS_NOISE``  RW      measurement noise, 1 to 10^4 tick^2
-0x100 + 0x20 p + 0x0C            ``INIT_VAR``    RW      initial variance, 0.01 tick^2 to 10^4 MEAS_NOISE
+0x100 + 0x20 p + 0x00            ``Q_PHASE``     RW      process noise of phase, profile p, 0 to 10^-2 MEAS_NOISE, at most 1 tick^2 per interval
+0x100 + 0x20 p + 0x04            ``Q_FREQ``      RW      process noise of frequency, 10^-14 to 10^-6 MEAS_NOISE
+0x100 + 0x20 p + 0x08            ``MEAS_NOISE``  RW      measurement noise, 1 to 10^3 tick^2
+0x100 + 0x20 p + 0x0C            ``INIT_VAR``    RW      initial variance, 10^-4 to 10^2 MEAS_NOISE
 0x100 + 0x20 p + 0x10            ``NOMINAL``     RW      nominal interval
 0x800 + 4 c                      ``CHANNEL``     RW      word of channel c, 0 to 511
 ===============================  ==============  ======  ==========================================
@@ -295,8 +295,14 @@ host writes the profiles before it enables a channel. A core reset leaves the pr
 unchanged.
 
 The frequency words follow the filter within the accuracy of Filter datapath, section
-Accuracy, while ``MEAS_NOISE`` and ``INIT_VAR`` stay in the ranges of the register table.
-Outside them, a measurement noise of 0 included, the words are not specified.
+Accuracy, while all four variance fields stay in the ranges of the register table.
+Outside them, a measurement noise of 0 included, the words are not specified. The ranges
+of ``INIT_VAR``, ``Q_FREQ`` and ``Q_PHASE`` are relative to ``MEAS_NOISE``, since the
+filter depends on their ratios to it. With a measurement noise of 100 tick^2, for example,
+the initial variance can be 0.01 to 10^4 tick^2, ``Q_FREQ`` 10^-12 to 10^-4 and
+``Q_PHASE`` 0 to 1, in the units of Filter datapath, section Profile fields. Above a
+measurement noise of 100 tick^2 the limit of 1 on ``Q_PHASE`` is the lower one. A
+``Q_FREQ`` of 0 is outside the range.
 
 A channel's profile is chosen by the profile field of its channel word. A record takes
 all five fields of its profile once, in the cycle in which it issues to the filter.

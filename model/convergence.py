@@ -118,7 +118,7 @@ def run(name, records, nominal_ticks, offset, meas_noise, q_freq, init_var,
 
 
 def restart_runs(profile, gap_values, records, bounds):
-    """A first gap after the restart, or a burst after record 1, 2 or 3.
+    """A first gap after the restart, or a burst after record 1 or 2.
 
     A single run of a few hundred records is too short for the word error to
     settle: the two filters round their predicted phases to whole ticks, and
@@ -155,15 +155,15 @@ def restart_runs(profile, gap_values, records, bounds):
     print(f"restart meas_noise {meas_noise:g}, init_var {init_var:g}, q_freq {q_freq:g},"
           f" q_phase {q_phase:g}: {runs} runs, word rms {fixed_rms:.2f} LSB"
           f" (double {double_rms:.2f} LSB), worst p11 ratio {worst_ratio[0]:.4g}"
-          f" (gap {worst_ratio[2]} after record {worst_ratio[1]}),"
+          f" (gap {worst_ratio[2]} before record {worst_ratio[1]}),"
           f" {len(word_missed)} runs above the word bound alone ({limited} with the"
           f" deviation at its limit){'' if passed else ', FAIL'}")
     for position, gap, result in p11_failed[:3]:
         zero = ", p11 reached zero" if result["collapsed"] else ""
-        print(f"  FAIL gap {gap} after record {position}: p11 ratio {result['p11_ratio']:.4g}{zero},"
+        print(f"  FAIL gap {gap} before record {position}: p11 ratio {result['p11_ratio']:.4g}{zero},"
               f" word {result['rms']:.1f} LSB against {result['double_rms']:.1f} LSB,"
               f" final word {result['word']:.6f}")
-    return passed
+    return passed, fixed_rms / double_rms, worst_ratio[0]
 
 
 # (meas_noise, init_var, q_freq, q_phase)
@@ -174,14 +174,14 @@ NAMED_PROFILES = [
     (1.0, 1.0, 1e-12, 0.0),
 ]
 
-# The profile range of the specification: meas_noise 1 to 10^4 tick^2, init_var
-# 0.01 tick^2 up to 10^4 meas_noise
+# Profile range corners and steps. The q_phase limit turns at meas_noise 100, where
+# 10^-2 meas_noise meets 1 tick^2.
 GRID_PROFILES = [
-    (meas_noise, init_var, q_freq, q_phase)
-    for meas_noise in (1.0, 100.0, 1e4)
-    for init_var in (0.01, 1.0, 100.0, 1e4, 1e6)
-    for q_freq, q_phase in ((1e-12, 0.0), (1e-8, 0.0), (1e-10, 1.0))
-    if init_var <= 1e4 * meas_noise
+    (meas_noise, init_ratio * meas_noise, freq_ratio * meas_noise, q_phase)
+    for meas_noise in (1.0, 100.0, 1e3)
+    for init_ratio in (1e-4, 1e-2, 1.0, 1e2)
+    for freq_ratio in (1e-14, 1e-10, 1e-6)
+    for q_phase in (0.0, min(1e-2 * meas_noise, 1.0))
 ]
 
 
@@ -205,12 +205,19 @@ def main():
                       2, coarse, bounds)["failures"]
     if not arguments.self_test:
         every_gap = list(range(1, 64))
-        some_gaps = [1, 2, 3, 5, 8, 16, 24, 32, 40, 48, 56, 63]
         for profile in NAMED_PROFILES:
-            passed &= restart_runs(profile, every_gap, arguments.restart_records, bounds)
+            passed &= restart_runs(profile, every_gap, arguments.restart_records, bounds)[0]
         if not arguments.quick:
+            worst_word = 0.0
+            worst_ratio = 1.0
             for profile in GRID_PROFILES:
-                passed &= restart_runs(profile, some_gaps, arguments.restart_records, bounds)
+                grid_passed, word_ratio, p11_ratio = restart_runs(
+                    profile, every_gap, arguments.restart_records, bounds)
+                passed &= grid_passed
+                worst_word = max(worst_word, word_ratio)
+                worst_ratio = max(worst_ratio, p11_ratio)
+            print(f"grid: {len(GRID_PROFILES)} profiles, worst word rms {worst_word:.4f} times"
+                  f" the double-precision filter's, worst p11 ratio {worst_ratio:.4g}")
     if arguments.self_test:
         if passed:
             print("self-test: the coarse format passed, which it must not")

@@ -64,7 +64,7 @@ another source. Bold figures miss their target.
 | register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 92.7 ps (`clocks`, `electrical` pass) | 94.8 ps (`clocks`, `electrical` pass) |
 | throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
 | record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`) | same RTL |
-| filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases and over the profile range (`model/convergence.py` passes) | same RTL |
+| filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases and over the profile range (`model/convergence.py` passes: word rms at most 1.050 times the double-precision filter's, p11 within 1.022) | same RTL |
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **60.58%** at the floorplan (`make check`, listed), 68.3% in the final database (`placement`) | unchanged (`frozen`) |
 | scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 6 of 1,128 or 1,129 (clk), 2 of 581 or 582; shift simulation passes | same chains |
 | static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.15% (1.843 mV) | 0.17% (2.012 mV) |
@@ -138,10 +138,11 @@ is flat, so there is no lower level and no flat-timing step of our own.
 - The repaired netlist fills 60.58% of the outline fixed at RTL freeze at the floorplan,
   against 53%, and 68.3% in the final database. The floorplan check holds the die to the
   frozen outline and fails on the utilization, which tb/pending lists.
-- The frequency words are specified for a measurement noise of 1 to 10^4 tick^2 and an
-  initial variance of 0.01 tick^2 to 10^4 times the measurement noise (interface document,
-  Profiles). The filter meets its accuracy criterion over that range and misses it on some
-  profiles outside it (datapath document, Accuracy).
+- The frequency words are specified only within the profile range of the interface
+  document (Profiles), which limits all four variances and takes the measurement noise up
+  to 10^3 tick^2. The filter meets its accuracy criterion over that range and misses it on
+  some profiles outside it, where the covariance word or the deviation's limit of 8 ticks
+  per interval loses precision (datapath document, Accuracy).
 - At intervals 2 and 3 the port takes interleaved swaps at the classifier's rate while the
   pairs of up to 16 channels overlap, and more slowly when more overlap (intake and issue
   document, Record port). Interval 3, with its pool of 22 entries, is synthesized but has

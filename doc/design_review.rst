@@ -4,10 +4,10 @@ Design review
 The plan was reviewed twice before design work, the power job of release 1.1 and its
 clocking change once each, and the spare cell and metal ECO job of release 1.2 and its
 functional change (revision 2) once each, and the repairs of record latency, port rate and
-filter accuracy once, every time by reading them against the requirements and working
-concrete cases through them. Every finding below had a failing case, and the plan was
-changed. The last column names the bench run (``+test=NAME``), model or flow run that
-covers the finding.
+filter accuracy and the record port's charge by channel once each, every time by reading
+them against the requirements and working concrete cases through them. Every finding below
+had a failing case, and the plan was changed. The last column names the bench run
+(``+test=NAME``), model or flow run that covers the finding.
 
 First review
 ------------
@@ -67,9 +67,12 @@ S4    ``axi_aresetn`` falling asynchronously reaches the      high      Both edg
       synchronously reset crossing flops through their                  flops, every flop is reset synchronously from the result,   ``axi_reset``
       data inputs inside their setup window.                            and the clock gates are open during reset.
 S5    Adjacent swaps on many channels at one record per       medium    The pending pool holds several channels' groups and         ``holdpool`` (rate phases of
-      three cycles. The single release engine serves one                interleaves them, each waiting only for its own channel,    16 and 8 interleaved
-      channel at a time and issue falls to 16.9 million/s.              and the port holds back only for what the records in        channels' swaps), intake
-                                                                        flight can release.                                         unit test
+      three cycles. The single release engine serves one                interleaves them, each waiting only for its own channel.    16 and 8 interleaved
+      channel at a time and issue falls to 16.9 million/s.              The port holds back only for what the records in flight     channels' swaps), intake
+                                                                        can release, each charged with what its own channel holds,  unit test, pipeline model
+                                                                        and the pool (14, 18 and 26 entries at intervals 1, 2 and
+                                                                        3) takes the swaps of 16 overlapping channels beside
+                                                                        channels that hold four records.
 ====  ======================================================  ========  ==========================================================  ============================
 
 After freeze
@@ -244,17 +247,55 @@ D1    The repairs add about a third to the synthesized cell   high      The outl
       the design and the Sizes, scan and power figures are              The utilization above 53% is reported and stated as a
       stale.                                                            miss, and the figures come from the new layout.
 D2    init_var 10^6 with meas_noise 1 writes m00 = m01 = 0    medium    None in the format: the scale cannot go below 0. The        convergence model, whose
-      after record 1 (word 80.3 against 5.6 LSB), and                   words are specified for meas_noise 1 to 10^4 tick^2 and     grid spans that range
-      meas_noise 0 writes the whole block as 0.                         init_var 0.01 tick^2 to 10^4 meas_noise (interface
-                                                                        document, Profiles), where the criterion holds.
-D3    The pool of 14 at interval 2 was not derived; the       low       The intake document derives it from swaps of up to 16       ``holdpool``
-      ready rule alone needs 7.                                         overlapping channels.
+      after record 1 (word 80.3 against 5.6 LSB), and                   words are specified only within the profile range of the    grid spans the corners of
+      meas_noise 0 writes the whole block as 0.                         interface document (Profiles), which holds init_var to at   that range
+                                                                        most 10^2 meas_noise and meas_noise to at least 1 tick^2.
+                                                                        The convergence grid meets the criterion there.
+D3    The pool of 14 at interval 2 was not derived; the       low       The intake document derives the pool from swaps of up to    ``holdpool``, intake unit
+      ready rule alone needs 7.                                         16 overlapping channels beside channels that hold four      test
+                                                                        records.
 D4    Three back-to-back records of an idle channel, with     low       The rate claim is limited to channels with no record in     none (text)
       three other channels holding four each, need 15                   the four cycles before.
       entries, so the port holds back.
-D5    When S includes a decision, and what a core reset       low       The intake document says S includes the decision in cycle   ``core_reset``
-      does to S and the counts, were not stated.                        3 and a core reset clears S and the counts.
+D5    When S includes a decision, and what a core reset does  low       The intake document says that S changes in the cycle after  ``core_reset``, pipeline
+      to S and the counts, were not stated.                             a decision, so it holds the word written in cycle 4 but     model
+                                                                        not the decision in cycle 3, and that a core reset clears
+                                                                        S and the counts.
 D6    The specification's cycle table put the context write   low       Both are aligned with the intake document.                  none (text)
       at cycle 3, and the interface's latency sentence read
       as if all three record kinds needed an empty window.
+====  ======================================================  ========  ==========================================================  ============================
+
+Record port charge
+------------------
+
+One reviewer, with the requirements and the intake and specification documents, worked
+cases through the per-channel charge and the new pool sizes, by hand and on a model of the
+rule written for the review. Every case of the charge itself held, and so did the pool
+sizes. The findings:
+
+====  ======================================================  ========  ==========================================================  ============================
+ID    Failing case                                            Severity  Fix                                                         Covered by
+====  ======================================================  ========  ==========================================================  ============================
+C1    With S taken after the decision in cycle 3, an in-      high      S stays the register that the decisions update in the next  pipeline model (pool
+      order record at cycle 3 releasing three stored records            cycle, and the intake document says so in place of the old  overflow assertion)
+      at interval 1 takes them off S, the rule sees room for            wording that S includes the decision in cycle 3.
+      2 entries, and the group of 4 and the next record meet
+      3 free entries of 14.
+C2    Nothing said whether the sweep after a core reset       medium    The sweep's writes leave the level counts at 0, as the      none (text; the pipeline
+      changes the level counts. If it did, a sweep write of             reset left them, and write 0 to every channel's count. The  model has no reset)
+      a channel that held four would take the counts below 0            intake document says so.
+      and L would read 3 later.
+C3    The sentence that every record is charged at least      low       The intake document gives the whole argument: records       none (text)
+      what its channel can hold at its decision is false for            stored in flight are counted in n and add no entry.
+      the record being accepted and the next one, which are
+      charged L.
+C4    The width of ``pool_free`` was given as 5 bits at       low       5 bits at intervals 2 and 3, 4 at interval 1.               intake unit test (builds at
+      interval 3 only, but 18 entries at interval 2 need 5                                                                          every interval)
+      bits.
+C5    The model checking section still named the channel      low       The pipeline model holds the per-channel counts and the     pipeline model
+      bits.                                                             charge fixed at cycle 0, and the section names them.
+C6    At interval 3 the rule's need with an in-order swap     low       The pool size is given as the largest sum of entries taken  intake unit test (swap runs
+      record in flight is 7, not 6, so 26 = 20 + 6 is not a             and need in one cycle.                                      beside channels holding
+      sum of two maxima.                                                                                                            four)
 ====  ======================================================  ========  ==========================================================  ============================

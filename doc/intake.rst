@@ -139,8 +139,8 @@ only the stored records that it discards.
 Pending pool and issue
 ----------------------
 
-``issue`` keeps a pool of records in decision order, one record per entry. It has 14, 14
-or 22 entries at an ``ISSUE_INTERVAL`` of 1, 2 or 3, which section Record port derives. A
+``issue`` keeps a pool of records in decision order, one record per entry. It has 14, 18
+or 26 entries at an ``ISSUE_INTERVAL`` of 1, 2 or 3, which section Record port derives. A
 decision's group is held in a register for one cycle (cycle 4) and then appended to the
 pool in issue order, which keeps the pool's insertion logic out of the decision cycle. In
 every cycle that the issue interval allows, the pick takes the oldest pool entry that is
@@ -209,27 +209,44 @@ than their number plus what the channel holds now, because a record that is stor
 nothing when it arrives and one more record to release later. ``rec_ready`` is therefore
 1 in the next cycle only if the free entries of the pool, with the held group counted as
 taken, are at least n + min(S, R) (review case R3). Here n counts those records, S is the
-number of stored records of all channels (a count updated at each decision, so it includes
-the decision in cycle 3, and cleared by a core reset like the counts below), and R charges
-each record with what its channel may release:
+number of stored records of all channels, and R charges each record with what its channel
+may release. S is a register that each decision updates in the next cycle, so it includes
+the word written in cycle 4 but not the decision in cycle 3, whose released records may
+still be on their way to the pool. A core reset clears S and the level counts below.
+
 
 ================================  ==========================================================
 Record                            Charge
 ================================  ==========================================================
 cycle 3                           the stored records of its channel, from the context word
-cycles 0 to 2                     L if its channel's bit is set, otherwise 0
+cycles 0 to 2                     the charge found in cycle 0: the stored records of its
+                                  channel, plus one for each op of its channel in cycles 1
+                                  to 3, at most 4
 being accepted, and the next one  L, since its channel is not known yet
 ================================  ==========================================================
 
-L is the largest number of stored records that any one channel holds. The intake keeps a
-bit per channel, set while the channel holds stored records, which is written with the
-context word (the sweep clears it), and counts the channels that hold at least 1, 2, 3 and
-4 records, from which L follows. A record reads its channel's bit in cycle 0. The bit and
-the counts show a decision from the cycle after its context write, so a record is also
-charged L when an op of its channel is in cycles 1 to 4, and L includes the count written
-in cycle 4. Every channel with stored records is then charged at least once with at
-least what it holds, and every record with at least one entry, so no group ever finds the
-pool without room and the context pipeline never waits.
+The intake keeps a count of stored records per channel, 0 to 4, written with the context
+word. The sweep after a core reset writes 0 to every count, and its writes leave the level
+counts as the reset left them, at 0. A record reads its channel's count in cycle 0 and keeps the
+charge until its decision. The count shows a decision from the cycle after its context
+write, so a record whose channel is in cycle 4 takes the count from the word being written
+instead. Each op of its channel in cycles 1 to 3 adds one, because each of those may store
+one more record before this record is decided. L is the largest number of stored records
+that any one channel holds. The intake counts the channels that hold at least 1, 2, 3 and
+4 records, from which L follows, and L includes the word written in cycle 4.
+
+The rule holds because the records of one channel in flight together add at most their
+number plus what the channel holds when the first of them is decided, and a record that
+is stored adds nothing when it arrives. The first record of a channel in flight is charged
+what the channel holds, and each later one what the channel may hold by its own decision.
+The record being accepted and the next one are charged L, which may be less than their
+channel will hold if records of the same channel ahead of them are stored. Those records
+are counted in n and add no entry, so the sum still covers the group. No group ever finds
+the pool without room, and the context pipeline never waits.
+
+For example, with channel 9 holding four early records and channel 5 holding one, an
+in-order record of channel 5 is charged 1 in cycles 0 to 3, and 4 only in the cycles in
+which it is the next record or the one being accepted.
 
 The pool is sized so that the port keeps the interval's rate while the records in flight
 belong to channels that hold nothing and had no record in the four cycles before, whatever
@@ -237,30 +254,35 @@ the other channels hold. At interval 2 the ready that follows an accept sees two
 in flight and the next one, which may release four (1 + 1 + 5 = 7 entries). At interval 3
 it sees one record and the next one (1 + 5 = 6), and at interval 1 four records and two of
 unknown channel (4 + 2 x 5 = 14). At intervals 2 and 3 the pool has more entries than
-that, for the swaps below. For example, at interval 2 with five channels that each hold one
-early record and one channel that holds four, in-order records of 48 other channels are
-taken at one every two cycles.
+that, for the swaps below.
 
 A swap of adjacent sequence numbers (e + 1 before e) parks one record, then issues two.
 When n channels' pairs overlap in the stream, for example e + 1 of n channels and then e
 of each, the n in-order records issue 2n records in 3n cycles, which leaves n/2 records
-beyond the issue slots at interval 2 and n at interval 3. At interval 3 the issue slots
-come exactly at the classifier's rate, so the n records drain only while the next group's
-e + 1 records are being stored, and the pool must hold all of them beside the ready rule's
-own need. For n = 16 that is 16 + 6 = 22 entries, the pool at interval 3.
+beyond the issue slots at interval 2 and n at interval 3. Each released record also waits
+16 cycles after its channel's in-order record, so a few more stand in the pool, and the
+held group takes its entries for a cycle. At interval 3 the issue slots come exactly at the
+classifier's rate, so the n records drain only while the next group's e + 1 records are
+being stored. The pool must hold, in every cycle, the entries taken plus the rule's need
+with L = 4. For n = 16 the swap runs of the intake unit test take at most 11 entries at
+interval 2 and 20 at interval 3, and the need beside those peaks is 7 and 6 (at interval 3
+the peak falls in a cycle whose record in flight is a store). The pool has 11 + 7 = 18
+entries at interval 2 and 20 + 6 = 26 at interval 3. With one entry fewer, the same runs
+hold the port back.
 
 The port takes such swaps at the classifier's rate of one record every three cycles, with
-many channels interleaved, at interval 1 for any n and at intervals 2 and 3 for n up to 16
-(at interval 2 the pool of 14 takes n = 16 at that rate in the intake unit test and in the
-bench's holdpool run). Beyond that the pool fills and ``rec_ready`` holds the port back.
-At every interval each channel's records must also be at least 16 cycles apart, the
-channel's burst rate, so four channels interleaved in this way are limited to one record
-every four cycles.
+many channels interleaved, at interval 1 for any n and at intervals 2 and 3 for n up to 16,
+whatever the other channels hold. The intake unit test runs them with n = 4, 8 and 16, and
+with n = 8 and 16 beside one and then four channels that each hold four records, and the
+bench's holdpool run takes n = 16 at interval 2. Beyond that the pool fills and
+``rec_ready`` holds the port back. At every interval each channel's records must also be at
+least 16 cycles apart, the channel's burst rate, so four channels interleaved in this way
+are limited to one record every four cycles.
 
 Records that come in same-channel pairs (two consecutive sequence numbers of one channel,
-then two of the next) need room of their own. The second record of a pair is charged L,
-because its channel had an op three cycles before, and it then waits in the pool until 16
-cycles after the first record's issue. At interval 3, in-order pairs of 48 channels are
+then two of the next) need room of their own. The second record of a pair is charged one
+more than its channel holds, because the first is three cycles ahead of it, and it then
+waits in the pool until 16 cycles after the first record's issue. At interval 3, in-order pairs of 48 channels are
 taken at one record every three cycles while one channel, or four, hold four early records
 each.
 
@@ -323,7 +345,7 @@ Signal                     Width  Meaning
 ``decide_lane_gap``        30     gap of record l, bits 6l+5 to 6l
 ``decide_lane_gap_reset``  5      bit l: record l has a gap above 63
 ``pool_free``              4, 5   free pool entries, less the held group (from issue), 5 bits
-                                  at interval 3
+                                  at intervals 2 and 3
 =========================  =====  ============================================================
 
 Model checking
@@ -344,26 +366,27 @@ the channel's restart, and that a slot is never owned by two records.
 ``model/pipeline.m`` has two channels, one rule per clock cycle. It holds the port
 register, the context stages with their write history, the context, window and state
 SRAMs with their two-cycle reads, the held group, the pool with its age counters, the
-issue history, the state pipeline to W + 2, the ``rec_ready`` rule with the channel bits,
-the level counts and the port record's lookup, and the command handshake with a request
+issue history, the state pipeline to W + 2, the ``rec_ready`` rule with the count of stored
+records per channel, the level counts and the port record's charge, and the command
+handshake with a request
 that may fall early. Data are version numbers, so that a stale read shows. It checks that
 no SRAM address is read and written in one cycle, that every context and state use sees
 the newest write, that window data arrive for the right entry, that a channel's records
 issue in decision order, that every entry's age matches the issue history, that the pool
-never overflows, that the channel bits and level counts match the context SRAM, that an
+never overflows, that the per-channel counts and level counts match the context SRAM, that an
 acknowledge belongs to the request that is up, and that every run can finish.
 
 ======================  ==========================================  =========  =======
 Run                     Sizes                                       States     Seconds
 ======================  ==========================================  =========  =======
-``reorder``             sequence modulo 16, network of 3, 2 copies  683,296    19
-``pipeline``            W from ``dcr_pkg``, 3 records, 1 command    3,256,524  157
-``pipeline_short``      W = 10, 4 records, 1 command                5,771,116  276
-``pipeline_pool``       W = 10, 4 records, pool of 3                186,423    8
-``pipeline_interval1``  interval 1, W = 10, 4 records, pool of 3    355,069    15
+``reorder``             sequence modulo 16, network of 3, 2 copies  683,296    9
+``pipeline``            W from ``dcr_pkg``, 3 records, 1 command    3,233,390  68
+``pipeline_short``      W = 10, 4 records, 1 command                5,715,996  122
+``pipeline_pool``       W = 10, 4 records, pool of 3                185,335    3
+``pipeline_interval1``  interval 1, W = 10, 4 records, pool of 3    352,691    7
 ======================  ==========================================  =========  =======
 
-The seconds were measured with two threads (``MODEL_THREADS=2``).
+The seconds were measured with four threads, the default.
 
 What the models had to decide, and what they leave out:
 

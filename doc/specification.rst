@@ -56,10 +56,11 @@ pending pool, the port keeps its peak rate for records of channels that hold no 
 records and had no record in the four cycles before, however many the other channels hold.
 At 2 and 3, swaps of adjacent sequence numbers of one channel, with many channels
 interleaved, are taken at the classifier's rate while the swapped pairs of up to 16
-channels overlap in the stream, and more slowly when more overlap. At 3 the same holds for
-in-order records that come in same-channel pairs while other channels hold four early
-records each. For this the pending pool has 22 entries at 3 and 14 at 1 and 2 (Intake and
-issue, section Record port). The interval was chosen by trial synthesis, recorded in runs/.
+channels overlap in the stream, whatever the other channels hold, and more slowly when more
+overlap. At 3 the same holds for in-order records that come in same-channel pairs while
+other channels hold four early records each. For this a record is charged at the port with
+what its own channel holds, and the pending pool has 14, 18 and 26 entries at 1, 2 and 3
+(Intake and issue, section Record port). The interval was chosen by trial synthesis, recorded in runs/.
 
 Pipeline and cycle budget
 -------------------------
@@ -184,9 +185,11 @@ allows, and the chains of one domain differ in length by at most one flop. With 
 ``clk`` chains of 963 flops, and seven and one an ``axi_clk`` chain of 1,163. Release 1.1
 adds seven ``read_done`` flops to ``clk``, and its placed netlist has six ``clk`` chains of
 803 or 804 flops and two ``axi_clk`` chains of 581 or 582 (floorplan check). The repairs
-after 1.1 bring ``clk`` to 6,774 scan flops, and six chains of 1,129 flops with two of 581
-or 582 are still the shortest split (floorplan check of the repaired design's first
-layout).
+after 1.1 brought ``clk`` to 6,774 scan flops, where six chains of 1,129 flops with two of
+581 or 582 were still the shortest split. The intake's counts of stored records bring
+``clk`` to 8,004, so seven chains of 1,143 or 1,144 flops serve ``clk`` and one of 1,163
+serves ``axi_clk``, against 1,334 with six and two (floorplan check). Chains 0 to 6 are
+the ``clk`` chains and chain 7 the ``axi_clk`` chain.
 
 Clock gates
 ~~~~~~~~~~~
@@ -226,8 +229,8 @@ In release 1.0 these banks drew 2.09 mW, their own power plus their share of the
 buffers that drive them. The macro holds its read data until its next read, so a capture
 register that is not clocked after a cycle without a read keeps the word that it would
 have loaded again. The largest free-running banks stay as they are. The issue pool
-(``u_issue.entry``, 300 flops and 2.0 mW in release 1.0, about 700 flops with the pool of
-14 entries) has no load enable, because its age counters run in every entry, and the issue
+(``u_issue.entry``, 300 flops and 2.0 mW in release 1.0, 918 flops with the pool of
+18 entries) has no load enable, because its age counters run in every entry, and the issue
 history (153 flops) shifts in 74% of the cycles. The held group of the issue unit (87
 flops) loads in 27% of the cycles, but its only enable is a late decision signal that a
 gate ahead of the registers would have to meet earlier.
@@ -565,9 +568,10 @@ The filter is the largest part. One ``mult18`` is about 1,450 cells, the seven g
 products 500 to 1,000 each, the two Newton multipliers about 1,900 together, and the eight
 saturating shifters 300 to 430 each. Interval 1 adds about 2,000 logic cells and 2,000
 flops, and interval 3 removed about 2,300 logic cells but misses the throughput goal
-(runs/trial_synthesis.rst). In the repaired RTL the pending pool has 22 entries at
-interval 3, whose pick compares every entry with all older ones, so interval 3 synthesizes
-to 58,967 logic cells against 55,854 at interval 2 (runs/pool_interval3.rst).
+(runs/trial_synthesis.rst). In the repaired RTL the pending pool has 18 entries at
+interval 2 and 26 at interval 3, and its pick compares every entry with all older ones.
+With the intake's count of stored records per channel (1,536 flops), interval 2
+synthesizes to 62,509 logic cells and 9,167 flops (runs/record_port_charge.rst).
 
 At RTL freeze the ceiling was set from the trial netlist to 128,000 placed cells, twice the
 measured size, so that the clock tree, the repairs and the ECOs have room. The signed-off

@@ -11,7 +11,7 @@
      // Reset value of each profile register, 32 bits per offset
 --- a/rtl/intake.sv
 +++ b/rtl/intake.sv
-@@ -113,7 +113,7 @@
+@@ -114,7 +114,7 @@
          port_channel   <= rec_data[56:48];
          port_number    <= rec_data[47:32];
          port_timestamp <= rec_data[31:0];

@@ -10,10 +10,11 @@ sign-off figure. Area is standard-cell area without the SRAMs.
    :file: runs.csv
    :header-rows: 1
 
-Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst, postroute_repair.rst,
-closure_pass.rst, eco_start.rst, eco_first.rst, mutant_survivors.rst, clean_signoff.rst, eco_signoff.rst,
-release_1_0.rst, release_1_0_1.rst, power_by_cause.rst, clock_tree.rst, release_1_1.rst, spares.rst,
-repairs.rst, pool_interval3.rst.
+Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signoff.rst,
+postroute_repair.rst, closure_pass.rst, eco_start.rst, eco_first.rst,
+mutant_survivors.rst, clean_signoff.rst, eco_signoff.rst, release_1_0.rst,
+release_1_0_1.rst, power_by_cause.rst, clock_tree.rst, release_1_1.rst, spares.rst,
+repairs.rst, pool_interval3.rst, record_port_charge.rst.
 
 RTL freeze
 ----------
@@ -27,4 +28,6 @@ synthesis ignores, and a keep attribute on the gap registers of the innovation a
 prediction (commit e848b17, design review A1), which adds six flops and changes no function.
 After release 1.1 three repairs changed the intake, the issue pool and the filter's update
 (repairs.rst), inside the same outline. The pool at interval 3 was then enlarged
-(pool_interval3.rst), which leaves the netlist at interval 2 as it was.
+(pool_interval3.rst), which leaves the netlist at interval 2 as it was. The record port's
+charge by channel then added a count of stored records per channel to the intake and four
+entries to the pool at interval 2 (record_port_charge.rst), in the same outline again.

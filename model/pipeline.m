@@ -86,6 +86,7 @@ type
     order:   ver_t;
     wait:   0..3;
     age:    age_t;
+    head:   boolean;
   end;
 
   held_t: record
@@ -200,6 +201,7 @@ begin
   undefine e.order;
   undefine e.wait;
   undefine e.age;
+  undefine e.head;
 end;
 
 procedure clear_held(var h: held_t);
@@ -555,13 +557,7 @@ begin
   if s.slot_wait = 0 then
     for i := 0 to POOL - 1 do
       if pick = -1 & s.pool[i].valid then
-        head := true;
-        for j := 0 to POOL - 1 do
-          if j < i & s.pool[j].valid & s.pool[j].ch = s.pool[i].ch then
-            head := false;
-          end;
-        end;
-        if head & s.pool[i].wait = 0
+        if s.pool[i].head & s.pool[i].wait = 0
            & s.pool[i].age >= STATE_WRITE - STATE_USE
            & !(s.issued[STATE_READ].valid & s.issued[STATE_READ].ch = s.pool[i].ch) then
           pick := i;
@@ -650,10 +646,19 @@ begin
   end;
 
   -- pool: remove the pick, age and load window data, append the new lanes
+  -- The head bit is written from the pool before the pick, so it lags one
+  -- cycle behind the issue of an older entry of the channel.
   count := 0;
   for i := 0 to POOL - 1 do
     if s.pool[i].valid & i != pick then
       d.pool[count] := s.pool[i];
+      head := true;
+      for j := 0 to POOL - 1 do
+        if j < i & s.pool[j].valid & s.pool[j].ch = s.pool[i].ch then
+          head := false;
+        end;
+      end;
+      d.pool[count].head := head;
       if s.issued[STATE_READ].valid & s.issued[STATE_READ].ch = s.pool[i].ch then
         d.pool[count].age := 2;
       elsif s.pool[i].age < AGE_MAX then
@@ -677,6 +682,12 @@ begin
         d.pool[count].window := (!s.held.overflow & l > 0) | (s.held.overflow & l < s.held.window_lanes);
         d.pool[count].restart := s.held.restart;
         d.pool[count].order := (s.held.order + l) % VERSIONS;
+        d.pool[count].head := (l = 0 & !s.held.skip) | (l = 1 & s.held.skip);
+        for j := 0 to POOL - 1 do
+          if s.pool[j].valid & s.pool[j].ch = s.held.ch then
+            d.pool[count].head := false;
+          end;
+        end;
         if d.pool[count].window then
           d.pool[count].wait := 2;
         else
@@ -840,6 +851,13 @@ begin
   end;
 end;
 end;
+
+invariant "a head entry has no older entry of its channel"
+  forall i: 0..POOL-1 do
+    forall j: 0..POOL-1 do
+      (d.pool[i].valid & d.pool[i].head & j < i & d.pool[j].valid) -> d.pool[j].ch != d.pool[i].ch
+    end
+  end;
 
 invariant "stored count matches the contexts"
   d.stored_sum = ctx_ghost[0].stored + ctx_ghost[1].stored;

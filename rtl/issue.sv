@@ -79,6 +79,7 @@ module issue
         logic [1:0]              slot;
         logic [1:0]              pending;
         logic [AGE_BITS-1:0]     age;
+        logic                    head;
     } entry_t;
 
     // The entries are a packed array, so that synthesis keeps each one as
@@ -165,19 +166,34 @@ module issue
 
     assign slot_open = slot_wait == 2'd0;
 
-    always_comb begin
-        logic head;
+    // An entry is the oldest of its channel (head) by a bit that the pool
+    // update writes from the channel compares of this cycle, so the compares
+    // stay off the pick. The bit lags one cycle behind the issue of an older
+    // entry of the channel, which costs nothing: that issue sets the entry's
+    // age to 2, and it waits until WAIT_LIMIT anyway.
+    logic head_now [0:POOL_ENTRIES-1];
+    logic held_behind;
 
-        same_channel_pending = 1'b0;
+    always_comb begin
+        held_behind = 1'b0;
         for (int i = 0; i < POOL_ENTRIES; i++) begin
-            head = 1'b1;
+            head_now[i] = 1'b1;
             for (int j = 0; j < i; j++) begin
                 if (entry_valid[j] && entry[j].channel == entry[i].channel) begin
-                    head = 1'b0;
+                    head_now[i] = 1'b0;
                 end
             end
+            if (entry_valid[i] && entry[i].channel == held_channel) begin
+                held_behind = 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        same_channel_pending = 1'b0;
+        for (int i = 0; i < POOL_ENTRIES; i++) begin
             just_issued[i] = issue_valid && issue_channel == entry[i].channel;
-            eligible[i]    = entry_valid[i] && head && entry[i].pending == 2'd0
+            eligible[i]    = entry_valid[i] && entry[i].head && entry[i].pending == 2'd0
                              && entry[i].age >= AGE_BITS'(WAIT_LIMIT) && !just_issued[i];
             if (entry_valid[i] && entry[i].channel == decide_channel) begin
                 same_channel_pending = 1'b1;
@@ -237,6 +253,7 @@ module issue
         direct_entry.slot      = 2'd0;
         direct_entry.pending   = 2'd0;
         direct_entry.age       = decide_age;
+        direct_entry.head      = 1'b1;
     end
 
     always_ff @(posedge clk) begin
@@ -280,6 +297,7 @@ module issue
             lane_entry[l].slot      = held_lane_slot[2*l +: 2];
             lane_entry[l].pending   = held_lane_window[l] ? 2'd2 : 2'd0;
             lane_entry[l].age       = age;
+            lane_entry[l].head      = 3'(l) == 3'(held_skip) && !held_behind;
         end
     end
 
@@ -300,6 +318,7 @@ module issue
             from_above = pick_entry && INDEX_BITS'(i) >= pick_index;
             if (from_above && i + 1 < POOL_ENTRIES) begin
                 kept        = entry[i+1];
+                kept.head   = head_now[i+1];
                 kept_valid  = entry_valid[i+1];
                 kept_issued = just_issued[i+1];
             end else if (from_above) begin
@@ -308,6 +327,7 @@ module issue
                 kept_issued = 1'b0;
             end else begin
                 kept        = entry[i];
+                kept.head   = head_now[i];
                 kept_valid  = entry_valid[i];
                 kept_issued = just_issued[i];
             end

@@ -233,7 +233,8 @@ write, so a record whose channel is in cycle 4 takes the count from the word bei
 instead. Each op of its channel in cycles 1 to 3 adds one, because each of those may store
 one more record before this record is decided. L is the largest number of stored records
 that any one channel holds. The intake counts the channels that hold at least 1, 2, 3 and
-4 records, from which L follows, and L includes the word written in cycle 4.
+4 records, from which L follows. The counts show the channel in cycle 4 with its count
+before the write, so L is the larger of their maximum and the count being written.
 
 The rule holds because the records of one channel in flight together add at most their
 number plus what the channel holds when the first of them is decided, and a record that
@@ -463,6 +464,14 @@ same channel. Further runs check rates and issue cycles:
   channels for 4,800 cycles each, and same-channel pairs of 48 channels beside one and
   then four channels that hold four early records, for 3,000 cycles each. By the end of
   each run the port must have taken every due record but the last.
+* from the same source, swaps of 16 and then 8 channels over 60 channels beside one and
+  then four channels that hold four early records, 4,800 cycles each, in which the port
+  must take every record in the cycle that it falls due, and in-order records of 48
+  channels while two channels fill their windows and release them two records apart
+* in every cycle of every run, ``rec_ready`` against the rule of section Record port,
+  formed from the reference's stored records as the decisions leave them: n, S, the
+  charges, L and the free entries. A port that holds back more than the rule or less
+  than it both fail.
 * 6,000 records of random distance on four channels at the full rate, and 6,000 on two
   channels with random spacing, against the reference and the pool's occupancy
 

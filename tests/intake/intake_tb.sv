@@ -278,17 +278,121 @@ module intake_tb;
         return word;
     endfunction
 
+    // Record port rule: ops by cycle from the port register, with each channel's
+    // stored records as the decisions so far have left them
+    bit rule_valid   [0:3];
+    bit rule_record  [0:3];
+    int rule_channel [0:3];
+    int rule_after   [0:3];
+    int rule_charge  [0:3];
+    bit rule_write_valid = 1'b0;
+    int rule_write_before;
+    int rule_stored  [CHANNELS];
+    int rule_total = 0;
+    int rule_checks = 0;
+    int rule_accept_cycle = -100;
+    int rule_command_after;
+    int rule_record_after;
+    bit rule_expect_valid = 1'b0;
+    bit rule_expect;
+    string rule_state;
+
+    // Called at every edge after the reference has taken the edge's command and record
+    function automatic void ready_rule();
+        bit accept = rec_valid && rec_ready;
+        int records;
+        int releases;
+        int level = 0;
+        int need;
+
+        rule_checks += int'(rule_expect_valid);
+        if (rule_expect_valid && rec_ready != rule_expect) begin
+            fail($sformatf("rec_ready %0d, rule gives %0d (%s)", rec_ready, rule_expect, rule_state));
+        end
+
+        // Charge found in cycle 0
+        if (rule_valid[0]) begin
+            rule_charge[0] = rule_stored[rule_channel[0]];
+            for (int stage = 1; stage <= 3; stage++) begin
+                if (rule_valid[stage] && rule_channel[stage] == rule_channel[0]) begin
+                    rule_charge[0]++;
+                end
+            end
+            rule_charge[0] = (rule_charge[0] > 4) ? 4 : rule_charge[0];
+        end
+
+        // L also takes the old count of the channel in cycle 4, because the level
+        // counts take that write only at the end of the cycle
+        for (int c = 0; c < CHANNELS; c++) begin
+            level = (rule_stored[c] > level) ? rule_stored[c] : level;
+        end
+        if (rule_write_valid && rule_write_before > level) begin
+            level = rule_write_before;
+        end
+
+        // n and R
+        records  = 1 + int'(accept);
+        releases = level * (1 + int'(accept));
+        for (int stage = 0; stage <= 2; stage++) begin
+            if (rule_valid[stage] && rule_record[stage]) begin
+                records++;
+                releases += rule_charge[stage];
+            end
+        end
+        if (rule_valid[3] && rule_record[3]) begin
+            records++;
+            releases += rule_stored[rule_channel[3]];
+        end
+        need = records + ((rule_total < releases) ? rule_total : releases);
+
+        rule_expect_valid = core_ready;
+        rule_expect = core_ready && cycle + 1 - (accept ? cycle : rule_accept_cycle) >= ISSUE_INTERVAL
+                      && !(chan_req && !chan_busy && !chan_ack) && int'(pool_free) >= need;
+        rule_state = $sformatf("free %0d, n %0d, S %0d, R %0d, L %0d", pool_free, records, rule_total, releases,
+                               level);
+
+        // Advance: the decision in cycle 3 shows from cycle 4 on
+        if (accept) begin
+            rule_accept_cycle = cycle;
+        end
+        rule_write_valid = rule_valid[3];
+        if (rule_valid[3]) begin
+            rule_write_before = rule_stored[rule_channel[3]];
+            rule_total += rule_after[3] - rule_stored[rule_channel[3]];
+            rule_stored[rule_channel[3]] = rule_after[3];
+        end
+        for (int stage = 3; stage >= 2; stage--) begin
+            rule_valid[stage]   = rule_valid[stage-1];
+            rule_record[stage]  = rule_record[stage-1];
+            rule_channel[stage] = rule_channel[stage-1];
+            rule_after[stage]   = rule_after[stage-1];
+            rule_charge[stage]  = rule_charge[stage-1];
+        end
+        rule_valid[1]   = rule_valid[0] || u_intake.take_command;
+        rule_record[1]  = rule_valid[0];
+        rule_channel[1] = rule_valid[0] ? rule_channel[0] : int'(chan_channel);
+        rule_after[1]   = rule_valid[0] ? rule_after[0] : rule_command_after;
+        rule_charge[1]  = rule_charge[0];
+        rule_valid[0]   = accept;
+        rule_record[0]  = 1'b1;
+        rule_channel[0] = int'(rec_data[56:48]);
+        rule_after[0]   = rule_record_after;
+    endfunction
+
     // Reference updates in the order the context pipeline sees them: a command
     // taken at an edge goes ahead of the record accepted at that edge
     always @(posedge clk) begin
         if (rst_n) begin
             if (u_intake.take_command) begin
                 ref_command(int'(chan_channel), chan_write, chan_subtract, chan_wdata);
+                rule_command_after = stored(int'(chan_channel));
             end
             if (rec_valid && rec_ready) begin
                 latency_deadline = (latency_limit < 0) ? -1 : cycle + 1 + latency_limit;
                 ref_record(int'(rec_data[56:48]), int'(rec_data[47:32]), rec_data[31:0], rec_data[57]);
+                rule_record_after = stored(int'(rec_data[56:48]));
             end
+            ready_rule();
         end
     end
 
@@ -577,6 +681,19 @@ module intake_tb;
     logic [31:0] reply;
     string       test_name;
     bit          inject;
+
+    // Next in-order records of channels 4 to 51 in turn, for an offer run
+    int in_order_turn = 0;
+
+    function automatic void offer_in_order(int records);
+        for (int k = 0; k < records; k++) begin
+            automatic int c = 4 + in_order_turn % 48;
+            offer_channel.push_back(c);
+            offer_number.push_back(next_number[c]);
+            next_number[c] = (next_number[c] + 1) & 16'hFFFF;
+            in_order_turn++;
+        end
+    endfunction
 
     initial begin
         if (!$value$plusargs("inject=%d", inject)) begin
@@ -1027,6 +1144,29 @@ module intake_tb;
             next_number[c] = (ref_expected[c] + 5) & 16'hFFFF;
         end
 
+        // Classifier's rate with channels 62 and 63 filling their windows and then
+        // releasing them two records apart, among in-order records of channels 4 to 51
+        for (int round = 0; round < 16; round++) begin
+            for (int k = 1; k <= 4; k++) begin
+                for (int held = 62; held < 64; held++) begin
+                    offer_channel.push_back(held);
+                    offer_number.push_back((next_number[held] + k) & 16'hFFFF);
+                    offer_in_order(1);
+                end
+            end
+            offer_in_order(6);
+            offer_channel.push_back(62);
+            offer_number.push_back(next_number[62]);
+            offer_in_order(1);
+            offer_channel.push_back(63);
+            offer_number.push_back(next_number[63]);
+            offer_in_order(12);
+            next_number[62] = (next_number[62] + 5) & 16'hFFFF;
+            next_number[63] = (next_number[63] + 5) & 16'hFFFF;
+        end
+        offer_run("windows filled and released among in-order records", offer_channel.size() * 3 + 30);
+        drain("windows filled and released");
+
         // Every channel word as the reference has it
         for (int c = 0; c < 64; c++) begin
             check_word(c);
@@ -1035,6 +1175,9 @@ module intake_tb;
         check_word(101);
         check_word(3);
 
+        if (rule_checks == 0) begin
+            fail("record port rule never checked");
+        end
         if (errors == 0) begin
             $display("PASS intake unit test: %0d records issued", issued_total);
         end else begin

@@ -379,6 +379,30 @@ module intake_tb;
         rule_after[0]   = rule_record_after;
     endfunction
 
+    // A core reset drops every record in flight, and the sweep leaves every
+    // channel disabled and uninitialized with e = 0
+    function automatic void reset_reference();
+        for (int c = 0; c < CHANNELS; c++) begin
+            expected_issue[c].delete();
+            ref_enable[c]      = 1'b0;
+            ref_initialized[c] = 1'b0;
+            ref_expected[c]    = 0;
+            ref_loss[c]        = 0;
+            ref_profile[c]     = 0;
+            rule_stored[c]     = 0;
+            clear_window(c);
+        end
+        pending_total = 0;
+
+        for (int stage = 0; stage <= 3; stage++) begin
+            rule_valid[stage] = 1'b0;
+        end
+        rule_write_valid  = 1'b0;
+        rule_total        = 0;
+        rule_accept_cycle = -100;
+        rule_expect_valid = 1'b0;
+    endfunction
+
     // Reference updates in the order the context pipeline sees them: a command
     // taken at an edge goes ahead of the record accepted at that edge
     always @(posedge clk) begin
@@ -393,6 +417,8 @@ module intake_tb;
                 rule_record_after = stored(int'(rec_data[56:48]));
             end
             ready_rule();
+        end else begin
+            reset_reference();
         end
     end
 
@@ -1174,6 +1200,86 @@ module intake_tb;
         check_word(100);
         check_word(101);
         check_word(3);
+
+        // Core reset low at exactly one edge, at which a record of channel 62 is in
+        // cycle 3: a store of its fourth record, a release of four, then an in-order
+        // record with nothing to release. That edge loads the write stage with the
+        // decision, and the level counts must not take it during the sweep.
+        for (int trigger = 0; trigger < 3; trigger++) begin
+            automatic int e = next_number[62];
+            automatic int window = (trigger == 0) ? 3 : (trigger == 1) ? 4 : 0;
+            automatic int number = (trigger == 0) ? e + 4 : e;
+            automatic int taken = 0;
+            bit hit;
+
+            for (int k = 1; k <= window; k++) begin
+                send(62, (e + k) & 16'hFFFF, stamp(62, e + k));
+            end
+            send(62, number & 16'hFFFF, stamp(62, number));
+
+            // Records of channels 0 to 2 follow until the reset edge
+            for (int t = 0; t < 3; t++) begin
+                rec_data  <= {6'd0, 1'b0, 9'(taken), 16'(next_number[taken]), stamp(taken, next_number[taken])};
+                rec_valid <= 1'b1;
+                tick();
+                taken += int'(accepted);
+            end
+            case (trigger)
+                0:       hit = u_intake.is_store;
+                1:       hit = u_intake.is_in_order && u_intake.run == 3'd4;
+                default: hit = u_intake.is_in_order && u_intake.run == 3'd0;
+            endcase
+            if (!hit || u_intake.use_op.channel != 9'd62) begin
+                fail($sformatf("core reset %0d: channel 62's record is not in cycle 3 at the reset edge", trigger));
+            end
+            rec_valid <= 1'b0;
+            rst_n     <= 1'b0;
+            tick();
+            rst_n <= 1'b1;
+
+            // Sweep, then a record in the first cycle of the port
+            start_cycle = cycle;
+            while (!core_ready) begin
+                tick();
+            end
+            if (cycle - start_cycle < CHANNELS || cycle - start_cycle > CHANNELS + 4) begin
+                fail($sformatf("sweep after a one-edge reset took %0d cycles", cycle - start_cycle));
+            end
+            if (!rec_ready) begin
+                fail("rec_ready low after the sweep of a one-edge reset");
+            end
+            send(62, 5, stamp(62, 5));
+
+            // Channels 0 to 63 enabled and restarted
+            for (int c = 0; c < 64; c++) begin
+                set_channel(c, 1'b1, c % 8);
+            end
+            for (int c = 0; c < 64; c++) begin
+                next_number[c] = (c * 4099 + trigger * 1000 + 20000) & 16'hFFFF;
+                send(c, next_number[c], stamp(c, next_number[c]));
+                next_number[c] = (next_number[c] + 1) & 16'hFFFF;
+            end
+            drain("restarts after a one-edge core reset");
+
+            // Swaps at the full rate, the later record of channels 0 to 47 and then the
+            // earlier. The releases fill the pool while many channels hold one record
+            // and none holds more, so rec_ready turns on L = 1.
+            for (int round = 0; round < 2; round++) begin
+                for (int c = 0; c < 48; c++) begin
+                    send(c, (next_number[c] + 1) & 16'hFFFF, stamp(c, next_number[c] + 1));
+                end
+                for (int c = 0; c < 48; c++) begin
+                    send(c, next_number[c], stamp(c, next_number[c]));
+                    next_number[c] = (next_number[c] + 2) & 16'hFFFF;
+                end
+            end
+            drain("swaps after a one-edge core reset");
+        end
+
+        // Channel words after the one-edge core resets
+        for (int c = 0; c < 64; c++) begin
+            check_word(c);
+        end
 
         if (rule_checks == 0) begin
             fail("record port rule never checked");

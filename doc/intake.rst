@@ -156,7 +156,12 @@ eligible, and only if there is none, the new decision's first record:
   begins its group with them, so its own record always goes through the pool.
 
 Within a channel the records therefore issue in decision order, and a channel that waits
-never blocks another. Issue happens at most once every ``ISSUE_INTERVAL`` cycles.
+never blocks another. Each entry keeps the first condition as a head bit, which the pool
+update writes from the compares of every entry's channel with those of the older entries,
+so that the compares stay off the pick. The bit turns on one cycle after the issue of the
+older entry, which changes no issue, because that issue sets the entry's age to 2 and the
+entry waits for W - U anyway. An appended group's first record is head when no pool entry
+has its channel. Issue happens at most once every ``ISSUE_INTERVAL`` cycles.
 ``issue_valid`` is 1 in cycle 4 for a record that issues at once, which leaves the
 latency of the specification's budget. An overflow alone in its group therefore issues in
 cycle 4 like an in-order record, at any distance and with or without a gap reset. A held
@@ -474,6 +479,9 @@ same channel. Further runs check rates and issue cycles:
   than it both fail.
 * 6,000 records of random distance on four channels at the full rate, and 6,000 on two
   channels with random spacing, against the reference and the pool's occupancy
+* three core resets low at exactly one edge while a record that stores, releases four or
+  releases nothing is in cycle 3, each followed by the sweep and by full-rate swaps of 48
+  channels under the rule check
 
 ``ISSUE_INTERVAL`` selects the interval, and all three pass. ``POOL_ENTRIES`` overrides
 the pool size. ``+inject=1`` adds a wrong expectation to the channel 7 case, and the test

@@ -186,9 +186,9 @@ allows, and the chains of one domain differ in length by at most one flop. With 
 adds seven ``read_done`` flops to ``clk``, and its placed netlist has six ``clk`` chains of
 803 or 804 flops and two ``axi_clk`` chains of 581 or 582 (floorplan check). The repairs
 after 1.1 brought ``clk`` to 6,774 scan flops, where six chains of 1,129 flops with two of
-581 or 582 were still the shortest split. The intake's counts of stored records bring
-``clk`` to 8,004, so seven chains of 1,143 or 1,144 flops serve ``clk`` and one of 1,163
-serves ``axi_clk``, against 1,334 with six and two (floorplan check). Chains 0 to 6 are
+581 or 582 were still the shortest split. The intake's counts of stored records and the pool's head bits
+bring ``clk`` to 8,022, so seven chains of 1,146 flops serve ``clk`` and one of 1,163 serves
+``axi_clk``, against 1,337 with six and two (floorplan check). Chains 0 to 6 are
 the ``clk`` chains and chain 7 the ``axi_clk`` chain.
 
 Clock gates
@@ -440,9 +440,9 @@ the margins 40.32 um east and west and 41.58 um north and south. The result is a
 The plan's own estimate of 0.55 mm2 of cells would have given a core of 2225 x 1361 um.
 The outline is fixed at RTL freeze from the frozen netlist, and the floorplan stage sets
 it by its row and site counts. The repairs of record latency, port rate and filter
-accuracy added cells after freeze, so in the fourth layout of the repaired design the same
-core is 60.58% full at the floorplan and 66.54% as placed (``make check``), above the 53%
-of the target. The floorplan check fails on it, and tb/pending lists the miss.
+accuracy and the record port's charge by channel added cells after freeze, so in the fifth
+layout of the repaired design the same core is 64.52% full at the floorplan and 71.57% as
+placed (``make check``), above the 53% of the target. The floorplan check fails on it, and tb/pending lists the miss.
 
 ::
 
@@ -569,9 +569,10 @@ products 500 to 1,000 each, the two Newton multipliers about 1,900 together, and
 saturating shifters 300 to 430 each. Interval 1 adds about 2,000 logic cells and 2,000
 flops, and interval 3 removed about 2,300 logic cells but misses the throughput goal
 (runs/trial_synthesis.rst). In the repaired RTL the pending pool has 18 entries at
-interval 2 and 26 at interval 3, and its pick compares every entry with all older ones.
-With the intake's count of stored records per channel (1,536 flops), interval 2
-synthesizes to 62,509 logic cells and 9,167 flops (runs/record_port_charge.rst).
+interval 2 and 26 at interval 3. Each entry's channel is compared with those of all older
+entries, and the result is kept as the entry's head bit. With the intake's count of stored
+records per channel (1,536 flops), interval 2 synthesizes to 63,212 logic cells and 9,185
+flops (runs/record_port_charge.rst).
 
 At RTL freeze the ceiling was set from the trial netlist to 128,000 placed cells, twice the
 measured size, so that the clock tree, the repairs and the ECOs have room. The signed-off

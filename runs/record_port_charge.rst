@@ -86,14 +86,94 @@ Synthesis
 ---------
 
 ==================================  ===========  ===========  ===========
-Cells (``flow/synth.sh``)           before, 2    after, 2     after, 3
+Cells (``flow/synth.sh``)           before, 2    charge, 2    head bit, 2
 ==================================  ===========  ===========  ===========
-logic                               55,854       62,509       66,341
-flops                               7,935        9,167        8,683
-buffers                             68,809       77,931       81,482
-standard cells                      132,813      149,826      156,706
+logic                               55,854       62,509       63,212
+flops                               7,935        9,167        9,185
+buffers                             68,809       77,931       78,787
+standard cells                      132,813      149,826      151,403
 ==================================  ===========  ===========  ===========
 
-The count planes add 1,024 flops, and the pool's four entries about 200 more. Interval 3
-has 26 entries, whose pick compares every entry with all older ones, and it is synthesized
-only.
+The count planes add 1,024 flops, the pool's four entries about 200 more, and the head
+bits 18. At interval 3 the pool has 26 entries, and the design is synthesized only.
+
+Pool pick and scan chains
+-------------------------
+
+The first placement of the new netlist missed setup by 0.73 ns after the clock tree, with
+a total of -228 ns over 58 pool endpoints (flow log of the tree stage). With four more
+entries the pick was longer by their compares: from ``entry_valid[0]`` through the compares
+of every entry's channel with all older ones, about 2.5 ns of and/nand trees, then the
+oldest-eligible priority and the shift select::
+
+    u_issue.entry_valid[0][2]$_SDFF_PN0_/Q   2.970
+    _185850_/Y (sg13g2_nand4_1)              4.502
+    _186423_/X (sg13g2_and4_2)               5.559
+    _200425_/Y (sg13g2_nand4_1)              8.888
+    u_issue.entry[764]$_DFFE_PP_/D          10.662   slack -0.827 (slow, propagated clocks)
+
+Each entry now carries a head bit, the first condition of eligibility, which the pool
+update writes from the compares of the cycle. The bit lags one cycle behind the issue of an
+older entry of its channel, which that issue already hides by setting the entry's age to 2.
+No issue moved: the intake unit test's logs at intervals 1, 2 and 3 are identical line for
+line with and without the bit. The Murphi pipeline model carries the same bit and an
+invariant that a head entry has no older entry of its channel, which fails when the lanes'
+check of the pool is taken out. After the tree the layout then read -0.36 ns with a total
+of -5.65 ns, against -0.21 and -0.40 ns in the fourth layout.
+
+The first placement also failed the floorplan check on the scan split: the counts bring
+``clk`` to 8,004 scan flops (8,022 with the head bits), and six ``clk`` chains of 1,334
+are longer than one ``axi_clk`` chain of 1,163. The place stage and the three SDCs now take seven ``clk``
+chains (1,146 flops each) and one ``axi_clk`` chain.
+
+Fifth layout
+------------
+
+The netlist with the head bits was laid out in the outline fixed at RTL freeze with the
+flow unchanged but for the scan split (commit 5ee4a81). It fills 64.52% of the core at the
+floorplan and 71.57% as placed (``make check``), against 60.58% and 66.54% in the fourth
+layout. Global routing had no overflow, and detailed routing ended with no violation.
+From the stage reports (slow corner; the tree stage and later on propagated clocks):
+
+==========================================  ====================  ====================
+Stage                                       Fourth layout         Fifth layout
+==========================================  ====================  ====================
+placement repair, WNS and TNS               -0.42, -9.25 ns       -0.50, -8.88 ns
+clock tree, WNS and TNS                     -0.21, -0.40 ns       -0.36, -5.65 ns
+global route repair, WNS and TNS            -1.03, -385.6 ns      -1.04, -419.6 ns
+routed and extracted, WNS and TNS           -0.16, -0.38 ns       -0.77, -1.34 ns
+``clk`` spread after balancing              0.505 ns              0.815 ns
+post-route stage, before and after (WNS)    -0.400, +0.133 ns     -1.222, -0.262 ns
+post-route stage, hold after                +0.034 ns             +0.051 ns
+==========================================  ====================  ====================
+
+The frozen database misses setup by 0.262 ns (TNS -1.68 ns) on extraction as at sign-off::
+
+    u_filter.u_prediction.u_sums.g_file.entry_data[35]$_DFF_P_/D   9.92   10.19   -0.26 (VIOLATED)
+    u_filter.u_innovation.gap_deviation_s8[27]$_DFF_P_/D          9.99   10.22   -0.23 (VIOLATED)
+    u_issue.entry[597]$_DFFE_PP_/D                                 9.84    9.96   -0.12 (VIOLATED)
+
+The post-route stage's sizing ran out of moves on these endpoints ("Unable to repair all
+setup violations" at -0.254 ns). Two of them are filter paths that the RTL change did not
+touch, which the fuller core and the wider spread of the tree lengthened. The kit-update
+ECO's repair stage delays the clocks of such endpoints before it sizes, and the frozen flow
+has no such step, so the frozen database stays open on ``slack`` (tb/pending).
+
+Sign-off
+--------
+
+One ``make signoff`` in a clean checkout judged both databases, with build/ linked to the
+fifth layout's folder. The frozen run::
+
+    OPEN  slack        29 of 30 items passed, 118 s
+            fail setup/func/slow_1p08V_125C: -0.26151 ns (at least 0), u_filter.u_prediction.scale_s8[0]$_DFF_P_/Q to u_filter.u_prediction.u_sums.g_file.entry_data[35]$_DFF_P_/D; 30 of 19029 endpoints miss, by 1.682 ns in all
+    PASS  drc          3 of 3 items passed, 3035 s
+    SIGNOFF OPEN dcr_bank (not signed off): 27 passed; open: mutants, slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Its other figures: hold +0.035 ns, workload power 34.227 mW (clock network 7.403 mW), IR
+drop 0.17% (VDD 2.09 mV), 72,606 cells by ``size``, LVS clean. The kit-update ECO's repair
+stage delayed the clocks of 526 registers on 133 leaf nets and then sized, from -0.476 ns
+to -0.379 ns (TNS -24.46 to -6.25 ns) on the updated kit, so its database misses setup as
+well. The closure that both databases now need was not run: a clock delay step for the
+frozen flow, and a look at the prediction sums and the innovation's gap deviation, whose
+paths lengthened in the fuller core.

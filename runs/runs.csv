@@ -42,3 +42,10 @@ repairs fourth layout ECO (signoff),bb477a5 with dcbd4f8's flow (judged at 96d9b
 repairs fourth layout ECO repair trial (sizing and pin swaps; 0.1 ns margin),96d9b5d's routed ECO database with a trial stage script,ECO repair stage (extracted with the updated kit's rules),+0.023,0.00,+0.014,none,0,n/a
 repairs fourth layout ECO repair trial (sizing only; 0.15 ns margin),96d9b5d's routed ECO database with a trial stage script,ECO repair stage (extracted with the updated kit's rules),+0.094,0.00,+0.012,none,0,n/a
 repairs fourth layout ECO with sizing (signoff),bb477a5 with dcbd4f8's flow and d1e760d's ECO repair (judged at 6d7e654),make signoff run (updated kit),+0.094,0.00,+0.012,none,0,1231753
+record port charge first placement (no head bit),53ce257,clock tree (flow log),-0.73,-227.91,+0.05,n/a,n/a,n/a
+record port charge fifth layout,5ee4a81,placement repair (flow log),-0.50,-8.88,n/a,n/a,n/a,n/a
+record port charge fifth layout,5ee4a81,clock tree (flow log),-0.36,-5.65,+0.05,n/a,n/a,n/a
+record port charge fifth layout,5ee4a81,routed and extracted (flow log),-0.77,-1.34,-0.17,none,0,n/a
+record port charge fifth layout,5ee4a81,post-route stage (extracted as at sign-off),-0.262,-1.68,+0.051,none,0,n/a
+record port charge fifth layout (signoff),5ee4a81 (judged at 09baab1),make signoff run,-0.262,-1.68,+0.035,none,0,1410600
+record port charge fifth layout ECO,5ee4a81,ECO repair stage (extracted with the updated kit's rules),-0.379,-6.25,+0.056,none,0,n/a

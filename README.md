@@ -7,37 +7,37 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Routed design](runs/repairs_fourth.png)
+![Routed design](runs/charge_fifth_frozen.png)
 
-The picture is the routed frozen database of the repaired design's fourth layout
-(runs/repairs.rst). The six SRAM strips line the north and south edges with `u_win_ram0` in
-the west column, records enter on the west edge, frequency words leave on the east edge, and
-the AXI and scan pins come in through the two south corridors.
+The picture is the final GDS of the frozen database of the repaired design's fifth layout
+(runs/record_port_charge.rst, drawn by scripts/gds_picture.py with the kit's layer
+colours). The six SRAM strips line the north and south edges with `u_win_ram0` in the west
+column, records enter on the west edge, frequency words leave on the east edge, and the
+AXI and scan pins come in through the two south corridors.
 
 **Status.** Release 1.1, commit d4c4358, is the last signed-off hand-off: both databases
 passed `signoff run --release`, each on its own kit (runs/release_1_1.rst, RELEASE.md).
-Three defects were found in it since: an overflow record's word leaves at cycle 25, records
-parked in reorder windows throttle the record port, and the filter loses p11 after a
-restart and a loss burst. The later commits repair all three (runs/repairs.rst). They also
+Four defects were found in it since: an overflow record's word leaves at cycle 25, records
+parked in reorder windows throttle the record port, the filter loses p11 after a restart
+and a loss burst, and interleaved swaps beside a channel that holds four early records
+fall below the classifier's rate. The later commits repair all four (runs/repairs.rst,
+runs/record_port_charge.rst): a record is now charged at the port with what its own
+channel holds, and the pool has 14, 18 and 26 entries at intervals 1, 2 and 3. They also
 carry the spare cells and tree changes of release 1.2, and revision 2 as a patch in eco/,
 which has no layout and no sign-off.
 
-The repaired design's fourth layout is built from the RTL of commit bb477a5 with the flow
-of commit dcbd4f8, and its kit-update ECO with the repair stage of commit d1e760d. The
-current tree builds the same databases: its later RTL changes only the pool at interval 3,
-and synthesis at interval 2 writes the same netlist. Both were judged by `make signoff`
-from a fresh clone at commit 6d7e654, with build/ linked to the fourth layout's build
-folder, so stages whose inputs had not changed kept their results. A rebuild of every
-stage from an empty build folder at the same commit then wrote the same databases byte for
-byte, the final frozen and ECO databases and netlists among them (sha256 of each stage's
-database, GDS compared without its dates); its own sign-off runs had not ended when this
-was written. Neither database is signed off. The two sign-off runs of the judged build
-ended in SIGNOFF OPEN with only `mutants` open on its pending row (24 of 30 caught, 26
-needed; the six survivors change no output by reasoning that is not a proof). The frozen
-database passed 28 checks, with setup +0.133 ns, hold +0.034 ns and a workload power of
-33.169 mW, DRC and LVS clean. The ECO database passed 29 on the updated kit, with setup
-+0.094 ns, hold +0.012 ns, 33.974 mW, no banned cell left and 1.343% of the cells changed,
-DRC and LVS clean.
+The repaired design's fifth layout is built from the RTL and flow of commit 5ee4a81, and
+its kit-update ECO with the same commit's ECO stages; every ECO script of the fourth
+layout runs on it, and none was left out. Both databases were judged by one `make signoff`
+from a clean checkout, with build/ linked to the fifth layout's build folder, so the
+stages that the layout run had finished kept their results. Neither database is signed
+off. The frozen database's run ended in SIGNOFF OPEN with 27 checks passed and two open on
+their pending rows: `slack` (setup -0.262 ns at the slow corner, 30 endpoints, TNS -1.68
+ns) and `mutants` (22 of 30 caught, 26 needed). Hold is +0.035 ns, the workload power
+34.227 mW, and DRC (0 markers) and LVS are clean. The kit-update ECO database ended its
+repair stage at -0.379 ns of setup on the updated kit (stage report); its `signoff` run
+had not ended when this was written. The fourth layout, from the RTL before the charge by
+channel, had met setup in both databases (runs/repairs.rst).
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -50,34 +50,35 @@ and at d4c4358). Their other checks were not run again.
 ## Targets and results
 
 Release 1.1 figures come from the release runs at commit d4c4358 (runs/release_1_1.rst);
-release 1.0's are in runs/release_1_0.rst. The repaired design's come from the sign-off
-runs of `make signoff` at commit 6d7e654 on its fourth layout above unless the row names
+release 1.0's are in runs/release_1_0.rst. The fifth layout's come from the sign-off runs
+of one `make signoff` in a clean checkout (at 09baab1 when the frozen run started and at
+f3dc764 when the ECO run started, which differ only in tb/pending) unless the row names
 another source. Bold figures miss their target.
 
-| Target | Specification | 1.1 frozen | 1.1 ECO | Repaired frozen | Repaired ECO |
+| Target | Specification | 1.1 frozen | 1.1 ECO | Fifth layout frozen | Fifth layout ECO |
 |---|---|---|---|---|---|
-| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `mutants` open (listed); 28 checks passed | no: SIGNOFF OPEN, `mutants` open (listed); 29 checks passed |
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | +0.133 ns | +0.094 ns |
-| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.034 ns (fast) | +0.012 ns (fast) |
+| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `slack` and `mutants` open (listed); 27 checks passed | its `signoff` run had not ended at this commit |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | **-0.262 ns** (30 of 19,029 endpoints, TNS -1.68 ns) | **-0.379 ns** after the repair stage (stage report) |
+| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.035 ns (fast) | +0.056 ns after the repair stage (stage report) |
 | uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC |
-| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.180 ns | `clocks` passes |
-| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 92.7 ps (`clocks`, `electrical` pass) | 94.8 ps (`clocks`, `electrical` pass) |
+| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.296 ns | not yet judged |
+| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.0 ps (`clocks`, `electrical` pass) | not yet judged |
 | throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
-| record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`) | same RTL |
+| record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`); swaps of 16 channels beside channels that hold four at 0.333 at intervals 1 to 3 (intake unit test) | same RTL |
 | filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases and over the profile range (`model/convergence.py` passes: word rms at most 1.050 times the double-precision filter's, p11 within 1.022) | same RTL |
-| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **60.58%** at the floorplan (`make check`, listed), 68.3% in the final database (`placement`) | unchanged (`frozen`) |
-| scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 6 of 1,128 or 1,129 (clk), 2 of 581 or 582; shift simulation passes | same chains |
-| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.15% (1.843 mV) | 0.17% (2.012 mV) |
-| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | 33.169 mW | 33.974 mW |
-| clock network power | (figure) | 6.319 mW | 6.571 mW | 7.303 mW | 7.598 mW |
-| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 1.851 ns, 0.498 ns | 1.923 ns, 0.617 ns |
-| hold cells | (figure) | 307 | 307 | 358 | not counted |
-| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | pass: 0 DRC markers, LVS clean |
-| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 63,996 (cell area 1,225,981 um2; 87,182 placed) | same count by `size` (`size` passes) |
-| spare cells | every logic cell within 150 um of an island | none | none | 90 islands, 1,170 cells, worst 127.1 um (`make spares_check`) | unchanged, worst 127.1 um (`make eco_spares_check`) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | built; models within 0.62% (`make eco_views`) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | 98.5% and 96.1%; **24 of 30**, 18 of 20 | same RTL |
-| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left (`ECO CHECK PASS`); 799 added, 316 removed, 56 resized; 1.343% |
+| outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **64.52%** at the floorplan (`make check`, listed), 71.57% as placed | unchanged |
+| scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 7 of 1,146 (clk), 1 of 1,163 (axi_clk); shift simulation passes | same chains |
+| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.17% (VDD 2.09 mV) | not yet judged |
+| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | 34.227 mW | not yet judged |
+| clock network power | (figure) | 6.319 mW | 6.571 mW | 7.403 mW | not yet judged |
+| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 2.012 ns, 0.781 ns | not yet judged |
+| hold cells | (figure) | 307 | 307 | 403 | not counted |
+| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | not yet judged |
+| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,410,600 um2; 99,748 placed) | not yet judged |
+| spare cells | every logic cell within 150 um of an island | none | none | 88 islands, 1,144 cells, worst 130.7 um (`make spares_check`) | not yet judged |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | not yet judged |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | `coverage` passes; **22 of 30**, 17 of 20 | same RTL |
+| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | not yet judged |
 
 ## Layout of the repository
 
@@ -117,6 +118,7 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
 | `scripts/power_by_cause.tcl`, `scripts/hold_by_cause.tcl` | a final database's workload power by cause from sign-off's per-instance power, and its hold cells by class and by the corner that needs them (estimate) |
 | `scripts/clock_power_estimate.tcl` | clock network power of a tree-stage database on a recorded workload activity (estimate, for comparing trees) |
+| `GDS=... PICTURE=... $PYTHON_EXE scripts/gds_picture.py` | picture of a final GDS for a run record, in the kit's layer colours (scripts/layout_picture.tcl drew the earlier ones; OpenROAD's `save_image` now stops with GUI-0078 here) |
 | `make model` | runs the Murphi models (outside CI, about 5 minutes) |
 | `python3 tests/filter/run_tests.py` | filter RTL against `model/filter.py` at intervals 1 to 3 |
 | `ISSUE_INTERVAL=3 tests/intake/run.sh` | intake and issue against a reference of the intake rules, with the port's rates, at the given interval (1 to 3, default 2) |
@@ -125,31 +127,37 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
 Each flow stage saves a database under build/flow and runs again only when the content of
 its inputs changes. Thread counts are pinned (8 through placement and for the post-route
-repair and the ECO, 4 for the tree, routing, balancing, fill and views) so that runs repeat
-exactly. On this machine the fourth layout of the repaired design took 1 minute for
-synthesis, 5 for placement and its repair, 10 for the tree, 67 for routing, 33 for the
-balancing stage, 21 for the post-route stage and 38 for the ECO's stages (13 of them for
-its repair stage), and each database's `signoff` run about an hour with both side by side,
-most of it DRC (3,228 s and 3,205 s at commit 6d7e654; stage logs of the build). The block
-is flat, so there is no lower level and no flat-timing step of our own.
+repair and the ECO, 4 for the tree, routing, balancing, fill and views) so that runs
+repeat exactly. On this machine the fifth layout of the repaired design took 2 minutes for
+synthesis, 6 for placement and its repair, 11 for the tree, 83 for routing, 35 for the
+balancing stage, 24 for the post-route stage and 34 for the ECO's first two stages (15 of
+them for its repair stage), and the frozen database's `signoff` run 52 minutes beside the
+ECO's stages, most of it DRC (3,035 s; stage logs of the build). The block is flat, so
+there is no lower level and no flat-timing step of our own.
 
 ## Open items
 
-- The repaired netlist fills 60.58% of the outline fixed at RTL freeze at the floorplan,
-  against 53%, and 68.3% in the final database. The floorplan check holds the die to the
-  frozen outline and fails on the utilization, which tb/pending lists.
+- Setup is missed in both databases of the fifth layout: by 0.262 ns in the frozen one
+  (filter prediction sums, the innovation's gap deviation and two pool entries) and by
+  0.379 ns after the kit-update ECO's repair stage. The frozen flow has no clock delay step
+  like the ECO's, and the ECO's sizing ran out of moves (runs/record_port_charge.rst).
+- The repaired netlist fills 64.52% of the outline fixed at RTL freeze at the floorplan,
+  against 53%, and 71.57% as placed. The floorplan check holds the die to the frozen
+  outline and fails on the utilization, which tb/pending lists.
 - The frequency words are specified only within the profile range of the interface
   document (Profiles), which limits all four variances and takes the measurement noise up
   to 10^3 tick^2. The filter meets its accuracy criterion over that range and misses it on
   some profiles outside it, where the covariance word or the deviation's limit of 8 ticks
   per interval loses precision (datapath document, Accuracy).
 - At intervals 2 and 3 the port takes interleaved swaps at the classifier's rate while the
-  pairs of up to 16 channels overlap, and more slowly when more overlap (intake and issue
-  document, Record port). Interval 3, with its pool of 22 entries, is synthesized but has
-  no layout, so its timing is not known (runs/pool_interval3.rst).
-- 24 of 30 mutants over all modules are caught, against 26 needed; the six survivors
-  change no output by reasoning that is not a proof, and one of them only holds a pool
-  entry's clock gate open (runs/mutant_survivors.rst).
+  pairs of up to 16 channels overlap, whatever the other channels hold, and more slowly
+  when more overlap (intake and issue document, Record port). Interval 3, with its pool of
+  26 entries, is synthesized but has no layout, so its timing is not known
+  (runs/record_port_charge.rst).
+- 22 of 30 mutants over all modules are caught, against 26 needed. Five of the eight
+  survivors change no output by reasoning that is not a proof, one of them only holds a
+  pool entry's clock gate open, and the other three are caught by the intake unit test but
+  not by the locked bench (runs/mutant_survivors.rst).
 - The `clk` spread misses the project's aim of 0.30 ns in every database so far.
 - Revision 2 has no layout and no sign-off: no metal-only ECO script exists yet.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black

@@ -1,20 +1,20 @@
 name,figure,value
 dcr_bank,bench_latency_cycles,23
 dcr_bank,bench_throughput_mrps,59.004
-dcr_bank,cell_area_um2,1.22598e+06
+dcr_bank,cell_area_um2,1.41063e+06
 dcr_bank,core_area_um2,3.34143e+06
 dcr_bank,die_area_um2,3.65783e+06
 dcr_bank,die_aspect,1.6
-dcr_bank,excepted_endpoints,3140
+dcr_bank,excepted_endpoints,3164
 dcr_bank,exceptions,12
-dcr_bank,hold_slack_ns,0.034268
+dcr_bank,hold_slack_ns,0.034705
 dcr_bank,max_delays_ns,65.422
 dcr_bank,period_ns,8.474
-dcr_bank,power_mw,33.169
-dcr_bank,setup_slack_ns,0.133332
-dcr_bank,synth_cells,132813
-dcr_bank,timed_endpoints,33243
-dcr_bank,wire_length_um,3.90231e+06
+dcr_bank,power_mw,34.2272
+dcr_bank,setup_slack_ns,-0.261511
+dcr_bank,synth_cells,151403
+dcr_bank,timed_endpoints,38259
+dcr_bank,wire_length_um,4.52737e+06
 dcr_bank_eco,bench_latency_cycles,23
 dcr_bank_eco,bench_throughput_mrps,59.004
 dcr_bank_eco,cell_area_um2,1.23175e+06

@@ -36,8 +36,9 @@ their pending rows: `slack` (setup -0.262 ns at the slow corner, 30 endpoints, T
 ns) and `mutants` (22 of 30 caught, 26 needed). Hold is +0.035 ns, the workload power
 34.227 mW, and DRC (0 markers) and LVS are clean. The kit-update ECO database ended its
 repair stage at -0.379 ns of setup on the updated kit (stage report); its `signoff` run
-had not ended when this was written. The fourth layout, from the RTL before the charge by
-channel, had met setup in both databases (runs/repairs.rst).
+had not ended when this was written, so runs/signoff.csv holds the fifth layout's frozen
+figures and still the fourth layout's ECO figures. The fourth layout, from the RTL before
+the charge by channel, had met setup in both databases (runs/repairs.rst).
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -78,7 +79,7 @@ another source. Bold figures miss their target.
 | spare cells | every logic cell within 150 um of an island | none | none | 88 islands, 1,144 cells, worst 130.7 um (`make spares_check`) | not yet judged |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | not yet judged |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | `coverage` passes; **22 of 30**, 17 of 20 | same RTL |
-| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | not yet judged |
+| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 1.807% by `make eco_changes` (1,173 added, 410 removed, 220 resized); not yet judged by sign-off |
 
 ## Layout of the repository
 

@@ -174,6 +174,14 @@ Its other figures: hold +0.035 ns, workload power 34.227 mW (clock network 7.403
 drop 0.17% (VDD 2.09 mV), 72,606 cells by ``size``, LVS clean. The kit-update ECO's repair
 stage delayed the clocks of 526 registers on 133 leaf nets and then sized, from -0.476 ns
 to -0.379 ns (TNS -24.46 to -6.25 ns) on the updated kit, so its database misses setup as
-well. The closure that both databases now need was not run: a clock delay step for the
+well. Its run had passed 19 checks when this record was written, and DRC and LVS had not
+ended::
+
+    OPEN  slack        27 of 30 items passed, 136 s
+            fail setup/func/slow_1p08V_125C: -0.37856 ns (at least 0), u_intake.level_count[0][41]$_SDFFCE_PN0P_/Q to u_intake.rec_ready$_SDFF_PN0_/D; 66 of 19029 endpoints miss, by 6.25 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.053291 ns (at least 0), rec_valid to u_intake.port_valid$_SDFF_PN0_/D; 2 of 19024 endpoints miss, by 0.05348 ns in all
+
+The ECO's worst path is the new rule's, from the level counts through L, the clamp and
+the compare with the free entries into ``rec_ready``. The closure that both databases now need was not run: a clock delay step for the
 frozen flow, and a look at the prediction sums and the innovation's gap deviation, whose
 paths lengthened in the fuller core.

@@ -34,11 +34,13 @@ stages that the layout run had finished kept their results. Neither database is 
 off. The frozen database's run ended in SIGNOFF OPEN with 27 checks passed and two open on
 their pending rows: `slack` (setup -0.262 ns at the slow corner, 30 endpoints, TNS -1.68
 ns) and `mutants` (22 of 30 caught, 26 needed). Hold is +0.035 ns, the workload power
-34.227 mW, and DRC (0 markers) and LVS are clean. The kit-update ECO database ended its
-repair stage at -0.379 ns of setup on the updated kit (stage report); its `signoff` run
-had not ended when this was written, so runs/signoff.csv holds the fifth layout's frozen
-figures and still the fourth layout's ECO figures. The fourth layout, from the RTL before
-the charge by channel, had met setup in both databases (runs/repairs.rst).
+34.227 mW, and DRC (0 markers) and LVS are clean. The kit-update ECO database misses setup
+by 0.379 ns on the updated kit (66 endpoints, worst from the level counts to `rec_ready`)
+and hold by 0.053 ns at the fast corner on `rec_valid` (two endpoints); its `signoff` run
+had passed 19 checks, with `slack` and `mutants` open, and had not ended when this was
+written, so runs/signoff.csv holds the fifth layout's frozen figures and still the fourth
+layout's ECO figures. The fourth layout, from the RTL before the charge by channel, had
+met setup in both databases (runs/repairs.rst).
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -58,12 +60,12 @@ another source. Bold figures miss their target.
 
 | Target | Specification | 1.1 frozen | 1.1 ECO | Fifth layout frozen | Fifth layout ECO |
 |---|---|---|---|---|---|
-| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `slack` and `mutants` open (listed); 27 checks passed | its `signoff` run had not ended at this commit |
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | **-0.262 ns** (30 of 19,029 endpoints, TNS -1.68 ns) | **-0.379 ns** after the repair stage (stage report) |
-| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.035 ns (fast) | +0.056 ns after the repair stage (stage report) |
+| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `slack` and `mutants` open (listed); 27 checks passed | no: its `signoff` run had not ended at this commit; by then 19 checks had passed and `slack` and `mutants` were open (listed) |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | **-0.262 ns** (30 of 19,029 endpoints, TNS -1.68 ns) | **-0.379 ns** (66 endpoints, TNS -6.25 ns; worst `level_count` to `rec_ready`) |
+| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.035 ns (fast) | **-0.053 ns** (fast; `rec_valid` to `port_valid`, 2 endpoints) |
 | uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC |
-| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.296 ns | not yet judged |
-| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.0 ps (`clocks`, `electrical` pass) | not yet judged |
+| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.296 ns | `clocks` passes |
+| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.0 ps (`clocks`, `electrical` pass) | `clocks`, `electrical` pass |
 | throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
 | record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`); swaps of 16 channels beside channels that hold four at 0.333 at intervals 1 to 3 (intake unit test) | same RTL |
 | filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases and over the profile range (`model/convergence.py` passes: word rms at most 1.050 times the double-precision filter's, p11 within 1.022) | same RTL |
@@ -75,7 +77,7 @@ another source. Bold figures miss their target.
 | `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 2.012 ns, 0.781 ns | not yet judged |
 | hold cells | (figure) | 307 | 307 | 403 | not counted |
 | antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | not yet judged |
-| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,410,600 um2; 99,748 placed) | not yet judged |
+| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,410,600 um2; 99,748 placed) | `size` passes |
 | spare cells | every logic cell within 150 um of an island | none | none | 88 islands, 1,144 cells, worst 130.7 um (`make spares_check`) | not yet judged |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | not yet judged |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | `coverage` passes; **22 of 30**, 17 of 20 | same RTL |
@@ -140,8 +142,10 @@ there is no lower level and no flat-timing step of our own.
 
 - Setup is missed in both databases of the fifth layout: by 0.262 ns in the frozen one
   (filter prediction sums, the innovation's gap deviation and two pool entries) and by
-  0.379 ns after the kit-update ECO's repair stage. The frozen flow has no clock delay step
-  like the ECO's, and the ECO's sizing ran out of moves (runs/record_port_charge.rst).
+  0.379 ns in the kit-update ECO's (from the level counts to `rec_ready`), which also
+  misses hold by 0.053 ns on `rec_valid` at the fast corner. The frozen flow has no clock
+  delay step like the ECO's, and the ECO's sizing ran out of moves
+  (runs/record_port_charge.rst).
 - The repaired netlist fills 64.52% of the outline fixed at RTL freeze at the floorplan,
   against 53%, and 71.57% as placed. The floorplan check holds the die to the frozen
   outline and fails on the utilization, which tb/pending lists.

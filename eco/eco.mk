@@ -16,7 +16,7 @@ eco: finish kit
 
 # Post-route repair on extracted parasitics
 eco_repair: eco
-	$(RUN) eco_repair $(ECO_BUILD)/repair_eco.odb $(ECO_BUILD)/route_eco.odb eco/repair.tcl eco/open.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	$(RUN) eco_repair $(ECO_BUILD)/repair_eco.odb $(ECO_BUILD)/route_eco.odb eco/repair.tcl eco/open.tcl flow/late_repair.tcl flow/clock_tree.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/repair.tcl
 
 # Register clock pin slew on extracted parasitics

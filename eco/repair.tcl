@@ -8,18 +8,21 @@
 # steps.
 #
 # First, capture registers that are clocked early and whose own outputs have
-# setup slack to spare get a later clock: a buffer on their leaf of the tree,
-# as the tree stage's leaf balancing does, for the registers whose D pins have
-# less than 0.15 ns of setup slack. Each is screened for the slack that the
-# delay takes: at least 0.4 ns of setup at its outputs and 0.2 ns of hold at
-# its D pin. Only the clock pins and the new buffers change.
+# setup slack to spare get a later clock, a buffer between their clock net
+# and their clock pins, for the registers whose D pins have less than 0.15 ns
+# of setup slack, in up to three rounds (flow/late_repair.tcl). Each is
+# screened for the slack that the delay takes. Only the clock pins and the
+# new buffers change.
 #
-# The pool entries of u_issue fail that screen. Each entry both launches and
-# captures the pick and shift paths of the others, with less than 0.2 ns of
-# slack either way, so a clock delay would move the miss from one entry to
-# the next. The endpoints left are sized up instead, without buffers, clones
-# or pin swaps, which touches a few cells and leaves every other net as
-# routed.
+# The endpoints left get a buffer after each weak driver on their paths
+# (flow/late_repair.tcl), and are then sized up, without other buffers,
+# clones or pin swaps, which touches a few cells and leaves every other net as
+# routed. In the fourth layout each pool entry of u_issue both launched and
+# captured the pick and shift paths of the others, with less than 0.2 ns of
+# slack either way, so that a clock delay would only have moved the miss.
+#
+# Last, the data inputs get hold margin for sign-off's port reference (see
+# below).
 
 set input build/eco/route_eco.odb
 set eco_dir build/eco
@@ -31,6 +34,7 @@ foreach {name variable} {ECO_REPAIR_INPUT input ECO_DIR eco_dir KIT_DIR kit_dir}
 }
 set report_file $eco_dir/repair.txt
 source eco/open.tcl
+source flow/late_repair.tcl
 
 set report [open $report_file w]
 puts $report "input $input, kit $kit_dir"
@@ -57,66 +61,12 @@ set old_pins [net_pins]
 set old_cells [cell_states]
 global_route -start_incremental
 
-# Capture registers of the tightest endpoints, by leaf net of the tree
-set skew_limit 0.15
-set skew_buffer sg13g2_buf_4
-set endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_limit] {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-set leaves [dict create]
-set delayed 0
-foreach entry $endpoints {
-    lassign $entry name slack
-    set pin [get_pins -quiet $name]
-    set clock_pin ""
-    if {$pin ne ""} {
-        set cell [get_cells -of_objects $pin]
-        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    }
-    if {$clock_pin eq "" || ![string match sg13g2_*df* [get_property $cell ref_name]]} {
-        report_line [format "not delayed, no register: %s (%.3f ns)" $name $slack]
-        continue
-    }
-    set output_slack 1e30
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        set value [get_property $output slack_max]
-        if {[string is double -strict $value] && $value < $output_slack} {
-            set output_slack $value
-        }
-    }
-    set hold_slack [get_property $pin slack_min]
-    if {$output_slack < 0.4 || ![string is double -strict $hold_slack] || $hold_slack < 0.2} {
-        report_line [format "not delayed: %s (%.3f ns), output setup slack %.3f ns, hold slack %s ns" $name $slack $output_slack $hold_slack]
-        continue
-    }
-    set leaf [get_full_name [get_nets -of_objects $clock_pin]]
-    if {![dict exists $leaves $leaf] || [get_full_name $clock_pin] ni [dict get $leaves $leaf]} {
-        dict lappend leaves $leaf [get_full_name $clock_pin]
-        report_line [format "delayed: %s (%.3f ns), output setup slack %.3f ns, hold slack %.3f ns, leaf %s" \
-            [get_full_name $cell] $slack $output_slack $hold_slack $leaf]
-        incr delayed
-    }
-}
+# Clock delays for the tightest endpoints
+set delayed [delay_capture_clocks 0.15 3 eco_skew]
+report_figures "after $delayed clock delay buffers, extracted parasitics on unchanged nets"
 
-# One buffer a leaf, at the centre of its registers
-set index 0
-dict for {leaf pins} $leaves {
-    set x 0
-    set y 0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-    }
-    set count [llength $pins]
-    insert_buffer -buffer_cell $skew_buffer -net [get_nets $leaf] -load_pins [get_pins $pins] \
-        -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-        -buffer_name eco_skew_$index -net_name eco_skew_net_$index
-    incr index
-}
-report_line "registers delayed: $delayed, on $index leaf nets, by one $skew_buffer each"
-report_figures "after the clock delays, extracted parasitics on unchanged nets"
+set weak [buffer_weak_drivers 0.05 eco_weak]
+report_figures "after $weak buffers on weak drivers"
 
 # Sizing on the endpoints left
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
@@ -127,6 +77,47 @@ if {[sta::worst_slack_cmd min] < 0} {
     repair_hold
     report_figures "after hold repair"
 }
+
+# Hold on the data inputs
+# Sign-off times each corner in a session of its own, and its input delays
+# count from that corner's own mean clock arrival. At the fast corner of the
+# fifth layout's ECO that reference came 0.064 ns before this session's,
+# where both corners are loaded, so rec_valid to port_valid kept 0.011 ns
+# of hold here and missed by 0.053 ns at sign-off. Each data input whose
+# paths keep less than 0.12 ns of hold here gets the kit's delay gate after
+# its port buffer, provided that it has more than 2.5 ns of setup slack,
+# because the gate takes 0.5 to 1.3 ns at the slow corner.
+set delayed_inputs 0
+set port_delays {}
+foreach port [data_inputs] {
+    set port_net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffers {}
+    foreach iterm [$port_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend buffers [[$iterm getInst] getName]
+        }
+    }
+    if {[llength $buffers] != 1} continue
+    set port_buffer [get_cells [lindex $buffers 0]]
+    set output [get_pins -of_objects $port_buffer -filter "direction == output"]
+    set hold_slack [get_property $output slack_min]
+    set setup_slack [get_property $output slack_max]
+    if {![string is double -strict $hold_slack] || $hold_slack >= 0.12} continue
+    if {![string is double -strict $setup_slack] || $setup_slack < 2.5} {
+        report_line [format "input %s keeps %.3f ns of hold, but only %s ns of setup: not delayed" [get_full_name $port] $hold_slack $setup_slack]
+        continue
+    }
+    lappend port_delays [list [get_nets -of_objects $output] [[sta::sta_to_db_inst $port_buffer] getLocation] [get_full_name $port] $hold_slack]
+}
+foreach entry $port_delays {
+    lassign $entry net location name hold_slack
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name eco_input_delay_$delayed_inputs -net_name eco_input_delay_net_$delayed_inputs
+    report_line [format "input %s keeps %.3f ns of hold: delay gate after its port buffer" $name $hold_slack]
+    incr delayed_inputs
+}
+report_figures "after $delayed_inputs delay gates on data inputs"
 
 # Nets that the edits left without wires are routed together with those
 # whose pins changed.

@@ -3,7 +3,7 @@
 # Four threads, pinned, so that detailed routing repeats exactly
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: cts route clock_balance postroute finish clock_report power_sources scan_shift_sim reset_4state_sim
+.PHONY: cts route clock_balance postroute skew finish clock_report power_sources scan_shift_sim reset_4state_sim
 
 cts: repair
 	$(RUN) cts $(BUILD)/cts.odb $(BUILD)/repaired.odb flow/cts.tcl flow/clock_tree.tcl $(STAGE_INPUTS) \
@@ -25,6 +25,12 @@ postroute: clock_balance
 	$(RUN) postroute $(BUILD)/postroute.odb $(BUILD)/balanced.odb flow/postroute.tcl flow/routed_edit.tcl flow/fanout_report.tcl flow/extract.tcl flow/downsize.tcl $(STAGE_INPUTS) \
 	    -- $(POSTROUTE_OPENROAD) flow/postroute.tcl
 
+# Clock delays for the endpoints that the post-route repair left short, at
+# eight threads
+skew: postroute
+	$(RUN) skew $(BUILD)/skewed.odb $(BUILD)/postroute.odb flow/skew.tcl flow/late_repair.tcl flow/routed_edit.tcl flow/clock_tree.tcl flow/extract.tcl $(STAGE_INPUTS) \
+	    -- $(POSTROUTE_OPENROAD) flow/skew.tcl
+
 # The post-route database timed on the updated kit as sign-off extracts it,
 # with every downsized cell on a path that keeps positive setup slack there
 .PHONY: downsize_check
@@ -34,8 +40,8 @@ downsize_check: postroute kit
 	    -- env DATABASE=$(BUILD)/postroute.odb DOWNSIZED=$(BUILD)/downsized.txt EXTRACTION=signoff OUTPUT_DIR=build/downsize_check \
 	    $(BACKEND_OPENROAD) scripts/eco_start.tcl
 
-finish: postroute downsize_check
-	$(RUN) finish $(BUILD)/final/dcr_bank.gds $(BUILD)/postroute.odb flow/finish.tcl $(STAGE_INPUTS) \
+finish: skew downsize_check
+	$(RUN) finish $(BUILD)/final/dcr_bank.gds $(BUILD)/skewed.odb flow/finish.tcl $(STAGE_INPUTS) \
 	    -- $(BACKEND_OPENROAD) flow/finish.tcl
 
 # Clock arrivals and SRAM slacks, one corner a session

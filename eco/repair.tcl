@@ -72,6 +72,60 @@ report_figures "after $weak buffers on weak drivers"
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_figures "after sizing, placement estimates on resized cells"
 
+# Output paths of registers that stay short
+# A register with less than 0.05 ns of setup slack whose outputs lack the
+# slack for a clock delay is left to the sizing above, which could not mend
+# u_sums.g_file.entry_data[38] on the fifth layout's ECO (-0.152 ns at its D pin, through nand3_1 cells that have
+# no larger size, and 0.171 ns at its outputs). Its worst output path ran
+# through three buf_1 of a fanout tree, an inv_1 with 52 fF and the nor3_1
+# halves of two replaced nor4 cells. So the cells of the output paths under
+# 0.4 ns of such registers are made one size larger where the kit has one,
+# and a clock delay round follows, three passes at most.
+for {set pass 0} {$pass < 3} {incr pass} {
+    set short_registers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
+        set pin [get_pins -quiet [get_full_name [get_property $path endpoint]]]
+        if {$pin ne ""} {
+            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+            if {$clock_pin ne ""} {
+                lappend short_registers $clock_pin
+            }
+        }
+    }
+    set output_pins {}
+    foreach clock_pin $short_registers {
+        foreach path [find_timing_paths -from $clock_pin -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.4] {
+            foreach point [get_property $path points] {
+                lappend output_pins [get_property $point pin]
+            }
+        }
+    }
+    set upsized {}
+    foreach pin $output_pins {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {$name in $upsized || [string match *df* $master] || [string match *gcp* $master]
+            || [string match *dlygate* $master] || ![regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem size]} continue
+        foreach larger {2 4 8 16} {
+            set candidate $stem$larger
+            if {$larger > $size && $candidate ni $banned_cells && [get_lib_cells -quiet */$candidate] ne ""} {
+                replace_cell $cell $candidate
+                lappend upsized $name
+                report_line "pass $pass, output path of a short register: $name $master made $candidate"
+                break
+            }
+        }
+    }
+    report_figures "pass $pass: [llength $upsized] cells on the output paths of [llength $short_registers] short registers made larger"
+    if {[llength $upsized] == 0} break
+    set delayed [delay_capture_clocks 0.15 1 eco_skew_pass$pass]
+    report_figures "pass $pass: $delayed more clock delay buffers"
+}
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+report_figures "after sizing again"
+
 # Hold, only where the edits broke it
 if {[sta::worst_slack_cmd min] < 0} {
     repair_hold

@@ -326,7 +326,8 @@ that it drives: a ``sg13g2_buf_1`` ahead of a gate or a small buffer, a ``_2`` a
 ``_8`` and a ``_4`` ahead of a ``_16``. The edited nets have no fresh parasitics within a
 round, so after two rounds the stage legalizes and routes what it changed, extracts again,
 and judges the next pass on that, three passes at most. These delay buffers and the SRAM
-taps' own are the only ones in the ``clk`` tree whose job is delay, 50 at most. The
+taps' own are the only ones in the ``clk`` tree whose job is delay, 50 at most, apart from
+the capture delays of the stage after the post-route repair (Closure after the tree). The
 post-route repair reads the stage's result extracted afresh.
 
 The gates now stand one to four stages ahead of their registers, about 0.2 to 0.9 ns at the
@@ -510,6 +511,23 @@ of the repaired design gained strings of up to 45 ``buf_1`` cells on single path
 on one that had 3.5 ns of slack without them) and missed setup by 0.929 ns at sign-off
 (runs/repairs.rst).
 
+Clock delays after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sizing alone runs out of moves on a few paths, so the stage after the post-route repair
+(``flow/skew.tcl``, procedures in ``flow/late_repair.tcl``) clocks their capture registers
+later. Every register whose D pin has less than 0.1 ns of setup slack gets a ``sg13g2_buf_4``
+between its clock net and its clock pin, one buffer for the registers of a net, placed at
+their centre, and a register that still misses gets another in series, three rounds at
+most. A register is delayed only while its outputs keep 0.4 ns of setup slack and its D pin
+0.2 ns of hold slack at the fast corner, and a register on a port path only while it
+arrives at most 0.3 ns after the mean ``clk`` arrival, since one buffer more must leave it
+within sign-off's 0.5 ns of the mean. On every path still short of 0.1 ns, a cell output
+with more than 0.5 ns of slew at the slow corner then gets a ``sg13g2_buf_4`` beside it for
+all its loads, because a cell such as ``sg13g2_nand4_1`` has no larger size. Sizing and a
+hold repair where the delays broke hold (mostly scan-in pins of delayed registers) follow,
+and only the changed nets are routed again.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -643,12 +661,16 @@ gate that hold repair placed would have been one more instance for the ECO to re
 The ECO itself runs in four stages on the frozen final database. The first replaces the
 banned cells, repairs the changed nets on placement estimates and routes them
 (``eco/eco.tcl``). The second works on extraction with the updated kit's rules
-(``eco/repair.tcl``). It delays the clock of a failing capture register by a buffer on its
-leaf where the register keeps at least 0.4 ns of setup slack at its outputs and 0.2 ns of
-hold slack at its input, and then sizes up the endpoints left, without buffers, clones or
-pin swaps, so that few nets are routed again. The pool entries of ``u_issue`` need the
-sizing, because they launch and capture each other's paths. The last two stages repair
-register clock pin slew (``eco/clock_slew.tcl``) and add fill.
+(``eco/repair.tcl``). It delays failing capture registers with the frozen flow's
+procedures (Clock delays after routing), for endpoints under 0.15 ns, buffers the weak
+drivers of paths still under 0.05 ns, and then sizes up the endpoints left, without other
+buffers, clones or pin swaps, so that few nets are routed again. Last, each data input
+whose paths keep less than 0.12 ns of hold slack at the fast corner gets a
+``sg13g2_dlygate4sd3_1`` after its port buffer, where it has more than 2.5 ns of setup
+slack. Sign-off times each corner in a session of its own and counts input delays from that
+corner's own mean arrival, which on the fifth layout's ECO lay 0.064 ns before the flow's,
+in whose session both corners are loaded. The last two stages repair register clock pin
+slew (``eco/clock_slew.tcl``) and add fill.
 
 Spare cells
 -----------

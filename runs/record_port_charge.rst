@@ -182,6 +182,6 @@ ended::
             fail hold/func/fast_1p32V_m40C: -0.053291 ns (at least 0), rec_valid to u_intake.port_valid$_SDFF_PN0_/D; 2 of 19024 endpoints miss, by 0.05348 ns in all
 
 The ECO's worst path is the new rule's, from the level counts through L, the clamp and
-the compare with the free entries into ``rec_ready``. The closure that both databases now need was not run: a clock delay step for the
-frozen flow, and a look at the prediction sums and the innovation's gap deviation, whose
-paths lengthened in the fuller core.
+the compare with the free entries into ``rec_ready``. A clock-delay stage in the frozen
+flow and two more steps in the ECO's repair stage then closed both databases on the same
+placement and routing (clock_delays.rst).

@@ -49,3 +49,8 @@ record port charge fifth layout,5ee4a81,routed and extracted (flow log),-0.77,-1
 record port charge fifth layout,5ee4a81,post-route stage (extracted as at sign-off),-0.262,-1.68,+0.051,none,0,n/a
 record port charge fifth layout (signoff),5ee4a81 (judged at 09baab1),make signoff run,-0.262,-1.68,+0.035,none,0,1410600
 record port charge fifth layout ECO,5ee4a81,ECO repair stage (extracted with the updated kit's rules),-0.379,-6.25,+0.056,none,0,n/a
+clock delays fifth layout,1ca9177,clock-delay stage (extracted as at sign-off),+0.092,0.00,+0.052,none,0,n/a
+clock delays fifth layout (signoff),1ca9177,make signoff run (frozen database),+0.092,0.00,+0.035,none,0,1411311
+clock delays fifth layout ECO,9ac06ca,ECO repair stage (extracted with the updated kit's rules),+0.074,0.00,+0.048,none,0,n/a
+clock delays fifth layout (signoff),9ac06ca,make signoff run (frozen database),+0.092,0.00,+0.035,none,0,1411311
+clock delays fifth layout ECO (signoff),9ac06ca,make signoff run (ECO database),+0.074,0.00,+0.048,none,0,1424955

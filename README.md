@@ -7,13 +7,13 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Routed design](runs/charge_fifth_frozen.png)
+![Routed design](runs/clock_delays_frozen.png)
 
-The picture is the final GDS of the frozen database of the repaired design's fifth layout
-(runs/record_port_charge.rst, drawn by scripts/gds_picture.py with the kit's layer
-colours). The six SRAM strips line the north and south edges with `u_win_ram0` in the west
-column, records enter on the west edge, frequency words leave on the east edge, and the
-AXI and scan pins come in through the two south corridors.
+The picture is the final GDS of the frozen database of the repaired design's fifth layout,
+after its clock-delay stage (runs/clock_delays.rst, drawn by scripts/gds_picture.py with
+the kit's layer colours). The six SRAM strips line the north and south edges with
+`u_win_ram0` in the west column, records enter on the west edge, frequency words leave on
+the east edge, and the AXI and scan pins come in through the two south corridors.
 
 **Status.** Release 1.1, commit d4c4358, is the last signed-off hand-off: both databases
 passed `signoff run --release`, each on its own kit (runs/release_1_1.rst, RELEASE.md).
@@ -26,21 +26,18 @@ channel holds, and the pool has 14, 18 and 26 entries at intervals 1, 2 and 3. T
 carry the spare cells and tree changes of release 1.2, and revision 2 as a patch in eco/,
 which has no layout and no sign-off.
 
-The repaired design's fifth layout is built from the RTL and flow of commit 5ee4a81, and
-its kit-update ECO with the same commit's ECO stages; every ECO script of the fourth
-layout runs on it, and none was left out. Both databases were judged by one `make signoff`
-from a clean checkout, with build/ linked to the fifth layout's build folder, so the
-stages that the layout run had finished kept their results. Neither database is signed
-off. The frozen database's run ended in SIGNOFF OPEN with 27 checks passed and two open on
-their pending rows: `slack` (setup -0.262 ns at the slow corner, 30 endpoints, TNS -1.68
-ns) and `mutants` (22 of 30 caught, 26 needed). Hold is +0.035 ns, the workload power
-34.227 mW, and DRC (0 markers) and LVS are clean. The kit-update ECO database misses setup
-by 0.379 ns on the updated kit (66 endpoints, worst from the level counts to `rec_ready`)
-and hold by 0.053 ns at the fast corner on `rec_valid` (two endpoints); its `signoff` run
-had passed 19 checks, with `slack` and `mutants` open, and had not ended when this was
-written, so runs/signoff.csv holds the fifth layout's frozen figures and still the fourth
-layout's ECO figures. The fourth layout, from the RTL before the charge by channel, had
-met setup in both databases (runs/repairs.rst).
+The repaired design's fifth layout is built from the RTL of commit 5ee4a81 and the flow
+and ECO stages of commit 9ac06ca, which add a clock-delay stage after the frozen flow's
+post-route repair and two steps to the ECO's repair stage (runs/clock_delays.rst); every
+ECO script of the fourth layout runs on it, and none was left out. Both databases were
+judged by one `make signoff` from a clean checkout at 9ac06ca, with build/ linked to the
+fifth layout's build folder, so the stages whose inputs had not changed kept their
+results. Neither database is signed off, because `mutants` stays open on its pending row
+in both (22 of 30 caught, 26 needed): both runs ended in SIGNOFF OPEN with every other
+check passed, 28 for the frozen database and 29 for the kit-update ECO's. The frozen
+database meets setup by +0.092 ns and hold by +0.035 ns, and the ECO database, on the
+updated kit, by +0.074 and +0.048 ns, with 2.001% of its cells changed. DRC (0 markers)
+and LVS are clean in both, and runs/signoff.csv holds both runs' figures.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -54,34 +51,33 @@ and at d4c4358). Their other checks were not run again.
 
 Release 1.1 figures come from the release runs at commit d4c4358 (runs/release_1_1.rst);
 release 1.0's are in runs/release_1_0.rst. The fifth layout's come from the sign-off runs
-of one `make signoff` in a clean checkout (at 09baab1 when the frozen run started and at
-f3dc764 when the ECO run started, which differ only in tb/pending) unless the row names
-another source. Bold figures miss their target.
+of one `make signoff` in a clean checkout at 9ac06ca unless the row names another source.
+Bold figures miss their target.
 
 | Target | Specification | 1.1 frozen | 1.1 ECO | Fifth layout frozen | Fifth layout ECO |
 |---|---|---|---|---|---|
-| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `slack` and `mutants` open (listed); 27 checks passed | no: its `signoff` run had not ended at this commit; by then 19 checks had passed and `slack` and `mutants` were open (listed) |
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | **-0.262 ns** (30 of 19,029 endpoints, TNS -1.68 ns) | **-0.379 ns** (66 endpoints, TNS -6.25 ns; worst `level_count` to `rec_ready`) |
-| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.035 ns (fast) | **-0.053 ns** (fast; `rec_valid` to `port_valid`, 2 endpoints) |
-| uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC |
-| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.296 ns | `clocks` passes |
-| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.0 ps (`clocks`, `electrical` pass) | `clocks`, `electrical` pass |
+| signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `mutants` open (listed); 28 checks passed | no: SIGNOFF OPEN, `mutants` open (listed); 29 checks passed |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | +0.092 ns | +0.074 ns |
+| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.035 ns (fast) | +0.048 ns (fast) |
+| uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC, `sdc` passes |
+| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.372 ns | within 0.422 ns |
+| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.0 ps (`clocks`, `electrical` pass) | 91.8 ps (`clocks`, `electrical` pass) |
 | throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
 | record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`); swaps of 16 channels beside channels that hold four at 0.333 at intervals 1 to 3 (intake unit test) | same RTL |
 | filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases and over the profile range (`model/convergence.py` passes: word rms at most 1.050 times the double-precision filter's, p11 within 1.022) | same RTL |
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **64.52%** at the floorplan (`make check`, listed), 71.57% as placed | unchanged |
 | scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 7 of 1,146 (clk), 1 of 1,163 (axi_clk); shift simulation passes | same chains |
-| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.17% (VDD 2.09 mV) | not yet judged |
-| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | 34.227 mW | not yet judged |
-| clock network power | (figure) | 6.319 mW | 6.571 mW | 7.403 mW | not yet judged |
-| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 2.012 ns, 0.781 ns | not yet judged |
-| hold cells | (figure) | 307 | 307 | 403 | not counted |
-| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | not yet judged |
-| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,410,600 um2; 99,748 placed) | `size` passes |
-| spare cells | every logic cell within 150 um of an island | none | none | 88 islands, 1,144 cells, worst 130.7 um (`make spares_check`) | not yet judged |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | not yet judged |
+| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.17% (VDD 2.09 mV) | 0.18% (2.16 mV) |
+| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | 34.265 mW | 35.330 mW |
+| clock network power | (figure) | 6.319 mW | 6.571 mW | 7.438 mW | 7.882 mW |
+| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 2.014 ns, 0.777 ns | 2.109 ns, 0.974 ns |
+| hold cells | (figure) | 307 | 307 | 406 | 447, and 70 delay gates on data inputs |
+| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | pass: 0 DRC markers, LVS clean |
+| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,411,311 um2; 99,793 placed) | 72,606 (cell area 1,424,955 um2; 100,757 placed) |
+| spare cells | every logic cell within 150 um of an island | none | none | 88 islands, 1,144 cells, worst 130.7 um (`make spares_check`) | same islands, worst 130.7 um |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | built; models within 0.64% (`make eco_views`) |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | `coverage` passes; **22 of 30**, 17 of 20 | same RTL |
-| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 1.807% by `make eco_changes` (1,173 added, 410 removed, 220 resized); not yet judged by sign-off |
+| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left; 2.001% (1,351 added, 410 removed, 236 resized) |
 
 ## Layout of the repository
 
@@ -110,10 +106,10 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: `signoff` on lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, grid and global placement |
-| `make finish` | adds timing repair, clock trees, routing, the tree's balancing on the routed extraction (`clock_balance`), the post-route repair with downsizing, its check on the updated kit (`downsize_check`) and fill, and writes the database, netlist, DEF and GDS |
+| `make finish` | adds timing repair, clock trees, routing, the tree's balancing on the routed extraction (`clock_balance`), the post-route repair with downsizing, its check on the updated kit (`downsize_check`), the clock delays and weak-driver buffers for the paths that the repair left short (`skew`) and fill, and writes the database, netlist, DEF and GDS |
 | `make views` | the frozen design's hand-off views (SPEF, Liberty model and stand-alone SDC of each mode for each corner, abstract LEF, netlist) and their checks (`scripts/check_views.sh`) |
 | `make kit` | derives the updated kit of the kit-update ECO into build/kit |
-| `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair (eco/repair.tcl), clock pin slew (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
+| `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair with clock delays, weak-driver buffers, sizing and delay gates on data inputs short of hold (eco/repair.tcl), clock pin slew (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
 | `make eco_views` | the same views and checks for the ECO database, on the updated kit |
 | `make clock_report`, `make eco_clock_report` | clock arrivals, spread, register clock pins over 150 ps, SRAM clock lead and clock power at default activity of each database, one corner per session |
 | `make signoff` | both databases, their views, the clock reports, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record` (hours) |
@@ -133,19 +129,13 @@ its inputs changes. Thread counts are pinned (8 through placement and for the po
 repair and the ECO, 4 for the tree, routing, balancing, fill and views) so that runs
 repeat exactly. On this machine the fifth layout of the repaired design took 2 minutes for
 synthesis, 6 for placement and its repair, 11 for the tree, 83 for routing, 35 for the
-balancing stage, 24 for the post-route stage and 34 for the ECO's first two stages (15 of
-them for its repair stage), and the frozen database's `signoff` run 52 minutes beside the
-ECO's stages, most of it DRC (3,035 s; stage logs of the build). The block is flat, so
+balancing stage, 24 for the post-route stage, 8 for the clock-delay stage and 35 for the
+ECO's first two stages (17 of them for its repair stage), and each `signoff` run about an
+hour, most of it DRC (2,954 and 2,974 s; stage logs of the build). The block is flat, so
 there is no lower level and no flat-timing step of our own.
 
 ## Open items
 
-- Setup is missed in both databases of the fifth layout: by 0.262 ns in the frozen one
-  (filter prediction sums, the innovation's gap deviation and two pool entries) and by
-  0.379 ns in the kit-update ECO's (from the level counts to `rec_ready`), which also
-  misses hold by 0.053 ns on `rec_valid` at the fast corner. The frozen flow has no clock
-  delay step like the ECO's, and the ECO's sizing ran out of moves
-  (runs/record_port_charge.rst).
 - The repaired netlist fills 64.52% of the outline fixed at RTL freeze at the floorplan,
   against 53%, and 71.57% as placed. The floorplan check holds the die to the frozen
   outline and fails on the utilization, which tb/pending lists.
@@ -163,7 +153,8 @@ there is no lower level and no flat-timing step of our own.
   survivors change no output by reasoning that is not a proof, one of them only holds a
   pool entry's clock gate open, and the other three are caught by the intake unit test but
   not by the locked bench (runs/mutant_survivors.rst).
-- The `clk` spread misses the project's aim of 0.30 ns in every database so far.
+- The `clk` spread misses the project's aim of 0.30 ns in every database so far: 0.777 ns
+  in the fifth layout's frozen database and 0.974 ns in its ECO, whose clock delays widen it.
 - Revision 2 has no layout and no sign-off: no metal-only ECO script exists yet.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
   boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell

@@ -157,7 +157,8 @@ The post-route stage's sizing ran out of moves on these endpoints ("Unable to re
 setup violations" at -0.254 ns). Two of them are filter paths that the RTL change did not
 touch, which the fuller core and the wider spread of the tree lengthened. The kit-update
 ECO's repair stage delays the clocks of such endpoints before it sizes, and the frozen flow
-has no such step, so the frozen database stays open on ``slack`` (tb/pending).
+had no such step at 5ee4a81, so this database was open on ``slack``. The clock-delay stage
+that followed closed it (clock_delays.rst).
 
 Sign-off
 --------

@@ -152,7 +152,9 @@ there is no lower level and no flat-timing step of our own.
 - 22 of 30 mutants over all modules are caught, against 26 needed. Five of the eight
   survivors change no output by reasoning that is not a proof, one of them only holds a
   pool entry's clock gate open, and the other three are caught by the intake unit test but
-  not by the locked bench (runs/mutant_survivors.rst).
+  not by the locked bench (runs/mutant_survivors.rst). If that reasoning holds, no bench
+  can catch more than 25 of this draw, so `mutants` is the one check that keeps both
+  databases of the fifth layout from SIGNOFF PASS.
 - The `clk` spread misses the project's aim of 0.30 ns in every database so far: 0.777 ns
   in the fifth layout's frozen database and 0.974 ns in its ECO, whose clock delays widen it.
 - Revision 2 has no layout and no sign-off: no metal-only ECO script exists yet.

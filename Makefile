@@ -87,7 +87,9 @@ include eco/revision2.mk
 
 # Whole sign-off of both databases, each with the project's own scripts
 # The two run side by side, the ECO's even when the frozen one fails, and
-# make fails after both when either did.
+# make fails after both when either did. The antenna check of each final GDS
+# runs beside them, since sign-off's own check does not count a diode or
+# driver only from the metal that joins it.
 .PHONY: signoff signoff_frozen signoff_eco
 signoff_frozen: finish views clock_report scan_shift_sim reset_4state_sim check spares_check
 	signoff run signoff/dcr_bank.toml --record --out build/signoff/dcr_bank
@@ -96,4 +98,4 @@ signoff_eco: eco_check eco_views eco_clock_report eco_scan_shift_sim eco_reset_4
 	signoff run signoff/dcr_bank_eco.toml --record --out build/signoff/dcr_bank_eco
 
 signoff:
-	$(MAKE) -k -j2 signoff_frozen signoff_eco
+	$(MAKE) -k -j4 signoff_frozen signoff_eco antenna_check eco_antenna_check

@@ -565,6 +565,38 @@ undone. The ``downsize_check`` stage then times the downsized database on the up
 as sign-off extracts it (``scripts/eco_start.tcl`` with ``DOWNSIZED``), and fails if any
 downsized cell lies on a path that misses setup there.
 
+Antennas
+--------
+
+The route stage repairs antennas with ``repair_antennas`` on global and detailed routes,
+with a margin of 20%, and sign-off's ``antenna`` check runs ``check_antennas``. Both judge a
+net by the technology LEF's rules and by what each cell's LEF states, and an SRAM's LEF
+gives each input pin only the metal of the pin's own shape and the gate area behind it. The
+GDS holds the macro's own wire behind each pin as well. And an SRAM output's driver joins
+its net only at the pin's layer, so the lower metal towards each gate that it drives has no
+driver under it while it is etched. Counted with a diode or driver only from the metal that
+joins it, nets at the SRAMs' edges can therefore break the antenna ratio of 200 in the GDS
+while both checks pass, and which nets do moves with every route.
+
+A stage after the clock delays (``flow/diodes.tcl``, procedures in
+``flow/macro_diodes.tcl``) therefore gives each SRAM input and each gate that an SRAM output
+drives an ``sg13g2_antennanp`` beside it, unless a diode or a standard cell that drives the
+net already lies within 30 um of the pin. A driver's output diffusion protects the gate as a
+diode does, and most SRAM inputs are tied, each by its own tie cell beside the pin. A new
+diode goes just outside the SRAM's pin keep-out, or onto the gate's own cell, and is
+legalized with every other cell locked; only the nets that gained a diode are routed again.
+The kit-update ECO repeats the step in its clock-slew stage (``eco/clock_slew.tcl``), after
+its last repair, where it adds only what its repairs left missing.
+
+``make antenna_check`` and ``make eco_antenna_check`` measure each final GDS with a copy of
+the kit's antenna deck (``scripts/antenna_check.sh``) in which a diode or driver counts for
+a layer only where the metal up to that layer joins it, and fail on any marker. ``make
+signoff`` runs them beside the two sign-off runs. The kit's own deck takes a net as
+protected when a diffusion joins it on any layer. ``tests/antenna/run.sh`` runs the copy on
+three small layouts (``tests/antenna/cases.py``): it must fail on a gate under a bare Metal1
+plate and on one whose diode joins the plate only through Metal2, which the kit's deck
+passes, and pass on one whose diode joins it on Metal1.
+
 Sizes
 -----
 
@@ -670,7 +702,8 @@ whose paths keep less than 0.12 ns of hold slack at the fast corner gets a
 slack. Sign-off times each corner in a session of its own and counts input delays from that
 corner's own mean arrival, which on the fifth layout's ECO lay 0.064 ns before the flow's,
 in whose session both corners are loaded. The last two stages repair register clock pin
-slew (``eco/clock_slew.tcl``) and add fill.
+slew and give the SRAMs' edges the diodes that the repairs left missing
+(``eco/clock_slew.tcl``, Antennas), and add fill.
 
 Spare cells
 -----------

@@ -15,6 +15,11 @@
 # 0.4 ns of setup at its outputs, as in the post-route repair, and 0.2 ns of
 # hold at every one of its inputs (D, the scan input and the controls), where
 # the post-route repair reads only D.
+#
+# Last, each SRAM input and each gate that an SRAM output drives gets the
+# antenna diode beside it that the ECO's repairs left missing, as in the
+# frozen flow's diode stage (flow/macro_diodes.tcl), and the same round
+# routes every changed net.
 
 set input build/eco/repair_eco.odb
 set eco_dir build/eco
@@ -26,6 +31,7 @@ foreach {name variable} {ECO_CLOCK_INPUT input ECO_DIR eco_dir KIT_DIR kit_dir} 
 }
 set report_file $eco_dir/clock_slew.txt
 source eco/open.tcl
+source flow/macro_diodes.tcl
 
 set report [open $report_file w]
 puts $report "input $input, kit $kit_dir"
@@ -101,4 +107,9 @@ if {[sta::worst_slack_cmd min] < 0} {
     report_figures "after hold repair"
 }
 
+# Antenna diodes at the SRAMs' edges that the ECO's repairs left missing
+# (flow/macro_diodes.tcl), routed in the same round
+add_macro_diodes eco_macro_diode
+
 finish_round clock $old_cells $old_pins [expr {$buffered}]
+report_macro_diodes

@@ -19,9 +19,10 @@ eco_repair: eco
 	$(RUN) eco_repair $(ECO_BUILD)/repair_eco.odb $(ECO_BUILD)/route_eco.odb eco/repair.tcl eco/open.tcl flow/late_repair.tcl flow/clock_tree.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/repair.tcl
 
-# Register clock pin slew on extracted parasitics
+# Register clock pin slew on extracted parasitics, and the antenna diodes at
+# the SRAMs' edges that the repairs left missing
 eco_clock: eco_repair
-	$(RUN) eco_clock $(ECO_BUILD)/clock_eco.odb $(ECO_BUILD)/repair_eco.odb eco/clock_slew.tcl eco/open.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
+	$(RUN) eco_clock $(ECO_BUILD)/clock_eco.odb $(ECO_BUILD)/repair_eco.odb eco/clock_slew.tcl eco/open.tcl flow/macro_diodes.tcl flow/fanout_report.tcl flow/extract.tcl $(ECO_KIT_FILES) \
 	    constraints/dcr_bank_flow.sdc -- $(ECO_ENV) $(KIT_ECO_OPENROAD) eco/clock_slew.tcl
 
 # Fill, supply connections, netlist, DEF and GDS
@@ -62,3 +63,8 @@ eco_scan_shift_sim: eco_finish
 
 eco_reset_4state_sim: eco_finish
 	scripts/reset_4state_sim.sh $(ECO_BUILD)/final/dcr_bank.v build/backend/eco_reset_4state_sim
+
+# Antenna ratios of the ECO's final GDS, as for the frozen one
+.PHONY: eco_antenna_check
+eco_antenna_check: eco_finish
+	scripts/antenna_check.sh $(ECO_BUILD)/final/dcr_bank.gds build/antenna/dcr_bank_eco

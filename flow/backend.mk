@@ -3,7 +3,7 @@
 # Four threads, pinned, so that detailed routing repeats exactly
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: cts route clock_balance postroute skew finish clock_report power_sources scan_shift_sim reset_4state_sim
+.PHONY: cts route clock_balance postroute skew diodes finish clock_report power_sources scan_shift_sim reset_4state_sim
 
 cts: repair
 	$(RUN) cts $(BUILD)/cts.odb $(BUILD)/repaired.odb flow/cts.tcl flow/clock_tree.tcl $(STAGE_INPUTS) \
@@ -40,8 +40,13 @@ downsize_check: postroute kit
 	    -- env DATABASE=$(BUILD)/postroute.odb DOWNSIZED=$(BUILD)/downsized.txt EXTRACTION=signoff OUTPUT_DIR=build/downsize_check \
 	    $(BACKEND_OPENROAD) scripts/eco_start.tcl
 
-finish: skew downsize_check
-	$(RUN) finish $(BUILD)/final/dcr_bank.gds $(BUILD)/skewed.odb flow/finish.tcl $(STAGE_INPUTS) \
+# Antenna diodes at the SRAMs' edges, at four threads
+diodes: skew
+	$(RUN) diodes $(BUILD)/diodes.odb $(BUILD)/skewed.odb flow/diodes.tcl flow/macro_diodes.tcl flow/routed_edit.tcl flow/extract.tcl $(STAGE_INPUTS) \
+	    -- $(BACKEND_OPENROAD) flow/diodes.tcl
+
+finish: diodes downsize_check
+	$(RUN) finish $(BUILD)/final/dcr_bank.gds $(BUILD)/diodes.odb flow/finish.tcl $(STAGE_INPUTS) \
 	    -- $(BACKEND_OPENROAD) flow/finish.tcl
 
 # Clock arrivals and SRAM slacks, one corner a session
@@ -67,3 +72,9 @@ reset_4state_sim: finish
 views: finish
 	flow/views.sh "" $(BUILD)/final/dcr_bank.odb $(BUILD)/views \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# Antenna ratios of the final GDS, each diode or driver counted only from the
+# metal that joins it (scripts/antenna_check.sh, about half an hour)
+.PHONY: antenna_check
+antenna_check: finish
+	scripts/antenna_check.sh $(BUILD)/final/dcr_bank.gds build/antenna/dcr_bank

@@ -1,7 +1,7 @@
 # Fill, supply connections and hand-off views
 
 set ::clock_tree_built 1
-set stage_input build/flow/skewed.odb
+set stage_input build/flow/diodes.odb
 set final_dir build/flow/final
 if {[info exists ::env(FINISH_INPUT)]} {
     set stage_input $::env(FINISH_INPUT)

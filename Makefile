@@ -89,7 +89,9 @@ include eco/revision2.mk
 # The two run side by side, the ECO's even when the frozen one fails, and
 # make fails after both when either did. The antenna check of each final GDS
 # runs beside them, since sign-off's own check does not count a diode or
-# driver only from the metal that joins it.
+# driver only from the metal that joins it. The ECO's goal comes first, so
+# that its chain of stages, the longest, starts as soon as the frozen
+# database is built.
 .PHONY: signoff signoff_frozen signoff_eco
 signoff_frozen: finish views clock_report scan_shift_sim reset_4state_sim check spares_check
 	signoff run signoff/dcr_bank.toml --record --out build/signoff/dcr_bank
@@ -98,4 +100,4 @@ signoff_eco: eco_check eco_views eco_clock_report eco_scan_shift_sim eco_reset_4
 	signoff run signoff/dcr_bank_eco.toml --record --out build/signoff/dcr_bank_eco
 
 signoff:
-	$(MAKE) -k -j4 signoff_frozen signoff_eco antenna_check eco_antenna_check
+	$(MAKE) -k -j4 signoff_eco signoff_frozen antenna_check eco_antenna_check

@@ -585,6 +585,10 @@ net already lies within 30 um of the pin. A driver's output diffusion protects t
 diode does, and most SRAM inputs are tied, each by its own tie cell beside the pin. A new
 diode goes just outside the SRAM's pin keep-out, or onto the gate's own cell, and is
 legalized with every other cell locked; only the nets that gained a diode are routed again.
+The diodes and their wires load each net's driver, and a few ``sg13g2_buf_1`` cells drive
+eight SRAM mask inputs each, so every buffer that then drives an SRAM input over 0.45 ns
+on placement estimates gets the next larger size, up to ``sg13g2_buf_16``. The stage fails
+on any slew or capacitance violation on its extraction after routing.
 The kit-update ECO repeats the step in its clock-slew stage (``eco/clock_slew.tcl``), after
 its last repair, where it adds only what its repairs left missing.
 

@@ -14,7 +14,7 @@ Records: trial_synthesis.rst, trial_placement.rst, first_route.rst, first_signof
 postroute_repair.rst, closure_pass.rst, eco_start.rst, eco_first.rst,
 mutant_survivors.rst, clean_signoff.rst, eco_signoff.rst, release_1_0.rst,
 release_1_0_1.rst, power_by_cause.rst, clock_tree.rst, release_1_1.rst, spares.rst,
-repairs.rst, pool_interval3.rst, record_port_charge.rst, clock_delays.rst.
+repairs.rst, pool_interval3.rst, record_port_charge.rst, clock_delays.rst, sram_diodes.rst.
 
 RTL freeze
 ----------

@@ -7,13 +7,14 @@ one step of that channel's two-state Kalman filter (phase and frequency) and sen
 channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP SG13G2 at
 118 MHz, with seven 512x32 two-port SRAMs.
 
-![Routed design](runs/clock_delays_frozen.png)
+![Routed design](runs/sram_diodes_frozen.png)
 
 The picture is the final GDS of the frozen database of the repaired design's fifth layout,
-after its clock-delay stage (runs/clock_delays.rst, drawn by scripts/gds_picture.py with
-the kit's layer colours). The six SRAM strips line the north and south edges with
-`u_win_ram0` in the west column, records enter on the west edge, frequency words leave on
-the east edge, and the AXI and scan pins come in through the two south corridors.
+after its first diode stage at commit 732cad1 (runs/sram_diodes.rst, drawn by
+scripts/gds_picture.py with the kit's layer colours). The six SRAM strips line the north
+and south edges with `u_win_ram0` in the west column, records enter on the west edge,
+frequency words leave on the east edge, and the AXI and scan pins come in through the two
+south corridors.
 
 **Status.** Release 1.1, commit d4c4358, is the last signed-off hand-off: both databases
 passed `signoff run --release`, each on its own kit (runs/release_1_1.rst, RELEASE.md).
@@ -30,14 +31,29 @@ The repaired design's fifth layout is built from the RTL of commit 5ee4a81 and t
 and ECO stages of commit 9ac06ca, which add a clock-delay stage after the frozen flow's
 post-route repair and two steps to the ECO's repair stage (runs/clock_delays.rst); every
 ECO script of the fourth layout runs on it, and none was left out. Both databases were
-judged by one `make signoff` from a clean checkout at 9ac06ca, with build/ linked to the
-fifth layout's build folder, so the stages whose inputs had not changed kept their
-results. Neither database is signed off, because `mutants` stays open on its pending row
-in both (22 of 30 caught, 26 needed): both runs ended in SIGNOFF OPEN with every other
-check passed, 28 for the frozen database and 29 for the kit-update ECO's. The frozen
-database meets setup by +0.092 ns and hold by +0.035 ns, and the ECO database, on the
-updated kit, by +0.074 and +0.048 ns, with 2.001% of its cells changed. DRC (0 markers)
-and LVS are clean in both, and runs/signoff.csv holds both runs' figures.
+judged by one `make signoff` from a clean checkout at 9ac06ca. Neither is signed off:
+`mutants` stays open on its pending row in both (22 of 30 caught, 26 needed), and both
+runs ended in SIGNOFF OPEN with every other check passed, 28 for the frozen database and
+29 for the kit-update ECO's. The frozen database met setup by +0.092 ns and hold by +0.035
+ns, and the ECO database, on the updated kit, by +0.074 and +0.048 ns, with 2.001% of its
+cells changed (runs/signoff.csv). Sign-off's `antenna` check passed too, but it reads an
+SRAM input as the SRAM's LEF states it. Measured on the GDS with the SRAMs' own metal and
+gates, each diode or driver counted only from the metal that joins it (`make
+antenna_check`), the frozen database's final GDS, built again from committed files, breaks
+the antenna ratio of 200 on eleven gates at `u_win_ram0`, with five distinct ratios up to
+244.5 on Metal4 (runs/sram_diodes.rst). The ECO's GDS, built by the same flow, was not
+measured.
+
+A diode stage after the clock delays now gives each SRAM input and each gate that an SRAM
+output drives an antenna diode, and the ECO's clock-slew stage adds those that its repairs
+leave missing (specification, Antennas; runs/sram_diodes.rst). With it the frozen
+database's final GDS has no antenna marker (638 diodes, commit 732cad1). Its `make
+signoff` run failed `electrical` before it was stopped with DRC unfinished, since the
+diodes took the slew of 31 mask inputs of `u_win_ram0` and `u_win_ram1`, eight to each of
+a few `sg13g2_buf_1` drivers, up to 0.835 ns against the SRAM's 0.595 ns. The diode stage
+now gives the buffers that drive an SRAM input over 0.45 ns a larger size and fails on any
+slew or capacitance violation after routing (commit 4045354). Neither database has been
+judged by sign-off with that stage, and the kit-update ECO has not been run on it.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -72,7 +88,7 @@ Bold figures miss their target.
 | clock network power | (figure) | 6.319 mW | 6.571 mW | 7.438 mW | 7.882 mW |
 | `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 2.014 ns, 0.777 ns | 2.109 ns, 0.974 ns |
 | hold cells | (figure) | 307 | 307 | 406 | 447, and 70 delay gates on data inputs |
-| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | pass: 0 DRC markers, LVS clean | pass: 0 DRC markers, LVS clean |
+| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | **antenna ratio up to 244.5 on Metal4** at `u_win_ram0` in the GDS (`make antenna_check` on the GDS built again, 44 markers; sign-off's `antenna` passes); 0 DRC markers, LVS clean | antenna in the GDS not measured (no diode stage; sign-off's `antenna` passes); 0 DRC markers, LVS clean |
 | cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,411,311 um2; 99,793 placed) | 72,606 (cell area 1,424,955 um2; 100,757 placed) |
 | spare cells | every logic cell within 150 um of an island | none | none | 88 islands, 1,144 cells, worst 130.7 um (`make spares_check`) | same islands, worst 130.7 um |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | built; models within 0.64% (`make eco_views`) |
@@ -106,13 +122,14 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: `signoff` on lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, grid and global placement |
-| `make finish` | adds timing repair, clock trees, routing, the tree's balancing on the routed extraction (`clock_balance`), the post-route repair with downsizing, its check on the updated kit (`downsize_check`), the clock delays and weak-driver buffers for the paths that the repair left short (`skew`) and fill, and writes the database, netlist, DEF and GDS |
+| `make finish` | adds timing repair, clock trees, routing, the tree's balancing on the routed extraction (`clock_balance`), the post-route repair with downsizing, its check on the updated kit (`downsize_check`), the clock delays and weak-driver buffers for the paths that the repair left short (`skew`), antenna diodes at the SRAMs' edges (`diodes`) and fill, and writes the database, netlist, DEF and GDS |
 | `make views` | the frozen design's hand-off views (SPEF, Liberty model and stand-alone SDC of each mode for each corner, abstract LEF, netlist) and their checks (`scripts/check_views.sh`) |
 | `make kit` | derives the updated kit of the kit-update ECO into build/kit |
-| `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair with clock delays, weak-driver buffers, sizing and delay gates on data inputs short of hold (eco/repair.tcl), clock pin slew (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
+| `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair with clock delays, weak-driver buffers, sizing and delay gates on data inputs short of hold (eco/repair.tcl), clock pin slew and the SRAM-edge diodes that its repairs left missing (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
 | `make eco_views` | the same views and checks for the ECO database, on the updated kit |
 | `make clock_report`, `make eco_clock_report` | clock arrivals, spread, register clock pins over 150 ps, SRAM clock lead and clock power at default activity of each database, one corner per session |
-| `make signoff` | both databases, their views, the clock reports, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record` (hours) |
+| `make signoff` | both databases, their views, the clock reports, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record`, and beside them the antenna check of each GDS (hours) |
+| `make antenna_check`, `make eco_antenna_check` | antenna ratios of each final GDS, SRAM metal and gates included, with each diode or driver counted only from the metal that joins it (`scripts/antenna_check.sh`, a copy of the kit's antenna deck derived at run time; about half an hour each); fails on any marker |
 | `signoff run signoff/dcr_bank.toml --release`, `signoff run signoff/dcr_bank_eco.toml --release` | the release runs, after `make signoff`; each compares its figures with runs/signoff.csv, so it is a run of its own |
 | `make check` | holds the placed design to the floorplan, pin, layer and scan targets |
 | `scripts/power_by_cause.tcl`, `scripts/hold_by_cause.tcl` | a final database's workload power by cause from sign-off's per-instance power, and its hold cells by class and by the corner that needs them (estimate) |
@@ -123,6 +140,7 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `ISSUE_INTERVAL=3 tests/intake/run.sh` | intake and issue against a reference of the intake rules, with the port's rates, at the given interval (1 to 3, default 2) |
 | `tests/registers/run.sh` | `axi_regs` and `freq_output` unit tests, then the same tests on broken copies of the RTL, each of which must fail |
 | `python3 model/convergence.py` | fixed-point filter against a double-precision filter |
+| `tests/antenna/run.sh` | the antenna check on three small layouts (`tests/antenna/cases.py`): it must fail on a gate under a bare plate and on one whose diode joins only through Metal2, and pass on one whose diode joins on Metal1 |
 
 Each flow stage saves a database under build/flow and runs again only when the content of
 its inputs changes. Thread counts are pinned (8 through placement and for the post-route
@@ -131,7 +149,11 @@ repeat exactly. On this machine the fifth layout of the repaired design took 2 m
 synthesis, 6 for placement and its repair, 11 for the tree, 83 for routing, 35 for the
 balancing stage, 24 for the post-route stage, 8 for the clock-delay stage and 35 for the
 ECO's first two stages (17 of them for its repair stage), and each `signoff` run about an
-hour, most of it DRC (2,954 and 2,974 s; stage logs of the build). The block is flat, so
+hour, most of it DRC (2,954 and 2,974 s; stage logs of the build). Built again from an
+empty folder, with other runs beside some stages, it took 123 minutes for routing, 57 for
+balancing, 38 for the post-route stage, 12 for the clock-delay stage, 34 for the first
+diode stage and 36 for the ECO's first stage, and the antenna check about half an hour a
+GDS. The block is flat, so
 there is no lower level and no flat-timing step of our own.
 
 ## Open items
@@ -157,6 +179,15 @@ there is no lower level and no flat-timing step of our own.
   databases of the fifth layout from SIGNOFF PASS.
 - The `clk` spread misses the project's aim of 0.30 ns in every database so far: 0.777 ns
   in the fifth layout's frozen database and 0.974 ns in its ECO, whose clock delays widen it.
+- The diode stage with its larger drivers has not been through sign-off, and the kit-update
+  ECO has not been run after it. Its first version left 31 SRAM mask inputs over their slew
+  limit in the frozen database; run alone on the same input, the changed stage ends with
+  none (runs/sram_diodes.rst).
+- Sign-off's `antenna` check reads an SRAM input only as the SRAM's LEF states it, without
+  the macro's own wire, and counts no diode or driver by the metal that joins it. The
+  project's antenna check of each final GDS (`make antenna_check`, `make eco_antenna_check`,
+  run by `make signoff`) stands in for that, and has no row in tb/pending, since sign-off's
+  check passes.
 - Revision 2 has no layout and no sign-off: no metal-only ECO script exists yet.
 - Not checked: layer density (sign-off leaves it out), the inside of the SRAM macros (black
   boxes in DRC and LVS), glitch power (the workload's activity comes from a run without cell

@@ -706,8 +706,11 @@ whose paths keep less than 0.12 ns of hold slack at the fast corner gets a
 slack. Sign-off times each corner in a session of its own and counts input delays from that
 corner's own mean arrival, which on the fifth layout's ECO lay 0.064 ns before the flow's,
 in whose session both corners are loaded. The last two stages repair register clock pin
-slew and give the SRAMs' edges the diodes that the repairs left missing
-(``eco/clock_slew.tcl``, Antennas), and add fill.
+slew, give each driver that the extraction with the updated kit's rules puts over its slew
+or capacitance limit the next larger size of its cell, give the SRAMs' edges the diodes
+that the repairs left missing (``eco/clock_slew.tcl``, Antennas), and add fill. The
+clock-slew stage fails on any slew or capacitance violation on its extraction after
+routing.
 
 Spare cells
 -----------

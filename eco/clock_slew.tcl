@@ -19,7 +19,9 @@
 # Last, each SRAM input and each gate that an SRAM output drives gets the
 # antenna diode beside it that the ECO's repairs left missing, as in the
 # frozen flow's diode stage (flow/macro_diodes.tcl), and the same round
-# routes every changed net.
+# routes every changed net. Before that, each driver that the extraction puts
+# over its slew or capacitance limit gets the next larger size, and the stage
+# fails on any such violation after routing.
 
 set input build/eco/repair_eco.odb
 set eco_dir build/eco
@@ -107,9 +109,75 @@ if {[sta::worst_slack_cmd min] < 0} {
     report_figures "after hold repair"
 }
 
+# Drivers over a slew or capacitance limit
+# The earlier stages repair on placement estimates, and the updated kit's
+# wire capacitance can put a driver over its limit on the extraction. Each
+# driver of a pin over its slew or capacitance limit at either corner gets
+# the next larger size of its cell, and the stage fails on any violation
+# left on its extraction after routing.
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+            error "unparsed line of report_check_types: $line"
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no pin $name"
+        }
+        set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver_pin eq ""} {
+            report_line "not repaired: $name, no driving cell"
+            continue
+        }
+        set driver [get_cells -of_objects $driver_pin]
+        if {[get_full_name $driver] ni [lmap cell $drivers {get_full_name $cell}]} {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
+
+set electrical_upsized 0
+foreach driver [electrical_violators] {
+    set name [get_full_name $driver]
+    set master [get_property $driver ref_name]
+    set candidate ""
+    if {[regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem size]} {
+        foreach larger {2 4 8 16} {
+            set name_larger $stem$larger
+            if {$larger > $size && $name_larger ni $banned_cells && [get_lib_cells -quiet */$name_larger] ne ""} {
+                set candidate $name_larger
+                break
+            }
+        }
+    }
+    if {$candidate eq ""} {
+        report_line "not repaired: $name ($master) drives a pin over its slew or capacitance limit and has no larger size"
+        continue
+    }
+    replace_cell $driver $candidate
+    report_line "over a slew or capacitance limit: $name $master made $candidate"
+    incr electrical_upsized
+}
+report_line "drivers over a slew or capacitance limit made larger: $electrical_upsized"
+
 # Antenna diodes at the SRAMs' edges that the ECO's repairs left missing
 # (flow/macro_diodes.tcl), routed in the same round
 add_macro_diodes eco_macro_diode
 
 finish_round clock $old_cells $old_pins [expr {$buffered}]
 report_macro_diodes
+
+# The stage fails on any slew or capacitance violation on its extraction
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+report_line "slew violations $slew_violations, capacitance violations $capacitance_violations"
+if {$slew_violations > 0 || $capacitance_violations > 0} {
+    puts "the stage leaves slew or capacitance violations"
+    exit 1
+}

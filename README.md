@@ -125,7 +125,7 @@ Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 | `make finish` | adds timing repair, clock trees, routing, the tree's balancing on the routed extraction (`clock_balance`), the post-route repair with downsizing, its check on the updated kit (`downsize_check`), the clock delays and weak-driver buffers for the paths that the repair left short (`skew`), antenna diodes at the SRAMs' edges (`diodes`) and fill, and writes the database, netlist, DEF and GDS |
 | `make views` | the frozen design's hand-off views (SPEF, Liberty model and stand-alone SDC of each mode for each corner, abstract LEF, netlist) and their checks (`scripts/check_views.sh`) |
 | `make kit` | derives the updated kit of the kit-update ECO into build/kit |
-| `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair with clock delays, weak-driver buffers, sizing and delay gates on data inputs short of hold (eco/repair.tcl), clock pin slew and the SRAM-edge diodes that its repairs left missing (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
+| `make eco_changes` | the kit-update ECO on the frozen final database: banned cells replaced and repairs (eco/eco.tcl), the post-route repair with clock delays, weak-driver buffers, sizing and delay gates on data inputs short of hold (eco/repair.tcl), clock pin slew, the next larger size for each driver over its slew or capacitance limit, and the SRAM-edge diodes that its repairs left missing (eco/clock_slew.tcl), fill and GDS, then eco/changed_instances.txt (eco/changes.tcl) |
 | `make eco_views` | the same views and checks for the ECO database, on the updated kit |
 | `make clock_report`, `make eco_clock_report` | clock arrivals, spread, register clock pins over 150 ps, SRAM clock lead and clock power at default activity of each database, one corner per session |
 | `make signoff` | both databases, their views, the clock reports, `make check`, `scripts/check_eco.tcl`, the scan shift and four-state reset simulations on each netlist, then both `signoff` runs side by side with `--record`, and beside them the antenna check of each GDS (hours) |

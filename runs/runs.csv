@@ -56,3 +56,5 @@ clock delays fifth layout (signoff),9ac06ca,make signoff run (frozen database),+
 clock delays fifth layout ECO (signoff),9ac06ca,make signoff run (ECO database),+0.074,0.00,+0.048,none,0,1424955
 sram diodes fifth layout,6466bff,diode stage (extracted as at sign-off),+0.064,0.00,+0.049,none,0,n/a
 sram diodes fifth layout larger drivers,4045354,diode stage run alone (extracted as at sign-off),+0.088,0.00,+0.052,none,0,n/a
+sram diodes fifth layout (signoff),282ebbc,make signoff run (frozen database),+0.088,0.00,+0.035,none,0,1414813
+sram diodes fifth layout ECO (signoff),282ebbc,make signoff run (ECO database),+0.061,0.00,+0.005,none,0,1429510

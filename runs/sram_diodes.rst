@@ -56,80 +56,121 @@ The diode stage (``flow/diodes.tcl``, after the clock-delay stage) gives each SR
 and each gate that an SRAM output drives an ``sg13g2_antennanp`` beside it, unless a diode
 or a standard cell that drives the net already lies within 30 um of the pin; most SRAM
 inputs are tied, each by its own tie cell beside the pin. The diodes are legalized with
-every other cell locked and only their nets are routed again. The kit-update ECO's
-clock-slew stage runs the same procedure after its repairs and adds only what they left
-missing; a diode keeps the name of the pin that it was added for, so a second run adds
-none (seen on the placed database: 610 diodes, then 0).
+every other cell locked and only their nets are routed again. Each buffer that then drives
+an SRAM input over 0.45 ns on placement estimates gets the next larger size, and the stage
+fails on any slew or capacitance violation on its extraction after routing. The kit-update
+ECO's clock-slew stage runs the same procedure after its repairs and adds only what they
+left missing; a diode keeps the name of the pin that it was added for, so a second run adds
+none (seen on the placed database: 610 diodes, then 0). Before the diodes that stage gives
+each driver that its extraction with the updated kit's rules puts over a slew or
+capacitance limit the next larger size of its cell, and it fails on any such violation
+after routing (commit 282ebbc).
 
-From the stage report (build/flow/diodes.txt, slow corner, extraction as at sign-off):
+From the stage reports of one ``make signoff`` at commit 282ebbc, with build/ on the
+folder of the rebuilt fifth layout (slow corner; the frozen database extracted as at
+sign-off, the ECO's with the updated kit's rules):
 
-=================================================  =========================
-Figure                                             Frozen database
-=================================================  =========================
-SRAM inputs and gates that SRAM outputs drive      2,408
-with a diode or driver already within 30 um        1,770
-diodes added                                       638
-nets routed again, detailed-route violations       568, 0
-antenna rounds after the detailed route            1
-pins with no diode or driver within 30 um          70 (farthest 71.8 um)
-setup WNS, before and after                        +0.092, +0.064 ns
-hold WNS, before and after                         +0.052, +0.049 ns
-stage time                                         2,011 s (4 threads)
-=================================================  =========================
+=================================================  ===================  ==================
+Figure                                             Frozen database      ECO database
+=================================================  ===================  ==================
+SRAM inputs and gates that SRAM outputs drive      2,408                2,408
+with a diode or driver already within 30 um        1,770                2,404
+diodes added                                       638                  4
+buffers made larger for SRAM input slew            11                   (first stage)
+drivers made larger for a slew or capacitance      (stage has none)     1
+limit on the extraction
+nets routed again, detailed-route violations       571, 0               6, 0
+pins with no diode or driver within 30 um          70 (farthest         70 (farthest
+                                                   71.8 um)             71.8 um)
+setup WNS, before and after the stage              +0.092, +0.088 ns    +0.061, +0.061 ns
+hold WNS, before and after the stage               +0.052, +0.052 ns    +0.032, +0.032 ns
+slew and capacitance violations after the stage    0, 0                 0, 0
+stage time                                         2,234 s (4 threads)  938 s (8 threads)
+=================================================  ===================  ==================
 
 The 70 pins beyond 30 um lie where the rows beside the pin edges are full: 35 inputs of
 ``u_win_ram0``, 15 of ``u_ctx_ram``, 9 of ``u_win_ram1``, 4 of ``u_cov_ram0``, 1 of
 ``u_phase_ram`` and six read-data registers. Each has a diode of its own on its net (a
 session on the final database, with the stage's procedures).
 
+The one driver over its limit in the ECO was ``fanout47435``, an ``sg13g2_buf_1`` that
+drives seven gates and an antenna diode, added by the ECO's first stage: 349.3 fF at the slow
+corner against its 300 fF on the updated kit's extraction, and a ``buf_2`` after the stage.
+The ECO's earlier stages repair on placement estimates and had listed it in their reports
+only. The stage's closing count, run on the ECO database from before the change, gives 1
+capacitance violation there, so the stage would have failed on it.
+
 Results
 -------
 
-``make antenna_check`` on the final GDS of that database: 0 markers (the check's report in
-build/antenna/dcr_bank). One ``make signoff`` from the rebuilt folder at commit 732cad1
-judged the frozen database. 26 checks passed, among them ``slack``, ``antenna``,
-``routing``, ``lvs``, ``power`` and ``ir``; ``mutants`` was open on its pending row, and
-``electrical`` failed::
+One ``make signoff`` at commit 282ebbc, with build/ on the folder of the rebuilt fifth
+layout, ran the diode stage, fill, the ECO's three stages from the new frozen database, the
+views, both sign-off runs and both antenna checks (the ECO's clock-slew stage and the
+stages after it in a second make after the change, since the first make's ECO database
+failed ``electrical``; see below). Figures from the two sign-off runs (runs/signoff.csv,
+report.json of each), the antenna checks' reports (build/antenna) and the clock reports:
+
+=================================================  ===================  ==================
+Figure                                             Frozen database      ECO database
+=================================================  ===================  ==================
+verdict                                            SIGNOFF OPEN, 28     SIGNOFF OPEN, 29
+                                                   passed, ``mutants``  passed, ``mutants``
+                                                   open                 open
+antenna check of the final GDS                     0 markers            0 markers
+``electrical``                                     19 of 19             19 of 19
+setup WNS, slow corner                             +0.088 ns            +0.061 ns
+hold WNS, fast corner                              +0.035 ns            +0.005 ns
+worst hold path                                    rec_data[57] to      rec_data[53] to
+                                                   u_intake.            u_intake.
+                                                   port_restart         port_channel[5]
+power on the workload (clock)                      34.297 (7.450) mW    35.376 (7.898) mW
+IR drop                                            0.17% (2.09 mV)      0.18% (2.22 mV)
+port registers from the mean ``clk``, slow         0.373 ns             0.424 ns
+``clk`` spread, slow                               0.778 ns             0.964 ns
+changed cells                                                           2.065% (1,427
+                                                                        added, 410
+                                                                        removed, 238
+                                                                        resized)
+``drc``, ``lvs``                                   0 markers in         0 markers in
+                                                   5,056 s; clean       4,820 s; clean
+=================================================  ===================  ==================
+
+The ECO's hold margin at sign-off is 5 ps. Its repair stage ended at +0.032 ns with both
+corners in one session; sign-off counts input delays from each corner's own mean arrival.
+With the new frozen database the stage gave delay gates to 25 data inputs (70 at 9ac06ca),
+and ``rec_data[53]`` was not among them: its path to ``u_intake.port_channel[5]`` kept
+0.05 ns in the clock-slew stage's session (build/eco/clock_slew.txt) and 0.005 ns at
+sign-off.
+The DRC run took 5,056 s against 2,954 s at 9ac06ca, most of it in one part of the deck
+(the front-end layer rules, run flat on one thread), with the antenna checks and the other
+run's stages beside it.
+
+First version of the stage
+--------------------------
+
+The stage's first version (commit 732cad1) had no step for the drivers. The frozen
+database's final GDS then had no antenna marker (638 diodes, setup +0.064 ns, hold +0.049
+ns), and its ``make signoff`` run passed 26 checks, ``slack``, ``antenna``, ``routing``,
+``lvs``, ``power`` and ``ir`` among them, but failed ``electrical``::
 
     FAIL  electrical   15 of 19 items passed, 282 s
             fail slew/func/slow_1p08V_125C: 31 pins over; worst u_win_ram0.u_macro/B_BM[31] 0.8351 ns (at most 0.5952), u_win_ram0.u_macro/B_BM[30] 0.8351 ns (at most 0.5952)
             fail slew/func/typ_1p20V_25C: 8 pins over; worst u_win_ram0.u_macro/B_BM[31] 0.5105 ns (at most 0.476), u_win_ram0.u_macro/B_BM[30] 0.5105 ns (at most 0.476)
 
-The same failure stands in the ``shift`` mode. ``drc`` had run for 80 minutes and not
-ended when the make was stopped, so the run has no verdict.
-
 A few ``sg13g2_buf_1`` cells each drive eight mask inputs of ``u_win_ram0`` or
 ``u_win_ram1``, and with eight diodes and their wires on each net the slew at 31 of those
-inputs reached 0.835 ns at the slow corner, against the SRAM's limit of 0.595 ns; before the stage, sign-off's ``electrical``
-passed on the same database (clock_delays.rst). The stage's own report had not timed slew.
-The stage now gives every buffer that drives an SRAM input over 0.45 ns on placement
-estimates the next larger size and fails on any slew or capacitance violation after
-routing (specification, Antennas; commit 4045354). That count gives 31 slew violations on
-the extraction of the stage's database from 732cad1 (worst ``u_win_ram0.u_macro/B_BM[31]``,
-0.84 ns), as sign-off did. The changed stage, run alone on the same clock-delay database
-(4 threads, outside make, with its outputs in a scratch folder), made 11 buffers larger and
-ended with:
+inputs reached 0.835 ns at the slow corner, against the SRAM's limit of 0.595 ns. The
+stage's closing count gives the same 31 violations on that database's extraction (worst
+``u_win_ram0.u_macro/B_BM[31]``, 0.84 ns). That run was stopped with ``drc`` unfinished
+after 80 minutes. The ECO on that frozen database added 7 diodes in its clock-slew stage
+(setup +0.048 ns, hold +0.036 ns on the updated kit), and its sign-off run had passed 21
+checks, ``electrical`` and ``slack`` among them, when it was stopped.
 
-=================================================  =========================
-Figure                                             Changed stage
-=================================================  =========================
-diodes added                                       638
-buffers made larger                                11
-nets routed again, detailed-route violations       571, 0
-antenna rounds after the detailed route            1
-pins with no diode or driver within 30 um          70 (farthest 71.8 um)
-setup WNS, hold WNS (extracted as at sign-off)     +0.088, +0.052 ns
-slew and capacitance violations                    0, 0
-=================================================  =========================
-
-In the same ``make signoff`` the kit-update ECO ran on the frozen database of 732cad1 to
-its final database. Its clock-slew stage found 2,401 of the 2,408 pins with a diode or
-driver within 30 um or a diode of their own, added 7 diodes and routed them with no
-violation, and ended at setup +0.048 ns and hold +0.036 ns on the updated kit
-(build/eco/clock_slew.txt, extracted with the updated kit's rules), with no slew or
-capacitance violator in its report; the ECO's first stage gives buffers that drive an SRAM
-input over 0.55 ns a larger size. Its sign-off run passed 21 checks, ``electrical`` and
-``slack`` among them, with ``mutants`` open, before the make was stopped; ``drc``,
-``lvs``, ``power`` and the rest had not run, and neither had the end of its GDS's antenna
-check. Neither database has been judged by sign-off with
-the changed stage, and the changed stage changes the ECO's input.
+A first ``make signoff`` with the stage as it stands, at commit a0946e2, built the same
+frozen database. Its sign-off run had passed every check but ``mutants`` (open) and
+``drc`` (still running after 70 minutes), ``electrical`` included, when the make was
+stopped to run the ECO again, and the run ended with it. The ECO database of that make,
+built before commit 282ebbc, failed ``electrical`` on ``fanout47435`` (349.3 fF against
+300 fF at the slow corner and 315.5 fF at typical, in ``func`` and ``shift``); every other
+check of that run that had ended had passed, and neither its ``drc`` nor its GDS's antenna
+check had ended when it was stopped.

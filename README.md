@@ -10,7 +10,7 @@ channel's clock synthesizer a 16.16 frequency word. It is one flat block on IHP 
 ![Routed design](runs/sram_diodes_frozen.png)
 
 The picture is the final GDS of the frozen database of the repaired design's fifth layout,
-after its first diode stage at commit 732cad1 (runs/sram_diodes.rst, drawn by
+with its diode stage, at commit 282ebbc (runs/sram_diodes.rst, drawn by
 scripts/gds_picture.py with the kit's layer colours). The six SRAM strips line the north
 and south edges with `u_win_ram0` in the west column, records enter on the west edge,
 frequency words leave on the east edge, and the AXI and scan pins come in through the two
@@ -28,32 +28,23 @@ carry the spare cells and tree changes of release 1.2, and revision 2 as a patch
 which has no layout and no sign-off.
 
 The repaired design's fifth layout is built from the RTL of commit 5ee4a81 and the flow
-and ECO stages of commit 9ac06ca, which add a clock-delay stage after the frozen flow's
-post-route repair and two steps to the ECO's repair stage (runs/clock_delays.rst); every
-ECO script of the fourth layout runs on it, and none was left out. Both databases were
-judged by one `make signoff` from a clean checkout at 9ac06ca. Neither is signed off:
-`mutants` stays open on its pending row in both (22 of 30 caught, 26 needed), and both
-runs ended in SIGNOFF OPEN with every other check passed, 28 for the frozen database and
-29 for the kit-update ECO's. The frozen database met setup by +0.092 ns and hold by +0.035
-ns, and the ECO database, on the updated kit, by +0.074 and +0.048 ns, with 2.001% of its
-cells changed (runs/signoff.csv). Sign-off's `antenna` check passed too, but it reads an
-SRAM input as the SRAM's LEF states it. Measured on the GDS with the SRAMs' own metal and
-gates, each diode or driver counted only from the metal that joins it (`make
-antenna_check`), the frozen database's final GDS, built again from committed files, breaks
-the antenna ratio of 200 on eleven gates at `u_win_ram0`, with five distinct ratios up to
-244.5 on Metal4 (runs/sram_diodes.rst). The ECO's GDS, built by the same flow, was not
-measured.
-
-A diode stage after the clock delays now gives each SRAM input and each gate that an SRAM
-output drives an antenna diode, and the ECO's clock-slew stage adds those that its repairs
-leave missing (specification, Antennas; runs/sram_diodes.rst). With it the frozen
-database's final GDS has no antenna marker (638 diodes, commit 732cad1). Its `make
-signoff` run failed `electrical` before it was stopped with DRC unfinished, since the
-diodes took the slew of 31 mask inputs of `u_win_ram0` and `u_win_ram1`, eight to each of
-a few `sg13g2_buf_1` drivers, up to 0.835 ns against the SRAM's 0.595 ns. The diode stage
-now gives the buffers that drive an SRAM input over 0.45 ns a larger size and fails on any
-slew or capacitance violation after routing (commit 4045354). Neither database has been
-judged by sign-off with that stage, and the kit-update ECO has not been run on it.
+and ECO stages of commit 282ebbc. These add a clock-delay stage after the frozen flow's
+post-route repair (runs/clock_delays.rst) and a diode stage after it, which gives each
+SRAM input and each gate that an SRAM output drives an antenna diode; the ECO's clock-slew
+stage adds those that its repairs leave missing and sizes up drivers that its extraction
+puts over a slew or capacitance limit (specification, Antennas and Kit update;
+runs/sram_diodes.rst). Every ECO script of the fourth layout runs on it, and none was left
+out. Both databases were judged by one `make signoff` at 282ebbc, with build/ on the
+folder of the layout built again from committed files. Neither is signed off: `mutants`
+stays open on its pending row in both (22 of 30 caught, 26 needed), and both runs ended in
+SIGNOFF OPEN with every other check passed, 28 for the frozen database and 29 for the
+kit-update ECO's. The frozen database met setup by +0.088 ns and hold by +0.035 ns, and the
+ECO database, on the updated kit, by +0.061 and +0.005 ns, with 2.065% of its cells changed
+(runs/signoff.csv). Sign-off's `antenna` check reads an SRAM input as the SRAM's LEF states
+it; measured on each final GDS with the SRAMs' own metal and gates, each diode or driver
+counted only from the metal that joins it (`make antenna_check`, `make
+eco_antenna_check`), both have no antenna marker. Without the diode stage the frozen
+GDS broke the ratio of 200 on eleven gates at `u_win_ram0`, up to 244.5 on Metal4.
 
 Releases 1.0, 1.0.1 and 1.1 build from their own commits, 773459c, 69d480e and d4c4358:
 check one out and run `make signoff`, then the release runs. Their sign-off configurations
@@ -67,33 +58,33 @@ and at d4c4358). Their other checks were not run again.
 
 Release 1.1 figures come from the release runs at commit d4c4358 (runs/release_1_1.rst);
 release 1.0's are in runs/release_1_0.rst. The fifth layout's come from the sign-off runs
-of one `make signoff` in a clean checkout at 9ac06ca unless the row names another source.
+of one `make signoff` at 282ebbc (runs/sram_diodes.rst) unless the row names another source.
 Bold figures miss their target.
 
 | Target | Specification | 1.1 frozen | 1.1 ECO | Fifth layout frozen | Fifth layout ECO |
 |---|---|---|---|---|---|
 | signed off | SIGNOFF PASS | yes, d4c4358 | yes, d4c4358 | no: SIGNOFF OPEN, `mutants` open (listed); 28 checks passed | no: SIGNOFF OPEN, `mutants` open (listed); 29 checks passed |
-| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | +0.092 ns | +0.074 ns |
-| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.035 ns (fast) | +0.048 ns (fast) |
+| core clock setup, slow corner | 118 MHz (8.474 ns), WNS >= 0 | +0.177 ns | +0.230 ns | +0.088 ns | +0.061 ns |
+| hold, every corner | >= 0 | +0.062 ns (fast) | +0.049 ns (fast) | +0.035 ns (fast) | +0.005 ns (fast) |
 | uncertainty, OCV, port budgets | 0.25 ns setup, 50 ps hold, 5% derate; records 3.4 ns, words 4.2 ns, AXI 7.6 ns | checked by `sdc` | same | same SDC, `sdc` passes | same SDC, `sdc` passes |
-| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.372 ns | within 0.422 ns |
-| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 87.0 ps (`clocks`, `electrical` pass) | 91.8 ps (`clocks`, `electrical` pass) |
+| port registers near the mean clock | at most 0.5 ns | within 0.171 ns | within 0.179 ns | within 0.373 ns | within 0.424 ns |
+| register clock pins | slew <= 150 ps at typical, fanout <= 8 | 142.0 ps | 148.6 ps | 93.0 ps (`clocks`, `electrical` pass) | 91.6 ps (`clocks`, `electrical` pass) |
 | throughput, latency | >= 59.0 M records/s, <= 24 cycles | 59.004, 23 (`workload`) | 59.004, 23 | 59.004, worst 23 over every run (`bench_max_latency_cycles`) | same RTL and bench |
 | record port rate with parked records, swaps | the interval's rate; the classifier's rate | not met (0.167 and 0.132 per cycle) | not met | 0.500 and 0.333 per cycle (`holdpool`); swaps of 16 channels beside channels that hold four at 0.333 at intervals 1 to 3 (intake unit test) | same RTL |
 | filter after a restart and a loss burst | datapath document, Accuracy | not met (6,565 to 33,820 LSB) | not met | met in the six `restart` cases and over the profile range (`model/convergence.py` passes: word rms at most 1.050 times the double-precision filter's, p11 within 1.022) | same RTL |
 | outline | 1.6:1, 53% of cells plus macros | die 2419.20 x 1512.00 um, 53.00% | unchanged | same die; **64.52%** at the floorplan (`make check`, listed), 71.57% as placed | unchanged |
 | scan | 8 chains, one clock domain each, balanced to one flop in a domain | 6 of 803 or 804 (clk), 2 of 581 or 582 | same | 7 of 1,146 (clk), 1 of 1,163 (axi_clk); shift simulation passes | same chains |
-| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.17% (VDD 2.09 mV) | 0.18% (2.16 mV) |
-| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | 34.265 mW | 35.330 mW |
-| clock network power | (figure) | 6.319 mW | 6.571 mW | 7.438 mW | 7.882 mW |
-| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 2.014 ns, 0.777 ns | 2.109 ns, 0.974 ns |
-| hold cells | (figure) | 307 | 307 | 406 | 447, and 70 delay gates on data inputs |
-| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | **antenna ratio up to 244.5 on Metal4** at `u_win_ram0` in the GDS (`make antenna_check` on the GDS built again, 44 markers; sign-off's `antenna` passes); 0 DRC markers, LVS clean | antenna in the GDS not measured (no diode stage; sign-off's `antenna` passes); 0 DRC markers, LVS clean |
-| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,411,311 um2; 99,793 placed) | 72,606 (cell area 1,424,955 um2; 100,757 placed) |
+| static IR drop | 3% per rail | 0.17% (VSS 2.06 mV) | 0.19% (VSS 2.29 mV) | 0.17% (VDD 2.09 mV) | 0.18% (2.22 mV) |
+| power on the workload | at most 40.0 mW (goal) | 29.616 mW | 30.236 mW | 34.297 mW | 35.376 mW |
+| clock network power | (figure) | 6.319 mW | 6.571 mW | 7.450 mW | 7.898 mW |
+| `clk` mean arrival and spread, slow | spread 0.30 ns (aim) | 1.879 ns, 0.421 ns | 1.947 ns, 0.643 ns | 2.018 ns, 0.778 ns | 2.106 ns, 0.964 ns |
+| hold cells | (figure) | 307 | 307 | 406 | 488, and 25 delay gates on data inputs |
+| antenna, DRC, LVS | no violation, clean, no waiver | pass | pass | 0 markers in the GDS with SRAM metal and gates (`make antenna_check`; 638 diodes); sign-off's `antenna` passes; 0 DRC markers, LVS clean | 0 markers in the GDS (`make eco_antenna_check`; 4 more diodes); sign-off's `antenna` passes; 0 DRC markers, LVS clean |
+| cells | at most 128,000 counted by `size` | 46,482 | 46,482 | 72,606 (cell area 1,414,813 um2; 100,439 placed, fill aside) | 72,606 (cell area 1,429,510 um2; 101,492 placed) |
 | spare cells | every logic cell within 150 um of an island | none | none | 88 islands, 1,144 cells, worst 130.7 um (`make spares_check`) | same islands, worst 130.7 um |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | within 12.6 ps (0.51%) | within 13.0 ps (0.51%) | built; models within 0.58% (`make views`) | built; models within 0.64% (`make eco_views`) |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.7% and 95.6%; 28 of 30, 19 of 20 | same RTL | `coverage` passes; **22 of 30**, 17 of 20 | same RTL |
-| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left; 2.001% (1,351 added, 410 removed, 236 resized) |
+| banned cells, changed cells | none left; at most 10% changed | | 0 left; 1.004% | | 0 left; 2.065% (1,427 added, 410 removed, 238 resized) |
 
 ## Layout of the repository
 
@@ -151,10 +142,10 @@ balancing stage, 24 for the post-route stage, 8 for the clock-delay stage and 35
 ECO's first two stages (17 of them for its repair stage), and each `signoff` run about an
 hour, most of it DRC (2,954 and 2,974 s; stage logs of the build). Built again from an
 empty folder, with other runs beside some stages, it took 123 minutes for routing, 57 for
-balancing, 38 for the post-route stage, 12 for the clock-delay stage, 34 for the first
-diode stage and 36 for the ECO's first stage, and the antenna check about half an hour a
-GDS. The block is flat, so
-there is no lower level and no flat-timing step of our own.
+balancing, 38 for the post-route stage, 12 for the clock-delay stage, 37 for the diode
+stage, 29, 26 and 16 for the ECO's three stages, and the antenna check about half an hour a
+GDS; the two `signoff` runs at 282ebbc took about 90 minutes each, with DRC at 5,056 and
+4,820 s. The block is flat, so there is no lower level and no flat-timing step of our own.
 
 ## Open items
 
@@ -177,12 +168,15 @@ there is no lower level and no flat-timing step of our own.
   not by the locked bench (runs/mutant_survivors.rst). If that reasoning holds, no bench
   can catch more than 25 of this draw, so `mutants` is the one check that keeps both
   databases of the fifth layout from SIGNOFF PASS.
-- The `clk` spread misses the project's aim of 0.30 ns in every database so far: 0.777 ns
-  in the fifth layout's frozen database and 0.974 ns in its ECO, whose clock delays widen it.
-- The diode stage with its larger drivers has not been through sign-off, and the kit-update
-  ECO has not been run after it. Its first version left 31 SRAM mask inputs over their slew
-  limit in the frozen database; run alone on the same input, the changed stage ends with
-  none (runs/sram_diodes.rst).
+- The `clk` spread misses the project's aim of 0.30 ns in every database so far: 0.778 ns
+  in the fifth layout's frozen database and 0.964 ns in its ECO, whose clock delays widen it.
+- The ECO database meets hold at sign-off by 5 ps (`rec_data[53]` to
+  `u_intake.port_channel[5]`, fast corner), against 0.05 ns in the ECO's own session,
+  which loads both corners at once; sign-off counts input delays from each corner's own
+  mean arrival (runs/sram_diodes.rst).
+- 70 SRAM inputs and read-data registers have no diode or driver within 30 um, where the
+  rows beside the pin edges are full; each has a diode of its own farther out, up to
+  71.8 um, and the antenna checks of both GDS show no marker.
 - Sign-off's `antenna` check reads an SRAM input only as the SRAM's LEF states it, without
   the macro's own wire, and counts no diode or driver by the metal that joins it. The
   project's antenna check of each final GDS (`make antenna_check`, `make eco_antenna_check`,
